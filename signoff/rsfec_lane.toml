@@ -1,2 +1,85 @@
 include = "signoff/rsfec_lane.limits.toml"
 design = "designs/rsfec_lane.json"
+
+[files]
+synth = "build/rsfec_lane/1_synth.v"
+odb = "build/rsfec_lane/6_final.odb"
+gds = "build/rsfec_lane/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["sdc/rsfec_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/rsfec_lane.shift.sdc"]
+
+[[timing.port]]
+name = ["rx_data*"]
+modes = ["func", "shift"]
+input_ns = [0.060, 0.480]
+
+[[timing.port]]
+name = ["tx_data*"]
+modes = ["func"]
+output_ns = [0.0, 0.480]
+
+[[timing.port]]
+name = ["cw_*", "ev_*", "sts_*"]
+modes = ["func"]
+output_ns = [0.0, 0.6117]
+
+[[timing.port]]
+name = ["cd_*", "cfg_*"]
+modes = ["func"]
+input_ns = [0.0, 0.6117]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "rx_rst_n", "tx_rst_n"]
+modes = ["func"]
+reason = "raw reset ports, asserted asynchronously and released through rsfec_reset_sync in their own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "rx_rst_n", "tx_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses rsfec_reset_sync, so each port reaches its whole domain; the tester holds the resets inactive while shifting"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func"]
+reason = "scan_en is 0 in func, so no scan flop selects its scan input"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_frontend.u_rx_fifo.write_gray", "u_frontend.u_rx_fifo.read_gray", "u_frontend.u_rx_fifo.writing", "u_frontend.u_rx_fifo.reading", "u_tx_fifo.write_gray", "u_tx_fifo.read_gray", "u_tx_fifo.write_on", "u_tx_fifo.reading", "u_tx_fifo.tx_alive"]
+reason = "Gray-coded pointers and running levels of the elastic buffers, each through rsfec_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*.src_toggle"]
+reason = "toggles of rsfec_pulse_sync, which carry the elastic buffers' fault pulses into core_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_frontend.u_rx_fifo.g_entry*.word", "u_tx_fifo.g_entry*.stored"]
+reason = "elastic buffer words, read only at entries that the synchronized write pointer shows as written"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted in layout; the RTL has the scan ports with outputs tied low"
