@@ -1,0 +1,104 @@
+// Saturating event counters and sticky status of one lane with a snapshot that clears them.
+module rsfec_counters (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        sts_locked,
+  input  logic        sts_event,
+  input  logic        sts_uncorrectable,
+  input  logic [3:0]  sts_symbols,
+  input  logic [7:0]  sts_fault,
+  input  logic        line_overflow,
+  input  logic        line_underflow,
+  input  logic        index_mismatch,
+
+  input  logic        snapshot,          // copy live values to the snapshot and clear them
+
+  output logic [31:0] snap_codewords,
+  output logic [31:0] snap_corrected,
+  output logic [31:0] snap_uncorrectable,
+  output logic [31:0] snap_symbols,
+  output logic [11:0] snap_status        // locked, faults [8:1], overflow, underflow, index mismatch
+);
+
+  // INPUT REGISTERS
+  logic       locked;
+  logic       count_codeword;
+  logic       count_corrected;
+  logic       count_uncorrectable;
+  logic [3:0] count_symbols;
+  logic [10:0] status_events;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      locked              <= 1'b0;
+      count_codeword      <= 1'b0;
+      count_corrected     <= 1'b0;
+      count_uncorrectable <= 1'b0;
+      count_symbols       <= '0;
+      status_events       <= '0;
+    end else begin
+      locked              <= sts_locked;
+      count_codeword      <= sts_event;
+      count_corrected     <= sts_event && !sts_uncorrectable && sts_symbols != 4'd0;
+      count_uncorrectable <= sts_event && sts_uncorrectable;
+      count_symbols       <= sts_event ? sts_symbols : 4'd0;
+      status_events       <= {index_mismatch, line_underflow, line_overflow, sts_fault};
+    end
+  end
+
+  // SATURATING ADD
+  function automatic logic [31:0] saturating_add(input logic [31:0] value, input logic [3:0] increment);
+    logic [32:0] sum;
+    sum = {1'b0, value} + {29'd0, increment};
+    return sum[32] ? '1 : sum[31:0];
+  endfunction
+
+  // LIVE COUNTERS
+  // On a snapshot the live value restarts from this cycle's increment, so no event is lost or counted twice.
+  logic [31:0] live_codewords;
+  logic [31:0] live_corrected;
+  logic [31:0] live_uncorrectable;
+  logic [31:0] live_symbols;
+  logic [10:0] live_status;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      live_codewords     <= '0;
+      live_corrected     <= '0;
+      live_uncorrectable <= '0;
+      live_symbols       <= '0;
+      live_status        <= '0;
+    end else if (snapshot) begin
+      live_codewords     <= {31'd0, count_codeword};
+      live_corrected     <= {31'd0, count_corrected};
+      live_uncorrectable <= {31'd0, count_uncorrectable};
+      live_symbols       <= {28'd0, count_symbols};
+      live_status        <= status_events;
+    end else begin
+      live_codewords     <= saturating_add(live_codewords, {3'd0, count_codeword});
+      live_corrected     <= saturating_add(live_corrected, {3'd0, count_corrected});
+      live_uncorrectable <= saturating_add(live_uncorrectable, {3'd0, count_uncorrectable});
+      live_symbols       <= saturating_add(live_symbols, count_symbols);
+      live_status        <= live_status | status_events;
+    end
+  end
+
+  // SNAPSHOT
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      snap_codewords     <= '0;
+      snap_corrected     <= '0;
+      snap_uncorrectable <= '0;
+      snap_symbols       <= '0;
+      snap_status        <= '0;
+    end else if (snapshot) begin
+      snap_codewords     <= live_codewords;
+      snap_corrected     <= live_corrected;
+      snap_uncorrectable <= live_uncorrectable;
+      snap_symbols       <= live_symbols;
+      snap_status        <= {live_status, locked};
+    end
+  end
+
+endmodule
