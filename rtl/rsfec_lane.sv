@@ -100,6 +100,13 @@ module rsfec_lane
     .rst_n_out(tx_reset_n)
   );
 
+  // CONFIGURATION
+  logic [12:0]  spacing;  // boundary register, cfg_spacing is static
+
+  always_ff @(posedge core_clock) begin
+    spacing <= cfg_spacing;
+  end
+
   // FRONT END
   logic         fr_valid;
   logic [159:0] fr_data;
@@ -117,7 +124,7 @@ module rsfec_lane
     .rx_data       (rx_data),
     .core_clk      (core_clock),
     .core_rst_n    (core_reset_n),
-    .cfg_spacing   (cfg_spacing),
+    .cfg_spacing   (spacing),
     .scan_en       (scan_en),
     .fr_valid      (fr_valid),
     .fr_data       (fr_data),
