@@ -1,0 +1,17 @@
+# CLOCK TREE
+# Three roots, one after each rsfec_clock_mux (core, rx, tx). Scan shares them through the muxes.
+set clock_roots {u_core_clock_mux u_rx_clock_mux u_tx_clock_mux}
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_sink_cluster 20
+set clock_sink_diameter 40
+set clock_min_layer M4
+
+# The platform estimates clock wires at 51 ohm/um, M5 has 19, so trees are estimated on M5.
+set clock_wire_layer M5
+
+# Root nets keep no non-default rule, because repair_timing after the tree stops with ODB-0445 otherwise.
+set clock_ndr none
+
+# Lane timing views for the top are written once a corner, each in a session of its own.
+set clock_view_corners {SS FF}

@@ -1,0 +1,14 @@
+# TIMING REPAIR
+set setup_margin_ps 0
+set hold_margin_ps 10
+set repair_flavor SLVT
+set repair_flavor_max_share 0.35     ;# of all cells
+set hold_buffer BUFx2_ASAP7_75t_R
+
+# Hold inside the lane reads 4 to 6 ps worse in flat timing than alone, so the block keeps that margin.
+set hold_margin_block_ps 6
+
+# ECO ROUTING
+# Nets whose pins moved are unrouted before the incremental route. A rerouted net without an access
+# point (DRT-1231) has its wires destroyed and is routed again.
+set eco_reroute_limit 3

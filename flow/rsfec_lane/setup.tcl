@@ -1,0 +1,44 @@
+# DESIGN
+set design rsfec_lane
+set clock_period_ps 941
+
+# LIBRARIES
+# The first flavour gives the flops and tie cells. SLVT is held back for timing repair.
+set vt_flavors {LVT RVT}
+set repair_vt SLVT
+set corner SS
+set macro_cells {}
+
+# SYNTHESIS
+set black_boxes {}
+set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
+
+# FLOORPLAN
+set target_utilization 0.52
+set repair_allowance 0.08       ;# repair_design buffers and sizing, a fraction of the scan netlist's area
+set core_margin 1.08
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# ROUTING
+set min_layer M2
+set max_layer M6
+set pin_layer_vertical M3
+set pin_layer_horizontal M4
+
+# POWER GRID
+set rail_pitch 0.54
+set strap_layers {M5 M6}
+set strap_width {M5 0.12 M6 0.288}
+set strap_spacing {M5 0.072 M6 0.096}
+set strap_pitch {M5 5.4 M6 5.4}
+set macro_grids {}
+set supply_pin_layer M6
+
+# SCAN
+set scan_chains 16
+set scan_chain_max 1000
+set scan_sync_first_stage {*meta*}
+
+# PLACEMENT
+set place_density 0.62

@@ -1,0 +1,67 @@
+# DESIGN
+set design rsfec_top
+set clock_period_ps 941
+
+# LIBRARIES
+set vt_flavors {LVT RVT}
+set repair_vt SLVT
+set corner SS
+set macro_cells {rsfec_lane fakeregfile_128x64}
+
+# SYNTHESIS
+set black_boxes {rsfec_lane}
+set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
+
+# FLOORPLAN
+# Columns from west to east: a strip for the ring node and counters, then for each lane the lane,
+# its correction channel, its stack of three delay-line macros and a channel for a quarter of h2c.
+set lanes 4
+set west_strip 12.096
+set correction_channel 12.096
+set macro_halo 1.08
+set h2c_channel 8.64
+set south_channel 12.96
+set north_margin 2.16
+set core_margin 1.08
+set aspect_target 2.5
+set macro_width 8.36
+set macro_height 33.6
+set macro_gap 2.16
+set macro_stack 3
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Hard blocks go on this grid so that their tracks match the top's (M3 and M7 in x, rows and M4 in y).
+set block_grid_x 1.728
+set block_grid_y 2.16
+
+# ROUTING
+set min_layer M2
+set max_layer M7
+set pin_layer_vertical M3
+set pin_layer_horizontal M4
+
+# POWER GRID
+set rail_pitch 0.54
+set strap_layers {M5 M6 M7}
+set strap_width {M5 0.12 M6 0.288 M7 0.544}
+set strap_spacing {M5 0.072 M6 0.096 M7 0.096}
+set strap_pitch {M5 5.4 M6 5.4 M7 10.8}
+set macro_grids {fakeregfile_128x64 {M4 M5} rsfec_lane {M6 M7}}
+set supply_pin_layer M7
+
+# SCAN
+set scan_chains 16
+set scan_chain_max 1000
+set scan_sync_first_stage {*meta*}
+
+# PLACEMENT
+set place_density 0.55
+
+# The delay-line stack is centred on the lane's height, and the lane's east-edge buses face it.
+proc macro_stack_base {lane_height} {
+  global macro_height macro_gap macro_stack block_grid_y
+  set stack [expr {$macro_stack * $macro_height + ($macro_stack - 1) * $macro_gap}]
+  return [expr {round(($lane_height - $stack) / 2.0 / $block_grid_y) * $block_grid_y}]
+}
+set macro_name_rule {gen_lane\\?\[(\d+)\\?\].*gen_bank\\?\[(\d+)\\?\]}   ;# lane and bank; odb escapes the brackets
