@@ -1,0 +1,1529 @@
+module rsfec_top_tb;
+
+  // SIZES
+  localparam int LANES = 4;
+  localparam int CW_BITS = 5440;
+  localparam int LANE_BITS = 1360;
+  localparam int MAX_CODEWORDS = 160;
+  localparam int MAX_RX_WORDS = 7000;
+  localparam int MAX_PATCHES = 8192;
+  localparam int PARAM_WORDS = 48;
+  localparam int CHECK_WORDS = 64;
+  localparam int HISTORY_WORDS = 512;
+  localparam int HISTORY_BITS = HISTORY_WORDS * 128;
+  localparam int RECOVER_WORDS = 96;       // below the 170 words between two marker groups
+  localparam int RAW_SEARCH_WORDS = 1200;
+  localparam int MAX_RANGES = 6;
+  localparam logic [127:0] POISON = '1;
+  localparam logic [31:0] ID_VALUE = 32'h5253_4643;
+  localparam real RX_PERIOD_NS = 1.2045;
+  localparam real RING_PERIOD_NS = 10.0;
+  localparam real WATCHDOG_NS = 20000.0;
+
+  // CHECKER MODES
+  localparam int SEARCH = 0;
+  localparam int LOCKED = 1;
+  localparam int RECOVER = 2;
+
+  // DISRUPTIONS
+  localparam int ARM_NONE = 0;
+  localparam int ARM_BREAK = 1;
+  localparam int ARM_TX_RESET = 2;
+  localparam int ARM_RESET = 3;
+
+  // FAULT BITS (sts_fault numbering)
+  localparam logic [7:0] ALLOW_START = 8'b0100_1101;
+  localparam logic [7:0] ALLOW_CORE_RESET = 8'b0101_1101;
+  localparam logic [7:0] ALLOW_LANE_RESET = 8'b0101_1100;
+  localparam logic [7:0] ALLOW_BREAK = 8'b0101_1000;
+
+  // REGISTER MAP
+  localparam logic [15:0] REG_ID = 16'h4000;
+  localparam logic [15:0] REG_CONTROL = 16'h4001;
+  localparam logic [15:0] REG_STATUS = 16'h4002;
+  localparam logic [15:0] REG_SPACING = 16'h4003;
+  localparam logic [15:0] REG_LANE = 16'h4010;
+  localparam logic [15:0] REG_UNUSED = 16'h4080;
+
+  // DUT PORTS
+  logic core_clk;
+  logic core_rst_n;
+  logic ring_clk;
+  logic ring_rst_n;
+  logic scan_clk;
+  logic scan_en;
+  logic test_mode;
+  logic [79:0] scan_in;
+  logic [79:0] scan_out;
+  logic rx_clk [LANES];
+  logic rx_rst_n [LANES];
+  logic [127:0] rx_data [LANES];
+  logic tx_clk [LANES];
+  logic tx_rst_n [LANES];
+  logic [127:0] tx_data [LANES];
+  logic [543:0] h2c_in;
+  logic [543:0] h2c_out;
+  logic ring_in_valid;
+  logic ring_in_write;
+  logic ring_in_ack;
+  logic [15:0] ring_in_addr;
+  logic [31:0] ring_in_data;
+  logic ring_out_valid;
+  logic ring_out_write;
+  logic ring_out_ack;
+  logic [15:0] ring_out_addr;
+  logic [31:0] ring_out_data;
+
+  rsfec_top dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .rx0_clk       (rx_clk[0]),
+    .rx1_clk       (rx_clk[1]),
+    .rx2_clk       (rx_clk[2]),
+    .rx3_clk       (rx_clk[3]),
+    .rx0_rst_n     (rx_rst_n[0]),
+    .rx1_rst_n     (rx_rst_n[1]),
+    .rx2_rst_n     (rx_rst_n[2]),
+    .rx3_rst_n     (rx_rst_n[3]),
+    .rx0_data      (rx_data[0]),
+    .rx1_data      (rx_data[1]),
+    .rx2_data      (rx_data[2]),
+    .rx3_data      (rx_data[3]),
+    .tx0_clk       (tx_clk[0]),
+    .tx1_clk       (tx_clk[1]),
+    .tx2_clk       (tx_clk[2]),
+    .tx3_clk       (tx_clk[3]),
+    .tx0_rst_n     (tx_rst_n[0]),
+    .tx1_rst_n     (tx_rst_n[1]),
+    .tx2_rst_n     (tx_rst_n[2]),
+    .tx3_rst_n     (tx_rst_n[3]),
+    .tx0_data      (tx_data[0]),
+    .tx1_data      (tx_data[1]),
+    .tx2_data      (tx_data[2]),
+    .tx3_data      (tx_data[3]),
+    .h2c_in        (h2c_in),
+    .h2c_out       (h2c_out),
+    .ring_clk      (ring_clk),
+    .ring_rst_n    (ring_rst_n),
+    .ring_in_valid (ring_in_valid),
+    .ring_in_write (ring_in_write),
+    .ring_in_ack   (ring_in_ack),
+    .ring_in_addr  (ring_in_addr),
+    .ring_in_data  (ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_write(ring_out_write),
+    .ring_out_ack  (ring_out_ack),
+    .ring_out_addr (ring_out_addr),
+    .ring_out_data (ring_out_data),
+    .scan_clk      (scan_clk),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // RUN SETTINGS
+  string test_name;
+  string case_set;
+  real core_period;
+  real rx_period;
+  real ppm;
+  bit finished;
+
+  // CASE DATA
+  logic [31:0] params [PARAM_WORDS];
+  logic [5455:0] codeword_file [MAX_CODEWORDS];
+  logic [63:0] patch_file [MAX_PATCHES];
+  logic [127:0] check_file [CHECK_WORDS];
+  logic [CW_BITS-1:0] rx_serial [LANES][MAX_CODEWORDS];
+  logic [CW_BITS-1:0] tx_serial [LANES][MAX_CODEWORDS];
+  logic [127:0] rx_words [LANES][MAX_RX_WORDS];
+  logic [7:0] info [LANES][MAX_CODEWORDS];
+  logic [1:0] lane_map [LANES][4];
+  int skew [LANES][4];
+  int spacing;
+  int codewords;
+  int end_break;
+  int mid_break;
+  int rx_reset_word;
+  int tx_reset_codeword;
+  int ring_reset_codeword;
+  int core_reset_codeword;
+  int rx_word_count;
+
+  // FAILURE
+  task automatic fail(input string reason);
+    if (!finished) begin
+      finished = 1;
+      $display("BENCH FAIL %s", reason);
+      $finish;
+    end
+  endtask
+
+  // CASE LOADING
+  task automatic require_file(input string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      fail($sformatf("case file %s cannot be opened", path));
+    end else begin
+      $fclose(handle);
+    end
+  endtask
+
+  // Each lane symbol j of the four FEC lanes fills serial bits 40j..40j+39, bit 4b+p from symbol bit b of lane map[p].
+  function automatic logic [CW_BITS-1:0] serialize(input logic [CW_BITS-1:0] bits, input int lane);
+    logic [CW_BITS-1:0] serial;
+    logic [9:0] symbols [4];
+    logic [39:0] chunk;
+    for (int j = 0; j < LANE_BITS / 10; j++) begin
+      for (int p = 0; p < 4; p++) symbols[p] = bits[10 * (4 * j + int'(lane_map[lane][p])) +: 10];
+      for (int b = 0; b < 10; b++) begin
+        for (int p = 0; p < 4; p++) chunk[4 * b + p] = symbols[p][b];
+      end
+      serial[40 * j +: 40] = chunk;
+    end
+    return serial;
+  endfunction
+
+  function automatic logic [127:0] serial_window(input int lane, input longint index);
+    int c;
+    int offset;
+    logic [255:0] pair;
+    if (index <= -128) return '0;
+    if (index < 0) return serial_window(lane, 0) << int'(-index);
+    c = int'(index / CW_BITS);
+    offset = int'(index % CW_BITS);
+    if (c >= codewords) return '0;
+    if (offset <= CW_BITS - 128) return rx_serial[lane][c][offset +: 128];
+    pair[127:0] = rx_serial[lane][c][CW_BITS-128 +: 128];
+    pair[255:128] = (c + 1 < codewords) ? rx_serial[lane][c + 1][127:0] : '0;
+    return pair[(offset - (CW_BITS - 128)) +: 128];
+  endfunction
+
+  // position p is the unskewed stream moved later by skew[p] position bits, that is 4*skew[p] serial bits
+  function automatic logic [127:0] receive_word(input int lane, input int word);
+    logic [127:0] value;
+    logic [127:0] mask;
+    value = '0;
+    for (int p = 0; p < 4; p++) begin
+      for (int j = 0; j < 128; j++) mask[j] = (j % 4 == p);
+      value |= serial_window(lane, 128 * longint'(word) - 4 * longint'(skew[lane][p])) & mask;
+    end
+    return value;
+  endfunction
+
+  logic [CW_BITS-1:0] received_cw [MAX_CODEWORDS];
+  logic [CW_BITS-1:0] expected_cw [MAX_CODEWORDS];
+
+  task automatic load_cases();
+    string prefix;
+    int count;
+    int patch_codeword;
+    int patch_symbol;
+
+    prefix = {"tests/cases/bench/", case_set};
+    require_file({prefix, "_params.hex"});
+    for (int i = 0; i < PARAM_WORDS; i++) params[i] = '0;
+    $readmemh({prefix, "_params.hex"}, params);
+    if (params[0] !== 32'd1) fail("case parameters not read");
+    spacing = int'(params[1]);
+    codewords = int'(params[2]);
+    end_break = int'(params[3]);
+    mid_break = int'(params[4]);
+    rx_reset_word = int'(params[40]);
+    tx_reset_codeword = int'(params[41]);
+    ring_reset_codeword = int'(params[42]);
+    core_reset_codeword = int'(params[43]);
+    if (codewords > MAX_CODEWORDS || spacing < 2 || spacing % 2 != 0) fail("case parameters out of range");
+    rx_word_count = codewords * LANE_BITS / 32 + 64;
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int p = 0; p < 4; p++) begin
+        lane_map[lane][p] = params[8 + lane][2 * p +: 2];
+        skew[lane][p] = int'(params[16 + 4 * lane + p]);
+      end
+
+      require_file($sformatf("%s_lane%0d_codewords.hex", prefix, lane));
+      for (int c = 0; c < MAX_CODEWORDS; c++) codeword_file[c] = '0;
+      $readmemh($sformatf("%s_lane%0d_codewords.hex", prefix, lane), codeword_file);
+      require_file($sformatf("%s_lane%0d_patches.hex", prefix, lane));
+      for (int i = 0; i < MAX_PATCHES; i++) patch_file[i] = '0;
+      $readmemh($sformatf("%s_lane%0d_patches.hex", prefix, lane), patch_file);
+      count = int'(params[32 + lane]);
+      if (count >= MAX_PATCHES || patch_file[count] !== 64'd0 || (count > 0 && patch_file[count - 1][63:60] == 4'd0)) begin
+        fail($sformatf("patch file of lane %0d not read completely", lane));
+      end
+      if (codeword_file[codewords - 1][CW_BITS-1:0] == '0) fail($sformatf("codeword file of lane %0d is short", lane));
+
+      // received and expected codewords
+      for (int c = 0; c < codewords; c++) begin
+        info[lane][c] = codeword_file[c][CW_BITS +: 8];
+        received_cw[c] = codeword_file[c][CW_BITS-1:0];
+      end
+      for (int i = 0; i < count; i++) begin
+        patch_codeword = int'(patch_file[i][59:40]);
+        patch_symbol = int'(patch_file[i][39:24]);
+        if (patch_file[i][63:60] == 4'd1) received_cw[patch_codeword][10 * patch_symbol +: 10] ^= patch_file[i][9:0];
+      end
+      for (int c = 0; c < codewords; c++) expected_cw[c] = received_cw[c];
+      for (int i = 0; i < count; i++) begin
+        patch_codeword = int'(patch_file[i][59:40]);
+        patch_symbol = int'(patch_file[i][39:24]);
+        if (patch_file[i][63:60] == 4'd2) expected_cw[patch_codeword][10 * patch_symbol +: 10] ^= patch_file[i][9:0];
+      end
+      for (int c = 0; c < codewords; c++) begin
+        rx_serial[lane][c] = serialize(received_cw[c], lane);
+        tx_serial[lane][c] = serialize(expected_cw[c], lane);
+      end
+
+      // receive words with skew
+      for (int w = 0; w < MAX_RX_WORDS; w++) rx_words[lane][w] = (w < rx_word_count) ? receive_word(lane, w) : '0;
+
+      // serialization against the model
+      require_file($sformatf("%s_lane%0d_rx.hex", prefix, lane));
+      for (int i = 0; i < CHECK_WORDS; i++) check_file[i] = 'x;
+      $readmemh($sformatf("%s_lane%0d_rx.hex", prefix, lane), check_file);
+      for (int i = 0; i < CHECK_WORDS; i++) begin
+        if (check_file[i] !== rx_words[lane][i]) fail($sformatf("rx word %0d of lane %0d differs from the model", i, lane));
+      end
+      require_file($sformatf("%s_lane%0d_tx.hex", prefix, lane));
+      for (int i = 0; i < CHECK_WORDS; i++) check_file[i] = 'x;
+      $readmemh($sformatf("%s_lane%0d_tx.hex", prefix, lane), check_file);
+      for (int i = 0; i < CHECK_WORDS; i++) begin
+        if (check_file[i] !== expected_word(lane, longint'(128 * i))) begin
+          fail($sformatf("tx word %0d of lane %0d differs from the model", i, lane));
+        end
+      end
+    end
+  endtask
+
+  // EXPECTED STREAMS
+  function automatic logic [127:0] expected_word(input int lane, input longint index);
+    int c;
+    int offset;
+    logic [255:0] pair;
+    c = int'(index / CW_BITS);
+    offset = int'(index % CW_BITS);
+    if (c >= codewords) begin
+      return '0;
+    end
+    if (offset <= CW_BITS - 128) begin
+      return tx_serial[lane][c][offset +: 128];
+    end
+    pair[127:0] = tx_serial[lane][c][CW_BITS-128 +: 128];
+    pair[255:128] = (c + 1 < codewords) ? tx_serial[lane][c + 1][127:0] : '0;
+    return pair[(offset - (CW_BITS - 128)) +: 128];
+  endfunction
+
+  function automatic logic raw_bit(input int lane, input longint index);
+    return rx_words[lane][int'(index / 128)][int'(index % 128)];
+  endfunction
+
+  function automatic string bit_name(input int lane, input longint index);
+    int offset;
+    int m;
+    int p;
+    int symbol;
+    offset = int'(index % CW_BITS);
+    m = offset / 4;
+    p = offset % 4;
+    symbol = 4 * (m / 10) + int'(lane_map[lane][p]);
+    return $sformatf("codeword %0d bit %0d (position %0d, FEC lane %0d bit %0d, symbol %0d bit %0d)",
+                     index / CW_BITS, offset, p, lane_map[lane][p], m, symbol, m % 10);
+  endfunction
+
+  // CLOCKS
+  real rx_edge [LANES];
+  real tx_edge [LANES];
+  real rx_next_rise [LANES];
+  real tx_last_rise [LANES];
+  real core_edge;
+  real ring_edge;
+
+  initial begin
+    core_clk = 1'b0;
+    core_edge = 0.0;
+    wait (core_period > 0.0);
+    forever begin
+      #(core_edge + 1.0 - $realtime);
+      core_clk = 1'b1;
+      #(core_edge + 1.0 + core_period / 2.0 - $realtime);
+      core_clk = 1'b0;
+      core_edge += core_period;
+    end
+  end
+
+  initial begin
+    ring_clk = 1'b0;
+    ring_edge = 0.0;
+    forever begin
+      #(ring_edge + 3.3 - $realtime);
+      ring_clk = 1'b1;
+      #(ring_edge + 3.3 + RING_PERIOD_NS / 2.0 - $realtime);
+      ring_clk = 1'b0;
+      ring_edge += RING_PERIOD_NS;
+    end
+  end
+
+  for (genvar l = 0; l < LANES; l++) begin : g_clocks
+    initial begin
+      real start;
+      rx_clk[l] = 1'b0;
+      rx_edge[l] = 0.0;
+      wait (rx_period > 0.0);
+      start = 1.1 + 0.23 * l;
+      forever begin
+        #(start + rx_edge[l] - $realtime);
+        rx_clk[l] = 1'b1;
+        #(start + rx_edge[l] + rx_period / 2.0 - $realtime);
+        rx_next_rise[l] = start + rx_edge[l] + rx_period;
+        rx_clk[l] = 1'b0;
+        rx_edge[l] += rx_period;
+      end
+    end
+
+    // frequency-locked to the receive clock, with its own phase
+    initial begin
+      real start;
+      tx_clk[l] = 1'b0;
+      tx_edge[l] = 0.0;
+      wait (rx_period > 0.0);
+      start = 1.1 + 0.23 * l + rx_period * (0.17 + 0.21 * l);
+      forever begin
+        #(start + tx_edge[l] - $realtime);
+        tx_last_rise[l] = $realtime;
+        tx_clk[l] = 1'b1;
+        #(start + tx_edge[l] + rx_period / 2.0 - $realtime);
+        tx_clk[l] = 1'b0;
+        tx_edge[l] += rx_period;
+      end
+    end
+  end
+
+  // RESET PORTS
+  // A domain is in reset for the edges from the third after its port falls to the second after it rises.
+  int core_fall_edges;
+  int core_rise_edges;
+  int core_reset_request;
+  int ring_fall_edges;
+  int ring_rise_edges;
+  int ring_reset_request;
+  int rx_fall_edges [LANES];
+  int rx_rise_edges [LANES];
+  int rx_reset_request [LANES];
+  int rx_reset_at_word [LANES];
+  int tx_fall_edges [LANES];
+  int tx_rise_edges [LANES];
+  int tx_reset_request [LANES];
+
+  function automatic bit next_edge_in_reset(input logic port, input int fall_edges, input int rise_edges);
+    return port ? (rise_edges < 2) : (fall_edges >= 2);
+  endfunction
+
+  function automatic bit last_edge_in_reset(input logic port, input int fall_edges, input int rise_edges);
+    return port ? (rise_edges <= 2) : (fall_edges >= 3);
+  endfunction
+
+  // h2c bus and core reset
+  logic [543:0] h2c_sent [2];
+  int h2c_cycles;
+  int h2c_checked;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n) begin
+      core_rise_edges <= core_rise_edges + 1;
+      core_fall_edges <= 0;
+    end else begin
+      core_fall_edges <= core_fall_edges + 1;
+      core_rise_edges <= 0;
+    end
+  end
+
+  always @(negedge core_clk) begin
+    if (h2c_cycles >= 2) begin
+      if (h2c_out !== h2c_sent[1]) fail($sformatf("h2c_out at %0.3f ns is not h2c_in of two core cycles earlier", $realtime));
+      h2c_checked++;
+    end
+    h2c_sent[1] = h2c_sent[0];
+    for (int i = 0; i < 17; i++) h2c_sent[0][32 * i +: 32] = $urandom;
+    h2c_in = h2c_sent[0];
+    h2c_cycles++;
+
+    if (core_reset_request > 0 && core_rst_n) begin
+      core_rst_n = 1'b0;
+    end else if (!core_rst_n && core_fall_edges >= core_reset_request + 2) begin
+      core_rst_n = 1'b1;
+      core_reset_request = 0;
+    end
+  end
+
+  // RECEIVE DRIVERS
+  int rx_index [LANES];
+  real rx_time [LANES][MAX_RX_WORDS];
+  int arm_word [LANES];
+  int arm_word_codeword [LANES];
+
+  for (genvar l = 0; l < LANES; l++) begin : g_receive
+    always @(posedge rx_clk[l]) begin
+      if (rx_rst_n[l]) begin
+        rx_rise_edges[l] <= rx_rise_edges[l] + 1;
+        rx_fall_edges[l] <= 0;
+      end else begin
+        rx_fall_edges[l] <= rx_fall_edges[l] + 1;
+        rx_rise_edges[l] <= 0;
+      end
+    end
+
+    always @(negedge rx_clk[l]) begin
+      if (rx_reset_request[l] > 0 && rx_rst_n[l] && rx_index[l] == rx_reset_at_word[l]) begin
+        rx_rst_n[l] = 1'b0;
+        reset_event(l, ARM_RESET, "rx reset");
+      end else if (!rx_rst_n[l] && rx_fall_edges[l] >= rx_reset_request[l] + 2 && rx_reset_request[l] > 0) begin
+        rx_rst_n[l] = 1'b1;
+        rx_reset_request[l] = 0;
+        hunt_from_now(l);
+      end
+
+      if (next_edge_in_reset(rx_rst_n[l], rx_fall_edges[l], rx_rise_edges[l])) begin
+        rx_data[l] = POISON;
+      end else begin
+        rx_data[l] = rx_words[l][rx_index[l]];
+        rx_time[l][rx_index[l]] = rx_next_rise[l];
+        if (rx_index[l] < MAX_RX_WORDS - 1) rx_index[l]++;
+        if (rx_index[l] == arm_word[l]) break_event(l, arm_word_codeword[l]);
+      end
+    end
+  end
+
+  // TRANSMIT MONITORS
+  int mode [LANES];
+  longint tx_total [LANES];
+  longint check_ptr [LANES];
+  logic [127:0] history [LANES][HISTORY_WORDS];
+  real history_time [LANES][HISTORY_WORDS];
+  longint last_zero_end [LANES];
+  longint last_zero_start [LANES];
+  longint earlier_zero_end [LANES];
+  longint search_floor [LANES];
+  longint candidate [LANES];
+  bit zeros_seen [LANES];
+  int arm_kind [LANES];
+  int arm_codeword [LANES];
+  bit tx_checks_on [LANES];
+  logic [CW_BITS-1:0] marker_header [LANES];
+  int one_run [LANES][4];
+  bit watch_active [LANES];
+  bit watch_found [LANES];
+  logic [127:0] watch_target [LANES];
+  int anchors [LANES];
+  int hunt_bound [LANES];
+  int epoch [LANES];
+  real latency [LANES][MAX_CODEWORDS];
+  int latency_epoch [LANES][MAX_CODEWORDS];
+  longint bits_checked [LANES];
+  real rate_first [LANES];
+  real rate_last [LANES];
+  longint rate_words [LANES];
+  bit rate_done [LANES];
+  int range_first [LANES][MAX_RANGES];
+  int range_last [LANES][MAX_RANGES];
+  int range_break [LANES][MAX_RANGES];
+  int ranges [LANES];
+  bit range_open [LANES];
+  bit ended [LANES];
+  real ended_time [LANES];
+  bit resumed [LANES];
+  int raw_regions [LANES];
+  int raw_jumps [LANES];
+  int deskewed_bits [LANES];
+  int repeats [LANES];
+  int raw_bits_checked [LANES];
+
+  for (genvar l = 0; l < LANES; l++) begin : g_transmit
+    always @(posedge tx_clk[l]) begin
+      if (tx_rst_n[l]) begin
+        tx_rise_edges[l] <= tx_rise_edges[l] + 1;
+        tx_fall_edges[l] <= 0;
+      end else begin
+        tx_fall_edges[l] <= tx_fall_edges[l] + 1;
+        tx_rise_edges[l] <= 0;
+      end
+    end
+
+    always @(negedge tx_clk[l]) begin
+      real launched;
+      launched = tx_last_rise[l];
+      if (tx_checks_on[l] && !finished) begin
+        // the output register is cleared from the fourth edge after the port falls until the reader resumes
+        if (!tx_rst_n[l] && tx_fall_edges[l] >= 4 || tx_rst_n[l] && tx_rise_edges[l] <= 3 && tx_fall_edges[l] >= 4) begin
+          if (tx_data[l] !== '0) fail($sformatf("lane %0d tx_data is %h during tx reset at %0.3f ns", l, tx_data[l], launched));
+        end
+        transmit_word(l, tx_data[l], launched);
+      end
+
+      if (tx_reset_request[l] > 0 && tx_rst_n[l]) begin
+        tx_rst_n[l] = 1'b0;
+        reset_event(l, ARM_TX_RESET, "tx reset");
+      end else if (!tx_rst_n[l] && tx_fall_edges[l] >= tx_reset_request[l] + 2 && tx_reset_request[l] > 0) begin
+        tx_rst_n[l] = 1'b1;
+        tx_reset_request[l] = 0;
+      end
+    end
+  end
+
+  task automatic transmit_word(input int lane, input logic [127:0] word, input real launched);
+    longint number;
+    number = tx_total[lane] / 128;
+    if (number > 0 && word !== '0 && word === history[lane][int'((number - 1) % HISTORY_WORDS)]) begin
+      repeats[lane]++;
+      if (repeats[lane] == 1) $display("lane %0d sends word %h twice at %0.3f ns", lane, word, launched);
+      if (repeats[lane] >= 4) fail($sformatf("lane %0d sends the same word %0d times in a row up to %0.3f ns; a paused reader must send zeros",
+                                             lane, repeats[lane] + 1, launched));
+    end else begin
+      repeats[lane] = 0;
+    end
+    history[lane][int'(number % HISTORY_WORDS)] = word;
+    history_time[lane][int'(number % HISTORY_WORDS)] = launched;
+    tx_total[lane] += 128;
+    scan_for_poison(lane, word, launched);
+    if (watch_active[lane] && !watch_found[lane]) scan_for_target(lane);
+    if (word === '0) begin
+      if (last_zero_end[lane] != tx_total[lane] - 128) begin
+        earlier_zero_end[lane] = last_zero_end[lane];
+        last_zero_start[lane] = tx_total[lane] - 128;
+      end
+      last_zero_end[lane] = tx_total[lane];
+      zeros_seen[lane] = 1'b1;
+    end
+    if (mode[lane] == LOCKED) begin
+      locked_word(lane, word, launched);
+    end else if (mode[lane] == RECOVER) begin
+      recover_word(lane, word, launched);
+    end else begin
+      search_word(lane);
+    end
+  endtask
+
+  // Poison words stand for everything presented while rx is in reset; 128 ones in a row on one
+  // position never occur in case data.
+  task automatic scan_for_poison(input int lane, input logic [127:0] word, input real launched);
+    for (int j = 0; j < 128; j++) begin
+      if (word[j] === 1'b1) begin
+        one_run[lane][j % 4]++;
+        if (one_run[lane][j % 4] >= 128) begin
+          fail($sformatf("lane %0d transmits words presented during rx reset (at %0.3f ns)", lane, launched));
+        end
+      end else begin
+        one_run[lane][j % 4] = 0;
+      end
+    end
+  endtask
+
+  task automatic scan_for_target(input int lane);
+    logic [255:0] window;
+    longint number;
+    number = tx_total[lane] / 128 - 1;
+    if (number < 1) return;
+    window = {history[lane][int'(number % HISTORY_WORDS)], history[lane][int'((number - 1) % HISTORY_WORDS)]};
+    for (int s = 0; s < 128; s++) begin
+      if (window[s +: 128] === watch_target[lane]) watch_found[lane] = 1'b1;
+    end
+  endtask
+
+  function automatic logic history_bit(input int lane, input longint index);
+    return history[lane][int'((index / 128) % HISTORY_WORDS)][int'(index % 128)];
+  endfunction
+
+  function automatic real history_launch(input int lane, input longint index);
+    return history_time[lane][int'((index / 128) % HISTORY_WORDS)];
+  endfunction
+
+  function automatic logic [CW_BITS-1:0] history_slice(input int lane, input longint start);
+    logic [44*128-1:0] gathered;
+    longint first;
+    first = start / 128;
+    for (int i = 0; i < 44; i++) gathered[128 * i +: 128] = history[lane][int'((first + i) % HISTORY_WORDS)];
+    gathered = gathered >> int'(start % 128);
+    return gathered[CW_BITS-1:0];
+  endfunction
+
+  function automatic bit armed(input int lane);
+    return arm_kind[lane] != ARM_NONE;
+  endfunction
+
+  // marker latency, receive port to transmit port, on the first marker bit of each position
+  task automatic record_latency(input int lane, input int c, input int p, input real launched);
+    longint position_bit;
+    int word;
+    real value;
+    position_bit = longint'(c) * LANE_BITS + longint'(skew[lane][p]);
+    word = int'(position_bit / 32);
+    value = launched - rx_time[lane][word];
+    if (p == 0 || value > latency[lane][c]) latency[lane][c] = value;
+    latency_epoch[lane][c] = epoch[lane];
+  endtask
+
+  task automatic note_bits(input int lane, input longint from, input real launched);
+    int c;
+    longint index;
+    for (int k = 0; k < 2; k++) begin
+      c = int'(from / CW_BITS) + k;
+      if (c < codewords && c % spacing == 0) begin
+        for (int p = 0; p < 4; p++) begin
+          index = longint'(c) * CW_BITS + p;
+          if (index >= from && index < from + 128) record_latency(lane, c, p, launched);
+        end
+      end
+    end
+  endtask
+
+  task automatic codeword_done(input int lane, input int c);
+    if (range_open[lane]) range_last[lane][ranges[lane] - 1] = c;
+    if (arm_kind[lane] == ARM_BREAK && c == arm_codeword[lane] + 1) begin
+      fail($sformatf("lane %0d still sends corrected codeword %0d after the third bad marker (codeword %0d)", lane, c, arm_codeword[lane]));
+    end
+  endtask
+
+  task automatic advance(input int lane, input real launched);
+    longint previous;
+    previous = check_ptr[lane];
+    if (!armed(lane)) note_bits(lane, previous, launched);
+    check_ptr[lane] += 128;
+    bits_checked[lane] += 128;
+    if (check_ptr[lane] / CW_BITS != previous / CW_BITS) codeword_done(lane, int'(check_ptr[lane] / CW_BITS) - 1);
+    if (!armed(lane) && !rate_done[lane]) begin
+      if (rate_words[lane] == 0) rate_first[lane] = launched;
+      rate_last[lane] = launched;
+      rate_words[lane]++;
+    end
+  endtask
+
+  task automatic locked_word(input int lane, input logic [127:0] word, input real launched);
+    logic [127:0] expected;
+    int wrong;
+    expected = expected_word(lane, check_ptr[lane]);
+    if (word === expected) begin
+      advance(lane, launched);
+      return;
+    end
+    wrong = 0;
+    while (wrong < 127 && word[wrong] === expected[wrong]) wrong++;
+    if (!armed(lane)) begin
+      $display("lane %0d tx word %h", lane, word);
+      $display("lane %0d expected %h", lane, expected);
+      fail($sformatf("lane %0d at %0.3f ns: first wrong bit is %s", lane, launched,
+                     bit_name(lane, check_ptr[lane] + longint'(wrong))));
+      return;
+    end
+    if (rate_words[lane] > 0) rate_done[lane] = 1'b1;
+    mode[lane] = RECOVER;
+    zeros_seen[lane] = (word === '0);
+    $display("lane %0d leaves the corrected stream at %0.3f ns, %s", lane, launched,
+             bit_name(lane, check_ptr[lane] + longint'(wrong)));
+    recover_word(lane, word, launched);
+  endtask
+
+  // After a pause of zero words the stream may continue further on, with whole tx words skipped.
+  task automatic recover_word(input int lane, input logic [127:0] word, input real launched);
+    longint previous;
+    if (word === '0) return;
+    if (zeros_seen[lane]) begin
+      for (int k = 0; k <= RECOVER_WORDS; k++) begin
+        if (expected_word(lane, check_ptr[lane] + 128 * k) === word) begin
+          previous = check_ptr[lane];
+          check_ptr[lane] += 128 * k;
+          for (longint c = previous / CW_BITS; c < check_ptr[lane] / CW_BITS; c++) codeword_done(lane, int'(c));
+          mode[lane] = LOCKED;
+          $display("lane %0d resumes the corrected stream at %0.3f ns after %0d skipped words", lane, launched, k);
+          if (arm_kind[lane] == ARM_TX_RESET) begin
+            arm_kind[lane] = ARM_NONE;
+            resumed[lane] = 1'b1;
+            lock_settled(lane);
+          end
+          advance(lane, launched);
+          return;
+        end
+      end
+    end
+    if (arm_kind[lane] == ARM_TX_RESET) begin
+      fail($sformatf("lane %0d at %0.3f ns: the stream after tx reset does not continue the corrected stream (near %s)",
+                     lane, launched, bit_name(lane, check_ptr[lane])));
+      return;
+    end
+    range_open[lane] = 1'b0;
+    mode[lane] = SEARCH;
+    candidate[lane] = -1;
+    search_floor[lane] = tx_total[lane] - 128;
+    if (arm_kind[lane] == ARM_BREAK && arm_codeword[lane] == end_break) begin
+      ended[lane] = 1'b1;
+      ended_time[lane] = launched;
+    end
+  endtask
+
+  task automatic search_word(input int lane);
+    logic [383:0] window;
+    longint number;
+    longint base;
+    logic [CW_BITS-1:0] block;
+    number = tx_total[lane] / 128 - 1;
+    if (candidate[lane] < 0 && number >= 2) begin
+      window = {history[lane][int'(number % HISTORY_WORDS)], history[lane][int'((number - 1) % HISTORY_WORDS)],
+                history[lane][int'((number - 2) % HISTORY_WORDS)]};
+      base = tx_total[lane] - 384;
+      for (int s = 1; s <= 128; s++) begin
+        if (candidate[lane] < 0 && window[s +: 32] === marker_header[lane][31:0]) begin
+          if (window[s +: 256] === marker_header[lane][255:0] && base + s >= search_floor[lane]) candidate[lane] = base + s;
+        end
+      end
+    end
+    if (candidate[lane] >= 0 && tx_total[lane] >= candidate[lane] + CW_BITS) begin
+      block = history_slice(lane, candidate[lane]);
+      for (int c = 0; c < codewords; c += spacing) begin
+        if (mode[lane] == SEARCH && block === tx_serial[lane][c]) anchor(lane, c);
+      end
+      candidate[lane] = -1;
+    end
+  endtask
+
+  task automatic anchor(input int lane, input int c);
+    longint start;
+    longint lowest_bit;
+    longint leftover;
+    int first;
+    logic [127:0] expected;
+    logic [127:0] seen;
+
+    if (ended[lane]) fail($sformatf("lane %0d locks again after the closing marker break", lane));
+    start = candidate[lane];
+    first = c;
+    lowest_bit = search_floor[lane];
+    if (lowest_bit < tx_total[lane] - HISTORY_BITS + 256) lowest_bit = tx_total[lane] - HISTORY_BITS + 256;
+    while (first > 0 && start - CW_BITS >= lowest_bit && history_slice(lane, start - CW_BITS) === tx_serial[lane][first - 1]) begin
+      start -= CW_BITS;
+      first--;
+    end
+    anchors[lane]++;
+    arm_kind[lane] = ARM_NONE;
+    $display("lane %0d locked stream found at %0.3f ns: codewords %0d to %0d already exact, first marker check at codeword %0d",
+             lane, history_launch(lane, start), first, c, c);
+    if (first > hunt_bound[lane]) begin
+      fail($sformatf("lane %0d: first corrected codeword %0d comes later than codeword %0d", lane, first, hunt_bound[lane]));
+    end
+
+    // latency of markers already passed
+    for (int k = first; k <= c; k++) begin
+      if (k % spacing == 0) begin
+        for (int p = 0; p < 4; p++) record_latency(lane, k, p, history_launch(lane, start + longint'(k - first) * CW_BITS + p));
+      end
+    end
+    bits_checked[lane] += longint'(c - first + 1) * CW_BITS;
+
+    if (ranges[lane] >= MAX_RANGES) fail("too many locked ranges");
+    range_first[lane][ranges[lane]] = first;
+    range_last[lane][ranges[lane]] = c;
+    range_break[lane][ranges[lane]] = -1;
+    ranges[lane]++;
+    range_open[lane] = 1'b1;
+
+    check_raw(lane, start);
+
+    mode[lane] = LOCKED;
+    lock_settled(lane);
+    check_ptr[lane] = longint'(c + 1) * CW_BITS;
+    leftover = tx_total[lane] - (candidate[lane] + CW_BITS);
+    if (leftover > 0) begin
+      expected = expected_word(lane, check_ptr[lane]);
+      for (int j = 0; j < 128; j++) seen[j] = (j < leftover) ? history_bit(lane, candidate[lane] + CW_BITS + j) : expected[j];
+      if (seen !== expected) fail($sformatf("lane %0d: bits after the first checked marker codeword are wrong", lane));
+      check_ptr[lane] += leftover;
+    end
+  endtask
+
+  // Before lock the words pass unchanged. The tx reader pauses when lock is gained, so every tx word
+  // between the pause before that one and the lock pause must be a piece of the rx stream. After the
+  // lock pause and ahead of the first corrected codeword, words framed after lock was declared may
+  // also be the deskewed, uncorrected stream. A restart may drop whole words, so each word is looked
+  // up on its own, first right after the previous one.
+  task automatic check_raw(input int lane, input longint stop);
+    if (last_zero_start[lane] > earlier_zero_end[lane]) check_pieces(lane, earlier_zero_end[lane], last_zero_start[lane], 1'b0);
+    check_pieces(lane, last_zero_end[lane], stop, 1'b1);
+    raw_regions[lane]++;
+  endtask
+
+  task automatic check_pieces(input int lane, input longint from, input longint stop, input bit after_lock);
+    longint begin_bit;
+    longint piece;
+    longint width;
+    longint guess;
+    longint offset;
+    longint sent;
+    bit found;
+    begin_bit = from;
+    if (begin_bit < tx_total[lane] - HISTORY_BITS + 256) begin_bit = ((tx_total[lane] - HISTORY_BITS + 383) / 128) * 128;
+    if (begin_bit < search_floor[lane]) begin_bit = ((search_floor[lane] + 127) / 128) * 128;
+    sent = longint'(rx_index[lane]) * 128;
+    guess = -1;
+    for (piece = begin_bit; piece < stop; piece += width) begin
+      width = (stop - piece < 128) ? stop - piece : 128;
+      if (width < 32) break;
+      found = 1'b0;
+      if (guess >= 0 && raw_match(lane, piece, guess, width)) begin
+        found = 1'b1;
+        offset = guess;
+      end
+      for (offset = sent - width; !found && offset >= 0 && offset > sent - 128 * RAW_SEARCH_WORDS; offset--) begin
+        if (raw_match(lane, piece, offset, width)) begin
+          found = 1'b1;
+          break;
+        end
+      end
+      if (!found && after_lock) begin
+        found = deskewed_match(lane, piece, width);
+        if (found) deskewed_bits[lane] += int'(width);
+      end
+      if (!found) begin
+        $display("lane %0d tx word %h", lane, history[lane][int'((piece / 128) % HISTORY_WORDS)]);
+        if (after_lock) begin
+          fail($sformatf("lane %0d at %0.3f ns: a word sent after the lock pause is neither the rx stream nor the deskewed stream",
+                         lane, history_launch(lane, piece)));
+        end else begin
+          fail($sformatf("lane %0d at %0.3f ns: a word sent before lock is not part of the rx stream", lane, history_launch(lane, piece)));
+        end
+        return;
+      end
+      if (guess >= 0 && offset != guess) raw_jumps[lane]++;
+      guess = offset + width;
+      raw_bits_checked[lane] += int'(width);
+    end
+  endtask
+
+  // the received codewords with the lane map and without skew, near the codewords being received
+  function automatic bit deskewed_match(input int lane, input longint tx_bit, input longint width);
+    int last;
+    bit same;
+    last = rx_index[lane] * 32 / LANE_BITS;
+    for (int c = (last > 10) ? last - 10 : 0; c <= last && c < codewords; c++) begin
+      for (int t = 0; t + width <= CW_BITS; t++) begin
+        same = 1'b1;
+        for (int j = 0; j < width && same; j++) begin
+          if (history_bit(lane, tx_bit + j) !== rx_serial[lane][c][t + j]) same = 1'b0;
+        end
+        if (same) return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit raw_match(input int lane, input longint tx_bit, input longint rx_bit, input longint width);
+    for (longint j = 0; j < width; j++) begin
+      if (history_bit(lane, tx_bit + j) !== raw_bit(lane, rx_bit + j)) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // DISRUPTIONS AND SNAPSHOT STATE
+  logic [7:0] allow_now [LANES];
+  logic [7:0] allow_since [LANES];
+  int settle [LANES];
+  bit lock_expected [LANES];
+  bit lock_window [LANES];
+  bit lock_lost_seen [LANES];
+  bit count_exact [LANES];
+  longint sums [LANES][4];
+  int disruptions [LANES];
+  int disruption_epoch [LANES][4];
+
+  task automatic lock_settled(input int lane);
+    settle[lane] = 2;
+  endtask
+
+  task automatic disrupt(input int lane, input int kind, input logic [7:0] allow, input bit restart);
+    if (restart && disruptions[lane] < 4) begin
+      disruption_epoch[lane][disruptions[lane]] = epoch[lane];
+      disruptions[lane]++;
+    end
+    epoch[lane]++;
+    arm_kind[lane] = kind;
+    allow_now[lane] |= allow;
+    allow_since[lane] |= allow;
+    lock_expected[lane] = 1'b0;
+    lock_window[lane] = 1'b0;
+    settle[lane] = -1;
+  endtask
+
+  task automatic reset_event(input int lane, input int kind, input string what);
+    $display("%s of lane %0d asserted at %0.3f ns, rx codeword %0d", what, lane, $realtime, rx_index[0] * 32 / LANE_BITS);
+    disrupt(lane, kind, ALLOW_LANE_RESET, 1'b1);
+  endtask
+
+  task automatic break_event(input int lane, input int b3);
+    disrupt(lane, ARM_BREAK, ALLOW_BREAK, b3 != end_break);
+    arm_codeword[lane] = b3;
+    if (b3 != end_break) hunt_bound[lane] = b3 + 2 * spacing + 2;
+    if (range_open[lane]) range_break[lane][ranges[lane] - 1] = b3;
+  endtask
+
+  task automatic hunt_from_now(input int lane);
+    hunt_bound[lane] = rx_index[lane] * 32 / LANE_BITS + 2 * spacing + 2;
+  endtask
+
+  // arm a planned marker break when the rx word that starts its third bad marker is presented
+  task automatic plan_break(input int lane, input int b3);
+    int least;
+    least = skew[lane][0];
+    for (int p = 1; p < 4; p++) if (skew[lane][p] < least) least = skew[lane][p];
+    arm_word[lane] = (b3 * LANE_BITS + least) / 32;
+    arm_word_codeword[lane] = b3;
+  endtask
+
+  // RING
+  typedef struct packed {
+    logic valid;
+    logic write;
+    logic ack;
+    logic [15:0] addr;
+    logic [31:0] data;
+  } frame_t;
+
+  frame_t ring_queue [$];
+  frame_t ring_responses [$];
+  frame_t ring_last;
+  bit ring_last_drop;
+  bit ring_checks_on;
+  int ring_frames;
+  int ring_dropped;
+
+  always @(posedge ring_clk) begin
+    if (ring_rst_n) begin
+      ring_rise_edges <= ring_rise_edges + 1;
+      ring_fall_edges <= 0;
+    end else begin
+      ring_fall_edges <= ring_fall_edges + 1;
+      ring_rise_edges <= 0;
+    end
+  end
+
+  always @(negedge ring_clk) begin
+    frame_t next;
+    if (ring_checks_on && !finished) check_ring_out();
+
+    if (ring_reset_request > 0 && ring_rst_n) begin
+      ring_rst_n = 1'b0;
+    end else if (!ring_rst_n && ring_fall_edges >= ring_reset_request + 2 && ring_reset_request > 0) begin
+      ring_rst_n = 1'b1;
+      ring_reset_request = 0;
+    end
+
+    next = '0;
+    if (ring_queue.size() > 0) next = ring_queue.pop_front();
+    ring_in_valid = next.valid;
+    ring_in_write = next.write;
+    ring_in_ack = next.ack;
+    ring_in_addr = next.addr;
+    ring_in_data = next.data;
+    ring_last = next;
+    ring_last_drop = next_edge_in_reset(ring_rst_n, ring_fall_edges, ring_rise_edges);
+  end
+
+  task automatic check_ring_out();
+    frame_t seen;
+    frame_t expected;
+    seen = {ring_out_valid, ring_out_write, ring_out_ack, ring_out_addr, ring_out_data};
+    if (!ring_last.valid || ring_last_drop) begin
+      if (ring_out_valid !== 1'b0) begin
+        fail($sformatf("ring_out_valid is %b at %0.3f ns for a frame %s", ring_out_valid, $realtime,
+                       ring_last.valid ? "presented during ring reset" : "that was not valid"));
+      end
+      if (ring_last.valid) ring_dropped++;
+      return;
+    end
+    expected = ring_last;
+    if (!ring_last.ack && ring_last.addr[15:8] == 8'h40) begin
+      // read data is checked by the access that asked for it
+      expected.ack = 1'b1;
+      expected.data = seen.data;
+    end
+    if (seen !== expected) begin
+      fail($sformatf("ring frame %h came out as %h at %0.3f ns", ring_last, seen, $realtime));
+    end
+    ring_frames++;
+    ring_responses.push_back(seen);
+  endtask
+
+  task automatic ring_burst(input int count, input frame_t frames [24], output logic [31:0] data [24]);
+    int waited;
+    ring_responses.delete();
+    for (int i = 0; i < count; i++) ring_queue.push_back(frames[i]);
+    waited = 0;
+    while (ring_responses.size() < count && !finished) begin
+      @(negedge ring_clk);
+      waited++;
+      if (waited > count + 20) fail($sformatf("ring answered %0d of %0d frames", ring_responses.size(), count));
+    end
+    for (int i = 0; i < count; i++) data[i] = ring_responses[i].data;
+  endtask
+
+  task automatic ring_read(input logic [15:0] addr, output logic [31:0] value);
+    frame_t frames [24];
+    logic [31:0] data [24];
+    frames[0] = {1'b1, 1'b0, 1'b0, addr, 32'h0};
+    ring_burst(1, frames, data);
+    value = data[0];
+  endtask
+
+  task automatic ring_write(input logic [15:0] addr, input logic [31:0] value);
+    frame_t frames [24];
+    logic [31:0] data [24];
+    frames[0] = {1'b1, 1'b1, 1'b0, addr, value};
+    ring_burst(1, frames, data);
+  endtask
+
+  task automatic expect_read(input logic [15:0] addr, input logic [31:0] value, input string what);
+    logic [31:0] seen;
+    ring_read(addr, seen);
+    if (seen !== value) fail($sformatf("%s reads %h, expected %h", what, seen, value));
+  endtask
+
+  task automatic wait_not_busy(input int bit_index, input string what);
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      ring_read(REG_STATUS, status);
+      polls++;
+      if (polls > 100) fail($sformatf("%s stays busy", what));
+    end while (status[bit_index] !== 1'b0 && !finished);
+  endtask
+
+  // SNAPSHOTS
+  bit snap_enable;
+  bit snap_idle;
+  int snapshots;
+
+  task automatic snapshot();
+    frame_t frames [24];
+    logic [31:0] data [24];
+    logic [31:0] status;
+    for (int lane = 0; lane < LANES; lane++) lock_window[lane] = lock_expected[lane];
+    ring_write(REG_CONTROL, 32'h1);
+    wait_not_busy(0, "snapshot");
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int r = 0; r < 5; r++) frames[5 * lane + r] = {1'b1, 1'b0, 1'b0, REG_LANE + 16'(8 * lane + r), 32'h0};
+    end
+    ring_burst(20, frames, data);
+    snapshots++;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int r = 0; r < 4; r++) sums[lane][r] += longint'(data[5 * lane + r]);
+      status = data[5 * lane + 4];
+      if (status[31:12] !== '0 || status[11:9] !== 3'b000) begin
+        fail($sformatf("lane %0d status register %h reports a delay-line fault", lane, status));
+      end
+      if ((status[8:1] & ~allow_since[lane]) !== 8'h00) begin
+        fail($sformatf("lane %0d status %h at %0.3f ns: fault bits %b not caused by this run", lane, status, $realtime,
+                       status[8:1] & ~allow_since[lane]));
+      end
+      if (status[5]) lock_lost_seen[lane] = 1'b1;
+      if (lock_window[lane] && lock_expected[lane] && status[0] !== 1'b1) begin
+        fail($sformatf("lane %0d status %h at %0.3f ns: locked bit clear in steady traffic", lane, status, $realtime));
+      end
+      if (settle[lane] > 0) begin
+        settle[lane]--;
+        if (settle[lane] == 0) begin
+          allow_now[lane] = 8'h00;
+          lock_expected[lane] = 1'b1;
+        end
+      end
+      allow_since[lane] = allow_now[lane];
+    end
+  endtask
+
+  initial begin
+    snap_idle = 1'b1;
+    forever begin
+      wait (snap_enable && !finished);
+      snap_idle = 1'b0;
+      while (snap_enable && !finished) snapshot();
+      snap_idle = 1'b1;
+    end
+  end
+
+  task automatic pause_snapshots();
+    snap_enable = 1'b0;
+    wait (snap_idle);
+  endtask
+
+  // REGISTER CHECKS
+  task automatic check_registers();
+    frame_t frames [24];
+    logic [31:0] data [24];
+    expect_read(REG_ID, ID_VALUE, "ID");
+    ring_write(REG_ID, 32'h0);
+    expect_read(REG_ID, ID_VALUE, "ID after a write");
+    expect_read(REG_SPACING, 32'(spacing), "SPACING");
+    expect_read(REG_UNUSED, 32'h0, "unused address");
+    ring_write(REG_UNUSED, 32'hFFFF_FFFF);
+    expect_read(REG_UNUSED, 32'h0, "unused address after a write");
+
+    // frames for other nodes and frames already served pass unchanged
+    frames[0] = {1'b1, 1'b0, 1'b0, 16'h3F00, 32'h1234_5678};
+    frames[1] = {1'b1, 1'b1, 1'b0, 16'h4103, 32'h0000_0002};
+    frames[2] = {1'b1, 1'b0, 1'b1, REG_ID, 32'hCAFE_F00D};
+    frames[3] = {1'b1, 1'b1, 1'b1, REG_SPACING, 32'h0000_0006};
+    frames[4] = {1'b1, 1'b0, 1'b0, REG_SPACING, 32'h0};
+    ring_burst(5, frames, data);
+    if (data[4] !== 32'(spacing)) fail("SPACING changed by a frame that was not served");
+  endtask
+
+  // END OF RUN
+  function automatic bit range_sums(input int lane, input int combination, output longint totals [4]);
+    int code;
+    int first;
+    int last;
+    int x;
+    int y;
+    totals = '{default: 0};
+    code = combination;
+    for (int r = 0; r < ranges[lane]; r++) begin
+      x = code % 2;
+      code /= 2;
+      y = code % 3;
+      code /= 3;
+      first = range_first[lane][r] - x;
+      last = range_last[lane][r] + y;
+      if (first < 0 || last >= codewords) return 1'b0;
+      if (range_break[lane][r] >= 0 && last != range_break[lane][r] && last != range_break[lane][r] - 1) return 1'b0;
+      for (int c = first; c <= last; c++) begin
+        totals[0]++;
+        if (!info[lane][c][1] && info[lane][c][5:2] != 4'd0) totals[1]++;
+        if (info[lane][c][1]) totals[2]++;
+        totals[3] += longint'(info[lane][c][5:2]);
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic check_counts(input int lane);
+    longint totals [4];
+    int combinations;
+    bit matched;
+    combinations = 1;
+    for (int r = 0; r < ranges[lane]; r++) combinations *= 6;
+    matched = 1'b0;
+    for (int k = 0; k < combinations && !matched; k++) begin
+      if (range_sums(lane, k, totals) && totals[0] == sums[lane][0] && totals[1] == sums[lane][1]
+          && totals[2] == sums[lane][2] && totals[3] == sums[lane][3]) begin
+        matched = 1'b1;
+        $display("lane %0d counters: %0d codewords, %0d corrected, %0d uncorrectable, %0d symbols (range ends %0d)",
+                 lane, totals[0], totals[1], totals[2], totals[3], k);
+      end
+    end
+    if (!matched) begin
+      void'(range_sums(lane, 0, totals));
+      fail($sformatf("lane %0d counters add up to %0d/%0d/%0d/%0d over %0d snapshots, the codewords seen give %0d/%0d/%0d/%0d",
+                     lane, sums[lane][0], sums[lane][1], sums[lane][2], sums[lane][3], snapshots,
+                     totals[0], totals[1], totals[2], totals[3]));
+    end
+  endtask
+
+  task automatic check_recentring(input int lane);
+    real low;
+    real high;
+    real value;
+    int from;
+    for (int d = 0; d < disruptions[lane] && d < 4; d++) begin
+      from = disruption_epoch[lane][d];
+      low = 1.0e9;
+      high = -1.0e9;
+      for (int c = 0; c < codewords; c += spacing) begin
+        if (latency[lane][c] > 0.0 && latency_epoch[lane][c] == from) begin
+          if (latency[lane][c] < low) low = latency[lane][c];
+          if (latency[lane][c] > high) high = latency[lane][c];
+        end
+      end
+      if (high < 0.0) fail($sformatf("lane %0d: no marker latency before restart %0d", lane, d));
+      value = -1.0;
+      for (int c = 0; c < codewords; c += spacing) begin
+        if (latency[lane][c] > 0.0 && latency_epoch[lane][c] > from
+            && (d + 1 >= disruptions[lane] || latency_epoch[lane][c] <= disruption_epoch[lane][d + 1])) begin
+          value = latency[lane][c];
+          if (value < low - rx_period || value > high + rx_period) begin
+            fail($sformatf("lane %0d: marker latency %0.3f ns after restart %0d is outside %0.3f..%0.3f ns before it",
+                           lane, value, d, low, high));
+          end
+        end
+      end
+      if (value < 0.0) fail($sformatf("lane %0d: no marker latency after restart %0d", lane, d));
+      $display("lane %0d restart %0d: marker latency %0.3f..%0.3f ns before, %0.3f ns after", lane, d, low, high, value);
+    end
+  endtask
+
+  task automatic finish_run();
+    real worst_latency;
+    real rate;
+    real lowest_rate;
+    logic [31:0] status;
+
+    pause_snapshots();
+    #500.0;
+    snapshot();
+    wait_not_busy(1, "configuration");
+    ring_read(REG_STATUS, status);
+    if (status !== 32'h0) fail($sformatf("STATUS reads %h at the end", status));
+
+    worst_latency = 0.0;
+    lowest_rate = 1.0e9;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!ended[lane]) fail($sformatf("lane %0d did not lose lock at the closing marker break", lane));
+      if (!lock_lost_seen[lane]) fail($sformatf("lane %0d never reported lock lost", lane));
+      if (count_exact[lane]) check_counts(lane);
+      else $display("lane %0d counters: %0d codewords (not compared, rx reset)", lane, sums[lane][0]);
+      check_recentring(lane);
+      for (int c = 0; c < codewords; c += spacing) begin
+        if (latency[lane][c] > worst_latency) worst_latency = latency[lane][c];
+      end
+      rate = (rate_words[lane] > 1) ? 128.0 * real'(rate_words[lane] - 1) / (rate_last[lane] - rate_first[lane]) : 0.0;
+      if (rate < lowest_rate) lowest_rate = rate;
+      $display("lane %0d: %0d bits checked after lock, %0d anchors, %0d bits checked before lock (%0d of them deskewed) in %0d regions with %0d jumps, %0.3f Gb/s",
+               lane, bits_checked[lane], anchors[lane], raw_bits_checked[lane], deskewed_bits[lane], raw_regions[lane], raw_jumps[lane], rate);
+    end
+    if (h2c_checked < 1000) fail("h2c bus barely checked");
+    if (ring_frames < 50) fail("ring barely exercised");
+    $display("ring: %0d frames checked, %0d dropped in reset, %0d snapshots; h2c: %0d cycles checked",
+             ring_frames, ring_dropped, snapshots, h2c_checked);
+
+    if (test_name == "workload") $display("FIGURE lane_gbps %0.3f", lowest_rate);
+    if (test_name == "workload" || test_name == "slow") $display("FIGURE latency_ns %0.3f", worst_latency);
+    finished = 1'b1;
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // RING RESET
+  // Reads of ID are presented on every edge: two before the reset acts, seven while the node is in
+  // reset (dropped), and three from the first edge after it (answered).
+  task automatic ring_reset_sequence();
+    int previous;
+    $display("ring reset asserted at %0.3f ns", $realtime);
+    @(negedge ring_clk);
+    #0.1;
+    previous = ring_dropped;
+    ring_responses.delete();
+    ring_reset_request = 5;
+    for (int i = 0; i < 12; i++) ring_queue.push_back({1'b1, 1'b0, 1'b0, REG_ID, 32'h0});
+    while (ring_queue.size() > 0 && !finished) @(negedge ring_clk);
+    @(negedge ring_clk);
+    #0.1;
+    if (ring_dropped - previous != 7) fail($sformatf("%0d frames dropped during ring reset, expected 7", ring_dropped - previous));
+    if (ring_responses.size() != 5) fail($sformatf("%0d frames answered around ring reset, expected 5", ring_responses.size()));
+    for (int i = 0; i < ring_responses.size(); i++) begin
+      if (ring_responses[i].data !== ID_VALUE) fail($sformatf("read %0d around ring reset answered %h", i, ring_responses[i]));
+    end
+    expect_read(REG_SPACING, 32'd4096, "SPACING after ring reset");
+  endtask
+
+  // SEQUENCE
+  initial begin
+    logic [31:0] value;
+
+    finished = 1'b0;
+    scan_clk = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    h2c_in = '0;
+    h2c_sent[0] = '0;
+    h2c_sent[1] = '0;
+    h2c_cycles = 0;
+    h2c_checked = 0;
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    core_fall_edges = 100;
+    ring_fall_edges = 100;
+    core_reset_request = 0;
+    ring_reset_request = 0;
+    ring_in_valid = 1'b0;
+    ring_in_write = 1'b0;
+    ring_in_ack = 1'b0;
+    ring_in_addr = '0;
+    ring_in_data = '0;
+    ring_last = '0;
+    ring_last_drop = 1'b1;
+    ring_checks_on = 1'b0;
+    ring_frames = 0;
+    ring_dropped = 0;
+    snap_enable = 1'b0;
+    snapshots = 0;
+    core_period = 0.0;
+    rx_period = 0.0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      rx_rst_n[lane] = 1'b0;
+      tx_rst_n[lane] = 1'b0;
+      rx_data[lane] = POISON;
+      rx_fall_edges[lane] = 100;
+      tx_fall_edges[lane] = 100;
+      rx_reset_request[lane] = 0;
+      rx_reset_at_word[lane] = -1;
+      tx_reset_request[lane] = 0;
+      rx_index[lane] = 0;
+      arm_word[lane] = -1;
+      arm_word_codeword[lane] = -1;
+      mode[lane] = SEARCH;
+      tx_total[lane] = 0;
+      check_ptr[lane] = 0;
+      last_zero_end[lane] = 0;
+      last_zero_start[lane] = 0;
+      earlier_zero_end[lane] = 0;
+      search_floor[lane] = 0;
+      candidate[lane] = -1;
+      zeros_seen[lane] = 1'b0;
+      arm_kind[lane] = ARM_NONE;
+      arm_codeword[lane] = -1;
+      tx_checks_on[lane] = 1'b0;
+      watch_active[lane] = 1'b0;
+      watch_found[lane] = 1'b0;
+      watch_target[lane] = '0;
+      anchors[lane] = 0;
+      hunt_bound[lane] = 1 << 30;
+      epoch[lane] = 0;
+      bits_checked[lane] = 0;
+      rate_first[lane] = 0.0;
+      rate_last[lane] = 0.0;
+      rate_words[lane] = 0;
+      rate_done[lane] = 1'b0;
+      ranges[lane] = 0;
+      range_open[lane] = 1'b0;
+      ended[lane] = 1'b0;
+      ended_time[lane] = 0.0;
+      resumed[lane] = 1'b0;
+      raw_regions[lane] = 0;
+      raw_jumps[lane] = 0;
+      deskewed_bits[lane] = 0;
+      repeats[lane] = 0;
+      raw_bits_checked[lane] = 0;
+      allow_now[lane] = ALLOW_START;
+      allow_since[lane] = ALLOW_START;
+      settle[lane] = -1;
+      lock_expected[lane] = 1'b0;
+      lock_window[lane] = 1'b0;
+      lock_lost_seen[lane] = 1'b0;
+      count_exact[lane] = 1'b1;
+      disruptions[lane] = 0;
+      for (int r = 0; r < 4; r++) sums[lane][r] = 0;
+      for (int p = 0; p < 4; p++) one_run[lane][p] = 0;
+      for (int c = 0; c < MAX_CODEWORDS; c++) begin
+        latency[lane][c] = -1.0;
+        latency_epoch[lane][c] = -1;
+      end
+      for (int w = 0; w < HISTORY_WORDS; w++) begin
+        history[lane][w] = '0;
+        history_time[lane][w] = 0.0;
+      end
+    end
+
+    // plusargs
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 0.9411;
+    ppm = (test_name == "slow") ? -100.0 : 100.0;
+    case (test_name)
+      "workload": case_set = "work";
+      "slow": case_set = "brief";
+      "resets", "lanes", "errors": case_set = test_name;
+      default: fail({"unknown test ", test_name});
+    endcase
+    $display("run %s: case set %s, core %0.4f ns, rx and tx %0.6f ns (%0.0f ppm)", test_name, case_set, core_period,
+             RX_PERIOD_NS / (1.0 + ppm * 1.0e-6), ppm);
+    load_cases();
+    for (int lane = 0; lane < LANES; lane++) begin
+      marker_header[lane] = tx_serial[lane][0];
+      plan_break(lane, end_break);
+    end
+    rx_period = RX_PERIOD_NS / (1.0 + ppm * 1.0e-6);
+
+    // release every domain
+    #20.0;
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      @(negedge rx_clk[lane]);
+      rx_rst_n[lane] = 1'b1;
+      @(negedge tx_clk[lane]);
+      tx_rst_n[lane] = 1'b1;
+    end
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    @(negedge ring_clk);
+    @(negedge ring_clk);
+    ring_checks_on = 1'b1;
+    #30.0;
+    for (int lane = 0; lane < LANES; lane++) tx_checks_on[lane] = 1'b1;
+
+    // marker spacing through the ring
+    ring_write(REG_SPACING, 32'(spacing));
+    wait_not_busy(1, "configuration");
+    for (int lane = 0; lane < LANES; lane++) hunt_from_now(lane);
+    check_registers();
+    snap_enable = 1'b1;
+
+    // run plan
+    if (mid_break > 0) begin
+      wait (rx_index[0] > (mid_break - 3 * spacing) * LANE_BITS / 32);
+      for (int lane = 0; lane < LANES; lane++) plan_break(lane, mid_break);
+      wait (rx_index[0] > (mid_break + 1) * LANE_BITS / 32);
+      for (int lane = 0; lane < LANES; lane++) plan_break(lane, end_break);
+    end
+    if (rx_reset_word > 0) begin
+      rx_reset_at_word[0] = rx_reset_word - 2;
+      watch_target[0] = rx_words[0][rx_reset_word];
+      watch_active[0] = 1'b1;
+      count_exact[0] = 1'b0;
+      rx_reset_request[0] = 16;
+      wait (rx_reset_request[0] == 0);
+    end
+    if (tx_reset_codeword > 0) begin
+      wait (rx_index[0] >= tx_reset_codeword * LANE_BITS / 32);
+      tx_reset_request[2] = 16;
+      wait (tx_reset_request[2] == 0);
+    end
+    if (core_reset_codeword > 0) begin
+      wait (rx_index[0] >= core_reset_codeword * LANE_BITS / 32);
+      pause_snapshots();
+      @(negedge core_clk);
+      $display("core reset asserted at %0.3f ns", $realtime);
+      for (int lane = 0; lane < LANES; lane++) begin
+        disrupt(lane, ARM_RESET, ALLOW_CORE_RESET, 1'b1);
+        ranges[lane] = 0;
+        range_open[lane] = 1'b0;
+        count_exact[lane] = 1'b1;
+        for (int r = 0; r < 4; r++) sums[lane][r] = 0;
+      end
+      core_reset_request = 24;
+      wait (core_rst_n == 1'b0);
+      wait (core_rst_n == 1'b1);
+      for (int lane = 0; lane < LANES; lane++) hunt_from_now(lane);
+      snap_enable = 1'b1;
+    end
+    if (ring_reset_codeword > 0) begin
+      wait (rx_index[0] >= ring_reset_codeword * LANE_BITS / 32);
+      pause_snapshots();
+      ring_reset_sequence();
+      snap_enable = 1'b1;
+    end
+
+    for (int lane = 0; lane < LANES; lane++) wait (ended[lane]);
+    if (rx_reset_word > 0 && !watch_found[0]) fail("the first rx word accepted after rx reset never reached tx");
+    if (tx_reset_codeword > 0 && !resumed[2]) fail("lane 2 did not resume after tx reset");
+    finish_run();
+  end
+
+  // WATCHDOG
+  initial begin
+    #(WATCHDOG_NS);
+    for (int lane = 0; lane < LANES; lane++) begin
+      $display("lane %0d: mode %0d, %0d anchors, rx word %0d, %0d bits checked", lane, mode[lane], anchors[lane],
+               rx_index[lane], bits_checked[lane]);
+    end
+    fail($sformatf("watchdog at %0.0f ns", WATCHDOG_NS));
+  end
+
+endmodule
