@@ -42,9 +42,6 @@ set_output_delay {*}$scan_edge -max 4000 [get_ports {tx*_data* h2c_out* ring_out
 set_output_delay {*}$scan_edge -min 0 [get_ports {tx*_data* h2c_out* ring_out*}]
 
 # RESETS
-set reset_ports [get_ports {core_rst_n ring_rst_n rx*_rst_n tx*_rst_n}]
-# The reset ports are held inactive while shifting and reach every register of their domain through the
-# test_mode bypass. They stay asynchronous, bounded like a crossing.
-set_max_delay $crossing_bound -ignore_clock_latency -from $reset_ports
-# The tester changes them only with scan_clk stopped, so there is no hold check.
-set_false_path -hold -from $reset_ports
+# The tester holds every reset port inactive while shifting, so a shifted value never resets a domain
+# through the test_mode bypass. They are constants in this mode.
+set_case_analysis 1 [get_ports {core_rst_n ring_rst_n rx*_rst_n tx*_rst_n}]
