@@ -1,0 +1,115 @@
+rsfec design review
+===================
+
+The plan was reviewed before design work by reading it against the requirements from three sides: ordinary
+operation, limits and error cases and mode changes, and the budgets. A second reading of the plan added the
+cases R12 to R14. Each row gives the failing case, its severity, the fix taken into the specification and the
+test or run that covers it. Runs named ``test=...`` are runs of the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Unit counts mapped to ASAP7 put a lane with a 16-wide Chien-Forney unit and 16 inverters above 58,000
+       cells before the front end.
+     - blocker
+     - One locator pass feeds a single pipelined Forney unit with one inverter and an error list of 15
+       entries. The lane is sized from the first synthesis.
+     - Per-unit cell count of the first synthesis (run record ``runs/r001_first_synthesis.rst``) and the
+       sign-off size check.
+   * - R2
+     - A transmit side that pulls error vectors when its buffer runs low has a loop of 6 to 9 core cycles, so
+       an 8-entry buffer overshoots and undershoots by more than it holds.
+     - serious
+     - Readout is paced from the write side, each word read D cycles after its write. The transmit buffer
+       only absorbs phase from half full.
+     - ``test=workload`` (+100 ppm) and ``test=slow`` (-100 ppm) check every bit and read the sticky overflow
+       and underflow bits at the end.
+   * - R3
+     - With a pulled readout, a transmit reset stops the readout while writes go on. Latency stays above
+       150 ns, decoded results have nowhere to go and the delay line overflows.
+     - serious
+     - The core keeps reading during a transmit reset and drops the words. The buffer restarts half full.
+     - ``test=reset_tx``: one lane's transmit reset alone in mid-traffic, latency after release equal to that
+       before, every later bit exact.
+   * - R4
+     - Scan shift through a scanned reset synchronizer clears its domain, so a 0011 flush pattern comes out as
+       zeros.
+     - serious
+     - The reset-synchronizer wrapper passes the reset port straight through under ``test_mode``, and the
+       reset ports are held inactive during shift.
+     - Scan shift simulation through every chain with a 0011 pattern (with the scan chains, after layout).
+   * - R5
+     - A rotation-only lane map accepts 4 of the 24 FEC-lane orders. With lanes 0, 2, 1, 3 every codeword is
+       marked uncorrectable.
+     - serious
+     - A per-position lane map from the markers' lane codes, applied in the framing and inverted in the
+       transmit multiplexer.
+     - ``test=lanemap``: non-rotational orders and bit skew up to 64 bits on each lane.
+   * - R6
+     - An insertion-delay ceiling of 350 ps on the lane clocks lets a 200 ps tree change transmit data 60 ps
+       before the hold edge the SerDes assumes, while slack counted from the mean arrival stays positive.
+     - serious
+     - Lane clock trees are built to 350 ps as a target, and the project's script checks the measured mean
+       against 350 ps (595 ps for the core clock).
+     - Clock report script on each routed lane and flat timing of the top (after clock tree synthesis).
+   * - R7
+     - A readout start above about 106 words makes a key-equation result wait past the next syndromes and
+       pairs error vectors with the wrong data.
+     - minor
+     - D is derived from the decode schedule with its occupancy window in the specification.
+     - An RTL assertion on the occupancy window at every read in every testbench run, the index-mismatch
+       status bit read at the end of each run, and equal latency figures across runs.
+   * - R8
+     - The latency budget left out the Forney pipeline, the transmit pointer synchronizer and the standing
+       content of the transmit buffer, 5 to 8 ns.
+     - minor
+     - The budget table reads 143.3 ns at P = 16, and P below 14 does not fit.
+     - ``FIGURE latency_ns`` at +100 and -100 ppm and the goal on ``bench_max_latency_ns``.
+   * - R9
+     - The 32-bit codeword counter saturates after 220 s, and without a clear every later read is all ones.
+     - minor
+     - A snapshot clears the live counters in the same cycle and keeps that cycle's increment.
+     - ``test=counters``: snapshots that meet increments, consecutive snapshots adding up to the traffic.
+   * - R10
+     - A 10% derate of the macro's typical read (218 ps) is about 95 ps optimistic at SS and hides about 80 ps
+       of hold exposure at FF.
+     - minor
+     - The macro is derated by the kit's own TT-to-SS and TT-to-FF ratios, and macro-path figures are marked
+       as estimates.
+     - The derate in the SDC of each mode, checked by sign-off timing at SS and FF.
+   * - R11
+     - An IR-drop split of 1.0% in a lane and 2.0% at the top adds up to 3.0%, not under 3%.
+     - minor
+     - The top's limit is 1.9%.
+     - Sign-off IR at each level and the project's script that adds the two levels.
+   * - R12
+     - The transmit buffer is centred only by its own reset. A core reset, a receive reset or a relock leaves
+       its level wherever the word stream restarts, possibly at 0 or 1, and later clock wander repeats or
+       loses words with only a sticky bit set.
+     - serious
+     - After a core or receive reset, a lock change, an overflow or an underflow the transmit reader pauses and
+       refills to half full. The interface document states what each reset does to both buffers.
+     - ``test=reset_core``, ``test=reset_rx`` and ``test=relock``: latency after re-centring equal to that
+       before, every later bit exact, no overflow or underflow bit at the end.
+   * - R13
+     - Markers checked before correction with no error tolerance lose lock on three successive markers with
+       one wrong bit each, about every eight minutes per lane at a bit error ratio of 1e-4.
+     - serious
+     - Once locked, a marker is bad only when more than 4 of its 64 bits differ. Acquisition needs an exact
+       match of 48 bits.
+     - ``test=errors``: three successive marker-bearing codewords with one wrong marker bit each keep lock and
+       are corrected.
+   * - R14
+     - The top IR-drop analysis loads only the SRAMs and top cells, although its mesh also feeds the four lanes
+       through their M6 pins, so both levels can pass while the sum exceeds 3%.
+     - serious
+     - The top analysis adds each lane's power from the sustained workload as a load on its M6 supply pins and
+       is invalid with a lane unloaded.
+     - Top-level IR run (after routing); not built yet.

@@ -1,0 +1,376 @@
+rsfec specification
+===================
+
+rsfec is the receive-direction FEC datapath of a four-lane 100G active-cable retimer. Each of its four lanes
+takes the bit-multiplexed RS(544,514) stream that the cable-side receiver recovers, corrects it and sends it on
+towards the host at the same rate. The host-to-cable direction only passes through the block on a 544-bit
+pipelined bus. The block is built on ASAP7 with a 1.0625 GHz core clock.
+
+The code and lane rates are those of the 100GAUI-1 row in the IEEE 802.3df logic ad hoc contribution
+"End-to-end FEC architecture" (section "Background", table of AUI interfaces): 106.25 Gb/s per lane,
+256B/257B transcoding and RS(544,514).
+
+Levels and names
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+   * - Top
+     - ``rsfec_top``
+     - one
+   * - Lane partition, hardened once and placed four times
+     - ``rsfec_lane``
+     - ``u_lane0`` to ``u_lane3``
+
+The modes are ``func`` (mission) and ``shift`` (scan shift). Ports and registers are listed in the interface
+document (``doc/interface.rst``).
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - SDC period
+     - Domain
+   * - ``core_clk``
+     - 1.0625 GHz
+     - 0.9411 ns
+     - top and every lane, one tree through the hierarchy
+   * - ``rx0_clk`` to ``rx3_clk`` (lane port ``rx_clk``)
+     - 830.08 MHz, +/-100 ppm
+     - 1.2045 ns
+     - lane receive side, recovered from the cable
+   * - ``tx0_clk`` to ``tx3_clk`` (lane port ``tx_clk``)
+     - 830.08 MHz
+     - 1.2045 ns
+     - lane transmit side, frequency-locked to the lane's receive clock, phase unknown
+   * - ``ring_clk``
+     - 100 MHz
+     - 10 ns
+     - register ring node and its registers
+   * - ``scan_clk``
+     - 100 MHz
+     - 10 ns
+     - every register, ``shift`` mode only
+
+All clocks are asynchronous to one another. The SDC periods of the lane clocks are those at +100 ppm.
+
+Each domain has its own active-low reset port (``core_rst_n``, ``rxN_rst_n``, ``txN_rst_n``, ``ring_rst_n``).
+A reset synchronizer of two flip-flops in the domain drives the domain's registers, which use it as a
+synchronous reset. The reset therefore acts and ends two edges of the domain's clock after the port changes,
+so the clock must run while a reset is applied. We use plain flip-flops here because no ASAP7 scan flip-flop has
+an asynchronous reset. Under ``test_mode`` the synchronizer passes the port straight through, so a value shifted
+through a synchronizer register never resets a domain during shift.
+
+Code and word format
+--------------------
+
+The code is RS(544,514) over GF(2^10) with the primitive polynomial x^10 + x^3 + 1 (alpha = 2), t = 15 and the
+generator roots alpha^0 to alpha^29. We use the following conventions throughout the RTL, the reference model
+and the testbench.
+
+- Codeword symbol k (0 to 543) is sent k-th and is the coefficient of x^(543-k). Symbols 0 to 513 carry the
+  message and 514 to 543 the parity. Bit 0 of a symbol is sent first.
+- Message bit m (0 to 5139) is bit (m mod 10) of symbol m/10. The message holds twenty 257-bit transcoded
+  blocks whose header bits are message bits 257k (k = 0 to 19).
+- A framed word holds 16 consecutive symbols in 160 bits: symbol 16w+s of word w sits at bits [10s+9:10s].
+  A codeword is 34 words, so message bit m is bit (m mod 160) of word m/160.
+- Symbol k is carried on FEC lane (k mod 4). Within a framed word, FEC lane l owns symbols 4j+l (j = 0 to 3),
+  40 lane bits.
+- The four FEC lanes are bit-multiplexed onto the physical lane. Bit 4m+p of the serial stream is bit m of the
+  FEC lane that bit position p carries. Any of the 24 orders of FEC lanes on bit positions is accepted, and the
+  order is held as a lane map of 2 bits per position. Bit 0 of ``rxN_data`` and ``txN_data`` is the earliest
+  bit of the word, so each 128-bit word carries 32 bits of every position.
+- The positions may be skewed against one another by up to 64 bits of their own streams.
+
+Syndromes are S_j = r(alpha^j) for j = 0 to 29. An error in symbol k has the locator X = alpha^(543-k), and the
+Chien search evaluates the error locator at X^-1 = alpha^(480+k). Because the first generator root is alpha^0,
+the Forney value is e_k = Omega(x) / Lambda_odd(x) at x = alpha^(480+k), where Lambda_odd holds the odd-degree
+terms of the locator and Omega = Lambda S mod x^30.
+
+The key-equation unit is the reformulated inversionless Berlekamp-Massey algorithm. It gives the locator
+Lambda_0 to Lambda_15 and the high-order evaluator Omega_h, which holds the coefficients 30 to 44 of Lambda S, both
+with the same scale factor. At every root x = X_k^-1 the two evaluators are related by
+Omega(x) = x^30 Omega_h(x), so the Forney unit uses the equivalent e_k = x^30 Omega_h(x) / Lambda_odd(x). The unit also checks that
+the locator's degree equals the register length L of the algorithm and that L is 15 or less, and marks a
+failure by a zero Lambda_0, which the update never produces otherwise.
+
+A codeword is correctable when the register length L is 15 or less, the locator's degree equals L, and the
+Chien search finds exactly that many roots among the 544 positions. Otherwise it is uncorrectable. No symbol of an uncorrectable codeword is changed,
+and every transcoded-block header bit of it is inverted, so that the host's decoder and PCS discard the blocks.
+Parity is never regenerated, so alignment markers and the idle insertion and deletion of the end points pass
+bit for bit.
+
+Alignment markers and lock
+--------------------------
+
+Every SPACING-th codeword carries the marker group in its first 128 symbols (message bits 0 to 1279), followed
+by five zero bits, so the group fills the first five 257-bit block slots. SPACING is a register (reset value
+4096 codewords, even, at least 2), so that the testbench can lock within a few codewords.
+
+Each FEC lane receives the first 320 bits of its share of the group. Its first 64 bits are the lane's marker,
+the rest a fixed pad that the lane does not check. The pad is the first 256 output bits of the PRBS31 generator
+x^31 + x^28 + 1 started from the state 0x2A5F0C3 + 0x1357 (l + 1).
+
+.. list-table:: Marker of FEC lane l (lane bit order, each field LSB first)
+   :header-rows: 1
+
+   * - Lane bits
+     - Content
+   * - 0 to 23
+     - C = 0xC16821
+   * - 24 to 31
+     - U_l = 0x17, 0x2B, 0x4D, 0x8E for lanes 0 to 3
+   * - 32 to 55
+     - ~C
+   * - 56 to 63
+     - ~U_l
+
+The four lane codes differ pairwise in four bits.
+
+Lock is acquired per bit position. Each position's stream is searched at every bit offset for an exact match
+of the 48 bits C and ~C, with U_l and ~U_l forming a valid lane code. The next marker must then appear exactly
+1360 x SPACING position bits later at the same offset (SPACING is even, so the offset repeats). Two markers at
+that spacing lock the position. The lane is locked when all four positions are locked with four different lane
+numbers and their skew is 64 bits or less.
+
+Once locked, each expected marker is compared on all 64 bits with the marker of the FEC lane that the lane map
+gives for that position, and it is bad when more than four bits differ. Lock is lost after three bad markers
+in a row on any position, and all positions then hunt again. The loss is decided within the marker-bearing
+codeword that carries the third bad marker. That codeword is still decoded, and correction stops at its end. A marker with a few bit errors in an otherwise
+correctable codeword therefore never costs lock. At a bit error ratio of 1e-4 a marker is bad with a
+probability of about 8e-14, against 5e-3 for an exact compare of 48 bits.
+
+Datapath
+--------
+
+A lane carries its data north in this order.
+
+1. **Receive elastic buffer.** Eight 128-bit entries carry the words from ``rx_clk`` into ``core_clk``, with
+   Gray-coded pointers through two-flop synchronizers. The receive side writes every cycle and the core side
+   reads whenever the buffer holds a word, on 78% of core cycles on average.
+2. **Demultiplexer and lock.** Each word is split into the four positions' 32-bit streams, which are searched
+   and checked as described above.
+3. **Deskew and framing.** Per-position bit slip and word delay remove the skew. A gearbox then takes 40 bits
+   of every FEC lane per output word and forms 160-bit words of 16 consecutive symbols, on 62.5% of core
+   cycles on average, so a codeword arrives every 54.4 cycles. After lock the gearbox restarts at a codeword
+   boundary, with the marker's first bit at bit 0 of word 0. Each word carries flags: word index 0 to 33,
+   locked, marker-bearing codeword, and the lane map.
+4. **Delay-line write.** Every framed word goes to the top on the ``cw_`` bus with its flags and is written into
+   the lane's delay line.
+5. **Syndrome unit.** 30 syndromes in Horner form, 16 symbols a cycle, with constant multipliers.
+6. **Key-equation unit.** Inversionless Berlekamp-Massey, one iteration a cycle, 30 iterations. Its loop (a
+   GF(2^10) multiply, add and select) is one cycle by requirement, because two cycles per iteration would
+   overrun the 54-cycle codeword interval.
+7. **Chien-Forney unit.** The Chien search evaluates the locator at P positions a cycle in transmission order.
+   Found roots are queued in position order to one pipelined Forney unit, which writes (position, value) into
+   an error list of at most 15 entries. The list is double-buffered. At the end of the pass the correctable
+   decision is taken, before the readout, because the first header sits in the first word.
+8. **Correction (top).** Each ``ev_`` word reads the next delay-line word, XORs the error vector into it and,
+   on an uncorrectable codeword, inverts the header bits in that word. Header bits inside the marker group
+   (k = 0 to 4 of a marker-bearing codeword) are left alone, so the host keeps marker lock. The result returns
+   to the lane on the ``cd_`` bus with the word's flags.
+9. **Transmit path.** The symbols are put back on their FEC lanes, bit-multiplexed with the word's own lane map
+   and without skew, geared from 160 to 128 bits, and written into the transmit elastic buffer (eight entries,
+   ``core_clk`` to ``tx_clk``, Gray pointers).
+
+Until lock the lane forwards the received bits uncorrected through the same delay line at the same latency,
+framed with the identity lane map and all-zero error vectors. When lock is declared, the deskew and the lane
+map take effect at once, in the marker-bearing codeword that completed lock, so the transmitted stream has one
+discontinuity there and continues deskewed and uncorrected to the end of that codeword. Correction starts with
+the next codeword and stops at loss of lock. Lock is lost only at a marker, so a codeword is never cut by it. A
+receive reset in the middle of a locked codeword aborts that codeword: it is forwarded uncorrected, without
+header inversion, and is not counted.
+
+The key-equation unit and the Chien-Forney unit each hold one codeword, so that codeword n+1 is solved while
+codeword n is searched and codeword n-1 is read out.
+
+Readout pacing and the delay line
+---------------------------------
+
+Readout is paced from the write side. Each delay-line word is read exactly D + 1 core cycles after it was
+written, so the readout repeats the arrival pattern and the decode latency is fixed. A D-stage shift register
+in the lane carries the valid bit and the start of each locked codeword, and its output raises the ``ev_`` word.
+
+D is set from the decode schedule, counted from the lane's ``cw_`` word 0 of a codeword.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Core cycles
+   * - 34 words arrive (62.5% of cycles, with buffer and gearbox jitter)
+     - at most 54
+   * - Syndromes after word 33
+     - 2
+   * - Key equation, 30 iterations and hand-off
+     - 31
+   * - Chien pass at P = 16 and decision
+     - 37
+   * - Decision at the latest
+     - 124
+   * - D (7 cycles of margin)
+     - 132
+
+D may not exceed about 178, where a readout would still be reading the error list that codeword n+2 starts to
+write, nor about 138, where the receive-to-transmit latency reaches 150 ns.
+
+The delay line holds the words written in the last D + 1 cycles, 0.625 x 133 = 83 on average. Its occupancy
+does not drift with the clock offset, because the readout repeats the arrival pattern. Every read is checked
+against the window of 1 to 96 words by an assertion in the RTL. The upper bound leaves 12 words for a receive
+buffer refill, the gearbox residue and a framing restart, and 32 words of the 128 stay unused. The top also
+compares the word index stored with each word against the index of the error vector that reads it. An
+occupancy outside the window or an index mismatch sets a sticky status bit.
+
+Transmit buffer level
+---------------------
+
+The transmit clock is frequency-locked to the receive clock, so in steady state the transmit buffer only
+absorbs phase and never needs a level loop. Its level must however return to the middle after every event that
+breaks the word stream: a transmit reset, a core reset, a receive reset, a change of lock (the gearbox restart can
+drop up to one codeword of bits), and an overflow or underflow. After each of these the reader pauses and sends
+zeros, takes the synchronized write pointer, and resumes once it sees 2 words in the buffer. The reader's view
+lags the writer by the two-flop synchronizer, about 2 words, so the true level is then about 4 of 8. Over 200
+restarts at random phase the true level stayed between 2 and 5 in the unit bench.
+
+A restart for a lock change or a receive restart is raised D + 8 cycles after the event, when the break in the
+stream reaches the transmit side, so that the buffer refills once after the break and not before it. While a
+lane's transmit domain is in reset the core keeps reading the delay line and drops the words.
+
+Latency budget
+--------------
+
+.. list-table:: Receive port to transmit port at P = 16 (plan; measured figures are in the README)
+   :header-rows: 1
+
+   * - Step
+     - ns
+   * - Receive elastic buffer
+     - 5
+   * - Demultiplexer, lock, deskew, gearbox (6 cycles)
+     - 5.6
+   * - Rest of the codeword arrives
+     - 51.2
+   * - Syndrome finish (2 cycles)
+     - 1.9
+   * - Key equation (32 cycles)
+     - 30.1
+   * - Chien search pass and decision (36 cycles)
+     - 33.9
+   * - First error value and list expansion (3 cycles)
+     - 2.8
+   * - Readout, correction, return (4 cycles)
+     - 3.8
+   * - Transmit gearbox, synchronizer and half-full buffer
+     - 9
+   * - Total, against 150
+     - 143.3
+
+Each Chien position below 16 adds ceil(544/P) - 34 cycles to the pass, so P = 14 (39 cycles, 4.7 ns more) is the
+lowest setting that keeps margin.
+
+Top level
+---------
+
+The top holds the four lanes, the twelve delay-line macros (three ``fakeregfile_128x64`` per lane behind
+``rsfec_delay_ram``, 192 bits by 128 words: 160 data bits, 16 flag bits and 16 unused), the correction logic, the
+per-lane error counters with the register-ring node, and the host-to-cable bus ``h2c_in`` to ``h2c_out``
+through two ``core_clk`` register stages.
+
+The counters (codewords, corrected codewords, uncorrectable codewords, corrected symbols) are 32 bits wide and
+saturate. A snapshot command from the ring copies them into snapshot registers and clears them in the same
+core cycle, keeping that cycle's increment, so an increment is never torn or lost and consecutive snapshots add
+up to the traffic. Configuration written from the ring reaches the core domain through a request-acknowledge
+handshake.
+
+The lane-to-top buses are registered on both sides and each is timed within one core period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Direction
+     - Width
+     - Purpose
+   * - ``cw_``
+     - lane to top
+     - 160 + 16 flags
+     - framed words into the delay line
+   * - ``ev_``
+     - lane to top
+     - 160 + 7
+     - readout request, error vector, word index, header inversion
+   * - ``cd_``
+     - top to lane
+     - 160 + 16 flags
+     - corrected words
+   * - ``cfg_``, ``sts_``
+     - both
+     - 13 and 15
+     - marker spacing, lock status, codeword events, faults
+
+Floorplan
+---------
+
+The outline is about 2.5:1 with the long sides on the SerDes edges, receive south and transmit north. The four
+lanes stand in one row, each partition spanning the die height, so that its receive pins face the south edge
+and its transmit pins the north edge. Inside a lane the data flows north: receive buffer and lock at the
+south, syndrome and key equation in the middle, Chien-Forney and transmit path at the north.
+
+From west to east each lane column holds the partition, a channel with that lane's correction logic, the stack
+of three delay-line macros with their pins facing that channel, and a channel with a quarter of the
+host-to-cable bus and its two register stages. Channels are at most 12 um wide. A 12 um channel along the south
+edge carries the east-west top nets (the core clock trunk, resets, scan, configuration and counter events),
+because the top routes only up to M7, which runs north-south, while the partitions own M1 to M6. The ring node
+and the counters sit in a strip along the west edge.
+
+Partition size and outline are derived from the first synthesis in the run records and recorded here with the
+run that measured them.
+
+Clock trees
+-----------
+
+The core clock enters at the middle of the south edge. A balanced trunk along the south channel feeds each
+lane's ``core_clk`` pin and the top's register groups, so that every core register sees 595 ps of insertion
+delay within 100 ps of skew through the hierarchy. The top tree is built for the lanes' own measured insertion.
+The delay-line macros hang on the register tree, not on a separate macro tree. The lane clocks stay inside
+their partition and are built to 350 ps of insertion from the top port, a target rather than a ceiling,
+because the SerDes times the interface at its pin against that latency. Their skew stays within 80 ps. The ring
+and scan clocks are slow (10 ns) and need only a balanced tree within 300 ps of skew.
+
+Power
+-----
+
+Lanes have their grid on M1, M2, M5 and M6 with supply pins on M6. The top adds M7 straps and an M8 and M9
+mesh, fed at the bump sites of the package, on a 50 um pitch per rail over the die. Static IR drop is limited to
+1.0% in a lane and 1.9% at the top, so that the sum stays under 3%. The top's analysis counts 3 mW for each
+delay-line macro and each lane's own power from the sustained workload as a load on the lane's M6 supply pins,
+because the top mesh also carries the lanes' current. A top analysis in which a lane carries no load is
+invalid.
+
+Test
+----
+
+Every register is a scan register. Chains stay inside one clock domain and one level, hold at most about
+1,000 registers, and never end on a synchronizer's first stage. Lockup latches are used only where a chain
+must change domain. Clock gates are ICG cells with their test enable on ``scan_en``. In ``shift`` mode
+``test_mode`` selects ``scan_clk`` at every clock root and ``scan_en`` is 1. Chains are flushed in simulation
+by a project script.
+
+Verification
+------------
+
+The reference model (``model/``) is bit-exact for one lane and writes the test cases that the testbench reads
+(``tests/cases/``). The self-checking top-level testbench drives all four lanes from those cases and checks
+every transmitted bit. Its runs include a sustained workload at +100 ppm that reports the delivered rate and
+latency, a run at -100 ppm, each reset alone in mid-traffic with an access right after release, non-rotational
+lane orders with bit skew, lock loss and relock, every error class (up to 15 symbols, 16 and more, bursts,
+first and last symbol, parity only, marker-bearing codewords), counter snapshots that meet increments, and the
+host-to-cable bus.
