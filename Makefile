@@ -23,10 +23,10 @@ export SLANG_ARGS
 
 COMMON := flow/common/open.tcl flow/common/checks.tcl
 
-.PHONY: all lane top synth place kit clean-lane clean-top check-floorplan FORCE
+.PHONY: all lane top synth place kit clean-lane clean-top check-floorplan lane-global-place lane-grt FORCE
 all: lane top
-lane: $(BUILD)/rsfec_lane/5_place.odb $(BUILD)/rsfec_lane/reports/5_place.png
-top: $(BUILD)/rsfec_top/5_place.odb $(BUILD)/rsfec_top/reports/5_place.png
+lane: $(BUILD)/rsfec_lane/5_place.odb $(BUILD)/rsfec_lane/reports/5_place.png $(BUILD)/rsfec_lane/reports/5_place.small.png
+top: $(BUILD)/rsfec_top/5_place.odb $(BUILD)/rsfec_top/reports/5_place.png $(BUILD)/rsfec_top/reports/5_place.small.png
 synth: $(BUILD)/rsfec_lane/1_synth.v $(BUILD)/rsfec_top/1_synth.v
 place: lane top
 check-floorplan: $(BUILD)/rsfec_lane/reports/check_floorplan.txt $(BUILD)/rsfec_top/reports/check_floorplan.txt
@@ -74,7 +74,7 @@ $(BUILD)/$(1)/hash/$(2).md5: $(2)
 	@mkdir -p $$(@D)
 	@md5sum $$< | cmp -s - $$@ || md5sum $$< > $$@
 endef
-PRODUCTS := 1_synth.v 2_floorplan.odb 3_pdn.odb 4_global_place.odb 5_place.odb
+PRODUCTS := 1_synth.v 2_floorplan.odb 3_pdn.odb 4_global_place.odb 5_place.odb 6_cts.odb 7_grt.odb
 $(foreach b,rsfec_lane rsfec_top,$(foreach p,$(PRODUCTS),$(eval $(call product_hash,$(b),$(BUILD)/$(b)/$(p)))))
 $(eval $(call product_hash,rsfec_lane,$(BUILD)/rsfec_lane/abstract/rsfec_lane.lef))
 $(eval $(call product_hash,rsfec_top,$(BUILD)/rsfec_lane/abstract/rsfec_lane.lef))
@@ -109,13 +109,32 @@ $$(B_$(1))/4_global_place.odb: $$(call hashes,$(1),$$(B_$(1))/3_pdn.odb $$(SDC_$
 	$$(call run_openroad,$(1),global_place,$$(B_$(1))/3_pdn.odb,$$@)
 
 $$(B_$(1))/5_place.odb: $$(call hashes,$(1),$$(B_$(1))/4_global_place.odb $$(SDC_$(1)) $(COMMON) flow/common/place.tcl \
-    flow/common/stitch.tcl flow/common/report.tcl flow/$(1)/setup.tcl)
+    flow/common/stitch.tcl flow/common/fence_cells.tcl flow/common/report.tcl flow/$(1)/setup.tcl \
+    $(wildcard flow/$(1)/channel_nets.tcl))
 	$$(call run_openroad,$(1),place,$$(B_$(1))/4_global_place.odb,$$@)
+
+# Stages after placement repair at the slow and the fast corner together.
+$$(B_$(1))/6_cts.odb: $$(call hashes,$(1),$$(B_$(1))/5_place.odb $$(SDC_$(1)) $(COMMON) flow/common/cts.tcl \
+    flow/common/report.tcl flow/common/clock_report.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl flow/$(1)/eco.tcl)
+	$$(call run_openroad,$(1),cts,$$(B_$(1))/5_place.odb,$$@,SS FF)
+
+$$(B_$(1))/7_grt.odb: $$(call hashes,$(1),$$(B_$(1))/6_cts.odb $$(SDC_$(1)) $(COMMON) flow/common/grt.tcl \
+    flow/common/report.tcl flow/common/clock_report.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl flow/$(1)/eco.tcl)
+	$$(call run_openroad,$(1),grt,$$(B_$(1))/6_cts.odb,$$@,SS FF)
 
 $$(B_$(1))/reports/5_place.png: $$(call hashes,$(1),$$(B_$(1))/5_place.odb flow/common/image.tcl)
 	@mkdir -p $$(@D)
 	BLOCK=$(1) IN=$$(B_$(1))/5_place.odb OUT=$$@ QT_QPA_PLATFORM=offscreen \
 	  $$(OPENROAD) -exit -no_init -no_splash -gui flow/common/image.tcl > $$(B_$(1))/logs/5_place_image.log 2>&1
+	test -s $$@
+
+# A small picture for documents: blocks, macros, fences and the placed cells' density.
+$$(B_$(1))/reports/5_place.small.png: $$(call hashes,$(1),$$(B_$(1))/5_place.odb flow/common/layout_dump.tcl \
+    scripts/layout_picture.py)
+	@mkdir -p $$(@D)
+	IN=$$(B_$(1))/5_place.odb OUT=$$(B_$(1))/reports/5_place.layout \
+	  $$(OPENROAD) -exit -no_init -no_splash flow/common/layout_dump.tcl > $$(B_$(1))/logs/5_place_dump.log 2>&1
+	$$(PYTHON) scripts/layout_picture.py $$(B_$(1))/reports/5_place.layout $$@ 1000
 	test -s $$@
 
 $$(B_$(1))/reports/check_floorplan.txt: $$(B_$(1))/5_place.odb scripts/check_floorplan.tcl flow/$(1)/setup.tcl FORCE
@@ -127,10 +146,10 @@ clean-$(subst rsfec_,,$(1)):
 	rm -rf $$(B_$(1))/[1-9]_* $$(B_$(1))/hash $$(B_$(1))/logs $$(B_$(1))/reports
 endef
 
-# $(1) block, $(2) stage, $(3) input database, $(4) output
+# $(1) block, $(2) stage, $(3) input database, $(4) output, $(5) timing corners if not the slow one alone
 define run_openroad
 @mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
-BLOCK=$(1) STAGE=$(2) IN=$(3) OUT=$(4) SDC_FILE=$(SDC_$(1)) \
+BLOCK=$(1) STAGE=$(2) IN=$(3) OUT=$(4) SDC_FILE=$(SDC_$(1)) TIMING_CORNERS="$(5)" \
   $(TIME) -o $(BUILD)/$(1)/logs/$(notdir $(basename $(4))).time \
   $(OPENROAD) -exit -no_init -no_splash -threads $(NUM_THREADS) flow/common/$(2).tcl \
   > $(BUILD)/$(1)/logs/$(notdir $(basename $(4))).log 2>&1 \
@@ -139,7 +158,7 @@ test -s $(4)
 endef
 
 $(eval $(call block_rules,rsfec_lane,flow/rsfec_top/setup.tcl))
-$(eval $(call block_rules,rsfec_top,$(BUILD)/rsfec_lane/abstract/rsfec_lane.lef))
+$(eval $(call block_rules,rsfec_top,$(BUILD)/rsfec_lane/abstract/rsfec_lane.lef flow/rsfec_top/fences.tcl))
 
 # LANE ABSTRACT FOR THE TOP
 $(BUILD)/rsfec_lane/abstract/rsfec_lane.lef: $(call hashes,rsfec_lane,$(BUILD)/rsfec_lane/5_place.odb \
@@ -149,3 +168,6 @@ $(BUILD)/rsfec_lane/abstract/rsfec_lane.lef: $(call hashes,rsfec_lane,$(BUILD)/r
 
 # Lane stages up to global placement, for CI
 lane-global-place: $(BUILD)/rsfec_lane/4_global_place.odb
+
+# Lane clock tree and global route
+lane-grt: $(BUILD)/rsfec_lane/7_grt.odb

@@ -124,7 +124,7 @@ if {$block_name eq "rsfec_top"} {
     regexp $macro_name_rule [$inst getName] -> lane bank
     set lane_box [[$block findInst u_lane$lane] getBBox]
     set gap [microns [expr {[$box xMin] - [$lane_box xMax]}]]
-    if {$gap < 0 || $gap > $correction_channel + 2 * $macro_halo + 0.1} { lappend facing "[$inst getName]:gap $gap" }
+    if {$gap < 0 || $gap > $correction_channel + 0.001} { lappend facing "[$inst getName]:gap $gap" }
   }
   verdict "macro orientation" [expr {[llength $facing] == 0 && $rams == 12}] "$rams delay-line macros, wrong: [lrange $facing 0 3]"
 
@@ -144,6 +144,73 @@ if {$block_name eq "rsfec_top"} {
     }
   }
   verdict "macro halos" [expr {[llength $hits] == 0}] "$macro_halo um around delay lines, [llength $hits] cells inside [lrange $hits 0 2]"
+}
+
+if {$block_name eq "rsfec_top"} {
+  # Channels between blocks, from the lanes and the delay-line stacks as placed, at their widest.
+  set core [$block getCoreArea]
+  set lane_boxes {}
+  for {set lane 0} {$lane < $lanes} {incr lane} {
+    lappend lane_boxes [[$block findInst u_lane$lane] getBBox]
+  }
+  set widths [list west [microns [expr {[[lindex $lane_boxes 0] xMin] - [$core xMin]}]] \
+    south [microns [expr {[[lindex $lane_boxes 0] yMin] - [$core yMin]}]]]
+  for {set lane 0} {$lane < $lanes} {incr lane} {
+    set stack_west {}
+    set stack_east {}
+    foreach inst $macros {
+      if {[regexp $macro_name_rule [$inst getName] -> macro_lane bank] && $macro_lane == $lane} {
+        lappend stack_west [[$inst getBBox] xMin]
+        lappend stack_east [[$inst getBBox] xMax]
+      }
+    }
+    set next [expr {$lane + 1 < $lanes ? [[lindex $lane_boxes [expr {$lane + 1}]] xMin] : [$core xMax]}]
+    lappend widths correction$lane [microns [expr {[tcl::mathfunc::max {*}$stack_west] - [[lindex $lane_boxes $lane] xMax]}]] \
+      h2c$lane [microns [expr {$next - [tcl::mathfunc::min {*}$stack_east]}]]
+  }
+  set wide {}
+  foreach {name width} $widths {
+    if {$width > $channel_limit + 1e-6 || $width <= 0} { lappend wide [format "%s %.3f" $name $width] }
+  }
+  verdict "channel widths" [expr {[llength $wide] == 0 && [llength $widths] == 4 + 4 * $lanes}] \
+    [format "%d channels, widest %.3f um, limit %.1f um %s" [expr {[llength $widths] / 2}] \
+      [tcl::mathfunc::max {*}[dict values $widths]] $channel_limit $wide]
+
+  # Each fenced cell lies inside its fence, and each unit's cells are in the fence named for it.
+  set expected [list west {^(u_ring_node|gen_lane\\?\[\d+\\?\]\.u_counters)\.}]
+  for {set lane 0} {$lane < $lanes} {incr lane} {
+    lappend expected correction$lane "^gen_lane\\\\?\\\[$lane\\\\?\\\]\\.u_correct\\."
+  }
+  set outside {}
+  set misplaced {}
+  set fenced 0
+  set fence_names {}
+  foreach region [$block getRegions] {
+    if {![string match foot_* [$region getName]]} { lappend fence_names [$region getName] }
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set group [$inst getGroup]
+    set name [$inst getName]
+    set fence [expr {$group eq "NULL" ? "" : [$group getName]}]
+    foreach {want pattern} $expected {
+      if {[regexp $pattern $name] && $fence ne $want} { lappend misplaced "$name:$fence" }
+    }
+    if {[regexp {^u_h2c_pipe\.(stage|out_data)\\?\[(\d+)\\?\]} $name -> register bit]
+        && $fence ne "h2c[expr {$bit / (544 / $lanes)}]"} {
+      lappend misplaced "$name:$fence"
+    }
+    if {$group eq "NULL"} continue
+    incr fenced
+    set box [$inst getBBox]
+    set fence_box [lindex [[$group getRegion] getBoundaries] 0]
+    if {[$box xMin] < [$fence_box xMin] || [$box yMin] < [$fence_box yMin]
+        || [$box xMax] > [$fence_box xMax] || [$box yMax] > [$fence_box yMax]} {
+      lappend outside "$name:$fence"
+    }
+  }
+  verdict "fences" [expr {[llength $fence_names] == 1 + 2 * $lanes && $fenced > 0 && [llength $outside] == 0 && [llength $misplaced] == 0}] \
+    "[llength $fence_names] unit fences, $fenced cells fenced, [llength $outside] outside [lrange $outside 0 2], [llength $misplaced] in a wrong fence [lrange $misplaced 0 2]"
 }
 
 if {$block_name eq "rsfec_lane"} {
@@ -208,6 +275,8 @@ proc buffered_nets {net} {
   return $nets
 }
 
+# A clock net before the tree has thousands of pins, so each net's source is looked up once.
+set clock_sources {}
 set chained 0
 set problems {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
@@ -227,7 +296,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     if {$next eq ""} break
     incr length
     set last $next
-    dict set domains [clock_source [[$next findITerm CLK] getNet]] 1
+    set clock_net [[$next findITerm CLK] getNet]
+    if {![dict exists $clock_sources $clock_net]} {
+      dict set clock_sources $clock_net [clock_source $clock_net]
+    }
+    dict set domains [dict get $clock_sources $clock_net] 1
     set net [[$next findITerm QN] getNet]
     if {$length > 100000} { lappend problems "chain $chain loops"; break }
   }

@@ -16,6 +16,12 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 # SCAN FLOPS
 source flow/common/scan.tcl
 
+# FENCES
+# Made after the scan swap, which recreates every flop and would drop it from its group.
+if {[file exists flow/$design/fences.tcl]} {
+  source flow/$design/fences.tcl
+}
+
 # CHECKS
 check_macros
 report_design_area

@@ -18,16 +18,28 @@ foreach cell $macro_cells {
 }
 
 # LIBERTY
-foreach vt [concat $vt_flavors $repair_vt] {
-  foreach lib [lsort [glob $kit/asap7sc7p5t_*_${vt}_${corner}_nldm_*.lib]] {
-    read_liberty $lib
-  }
+# Stages after the clock tree repair at the slow and the fast corner together (TIMING_CORNERS), the
+# others see the slow corner alone.
+set timing_corners $corner
+if {[info exists ::env(TIMING_CORNERS)] && $::env(TIMING_CORNERS) ne ""} {
+  set timing_corners $::env(TIMING_CORNERS)
 }
-foreach cell $macro_cells {
-  if {$cell eq "rsfec_lane"} {
-    read_liberty $::env(BUILD)/rsfec_lane/abstract/rsfec_lane.lib
-  } else {
-    read_liberty $platform/lib/NLDM/$cell.lib
+if {[llength $timing_corners] > 1} {
+  define_corners {*}$timing_corners
+}
+foreach timing_corner $timing_corners {
+  set corner_option [expr {[llength $timing_corners] > 1 ? [list -corner $timing_corner] : {}}]
+  foreach vt [concat $vt_flavors $repair_vt] {
+    foreach lib [lsort [glob $kit/asap7sc7p5t_*_${vt}_${timing_corner}_nldm_*.lib]] {
+      read_liberty {*}$corner_option $lib
+    }
+  }
+  foreach cell $macro_cells {
+    if {$cell eq "rsfec_lane"} {
+      read_liberty {*}$corner_option $::env(BUILD)/rsfec_lane/abstract/rsfec_lane.lib
+    } else {
+      read_liberty {*}$corner_option $platform/lib/NLDM/$cell.lib
+    }
   }
 }
 

@@ -7,15 +7,25 @@ set_routing_layers -signal $min_layer-$max_layer
 # SCAN CHAINS
 source flow/common/stitch.tcl
 
+# CHANNEL NETS
+if {[file exists flow/$design/channel_nets.tcl]} {
+  source flow/$design/channel_nets.tcl
+}
+
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
-repair_design
+if {![info exists repair_design_options]} {
+  set repair_design_options {}
+}
+repair_design {*}$repair_design_options
 global_connect
 
 # DETAILED PLACEMENT
-detailed_placement
+source flow/common/fence_cells.tcl
+join_fenced_cells $fence_join_margin
+detailed_placement {*}$detail_place_options
 optimize_mirroring
-detailed_placement
+detailed_placement {*}$detail_place_options
 
 # CHECKS
 check_placement_strict $reports/5_place_check_placement.txt

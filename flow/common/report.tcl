@@ -6,14 +6,16 @@ proc write_report {prefix} {
   puts $handle [format "%-12s %10s %12s %10s" clock "WNS (ps)" "TNS (ps)" failing]
   foreach clock [all_clocks] {
     set name [get_name $clock]
-    set paths [find_timing_paths -path_group $name -path_delay max -group_path_count 100000 \
-      -endpoint_path_count 1 -sort_by_slack]
+    # Only the failing endpoints are listed, because listing all of them takes minutes on the lane.
     set worst ""
+    foreach path [find_timing_paths -path_group $name -path_delay max -group_path_count 1] {
+      set worst [get_property $path slack]
+    }
     set total 0.0
     set failing 0
-    foreach path $paths {
+    foreach path [find_timing_paths -path_group $name -path_delay max -group_path_count 100000 \
+                    -endpoint_path_count 1 -slack_max 0] {
       set slack [get_property $path slack]
-      if {$worst eq "" || $slack < $worst} { set worst $slack }
       if {$slack < 0} {
         set total [expr {$total + $slack}]
         incr failing

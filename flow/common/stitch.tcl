@@ -1,6 +1,7 @@
-# Scan chains are stitched by location inside each clock domain. The chains are shared among the
-# domains by flop count, each domain's flops are cut into bands by y, and each band is a chain along x
-# that ends nearer its scan output pin. SDFH has QN only, so every chain inverts at each stage.
+# Scan chains are stitched by location inside each clock domain, and inside each fence where the
+# floorplan has fences, so that no chain crosses a hard block. The chains are shared among these groups
+# by flop count, each group's flops are cut into bands across its long side, and each band is a chain
+# along it that ends nearer its scan output pin. SDFH has QN only, so every chain inverts at each stage.
 set block [ord::get_db_block]
 
 # Walks a clock net up through buffers, inverters and clock gates to the net or port that starts it.
@@ -27,10 +28,21 @@ proc clock_root {net} {
 }
 
 # DOMAINS
+# A clock net before the tree has thousands of pins, so each net's root is looked up once.
 set domains {}
+set roots {}
 foreach inst [$block getInsts] {
   if {![regexp {^SDFH} [[$inst getMaster] getName]]} continue
-  dict lappend domains [clock_root [[$inst findITerm CLK] getNet]] $inst
+  set clock_net [[$inst findITerm CLK] getNet]
+  if {![dict exists $roots $clock_net]} {
+    dict set roots $clock_net [clock_root $clock_net]
+  }
+  set key [dict get $roots $clock_net]
+  set group [$inst getGroup]
+  if {$group ne "NULL"} {
+    append key " [$group getName]"
+  }
+  dict lappend domains $key $inst
 }
 
 # CHAINS PER DOMAIN
@@ -59,21 +71,34 @@ proc location {inst axis} {
   return [expr {$axis eq "x" ? $x : $y}]
 }
 
+proc by_axis {axis flops} {
+  return [lsort -command [list apply {{axis a b} {expr {[location $a $axis] - [location $b $axis]}}} $axis] $flops]
+}
+
 # STITCHING
+# Bands are cut by y and run along x, unless the group is a strip over four times taller than wide.
 set chain 0
 set report {}
 dict for {root flops} $domains {
   set count [dict get $chain_plan $root]
-  set by_y [lsort -command {apply {{a b} {expr {[location $a y] - [location $b y]}}}} $flops]
-  set size [expr {int(ceil(double([llength $by_y]) / $count))}]
+  set xs [lmap inst $flops {location $inst x}]
+  set ys [lmap inst $flops {location $inst y}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  lassign [expr {$height > 4 * $width ? {x y} : {y x}}] cut run
+  set sorted [by_axis $cut $flops]
+  set size [expr {int(ceil(double([llength $sorted]) / $count))}]
   for {set band 0} {$band < $count} {incr band} {
-    set members [lrange $by_y [expr {$band * $size}] [expr {($band + 1) * $size - 1}]]
-    set members [lsort -command {apply {{a b} {expr {[location $a x] - [location $b x]}}}} $members]
+    set members [by_axis $run [lrange $sorted [expr {$band * $size}] [expr {($band + 1) * $size - 1}]]]
 
     # The chain ends at the band's end nearer its scan output pin.
     set output_box [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBBox]
     set pin_x [expr {([$output_box xMin] + [$output_box xMax]) / 2}]
-    if {abs([location [lindex $members 0] x] - $pin_x) < abs([location [lindex $members end] x] - $pin_x)} {
+    set pin_y [expr {([$output_box yMin] + [$output_box yMax]) / 2}]
+    set first [lindex $members 0]
+    set last [lindex $members end]
+    if {abs([location $first x] - $pin_x) + abs([location $first y] - $pin_y)
+        < abs([location $last x] - $pin_x) + abs([location $last y] - $pin_y)} {
       set members [lreverse $members]
     }
     if {[llength $members] > $scan_chain_max} {

@@ -88,9 +88,12 @@ tee -q -o $reports/synth_stat.txt stat {*}$stat_libs
 tee -q -o $reports/synth_stat.json stat -json {*}$stat_libs
 
 # NETLIST
+# Tie cells are made in each module, and every cell gets a public name ahead of flattening, so that
+# each cell keeps its instance path (gen_lane[1].u_correct.*) for the floorplan's fences.
+hilomap -singleton -hicell TIEHIx1_ASAP7_75t_$vt_tag H -locell TIELOx1_ASAP7_75t_$vt_tag L
+autoname t:*
 flatten
 opt_clean -purge
-hilomap -singleton -hicell TIEHIx1_ASAP7_75t_$vt_tag H -locell TIELOx1_ASAP7_75t_$vt_tag L
 splitnets
 insbuf -buf BUFx2_ASAP7_75t_$vt_tag A Y
 opt_clean -purge

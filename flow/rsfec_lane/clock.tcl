@@ -15,3 +15,12 @@ set clock_ndr none
 
 # Lane timing views for the top are written once a corner, each in a session of its own.
 set clock_view_corners {SS FF}
+
+# INSERTION DELAY
+# Targets are mean arrivals at the registers, from each clock port.
+set clock_insertion_ps {core_clk 595 rx_clk 350 tx_clk 350}
+set clock_skew_limit_ps {core_clk 100 rx_clk 80 tx_clk 80}
+set clock_mux_of {core_clk u_core_clock_mux rx_clk u_rx_clock_mux tx_clk u_tx_clock_mux}
+set clock_insertion_tolerance_ps 10
+set clock_padding_buffer BUFx4_ASAP7_75t_L
+set clock_padding_limit 40

@@ -36,7 +36,7 @@ foreach name {lanes west_strip correction_channel macro_halo macro_width h2c_cha
   set top_$name [$top eval set $name]
 }
 set fixed_width [expr {$top_west_strip + 2 * $top_core_margin
-                       + $top_lanes * ($top_correction_channel + 2 * $top_macro_halo + $top_macro_width + $top_h2c_channel
+                       + $top_lanes * ($top_correction_channel + $top_macro_width + $top_h2c_channel
                                        + 2 * $core_margin)}]
 set fixed_height [expr {$top_south_channel + $top_north_margin + 2 * $top_core_margin + 2 * $core_margin}]
 set linear [expr {$top_aspect_target * $fixed_height - $fixed_width}]

@@ -42,3 +42,5 @@ set scan_sync_first_stage {*meta*}
 
 # PLACEMENT
 set place_density 0.62
+set fence_join_margin 0
+set detail_place_options {}

@@ -26,7 +26,7 @@ if {abs([$macro_master getWidth] / double($dbu) - $macro_width) > 1e-6
     || abs([$macro_master getHeight] / double($dbu) - $macro_height) > 1e-6} {
   error "fakeregfile_128x64 is not $macro_width x $macro_height um"
 }
-set column_pitch [snap [expr {$lane_width + $correction_channel + 2 * $macro_halo + $macro_width + $h2c_channel}] \
+set column_pitch [snap [expr {$lane_width + $correction_channel + $macro_width + $h2c_channel}] \
   $block_grid_x]
 set die_width [snap [expr {2 * $core_margin + $west_strip + $lanes * $column_pitch}] $block_grid_x]
 set die_height [snap [expr {2 * $core_margin + $south_channel + $lane_height + $north_margin}] $block_grid_y]
@@ -59,14 +59,14 @@ foreach inst [$block getInsts] {
   if {![regexp $macro_name_rule [$inst getName] -> lane bank]} {
     error "no lane and bank in macro name [$inst getName]"
   }
-  set x [snap [expr {[lindex $lane_x $lane] + $lane_width + $correction_channel + $macro_halo}] 0.054]
+  set x [snap [expr {[lindex $lane_x $lane] + $lane_width + $correction_channel}] 0.054]
   set y [expr {$lane_y + $stack_base + $bank * ($macro_height + $macro_gap)}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $macro_orientation -exact
 }
 
 # SOUTH AND NORTH PINS
 # A lane's receive and transmit ports lie straight below and above the lane's own pins. A quarter of
-# h2c enters above the channel east of each stack and leaves below it.
+# h2c enters above the channel east of each stack and leaves below it, on every second M3 track.
 set m3_pitch 0.036
 set m4_pitch 0.048
 for {set lane 0} {$lane < $lanes} {incr lane} {
@@ -81,15 +81,18 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
 }
 set quarter [expr {544 / $lanes}]
 for {set lane 0} {$lane < $lanes} {incr lane} {
-  set start [expr {[lindex $lane_x $lane] + $lane_width + $correction_channel + 0.009}]
+  set channel_west [expr {[lindex $lane_x $lane] + $lane_width + $correction_channel + $macro_width}]
+  set channel_east [expr {$lane + 1 < $lanes ? [lindex $lane_x [expr {$lane + 1}]] : $die_width - $core_margin}]
+  set span [expr {($quarter - 1) * 2 * $m3_pitch}]
+  set start [expr {0.009 + $m3_pitch * round(($channel_west + $channel_east - $span) / 2 / $m3_pitch)}]
   set inputs {}
   set outputs {}
   for {set bit [expr {$lane * $quarter}]} {$bit < ($lane + 1) * $quarter} {incr bit} {
     lappend inputs "h2c_in\[$bit\]"
     lappend outputs "h2c_out\[$bit\]"
   }
-  place_pin_row $inputs north $pin_layer_vertical $start [expr {4 * $m3_pitch}]
-  place_pin_row $outputs south $pin_layer_vertical $start [expr {4 * $m3_pitch}]
+  place_pin_row $inputs north $pin_layer_vertical $start [expr {2 * $m3_pitch}]
+  place_pin_row $outputs south $pin_layer_vertical $start [expr {2 * $m3_pitch}]
 }
 
 # WEST PINS

@@ -15,12 +15,18 @@ set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN
 # FLOORPLAN
 # Columns from west to east: a strip for the ring node and counters, then for each lane the lane,
 # its correction channel, its stack of three delay-line macros and a channel for a quarter of h2c.
+# Channel widths run from block edge to block edge, macro halos included, and none may exceed
+# channel_limit. The h2c channel is a minimum, because the column pitch is rounded up to the block grid.
+# The west strip holds about 1,010 um2 (ring node and counters with scan flops and 8% for repair) at
+# the lane's density, so it is 9.288 um wide (4,600 um2 over the core height, 46%), and lane 0 starts
+# on the block grid.
 set lanes 4
-set west_strip 12.096
-set correction_channel 12.096
+set channel_limit 12.0
+set west_strip 9.288
+set correction_channel 11.88
 set macro_halo 1.08
-set h2c_channel 8.64
-set south_channel 12.96
+set h2c_channel 9.72
+set south_channel 11.88
 set north_margin 2.16
 set core_margin 1.08
 set aspect_target 2.5
@@ -57,6 +63,17 @@ set scan_sync_first_stage {*meta*}
 
 # PLACEMENT
 set place_density 0.55
+set fence_repair_allowance 0.08
+set fence_join_margin 1.5          ;# um, a macro halo and a cell
+# Repair buffers on nets that cross a lane land over the lane and must reach the south channel or the
+# north margin, up to half a lane height away.
+set detail_place_options {-max_displacement {130 130}}
+# Nets between the west strip and the far lanes run 600 um. Long wires get a repeater every 150 um, below
+# the 178 um that the resizer finds best for its buffers.
+set repair_design_options {-max_wire_length 150}
+set channel_buffer_cell BUFx4_ASAP7_75t_L
+set channel_foot_height 4.32      ;# um, the fence for the feet below each channel
+set channel_max_fanout 24
 
 # The delay-line stack is centred on the lane's height, and the lane's east-edge buses face it.
 proc macro_stack_base {lane_height} {
