@@ -130,6 +130,16 @@ module rsfec_align_lock
     period_high_less <= period_less_one[18:5] - 14'd1;
   end
 
+  // A spacing written while the lane hunts leaves the countdowns of its candidates at the old period.
+  // The positions hunt again once the new period has reached the last stage.
+  logic [13:0] period_high_last;
+  logic        respace;
+
+  always_ff @(posedge clk) begin
+    period_high_last <= period_high_less;
+    respace          <= (respace && !in_valid) || period_high_less != period_high_last;
+  end
+
   // After a reset or restart the window and encode stages hold stale words for four ticks.
   logic [3:0] primed;
 
@@ -318,7 +328,7 @@ module rsfec_align_lock
       lock_change <= in_valid && (gain || lose);
       if (in_valid) begin
         lock_start <= gain;
-        drop_all   <= reject || lose;
+        drop_all   <= reject || lose || (respace && !locked);
         if (gain) begin
           locked <= 1'b1;
         end else if (lose) begin

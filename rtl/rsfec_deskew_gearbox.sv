@@ -132,6 +132,7 @@ module rsfec_deskew_gearbox
   logic        framing;
   logic        emit;
   logic        last_word;
+  logic [1:0]  warm;        // input words since a reset, up to 2
 
   logic [12:0] spacing_less_one;
 
@@ -142,6 +143,9 @@ module rsfec_deskew_gearbox
   assign emit      = phase != 3'd0;
   assign last_word = emit && index == 6'd33;
 
+  // After a reset the slip and gearbox registers still hold words from before it. Phase 0 is held for
+  // two input words, so the first output word is built from new words only. A restart keeps them,
+  // because the receive words before and after it follow one another.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase     <= '0;
@@ -149,6 +153,7 @@ module rsfec_deskew_gearbox
       codeword  <= '0;
       framing   <= 1'b0;
       active    <= 1'b0;
+      warm      <= '0;
       out_valid <= 1'b0;
       out_abort <= 1'b0;
     end else if (restart) begin
@@ -160,7 +165,9 @@ module rsfec_deskew_gearbox
       out_valid <= in_valid && emit;
       out_abort <= 1'b0;
       if (in_valid) begin
-        if (lock_start) begin
+        if (warm != 2'd2) begin
+          warm <= warm + 2'd1;
+        end else if (lock_start) begin
           // lock_start comes with the word that holds marker bits 128 to 159, so the marker
           // codeword continues at phase 0 and index 4.
           phase    <= 3'd0;

@@ -87,7 +87,8 @@ module rsfec_error_list
 
   // READOUT SELECTION
   // rd_start takes the next codeword in order. If it has not been decided, that codeword is passed over
-  // and reads as zero, so that later codewords stay aligned with their readout.
+  // and reads as zero, so that later codewords stay aligned with their readout. The codeword ends with
+  // its word 33, and the unlocked words that may follow before the next rd_start read as zero.
   logic [2:0] read_sequence;
   logic [2:0] current_sequence;
   logic       current_valid;
@@ -116,6 +117,8 @@ module rsfec_error_list
         read_sequence    <= read_sequence + 3'd1;
         current_sequence <= read_sequence;
         current_valid    <= take;
+      end else if (rd_valid && rd_index == 6'(CODEWORD_WORDS - 1)) begin
+        current_valid <= 1'b0;
       end
     end
   end

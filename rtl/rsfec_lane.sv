@@ -184,11 +184,41 @@ module rsfec_lane
     .syn_data (syn_data)
   );
 
+  // Skip spacing
+  // An abort early in a codeword gives a skip only a few cycles after the previous codeword's syndromes,
+  // and the key equation would restart on it and lose that codeword. The skip is therefore held until
+  // SKIP_GAP cycles after the last start, the spacing that the key equation and the Chien pass accept.
+  localparam int SKIP_GAP = 40;
+
+  logic       skip_waiting;
+  logic       skip_pass;
+  logic       key_start;
+  logic       key_skip;
+  logic [5:0] key_gap;     // cycles since the last key-equation start, saturating
+
+  assign skip_pass = (skip_waiting || (syn_valid && syn_skip)) && key_gap == 6'(SKIP_GAP - 1);
+  assign key_start = (syn_valid && !syn_skip) || skip_pass;
+  assign key_skip  = !syn_valid || syn_skip;
+
+  always_ff @(posedge core_clock) begin
+    if (!core_reset_n) begin
+      skip_waiting <= 1'b0;
+      key_gap      <= 6'(SKIP_GAP - 1);
+    end else begin
+      skip_waiting <= (skip_waiting || (syn_valid && syn_skip)) && !skip_pass;
+      if (key_start) begin
+        key_gap <= '0;
+      end else if (key_gap != 6'(SKIP_GAP - 1)) begin
+        key_gap <= key_gap + 6'd1;
+      end
+    end
+  end
+
   rsfec_key_equation u_key_equation (
     .clk       (core_clock),
     .rst_n     (core_reset_n),
-    .syn_valid (syn_valid),
-    .syn_skip  (syn_skip),
+    .syn_valid (key_start),
+    .syn_skip  (key_skip),
     .syn_data  (syn_data),
     .kes_valid (kes_valid),
     .kes_skip  (kes_skip),
@@ -287,12 +317,23 @@ module rsfec_lane
   // transmit buffer about RESTART_DELAY cycles later. The request is delayed by that much so that the
   // buffer recentres on the jump itself. Raised at once, the jump would still arrive after the recentring
   // and empty the buffer. Two events closer than RESTART_DELAY give one request, at the later one.
+  // A lock loss is decided early in a codeword that is still framed to its end, so its jump is taken
+  // from word 32 of that codeword. The last locked words are then dropped with the pause rather than
+  // the deskewed residue that follows them being sent.
+  // A receive restart is followed by a gap of about the receive reset, which is shorter than the time
+  // the buffer takes to accept words again. Its request is raised 8 cycles earlier, so that the last
+  // words before the reset are dropped and the first words after it are sent.
   localparam int RESTART_DELAY = READOUT_DELAY + 8;
+  localparam int RECEIVE_RESTART_DELAY = READOUT_DELAY;
 
   logic [7:0] restart_countdown;
   logic       stream_jump;
+  logic       lock_gained;
+  logic       locked_ending;   // near the end of the last codeword framed under a lost lock
 
-  assign stream_jump = restart_countdown == 8'd1;
+  assign stream_jump   = restart_countdown == 8'd1;
+  assign lock_gained   = fr_lock_change && fr_locked;
+  assign locked_ending = fr_valid && fr_flags.locked && fr_flags.index == 6'd32 && !fr_locked;
 
   always_ff @(posedge core_clock) begin
     if (!core_reset_n) begin
@@ -301,7 +342,9 @@ module rsfec_lane
       tx_restart        <= 1'b0;
     end else begin
       core_running <= 1'b1;
-      if (fr_lock_change || fr_restart) begin
+      if (fr_restart) begin
+        restart_countdown <= 8'(RECEIVE_RESTART_DELAY);
+      end else if (lock_gained || locked_ending) begin
         restart_countdown <= 8'(RESTART_DELAY);
       end else if (restart_countdown != 8'd0) begin
         restart_countdown <= restart_countdown - 8'd1;

@@ -148,7 +148,8 @@ module rsfec_ring_node (
   assign snapshot = ring_ok && (request_late[0] != snap_seen);
   assign cfg_load = ring_ok && (request_late[1] != cfg_seen || !cfg_loaded);
 
-  // After either reset the core reloads the spacing once, so it always matches the ring-side register.
+  // The spacing is loaded once after a core reset. A ring reset alone leaves the core value in place, so
+  // traffic keeps its marker timing while the ring-side register shows 4096 until the next write.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       ring_up_history <= '0;
@@ -162,7 +163,7 @@ module rsfec_ring_node (
       request_late    <= request_core;
       snap_seen       <= request_late[0];
       cfg_seen        <= request_late[1];
-      cfg_loaded      <= ring_ok && (cfg_loaded || cfg_load);
+      cfg_loaded      <= cfg_loaded || cfg_load;
       if (cfg_load) begin
         cfg_spacing <= spacing;
       end

@@ -29,30 +29,34 @@ module rsfec_rx_fifo (
   endfunction
 
   // WRITE SIDE
-  logic [3:0] start_shift;
-  logic [3:0] stop_shift;
-  logic       writing;
+  logic [5:0] stop_shift;
+  logic       write_enable;
+  logic       writing;      // registered copy of write_enable for the core side
   logic [3:0] write_ptr;
   logic [3:0] write_gray;
   logic [3:0] write_next;
 
-  assign writing    = start_shift[3];
   assign write_next = write_ptr + 4'd1;
 
   // Writing stops at the first reset edge, but the pointer is cleared only after four reset
   // cycles, so the core side has already seen writing low and never uses a jumping pointer.
+  // Writing resumes with the word at the first edge after the reset. If the clear was taken at
+  // the last reset edge, that word is skipped, so the clear is settled in the core domain two
+  // cycles before the first new write.
+  assign write_enable = rx_rst_n && !(stop_shift[4] && !stop_shift[5]);
+
   always_ff @(posedge rx_clk) begin
     if (!rx_rst_n) begin
-      start_shift <= '0;
-      stop_shift  <= {stop_shift[2:0], 1'b1};
+      writing    <= 1'b0;
+      stop_shift <= {stop_shift[4:0], 1'b1};
       if (stop_shift[3]) begin
         write_ptr  <= '0;
         write_gray <= '0;
       end
     end else begin
-      start_shift <= {start_shift[2:0], 1'b1};
-      stop_shift  <= '0;
-      if (writing) begin
+      writing    <= write_enable;
+      stop_shift <= '0;
+      if (write_enable) begin
         write_ptr  <= write_next;
         write_gray <= binary_to_gray(write_next);
       end
@@ -68,7 +72,7 @@ module rsfec_rx_fifo (
 
     rsfec_clock_gate u_gate (
       .clk      (rx_clk),
-      .enable   (writing && write_ptr[2:0] == entry),
+      .enable   (write_enable && write_ptr[2:0] == entry),
       .scan_en  (scan_en),
       .clk_gated(entry_clk)
     );
@@ -132,7 +136,7 @@ module rsfec_rx_fifo (
   logic [3:0] write_gray_core;
   logic       writing_core;
   logic [3:0] write_binary_core;
-  logic [1:0] settle;
+  logic       writing_last;
   logic [3:0] read_ptr;
   logic [3:0] fill;
   logic       start;
@@ -157,24 +161,24 @@ module rsfec_rx_fifo (
 
   assign write_binary_core = gray_to_binary(write_gray_core);
   assign fill   = write_binary_core - read_ptr;
-  assign start  = !reading && writing_core && settle == 2'b11;
+  assign start  = !reading && writing_core;
   assign resync = reading && fill > 4'd8;
   assign read   = reading && fill != 4'd0 && fill <= 4'd8;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      settle    <= '0;
-      reading   <= 1'b0;
-      out_valid <= 1'b0;
-      restart   <= 1'b0;
-      overflow  <= 1'b0;
-      underflow <= 1'b0;
+      writing_last <= 1'b0;
+      reading      <= 1'b0;
+      out_valid    <= 1'b0;
+      restart      <= 1'b0;
+      overflow     <= 1'b0;
+      underflow    <= 1'b0;
     end else begin
-      settle    <= {settle[0], writing_core};
-      out_valid <= read;
-      restart   <= (settle[0] && !writing_core) || resync;
-      overflow  <= overflow_core;
-      underflow <= resync;
+      writing_last <= writing_core;
+      out_valid    <= read;
+      restart      <= (writing_last && !writing_core) || resync;
+      overflow     <= overflow_core;
+      underflow    <= resync;
       if (!writing_core) begin
         reading <= 1'b0;
       end else if (start) begin
@@ -184,11 +188,23 @@ module rsfec_rx_fifo (
   end
 
   // A stopped reader, also under core reset, follows the write pointer, so it restarts from
-  // there and the read pointer never jumps while the writer checks it.
+  // there and the read pointer never jumps while the writer checks it. The pointer and writing
+  // change on the same rx edge and may be seen one core cycle apart, so the reader follows the
+  // pointer one cycle late and stops when writing is seen. It then holds the pointer from before
+  // the first new write and reads that word first.
+  logic [3:0] write_gray_last;
+
   always_ff @(posedge core_clk) begin
-    if (!reading || resync) begin
+    write_gray_last <= write_gray_core;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (resync) begin
       read_ptr  <= write_binary_core;
       read_gray <= write_gray_core;
+    end else if (!reading && !writing_core) begin
+      read_ptr  <= gray_to_binary(write_gray_last);
+      read_gray <= write_gray_last;
     end else if (read) begin
       read_ptr  <= read_ptr + 4'd1;
       read_gray <= binary_to_gray(read_ptr + 4'd1);
