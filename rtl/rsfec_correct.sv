@@ -5,7 +5,8 @@ module rsfec_correct
   parameter int READOUT_DELAY = 132   // must equal READOUT_DELAY of rsfec_lane
 ) (
   input  logic         clk,
-  input  logic         rst_n,
+  input  logic         core_rst_n,       // raw port reset
+  input  logic         test_mode,
 
   input  logic         cw_valid,
   input  logic [159:0] cw_data,
@@ -35,6 +36,18 @@ module rsfec_correct
   // the receive buffer refill (8 entries), the gearbox residue and a framing restart.
   localparam int OCCUPANCY_SLACK = 12;
   localparam int OCCUPANCY_MAX = (5 * (READOUT_DELAY + 1) + 7) / 8 + OCCUPANCY_SLACK;
+
+  // LOCAL RESET
+  // Each correction channel synchronizes the core reset itself, because one synchronizer in the west strip
+  // could not reach the far channel's pointers within a core cycle.
+  logic rst_n;
+
+  rsfec_reset_sync u_reset_sync (
+    .clk      (clk),
+    .rst_n_in (core_rst_n),
+    .test_mode(test_mode),
+    .rst_n_out(rst_n)
+  );
 
   // HEADER MASK
   function automatic logic [WORD_BITS-1:0] header_mask(input logic [5:0] index, input logic marker);

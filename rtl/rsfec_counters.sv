@@ -47,6 +47,18 @@ module rsfec_counters (
     end
   end
 
+  // The ring node's snapshot pulse reaches every counter of four lanes, so each lane takes its own copy
+  // one cycle later. The acknowledgement to the ring takes far longer than that cycle.
+  logic take_snapshot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      take_snapshot <= 1'b0;
+    end else begin
+      take_snapshot <= snapshot;
+    end
+  end
+
   // SATURATING ADD
   function automatic logic [31:0] saturating_add(input logic [31:0] value, input logic [3:0] increment);
     logic [32:0] sum;
@@ -69,7 +81,7 @@ module rsfec_counters (
       live_uncorrectable <= '0;
       live_symbols       <= '0;
       live_status        <= '0;
-    end else if (snapshot) begin
+    end else if (take_snapshot) begin
       live_codewords     <= {31'd0, count_codeword};
       live_corrected     <= {31'd0, count_corrected};
       live_uncorrectable <= {31'd0, count_uncorrectable};
@@ -92,7 +104,7 @@ module rsfec_counters (
       snap_uncorrectable <= '0;
       snap_symbols       <= '0;
       snap_status        <= '0;
-    end else if (snapshot) begin
+    end else if (take_snapshot) begin
       snap_codewords     <= live_codewords;
       snap_corrected     <= live_corrected;
       snap_uncorrectable <= live_uncorrectable;

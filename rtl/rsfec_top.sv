@@ -256,7 +256,8 @@ module rsfec_top (
 
     rsfec_correct u_correct (
       .clk           (core_clock),
-      .rst_n         (core_reset_n),
+      .core_rst_n    (core_rst_n),
+      .test_mode     (test_mode),
       .cw_valid      (cw_valid[lane]),
       .cw_data       (cw_data[lane]),
       .cw_flags      (cw_flags[lane]),

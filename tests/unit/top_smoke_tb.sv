@@ -631,14 +631,16 @@ module top_smoke_tb;
     check_snapshot();
 
     if (trace) $display("trace %0t: %s", $time, "Ring reset alone");
-    // Ring reset alone returns SPACING to 4096 in both domains and takes no snapshot
+    // Ring reset alone returns SPACING to 4096 on the ring side only and takes no snapshot
     pulses_before = snapshot_pulses;
     ring_rst_n = 1'b0;
     repeat (3) @(posedge ring_clk);
     ring_rst_n = 1'b1;
     repeat (10) @(posedge ring_clk);
     if (snapshot_pulses != pulses_before) fail("ring reset caused a snapshot");
-    if (dut.cfg_spacing !== 13'd4096) fail($sformatf("core spacing %0d after ring reset", dut.cfg_spacing));
+    if (dut.cfg_spacing !== 13'd16) fail($sformatf("core spacing %0d after ring reset", dut.cfg_spacing));
+    ring_read(NODE | 16'h03, value);
+    if (value !== 32'd4096) fail($sformatf("SPACING reads %0d after ring reset", value));
     ring_write(NODE | 16'h03, 32'd32);
     wait_idle(1);
 
