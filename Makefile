@@ -23,13 +23,17 @@ export SLANG_ARGS
 
 COMMON := flow/common/open.tcl flow/common/checks.tcl
 
-.PHONY: all lane top synth place kit clean-lane clean-top check-floorplan lane-global-place lane-grt FORCE
+.PHONY: all lane top synth place kit clean-lane clean-top check-floorplan lane-global-place lane-grt test FORCE
 all: lane top
 lane: $(BUILD)/rsfec_lane/5_place.odb $(BUILD)/rsfec_lane/reports/5_place.png $(BUILD)/rsfec_lane/reports/5_place.small.png
 top: $(BUILD)/rsfec_top/5_place.odb $(BUILD)/rsfec_top/reports/5_place.png $(BUILD)/rsfec_top/reports/5_place.small.png
 synth: $(BUILD)/rsfec_lane/1_synth.v $(BUILD)/rsfec_top/1_synth.v
 place: lane top
 check-floorplan: $(BUILD)/rsfec_lane/reports/check_floorplan.txt $(BUILD)/rsfec_top/reports/check_floorplan.txt
+# The project's test command, which CI runs.
+test:
+	bash scripts/test.sh
+
 FORCE:
 
 # KIT

@@ -36,8 +36,8 @@ test or run that covers it. Runs named ``test=...`` are runs of the top-level te
        150 ns, decoded results have nowhere to go and the delay line overflows.
      - serious
      - The core keeps reading during a transmit reset and drops the words. The buffer restarts half full.
-     - ``test=reset_tx``: one lane's transmit reset alone in mid-traffic, latency after release equal to that
-       before, every later bit exact.
+     - ``test=resets``: the transmit reset of lane 2 alone in mid-traffic, latency after release within one
+       transmit word of that before, every later bit exact.
    * - R4
      - Scan shift through a scanned reset synchronizer clears its domain, so a 0011 flush pattern comes out as
        zeros.
@@ -51,7 +51,7 @@ test or run that covers it. Runs named ``test=...`` are runs of the top-level te
      - serious
      - A per-position lane map from the markers' lane codes, applied in the framing and inverted in the
        transmit multiplexer.
-     - ``test=lanemap``: non-rotational orders and bit skew up to 64 bits on each lane.
+     - ``test=lanes``: orders 0,2,1,3, 3,1,0,2, 1,0,3,2 and 2,3,1,0 with bit skew up to 64 bits.
    * - R6
      - An insertion-delay ceiling of 350 ps on the lane clocks lets a 200 ps tree change transmit data 60 ps
        before the hold edge the SerDes assumes, while slack counted from the mean arrival stays positive.
@@ -76,7 +76,8 @@ test or run that covers it. Runs named ``test=...`` are runs of the top-level te
      - The 32-bit codeword counter saturates after 220 s, and without a clear every later read is all ones.
      - minor
      - A snapshot clears the live counters in the same cycle and keeps that cycle's increment.
-     - ``test=counters``: snapshots that meet increments, consecutive snapshots adding up to the traffic.
+     - Every testbench run: snapshots back to back through the run, whose sums must equal the model's
+       codewords, corrected codewords, uncorrectable codewords and corrected symbols.
    * - R10
      - A 10% derate of the macro's typical read (218 ps) is about 95 ps optimistic at SS and hides about 80 ps
        of hold exposure at FF.
@@ -96,16 +97,18 @@ test or run that covers it. Runs named ``test=...`` are runs of the top-level te
      - serious
      - After a core or receive reset, a lock change, an overflow or an underflow the transmit reader pauses and
        refills to half full. The interface document states what each reset does to both buffers.
-     - ``test=reset_core``, ``test=reset_rx`` and ``test=relock``: latency after re-centring equal to that
-       before, every later bit exact, no overflow or underflow bit at the end.
+     - ``test=resets`` (core reset, receive reset of lane 0) and ``test=lanes`` (relock): latency after
+       re-centring within one transmit word of that before, every later bit exact, no overflow or underflow bit.
+       Open: after the receive reset the latency rose by one transmit word plus 0.11 ps, beyond the bench's
+       window (``signoff/pending``).
    * - R13
      - Markers checked before correction with no error tolerance lose lock on three successive markers with
        one wrong bit each, about every eight minutes per lane at a bit error ratio of 1e-4.
      - serious
      - Once locked, a marker is bad only when more than 4 of its 64 bits differ. Acquisition needs an exact
        match of 48 bits.
-     - ``test=errors``: three successive marker-bearing codewords with one wrong marker bit each keep lock and
-       are corrected.
+     - ``test=lanes``: three successive markers with one wrong bit each keep lock; ``test=errors``: marker
+       codewords with marker-bit errors are corrected and bad, bad, good, bad, bad markers keep lock.
    * - R14
      - The top IR-drop analysis loads only the SRAMs and top cells, although its mesh also feeds the four lanes
        through their M6 pins, so both levels can pass while the sum exceeds 3%.

@@ -240,8 +240,12 @@ zeros, takes the synchronized write pointer, and resumes once it sees 2 words in
 lags the writer by the two-flop synchronizer, about 2 words, so the true level is then about 4 of 8. Over 200
 restarts at random phase the true level stayed between 2 and 5 in the unit bench.
 
-A restart for a lock change or a receive restart is raised D + 8 cycles after the event, when the break in the
-stream reaches the transmit side, so that the buffer refills once after the break and not before it. While a
+A restart for a lock change is raised D + 8 cycles after the event, when the break in the stream reaches the
+transmit side, so that the buffer refills once after the break and not before it. A lock loss takes effect
+at the end of the codeword that carried the third bad marker, so its restart counts from word 32 of that
+codeword. A receive restart is raised after D cycles, 8 earlier, because the gap that a receive reset leaves
+in the stream is shorter than the time the buffer takes to accept words again. Two events closer than
+D + 8 cycles give one restart, at the later one. While a
 lane's transmit domain is in reset the core keeps reading the delay line and drops the words.
 
 Latency budget
@@ -331,8 +335,42 @@ edge carries the east-west top nets (the core clock trunk, resets, scan, configu
 because the top routes only up to M7, which runs north-south, while the partitions own M1 to M6. The ring node
 and the counters sit in a strip along the west edge.
 
-Partition size and outline are derived from the first synthesis in the run records and recorded here with the
-run that measured them.
+Sizes
+-----
+
+The first synthesis (run r001) gave 79,016 cells and 14,888 um2 of cell area for a lane at P = 16, and 15,206
+cells for the top's own logic. The lane is therefore planned at 79,000 cells, not at the 62,000 of the unit
+estimate, and P stays at 16 because no setting from 12 to 16 changes the count by more than 1.5% while P = 14
+and below exceed the 150 ns latency budget (run r001).
+
+The lane's core area is its mapped cell area (about 11,100 um2 as the flow reads it), plus the scan swap
+(0.073 um2 for each of its 10,364 flops), times 1.08 for repair and the clock tree, times 1.004 for tap cells,
+divided by the utilization of 52%: about 25,000 um2. The lane spans the die height, so its height h follows from the outline. With a fixed
+width of 147.92 um for the channels, macros and margins of the four columns and the west strip, and a fixed
+height of 19.44 um for the south channel and margins, 2.5 (h + 19.44) = 4 A / h + 147.92 gives h of about
+220 um. The height is rounded up to 2.16 um (rows and M4 tracks) and the width to 1.728 um (sites, M3 and M7
+tracks), so that the lane's pins fall on the top's tracks.
+
+.. list-table:: Outline (run r003)
+   :header-rows: 1
+
+   * - Item
+     - Size (um)
+   * - Lane die
+     - 115.776 x 222.480
+   * - Top die
+     - 599.616 x 239.760 (2.50:1)
+   * - West strip
+     - 9.288
+   * - South channel
+     - 11.880
+   * - Correction channels
+     - 11.880
+   * - Host-to-cable channels
+     - 10.864 (11.512 east of lane 3)
+
+The west strip holds the ring node, the counters, the top's reset synchronizers and clock multiplexers, about
+1,010 um2 with scan flops and repair, at 46% over its height. These sizes become locked goals at RTL freeze.
 
 Clock trees
 -----------
