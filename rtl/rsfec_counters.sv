@@ -1,7 +1,8 @@
 // Saturating event counters and sticky status of one lane with a snapshot that clears them.
 module rsfec_counters (
   input  logic        clk,
-  input  logic        rst_n,
+  input  logic        core_rst_n,        // raw port reset
+  input  logic        test_mode,
 
   input  logic        sts_locked,
   input  logic        sts_event,
@@ -20,6 +21,18 @@ module rsfec_counters (
   output logic [31:0] snap_symbols,
   output logic [11:0] snap_status        // locked, faults [8:1], overflow, underflow, index mismatch
 );
+
+  // LOCAL RESET
+  // Each lane's counters synchronize the core reset themselves, because one synchronizer could not reach
+  // the counters of four lanes along the west strip within a core cycle.
+  logic rst_n;
+
+  rsfec_reset_sync u_reset_sync (
+    .clk      (clk),
+    .rst_n_in (core_rst_n),
+    .test_mode(test_mode),
+    .rst_n_out(rst_n)
+  );
 
   // INPUT REGISTERS
   logic       locked;

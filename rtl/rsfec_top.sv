@@ -275,7 +275,8 @@ module rsfec_top (
 
     rsfec_counters u_counters (
       .clk               (core_clock),
-      .rst_n             (core_reset_n),
+      .core_rst_n        (core_rst_n),
+      .test_mode         (test_mode),
       .sts_locked        (sts_locked[lane]),
       .sts_event         (sts_event[lane]),
       .sts_uncorrectable (sts_uncorrectable[lane]),
