@@ -20,6 +20,12 @@ if {![info exists repair_design_options]} {
 repair_design {*}$repair_design_options
 global_connect
 
+# TIMING REPAIR
+if {[info exists repair_setup_at_place] && $repair_setup_at_place} {
+  repair_timing -setup -setup_margin 0
+  global_connect
+}
+
 # DETAILED PLACEMENT
 source flow/common/fence_cells.tcl
 join_fenced_cells $fence_join_margin

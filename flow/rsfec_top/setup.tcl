@@ -71,6 +71,9 @@ set detail_place_options {-max_displacement {130 130}}
 # Nets between the west strip and the far lanes run 600 um. Long wires get a repeater every 150 um, below
 # the 178 um that the resizer finds best for its buffers.
 set repair_design_options {-max_wire_length 150}
+# The counters' snapshot and reset registers each drive about 300 flops along the narrow west strip, so
+# setup is repaired already at placement.
+set repair_setup_at_place 1
 set channel_buffer_cell BUFx4_ASAP7_75t_L
 set channel_foot_height 4.32      ;# um, the fence for the feet below each channel
 set channel_max_fanout 24
