@@ -332,7 +332,8 @@ accepts no transfer. The first transfer at the next edge is accepted.
    * - ``txN_rst_n``
      - Clears lane N's transmit buffer read side and drives ``txN_data`` to 0. The core keeps reading the delay
        line at the same pace and drops the words. After release the buffer refills to half full and the
-       latency equals that before the reset.
+       latency is that before the reset within one transmit word (1.2 ns), because the refill level is
+       quantized to whole words at a phase that differs from one refill to the next.
    * - ``ring_rst_n``
      - Clears the ring node, its handshakes and its SPACING register (to 4096). Frames presented while in reset
        are dropped. Traffic is not disturbed: the core keeps its counters and the marker spacing it last

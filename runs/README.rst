@@ -25,7 +25,7 @@ Each row is a run that decided something. Slack is setup at SS with ideal clocks
      - 
      - 
      - 
-     - 14,888 lane cells, 2,363 top cells
+     - 79,016 lane cells, 15,206 top cells
    * - r002
      - 11f1c36
      - lane
@@ -36,3 +36,23 @@ Each row is a run that decided something. Slack is setup at SS with ideal clocks
      - 0
      - not run
      - 24,607 core
+   * - r003
+     - b4efc3d
+     - top
+     - detailed placement
+     - -6.3
+     - -6.3
+     - not run
+     - 0
+     - not run
+     - 143,762 die
+   * - r003
+     - eda3eef
+     - lane
+     - detailed placement
+     - +85.5
+     - 0
+     - not run
+     - 0
+     - not run
+     - 25,758 die
