@@ -3,7 +3,11 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .NOTINTERMEDIATE:
 
-NUM_THREADS ?= 4
+# Results repeat exactly only at a fixed thread count, so each block has its own.
+THREADS_rsfec_lane ?= 4
+THREADS_rsfec_top ?= 8
+ROUTE_THREADS ?= 8
+NUM_THREADS ?= 4                  # sessions outside the stages
 CONGESTION ?= 1
 YOSYS ?= yosys
 OPENROAD ?= openroad
@@ -14,7 +18,7 @@ PLATFORM := $(FLOW_HOME)/platforms/asap7
 BUILD ?= build
 KIT := build/kit
 
-export NUM_THREADS FLOW_HOME KIT BUILD CONGESTION
+export NUM_THREADS ROUTE_THREADS FLOW_HOME KIT BUILD CONGESTION
 
 # SOURCES
 RTL_FILES ?= rtl/rsfec_pkg.sv $(filter-out rtl/rsfec_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -23,7 +27,8 @@ export SLANG_ARGS
 
 COMMON := flow/common/open.tcl flow/common/checks.tcl
 
-.PHONY: all lane top synth place kit clean-lane clean-top check-floorplan lane-global-place lane-grt test FORCE
+.PHONY: all lane top synth place kit clean-lane clean-top check-floorplan lane-global-place lane-grt lane-views test \
+  bump-sources handoff signoff own-checks FORCE
 all: lane top
 lane: $(BUILD)/rsfec_lane/5_place.odb $(BUILD)/rsfec_lane/reports/5_place.png $(BUILD)/rsfec_lane/reports/5_place.small.png
 top: $(BUILD)/rsfec_top/5_place.odb $(BUILD)/rsfec_top/reports/5_place.png $(BUILD)/rsfec_top/reports/5_place.small.png
@@ -62,14 +67,19 @@ $(BUILD)/$(1)/hash/%.md5: % FORCE
 
 $(BUILD)/$(1)/hash/settings.txt: FORCE
 	@mkdir -p $$(@D)
-	@printf '%s\n' "rtl=$$(RTL_FILES)" "slang=$$(SLANG_ARGS)" "sdc=$$(SDC_$(1))" "threads=$$(NUM_THREADS)" "congestion=$$(CONGESTION)" \
+	@printf '%s\n' "rtl=$$(RTL_FILES)" "slang=$$(SLANG_ARGS)" "sdc=$$(SDC_$(1))" "threads=$$(THREADS_$(1))" "congestion=$$(CONGESTION)" \
 	  | cmp -s - $$@ || printf '%s\n' "rtl=$$(RTL_FILES)" "slang=$$(SLANG_ARGS)" "sdc=$$(SDC_$(1))" \
-	  "threads=$$(NUM_THREADS)" "congestion=$$(CONGESTION)" > $$@
+	  "threads=$$(THREADS_$(1))" "congestion=$$(CONGESTION)" > $$@
 endef
 $(eval $(call hash_rules,rsfec_lane))
 $(eval $(call hash_rules,rsfec_top))
 
 hashes = $(foreach f,$(2),$(BUILD)/$(1)/hash/$(f).md5) $(BUILD)/$(1)/hash/settings.txt
+
+# The router's thread count changes its result, so it is a setting of the route stage alone.
+$(BUILD)/%/hash/route_settings.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "route_threads=$(ROUTE_THREADS)" | cmp -s - $@ || echo "route_threads=$(ROUTE_THREADS)" > $@
 
 # A hash of a flow product gets an explicit rule, so that make never treats the product as an
 # intermediate file of the hash pattern. $(1) block, $(2) product
@@ -78,10 +88,11 @@ $(BUILD)/$(1)/hash/$(2).md5: $(2)
 	@mkdir -p $$(@D)
 	@md5sum $$< | cmp -s - $$@ || md5sum $$< > $$@
 endef
-PRODUCTS := 1_synth.v 2_floorplan.odb 3_pdn.odb 4_global_place.odb 5_place.odb 6_cts.odb 7_grt.odb
+PRODUCTS := 1_synth.v 2_floorplan.odb 3_pdn.odb 4_global_place.odb 5_place.odb 6_cts.odb 7_grt.odb 8_route.odb \
+  9_final.odb
 $(foreach b,rsfec_lane rsfec_top,$(foreach p,$(PRODUCTS),$(eval $(call product_hash,$(b),$(BUILD)/$(b)/$(p)))))
-$(eval $(call product_hash,rsfec_lane,$(BUILD)/rsfec_lane/abstract/rsfec_lane.lef))
-$(eval $(call product_hash,rsfec_top,$(BUILD)/rsfec_lane/abstract/rsfec_lane.lef))
+LANE_VIEWS := $(addprefix $(BUILD)/rsfec_lane/abstract/,rsfec_lane.lef rsfec_lane_SS.lib rsfec_lane_TT.lib rsfec_lane_FF.lib)
+$(foreach v,$(LANE_VIEWS),$(eval $(call product_hash,rsfec_top,$(v))))
 
 # CONSTRAINTS
 # The block's functional SDC when it exists, else a scratch one in the block's build folder.
@@ -90,6 +101,10 @@ SDC_rsfec_lane := $(call sdc_of,rsfec_lane)
 SDC_rsfec_top := $(call sdc_of,rsfec_top)
 
 # STAGES
+# The top's timing stages read the lane's timing views.
+TIMING_VIEWS_rsfec_lane :=
+TIMING_VIEWS_rsfec_top := $(BUILD)/rsfec_lane/abstract/rsfec_lane_SS.lib $(BUILD)/rsfec_lane/abstract/rsfec_lane_FF.lib
+
 # $(1) block, $(2) extra inputs of the floorplan
 define block_rules
 B_$(1) := $(BUILD)/$(1)
@@ -108,23 +123,47 @@ $$(B_$(1))/2_floorplan.odb: $$(call hashes,$(1),$$(B_$(1))/1_synth.v $$(SDC_$(1)
 $$(B_$(1))/3_pdn.odb: $$(call hashes,$(1),$$(B_$(1))/2_floorplan.odb $(COMMON) flow/common/pdn.tcl flow/$(1)/setup.tcl)
 	$$(call run_openroad,$(1),pdn,$$(B_$(1))/2_floorplan.odb,$$@)
 
-$$(B_$(1))/4_global_place.odb: $$(call hashes,$(1),$$(B_$(1))/3_pdn.odb $$(SDC_$(1)) $(COMMON) flow/common/global_place.tcl \
+$$(B_$(1))/4_global_place.odb: $$(call hashes,$(1),$$(B_$(1))/3_pdn.odb $$(TIMING_VIEWS_$(1)) $$(SDC_$(1)) $(COMMON) flow/common/global_place.tcl \
     flow/$(1)/setup.tcl)
 	$$(call run_openroad,$(1),global_place,$$(B_$(1))/3_pdn.odb,$$@)
 
-$$(B_$(1))/5_place.odb: $$(call hashes,$(1),$$(B_$(1))/4_global_place.odb $$(SDC_$(1)) $(COMMON) flow/common/place.tcl \
+$$(B_$(1))/5_place.odb: $$(call hashes,$(1),$$(B_$(1))/4_global_place.odb $$(TIMING_VIEWS_$(1)) $$(SDC_$(1)) $(COMMON) flow/common/place.tcl \
     flow/common/stitch.tcl flow/common/fence_cells.tcl flow/common/report.tcl flow/$(1)/setup.tcl \
     $(wildcard flow/$(1)/channel_nets.tcl))
 	$$(call run_openroad,$(1),place,$$(B_$(1))/4_global_place.odb,$$@)
 
 # Stages after placement repair at the slow and the fast corner together.
-$$(B_$(1))/6_cts.odb: $$(call hashes,$(1),$$(B_$(1))/5_place.odb $$(SDC_$(1)) $(COMMON) flow/common/cts.tcl \
+$$(B_$(1))/6_cts.odb: $$(call hashes,$(1),$$(B_$(1))/5_place.odb $$(TIMING_VIEWS_$(1)) $$(SDC_$(1)) $(COMMON) flow/common/cts.tcl \
     flow/common/report.tcl flow/common/clock_report.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl flow/$(1)/eco.tcl)
 	$$(call run_openroad,$(1),cts,$$(B_$(1))/5_place.odb,$$@,SS FF)
 
-$$(B_$(1))/7_grt.odb: $$(call hashes,$(1),$$(B_$(1))/6_cts.odb $$(SDC_$(1)) $(COMMON) flow/common/grt.tcl \
+$$(B_$(1))/7_grt.odb: $$(call hashes,$(1),$$(B_$(1))/6_cts.odb $$(TIMING_VIEWS_$(1)) $$(SDC_$(1)) $(COMMON) flow/common/grt.tcl \
     flow/common/report.tcl flow/common/clock_report.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl flow/$(1)/eco.tcl)
 	$$(call run_openroad,$(1),grt,$$(B_$(1))/6_cts.odb,$$@,SS FF)
+
+$$(B_$(1))/8_route.odb: $$(call hashes,$(1),$$(B_$(1))/7_grt.odb $(COMMON) flow/common/route.tcl flow/$(1)/setup.tcl \
+    flow/$(1)/clock.tcl) $$(B_$(1))/hash/route_settings.txt
+	$$(call run_openroad,$(1),route,$$(B_$(1))/7_grt.odb,$$@)
+
+$$(B_$(1))/9_final.odb: $$(call hashes,$(1),$$(B_$(1))/8_route.odb $$(TIMING_VIEWS_$(1)) $$(SDC_$(1)) $(COMMON) flow/common/final.tcl \
+    flow/common/report.tcl flow/common/clock_report.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl)
+	$$(call run_openroad,$(1),final,$$(B_$(1))/8_route.odb,$$@)
+	test -s $$(B_$(1))/9_final.def && test -s $$(B_$(1))/9_final.v && test -s $$(B_$(1))/9_final.spef
+
+# GDS
+# The cells' GDS are merged under the routed DEF by the flow's own KLayout script. The technology file
+# is written beside the DEF, because KLayout finds the LEFs relative to it.
+$$(B_$(1))/9_final.gds: $$(call hashes,$(1),$$(B_$(1))/9_final.odb) $(3)
+	$$(PYTHON) $$(FLOW_HOME)/util/generate_klayout_tech.py --template $$(PLATFORM)/KLayout/asap7.lyt \
+	  --output $$(B_$(1))/klayout.lyt --reference-dir $$(B_$(1)) \
+	  --lef-files $$(PLATFORM)/lef/asap7_tech_1x_201209.lef $$(wildcard $$(PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(4) \
+	  > $$(B_$(1))/logs/9_final_gds.log 2>&1
+	GDS_ALLOW_EMPTY='fakeregfile.*' klayout -zz -rd design_name=$(1) -rd in_def=$$(B_$(1))/9_final.def \
+	  -rd in_files="$$(wildcard $$(PLATFORM)/gds/asap7sc7p5t_28_[LRS]*_220121a.gds) $(5)" -rd seal_file="" \
+	  -rd out_file=$$@.tmp -rd tech_file=$$(B_$(1))/klayout.lyt -rd layer_map="" \
+	  -r $$(FLOW_HOME)/util/def2stream.py >> $$(B_$(1))/logs/9_final_gds.log 2>&1 \
+	  || { tail -n 20 $$(B_$(1))/logs/9_final_gds.log; exit 1; }
+	mv $$@.tmp $$@
 
 $$(B_$(1))/reports/5_place.png: $$(call hashes,$(1),$$(B_$(1))/5_place.odb flow/common/image.tcl)
 	@mkdir -p $$(@D)
@@ -153,25 +192,70 @@ endef
 # $(1) block, $(2) stage, $(3) input database, $(4) output, $(5) timing corners if not the slow one alone
 define run_openroad
 @mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
-BLOCK=$(1) STAGE=$(2) IN=$(3) OUT=$(4) SDC_FILE=$(SDC_$(1)) TIMING_CORNERS="$(5)" \
+BLOCK=$(1) STAGE=$(2) IN=$(3) OUT=$(4) SDC_FILE=$(SDC_$(1)) TIMING_CORNERS="$(5)" NUM_THREADS=$(THREADS_$(1)) \
   $(TIME) -o $(BUILD)/$(1)/logs/$(notdir $(basename $(4))).time \
-  $(OPENROAD) -exit -no_init -no_splash -threads $(NUM_THREADS) flow/common/$(2).tcl \
+  $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS_$(1)) flow/common/$(2).tcl \
   > $(BUILD)/$(1)/logs/$(notdir $(basename $(4))).log 2>&1 \
   || { tail -n 20 $(BUILD)/$(1)/logs/$(notdir $(basename $(4))).log; exit 1; }
 test -s $(4)
 endef
 
-$(eval $(call block_rules,rsfec_lane,flow/rsfec_top/setup.tcl))
-$(eval $(call block_rules,rsfec_top,$(BUILD)/rsfec_lane/abstract/rsfec_lane.lef flow/rsfec_top/fences.tcl))
+$(eval $(call block_rules,rsfec_lane,flow/rsfec_top/setup.tcl,,,))
+$(eval $(call block_rules,rsfec_top,$(BUILD)/rsfec_lane/abstract/rsfec_lane.lef flow/rsfec_top/fences.tcl,\
+  $(BUILD)/rsfec_lane/9_final.gds,$(BUILD)/rsfec_lane/abstract/rsfec_lane.lef $(PLATFORM)/lef/fakeregfile_128x64.lef,\
+  $(BUILD)/rsfec_lane/9_final.gds))
 
 # LANE ABSTRACT FOR THE TOP
-$(BUILD)/rsfec_lane/abstract/rsfec_lane.lef: $(call hashes,rsfec_lane,$(BUILD)/rsfec_lane/5_place.odb \
-    $(SDC_rsfec_lane) $(COMMON) flow/common/abstract.tcl flow/rsfec_lane/clock.tcl)
-	$(call run_openroad,rsfec_lane,abstract,$(BUILD)/rsfec_lane/5_place.odb,$@)
-	test -s $(@D)/rsfec_lane.lib
+# From the routed lane by default. LANE_ABSTRACT_DB=build/rsfec_lane/5_place.odb gives early views from
+# the placed lane with a trial tree, so that the top can be tried before the lane is routed.
+LANE_ABSTRACT_DB ?= $(BUILD)/rsfec_lane/9_final.odb
+LANE_ABSTRACT_DEPS = $(call hashes,rsfec_lane,$(LANE_ABSTRACT_DB) $(SDC_rsfec_lane) $(COMMON) flow/common/abstract.tcl \
+  flow/rsfec_lane/clock.tcl)
+$(BUILD)/rsfec_lane/abstract/rsfec_lane_SS.lib: $(LANE_ABSTRACT_DEPS)
+	$(call run_openroad,rsfec_lane,abstract,$(LANE_ABSTRACT_DB),$@,SS)
+	test -s $(@D)/rsfec_lane.lef
+$(BUILD)/rsfec_lane/abstract/rsfec_lane.lef: $(BUILD)/rsfec_lane/abstract/rsfec_lane_SS.lib
+	test -s $@
+$(BUILD)/rsfec_lane/abstract/rsfec_lane_%.lib: $(LANE_ABSTRACT_DEPS)
+	$(call run_openroad,rsfec_lane,abstract,$(LANE_ABSTRACT_DB),$@,$*)
+lane-views: $(LANE_VIEWS)
 
 # Lane stages up to global placement, for CI
 lane-global-place: $(BUILD)/rsfec_lane/4_global_place.odb
 
 # Lane clock tree and global route
 lane-grt: $(BUILD)/rsfec_lane/7_grt.odb
+
+# BUMP SITES
+# The committed feed points of the top's IR analysis must match the built grid.
+bump-sources: $(BUILD)/rsfec_top/reports/bump_sources.toml
+	cmp $< signoff/rsfec_top.power.toml || { echo "signoff/rsfec_top.power.toml is stale: copy $<"; exit 1; }
+$(BUILD)/rsfec_top/reports/bump_sources.toml: $(BUILD)/rsfec_top/3_pdn.odb scripts/bump_sources.tcl flow/rsfec_top/setup.tcl
+	@mkdir -p $(@D)
+	DB=$< OUT=$@ $(OPENROAD) -exit -no_init -no_splash scripts/bump_sources.tcl > $(BUILD)/rsfec_top/logs/bump_sources.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/rsfec_top/logs/bump_sources.log; exit 1; }
+
+# HAND-OFF
+# GDS, abstract, netlists, parasitics and both modes' constraints of each level.
+HANDOFF := $(BUILD)/handoff
+handoff: $(foreach b,rsfec_lane rsfec_top,$(BUILD)/$(b)/9_final.gds) $(LANE_VIEWS)
+	@mkdir -p $(HANDOFF)/rsfec_lane $(HANDOFF)/rsfec_top
+	for b in rsfec_lane rsfec_top; do \
+	  cp $(BUILD)/$$b/9_final.gds $(HANDOFF)/$$b/$$b.gds; \
+	  cp $(BUILD)/$$b/9_final.v $(HANDOFF)/$$b/$$b.v; \
+	  cp $(BUILD)/$$b/9_final.spef $(HANDOFF)/$$b/$$b.spef; \
+	  cp sdc/rsfec_common.sdc sdc/$$b.func.sdc sdc/$$b.shift.sdc $(HANDOFF)/$$b/; \
+	done
+	cp $(LANE_VIEWS) $(HANDOFF)/rsfec_lane/
+
+# SIGN-OFF
+# Every level is built and signed off, the lane first, because the top's run reads the lane's. The
+# project's own checks follow. A failing level does not stop the others.
+SIGNOFF_OUT := $(BUILD)/signoff
+signoff:
+	$(MAKE) handoff bump-sources
+	status=0; \
+	signoff run signoff/rsfec_lane.toml || status=1; \
+	signoff run signoff/rsfec_top.toml || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status

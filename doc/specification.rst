@@ -375,19 +375,30 @@ The west strip holds the ring node, the counters, the top's reset synchronizers 
 Clock trees
 -----------
 
-The core clock enters at the middle of the south edge. A balanced trunk along the south channel feeds each
-lane's ``core_clk`` pin and the top's register groups, so that every core register sees 595 ps of insertion
-delay within 100 ps of skew through the hierarchy. The top tree is built for the lanes' own measured insertion.
-The delay-line macros hang on the register tree, not on a separate macro tree. The lane clocks stay inside
-their partition and are built to 350 ps of insertion from the top port, a target rather than a ceiling,
-because the SerDes times the interface at its pin against that latency. Their skew stays within 80 ps. The ring
-and scan clocks are slow (10 ns) and need only a balanced tree within 300 ps of skew.
+The core clock enters low on the west edge, where its multiplexer sits in the west strip. Every core
+register sees 595 ps of insertion delay from the top's ``core_clk`` port, within 100 ps of skew through the
+hierarchy. We split the 595 ps between the levels as follows:
+
+- Inside a lane the core tree is built to a mean of 400 ps from the lane's ``core_clk`` pin.
+- At the top, the register tree (with the delay-line macros hung on its leaves, not on a separate macro tree)
+  is padded at its root to a mean of 595 ps.
+- Each lane's ``core_clk`` pin is fed by its own trunk of buffers along the south channel, padded at the pin
+  to 595 ps less the lane's measured mean arrival. The top tree is therefore built for the lanes' own
+  measured insertion, which it reads from the lane's clock report.
+
+The lane clocks stay inside their partition. They are built to 340 ps inside the lane, so that with about
+10 ps of top wiring from the port they reach 350 ps of insertion from the top port. This is a target rather
+than a ceiling, because the SerDes times the interface at its pin against that latency. Their skew stays
+within 80 ps. The ring and scan clocks are slow (10 ns) and need only a balanced tree within 300 ps of skew.
 
 Power
 -----
 
 Lanes have their grid on M1, M2, M5 and M6 with supply pins on M6. The top adds M7 straps and an M8 and M9
-mesh, fed at the bump sites of the package, on a 50 um pitch per rail over the die. Static IR drop is limited to
+mesh, fed at the bump sites of the package, on a 50 um pitch per rail over the die. The mesh straps are
+1.6 um wide, with one strap of each rail every 25 um on both layers. A bump pad is 16 um across and sits on
+an M9 strap of its rail, and the VSS rows lie 25 um above the VDD rows. The IR analysis feeds each strap
+every 2 um under each pad (``signoff/rsfec_top.power.toml``, written by ``scripts/bump_sources.tcl``). Static IR drop is limited to
 1.0% in a lane and 1.9% at the top, so that the sum stays under 3%. The top's analysis counts 3 mW for each
 delay-line macro and each lane's own power from the sustained workload as a load on the lane's M6 supply pins,
 because the top mesh also carries the lanes' current. A top analysis in which a lane carries no load is

@@ -4,7 +4,7 @@ cd "$(dirname "$0")/.."
 
 : "${FLOW_HOME:?FLOW_HOME must name the flow installation with the asap7 platform}"
 : "${PDK_ROOT:?PDK_ROOT must name the PDK installation}"
-export NUM_THREADS=${NUM_THREADS:-4}
+export THREADS_rsfec_lane=4
 export CONGESTION=0
 
 CI_DIR=build/ci

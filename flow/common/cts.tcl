@@ -7,6 +7,11 @@ set_dont_use $synth_dont_use
 set_routing_layers -signal $min_layer-$max_layer
 
 # CLOCK TREE
+# A level can take sinks off the tree before it is built (before_clock_tree) and join them again once
+# the insertion delay is set (after_clock_padding), both in its clock.tcl.
+if {[llength [info procs before_clock_tree]]} {
+  before_clock_tree
+}
 set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable \
   -sink_clustering_size $clock_sink_cluster -sink_clustering_max_diameter $clock_sink_diameter \
@@ -77,12 +82,16 @@ dict for {clock target} $clock_insertion_ps {
   dict set padding $clock $added
   puts [format "CLOCK %-8s tree %.1f ps, %d padding buffers, mean %.1f ps" $clock $tree $added $mean]
 }
+if {[llength [info procs after_clock_padding]]} {
+  after_clock_padding
+}
 detailed_placement
 
 # POST-CTS TIMING
 # Port budgets count from the mean clock arrival, which exists only now that the tree is built.
 set ::clock_tree_built 1
 read_sdc_strict $::env(SDC_FILE)
+free_scan_enable
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design
@@ -94,7 +103,7 @@ detailed_placement
 # CHECKS
 check_placement_strict $reports/6_cts_check_placement.txt
 check_supply_pins
-check_constrained $reports/6_cts_check_setup.txt {scan_out* */SI}
+check_constrained $reports/6_cts_check_setup.txt {scan_out* */SI */SE}
 
 # REPORTS
 # The quick congestion route of the placement report is left out here.

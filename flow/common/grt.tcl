@@ -3,6 +3,7 @@ source flow/$design/clock.tcl
 source flow/$design/eco.tcl
 set ::clock_tree_built 1
 read_sdc_strict $::env(SDC_FILE)
+free_scan_enable
 set_propagated_clock [all_clocks]
 set reports [file dirname $::env(OUT)]/reports
 set_dont_use $synth_dont_use

@@ -36,7 +36,7 @@ foreach timing_corner $timing_corners {
   }
   foreach cell $macro_cells {
     if {$cell eq "rsfec_lane"} {
-      read_liberty {*}$corner_option $::env(BUILD)/rsfec_lane/abstract/rsfec_lane.lib
+      read_liberty {*}$corner_option $::env(BUILD)/rsfec_lane/abstract/rsfec_lane_$timing_corner.lib
     } else {
       read_liberty {*}$corner_option $platform/lib/NLDM/$cell.lib
     }

@@ -17,8 +17,10 @@ set clock_ndr none
 set clock_view_corners {SS FF}
 
 # INSERTION DELAY
-# Targets are mean arrivals at the registers, from each clock port.
-set clock_insertion_ps {core_clk 595 rx_clk 350 tx_clk 350}
+# Targets are mean arrivals at the registers from each lane clock pin. The top's trunk reaches the lane's
+# core_clk pin after about 195 ps and its lane-clock ports after about 10 ps, so that every register sees
+# 595 ps of core clock and 350 ps of lane clock from the top's ports.
+set clock_insertion_ps {core_clk 400 rx_clk 340 tx_clk 340}
 set clock_skew_limit_ps {core_clk 100 rx_clk 80 tx_clk 80}
 set clock_mux_of {core_clk u_core_clock_mux rx_clk u_rx_clock_mux tx_clk u_tx_clock_mux}
 set clock_insertion_tolerance_ps 10

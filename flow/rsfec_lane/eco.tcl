@@ -12,3 +12,10 @@ set hold_margin_block_ps 6
 # Nets whose pins moved are unrouted before the incremental route. A rerouted net without an access
 # point (DRT-1231) has its wires destroyed and is routed again.
 set eco_reroute_limit 3
+
+# SHIFT PATHS
+# The functional SDC holds scan_en at 0. Repair after the tree sees it free, so that the scan paths
+# between neighbouring flops get hold repair too (sign-off's shift mode checks them on the same trees).
+proc free_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+}

@@ -44,3 +44,7 @@ set scan_sync_first_stage {*meta*}
 set place_density 0.62
 set fence_join_margin 0
 set detail_place_options {}
+
+# DETAILED ROUTE AND FILL
+set route_iterations 64
+set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}

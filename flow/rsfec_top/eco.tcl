@@ -11,3 +11,10 @@ set macro_hold_buffers 5
 
 # ECO ROUTING
 set eco_reroute_limit 3
+
+# SHIFT PATHS
+# The functional SDC holds scan_en at 0. Repair after the tree sees it free, so that the scan paths
+# between neighbouring flops get hold repair too (sign-off's shift mode checks them on the same trees).
+proc free_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+}

@@ -49,12 +49,20 @@ set pin_layer_horizontal M4
 
 # POWER GRID
 set rail_pitch 0.54
-set strap_layers {M5 M6 M7}
-set strap_width {M5 0.12 M6 0.288 M7 0.544}
-set strap_spacing {M5 0.072 M6 0.096 M7 0.096}
-set strap_pitch {M5 5.4 M6 5.4 M7 10.8}
+# M8 and M9 form the mesh under the bumps. Each rail has a strap every 25 um on both layers, so VDD and
+# VSS alternate every 12.5 um. Bumps sit on a 50 um pitch per rail over the M9 straps of their rail.
+set strap_layers {M5 M6 M7 M8 M9}
+set strap_width {M5 0.12 M6 0.288 M7 0.544 M8 1.6 M9 1.6}
+set strap_spacing {M5 0.072 M6 0.096 M7 0.096 M8 10.9 M9 10.9}
+set strap_pitch {M5 5.4 M6 5.4 M7 10.8 M8 25.0 M9 25.0}
+set strap_offset {M8 6.0 M9 6.0}
 set macro_grids {fakeregfile_128x64 {M4 M5} rsfec_lane {M6 M7}}
-set supply_pin_layer M7
+set supply_pin_layer M9
+
+# BUMPS
+set bump_pitch 50.0
+set bump_pad 16.0
+set bump_point_step 2.0
 
 # SCAN
 set scan_chains 16
@@ -85,3 +93,7 @@ proc macro_stack_base {lane_height} {
   return [expr {round(($lane_height - $stack) / 2.0 / $block_grid_y) * $block_grid_y}]
 }
 set macro_name_rule {gen_lane\\?\[(\d+)\\?\].*gen_bank\\?\[(\d+)\\?\]}   ;# lane and bank; odb escapes the brackets
+
+# DETAILED ROUTE AND FILL
+set route_iterations 64
+set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}

@@ -1,0 +1,34 @@
+source flow/common/open.tcl
+source flow/$design/clock.tcl
+set reports [file dirname $::env(OUT)]/reports
+set results [file rootname $::env(OUT)]
+
+# FILL
+filler_placement $fill_cells
+global_connect
+
+# CHECKS
+check_placement_strict $reports/9_final_check_placement.txt
+check_supply_pins
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+write_db $::env(OUT)
+
+# HAND-OFF VIEWS
+# The DEF is the input of the GDS merge.
+write_def $results.def
+write_verilog -remove_cells [concat $fill_cells $tap_cell] $results.v
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+write_spef $results.spef
+
+# REPORTS
+set ::clock_tree_built 1
+read_sdc_strict $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+read_spef $results.spef
+source flow/common/report.tcl
+source flow/common/clock_report.tcl
+set ::env(CONGESTION) 0
+write_report $reports/9_final
+write_clock_report $reports/9_final.clocks.txt [mean_latencies] $clock_insertion_ps $clock_skew_limit_ps
