@@ -83,7 +83,8 @@
       "+test=slow",
       "+test=resets",
       "+test=lanes",
-      "+test=errors"
+      "+test=errors",
+      "+test=hunt"
     ],
     "timescale": "1ns/1ps"
   },

@@ -3,8 +3,8 @@ design = "designs/rsfec_lane.json"
 
 [files]
 synth = "build/rsfec_lane/1_synth.v"
-odb = "build/rsfec_lane/6_final.odb"
-gds = "build/rsfec_lane/6_final.gds"
+odb = "build/rsfec_lane/9_final.odb"
+gds = "build/rsfec_lane/9_final.gds"
 
 [[mode]]
 name = "func"
@@ -87,3 +87,18 @@ reason = "scan flops and chains are inserted in layout; the RTL has the scan por
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[coverage.exclude]]
+module = "rsfec_clock_mux"
+text = ["test_mode ? clk_scan : clk_func"]
+reason = "the scan-clock arm is taken only under test_mode in shift mode, where the chains are flushed by the scan flow. The functional bench holds test_mode at 0 and never toggles scan_clk, which has no period in the design file"
+
+[[coverage.exclude]]
+module = "rsfec_reset_sync"
+text = ["test_mode ? rst_n_in : settled"]
+reason = "the bypass arm is taken only under test_mode in shift mode, and the functional bench holds test_mode at 0"
+
+[[coverage.exclude]]
+module = "rsfec_rx_fifo"
+text = ["if (resync) begin"]
+reason = "a resync needs the reader more than 8 words behind the writer. The core reads a word in every 0.941 ns cycle while one is present and the receive side writes one every 1.204 ns, so with the specified clocks the synchronized fill stays far below 8"

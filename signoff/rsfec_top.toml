@@ -7,14 +7,14 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "rsfec_lane"
-lef = "build/rsfec_lane/rsfec_lane.lef"
-gds = "build/rsfec_lane/6_final.gds"
-lib = { slow = "build/rsfec_lane/rsfec_lane_slow.lib", typical = "build/rsfec_lane/rsfec_lane_typical.lib", fast = "build/rsfec_lane/rsfec_lane_fast.lib" }
+lef = "build/rsfec_lane/abstract/rsfec_lane.lef"
+gds = "build/rsfec_lane/9_final.gds"
+lib = { slow = "build/rsfec_lane/abstract/rsfec_lane_SS.lib", typical = "build/rsfec_lane/abstract/rsfec_lane_TT.lib", fast = "build/rsfec_lane/abstract/rsfec_lane_FF.lib" }
 
 [files]
 synth = "build/rsfec_top/1_synth.v"
-odb = "build/rsfec_top/6_final.odb"
-gds = "build/rsfec_top/6_final.gds"
+odb = "build/rsfec_top/9_final.odb"
+gds = "build/rsfec_top/9_final.gds"
 
 [[mode]]
 name = "func"
@@ -78,3 +78,23 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted in layout; the RTL has the scan ports with the top's own outputs tied low"
+
+[[coverage.exclude]]
+module = "rsfec_clock_mux"
+text = ["test_mode ? clk_scan : clk_func"]
+reason = "the scan-clock arm is taken only under test_mode in shift mode, where the chains are flushed by the scan flow. The functional bench holds test_mode at 0 and never toggles scan_clk, which has no period in the design file"
+
+[[coverage.exclude]]
+module = "rsfec_reset_sync"
+text = ["test_mode ? rst_n_in : settled"]
+reason = "the bypass arm is taken only under test_mode in shift mode, and the functional bench holds test_mode at 0"
+
+[[coverage.exclude]]
+module = "rsfec_counters"
+text = ["sum[32] ? '1 : sum[31:0]"]
+reason = "saturation needs 2^32 counts, which takes at least 14 s of traffic (one codeword every 51 ns with 15 corrected symbols each) against a few microseconds per bench run"
+
+[[coverage.exclude]]
+module = "rsfec_rx_fifo"
+text = ["if (resync) begin"]
+reason = "a resync needs the reader more than 8 words behind the writer. The core reads a word in every 0.941 ns cycle while one is present and the receive side writes one every 1.204 ns, so with the specified clocks the synchronized fill stays far below 8"

@@ -539,6 +539,12 @@ module rsfec_top_tb;
   int deskewed_bits [LANES];
   int repeats [LANES];
   int raw_bits_checked [LANES];
+  bit never_locks [LANES];
+  int hunt_floor [LANES];
+  longint raw_next [LANES];
+  bit raw_gap [LANES];
+  bit raw_paused [LANES];
+  int raw_resumes [LANES];
 
   for (genvar l = 0; l < LANES; l++) begin : g_transmit
     always @(posedge tx_clk[l]) begin
@@ -595,6 +601,10 @@ module rsfec_top_tb;
       end
       last_zero_end[lane] = tx_total[lane];
       zeros_seen[lane] = 1'b1;
+    end
+    if (never_locks[lane]) begin
+      follow_raw(lane, word, launched);
+      return;
     end
     if (mode[lane] == LOCKED) begin
       locked_word(lane, word, launched);
@@ -810,6 +820,10 @@ module rsfec_top_tb;
     if (first > hunt_bound[lane]) begin
       fail($sformatf("lane %0d: first corrected codeword %0d comes later than codeword %0d", lane, first, hunt_bound[lane]));
     end
+    if (first < hunt_floor[lane]) begin
+      fail($sformatf("lane %0d: first corrected codeword %0d comes before codeword %0d, the first after two good markers in a row",
+                     lane, first, hunt_floor[lane]));
+    end
 
     // latency of markers already passed
     for (int k = first; k <= c; k++) begin
@@ -922,6 +936,54 @@ module rsfec_top_tb;
     return 1'b1;
   endfunction
 
+  // A lane that never locks sends the rx stream unchanged and without a gap from its first word on. An rx
+  // reset allows one pause of zero words, after which the stream may resume further on.
+  task automatic follow_raw(input int lane, input logic [127:0] word, input real launched);
+    longint tx_bit;
+    longint sent;
+    longint skipped;
+    tx_bit = tx_total[lane] - 128;
+    if (raw_next[lane] >= 0 && raw_gap[lane] && word === '0) begin
+      raw_paused[lane] = 1'b1;
+      return;
+    end
+    if (raw_paused[lane]) begin
+      skipped = -1;
+      for (longint k = 0; k <= 128 * RECOVER_WORDS && skipped < 0; k++) begin
+        if (raw_match(lane, tx_bit, raw_next[lane] + k, 128)) skipped = k;
+      end
+      if (skipped < 0) begin
+        fail($sformatf("lane %0d at %0.3f ns: after the pause the unlocked lane does not resume the rx stream", lane, launched));
+        return;
+      end
+      $display("lane %0d resumes the rx stream at %0.3f ns after %0d skipped bits", lane, launched, skipped);
+      raw_next[lane] += skipped;
+      raw_gap[lane] = 1'b0;
+      raw_paused[lane] = 1'b0;
+      raw_resumes[lane]++;
+    end
+    if (raw_next[lane] < 0) begin
+      if (word === '0) return;
+      sent = longint'(rx_index[lane]) * 128;
+      for (longint offset = sent - 128; offset >= 0 && offset > sent - 128 * RAW_SEARCH_WORDS; offset--) begin
+        if (raw_match(lane, tx_bit, offset, 128)) begin
+          raw_next[lane] = offset;
+          break;
+        end
+      end
+      if (raw_next[lane] < 0) begin
+        fail($sformatf("lane %0d at %0.3f ns: the first tx word %h is not part of the rx stream", lane, launched, word));
+        return;
+      end
+      $display("lane %0d sends the rx stream unlocked from %0.3f ns", lane, launched);
+    end else if (!raw_match(lane, tx_bit, raw_next[lane], 128)) begin
+      fail($sformatf("lane %0d at %0.3f ns: tx word %h does not continue the rx stream of an unlocked lane", lane, launched, word));
+      return;
+    end
+    raw_next[lane] += 128;
+    raw_bits_checked[lane] += 128;
+  endtask
+
   // DISRUPTIONS AND SNAPSHOT STATE
   logic [7:0] allow_now [LANES];
   logic [7:0] allow_since [LANES];
@@ -955,6 +1017,7 @@ module rsfec_top_tb;
   task automatic reset_event(input int lane, input int kind, input string what);
     $display("%s of lane %0d asserted at %0.3f ns, rx codeword %0d", what, lane, $realtime, rx_index[0] * 32 / LANE_BITS);
     disrupt(lane, kind, ALLOW_LANE_RESET, 1'b1);
+    if (never_locks[lane]) raw_gap[lane] = 1'b1;
   endtask
 
   task automatic break_event(input int lane, input int b3);
@@ -1124,6 +1187,11 @@ module rsfec_top_tb;
                        status[8:1] & ~allow_since[lane]));
       end
       if (status[5]) lock_lost_seen[lane] = 1'b1;
+      if (never_locks[lane] && (status[0] !== 1'b0 || status[5] !== 1'b0
+                                || {data[5 * lane], data[5 * lane + 1], data[5 * lane + 2], data[5 * lane + 3]} !== '0)) begin
+        fail($sformatf("lane %0d with a skew beyond 64 bits reports lock or decoded codewords at %0.3f ns (status %h, %0d codewords)",
+                       lane, $realtime, status, data[5 * lane]));
+      end
       if (lock_window[lane] && lock_expected[lane] && status[0] !== 1'b1) begin
         fail($sformatf("lane %0d status %h at %0.3f ns: locked bit clear in steady traffic", lane, status, $realtime));
       end
@@ -1274,6 +1342,16 @@ module rsfec_top_tb;
     worst_latency = 0.0;
     lowest_rate = 1.0e9;
     for (int lane = 0; lane < LANES; lane++) begin
+      if (never_locks[lane]) begin
+        if (raw_bits_checked[lane] < (end_break - 2) * CW_BITS) begin
+          fail($sformatf("lane %0d sent only %0d bits of the rx stream", lane, raw_bits_checked[lane]));
+        end
+        if (raw_resumes[lane] != disruptions[lane]) begin
+          fail($sformatf("lane %0d resumed the rx stream %0d times after %0d rx resets", lane, raw_resumes[lane], disruptions[lane]));
+        end
+        $display("lane %0d: never locked, %0d bits of the rx stream followed", lane, raw_bits_checked[lane]);
+        continue;
+      end
       if (!ended[lane]) fail($sformatf("lane %0d did not lose lock at the closing marker break", lane));
       if (!lock_lost_seen[lane]) fail($sformatf("lane %0d never reported lock lost", lane));
       if (count_exact[lane]) check_counts(lane);
@@ -1320,6 +1398,40 @@ module rsfec_top_tb;
       if (ring_responses[i].data !== ID_VALUE) fail($sformatf("read %0d around ring reset answered %h", i, ring_responses[i]));
     end
     expect_read(REG_SPACING, 32'd4096, "SPACING after ring reset");
+  endtask
+
+  // HUNT RUN
+  // While lane 0 hunts, marker 2 * SPACING has a wrong common bit on position 0 and the code of another
+  // FEC lane on position 1, so both positions need the next two markers and lock comes with marker
+  // 4 * SPACING. Lanes 1 and 2 have one position skewed past 64 bits and must never lock. Lane 1 also
+  // gets an rx reset of five edges, the shortest that clears the write pointer.
+  localparam logic [7:0] LANE_CODE [4] = '{8'h17, 8'h2B, 8'h4D, 8'h8E};
+
+  task automatic spoil_lane_bit(input int lane, input int c, input int p, input int m);
+    rx_serial[lane][c][4 * m + p] = ~rx_serial[lane][c][4 * m + p];
+  endtask
+
+  task automatic prepare_hunt();
+    logic [7:0] swap;
+    swap = LANE_CODE[lane_map[0][1]] ^ LANE_CODE[(int'(lane_map[0][1]) + 1) % 4];
+    spoil_lane_bit(0, 2 * spacing, 0, 5);
+    for (int b = 0; b < 8; b++) begin
+      if (swap[b]) begin
+        spoil_lane_bit(0, 2 * spacing, 1, 24 + b);
+        spoil_lane_bit(0, 2 * spacing, 1, 56 + b);
+      end
+    end
+    hunt_floor[0] = 4 * spacing + 1;
+
+    skew[1][2] += 64;
+    skew[2][0] += 160;
+    for (int lane = 1; lane < 3; lane++) begin
+      never_locks[lane] = 1'b1;
+      arm_word[lane] = -1;
+    end
+    for (int lane = 0; lane < 3; lane++) begin
+      for (int w = 0; w < rx_word_count; w++) rx_words[lane][w] = receive_word(lane, w);
+    end
   endtask
 
   // SEQUENCE
@@ -1401,6 +1513,12 @@ module rsfec_top_tb;
       deskewed_bits[lane] = 0;
       repeats[lane] = 0;
       raw_bits_checked[lane] = 0;
+      never_locks[lane] = 1'b0;
+      hunt_floor[lane] = 0;
+      raw_next[lane] = -1;
+      raw_gap[lane] = 1'b0;
+      raw_paused[lane] = 1'b0;
+      raw_resumes[lane] = 0;
       allow_now[lane] = ALLOW_START;
       allow_since[lane] = ALLOW_START;
       settle[lane] = -1;
@@ -1429,6 +1547,7 @@ module rsfec_top_tb;
       "workload": case_set = "work";
       "slow": case_set = "brief";
       "resets", "lanes", "errors": case_set = test_name;
+      "hunt": case_set = "brief";
       default: fail({"unknown test ", test_name});
     endcase
     $display("run %s: case set %s, core %0.4f ns, rx and tx %0.6f ns (%0.0f ppm)", test_name, case_set, core_period,
@@ -1438,6 +1557,7 @@ module rsfec_top_tb;
       marker_header[lane] = tx_serial[lane][0];
       plan_break(lane, end_break);
     end
+    if (test_name == "hunt") prepare_hunt();
     rx_period = RX_PERIOD_NS / (1.0 + ppm * 1.0e-6);
 
     // release every domain
@@ -1462,6 +1582,11 @@ module rsfec_top_tb;
     ring_write(REG_SPACING, 32'(spacing));
     wait_not_busy(1, "configuration");
     for (int lane = 0; lane < LANES; lane++) hunt_from_now(lane);
+    if (test_name == "hunt") begin
+      hunt_bound[0] = hunt_floor[0];
+      rx_reset_at_word[1] = 30 * LANE_BITS / 32;
+      rx_reset_request[1] = 3;
+    end
     check_registers();
     snap_enable = 1'b1;
 
@@ -1510,7 +1635,8 @@ module rsfec_top_tb;
       snap_enable = 1'b1;
     end
 
-    for (int lane = 0; lane < LANES; lane++) wait (ended[lane]);
+    if (test_name == "hunt") wait (rx_reset_request[1] == 0);
+    for (int lane = 0; lane < LANES; lane++) wait (ended[lane] || never_locks[lane]);
     if (rx_reset_word > 0 && !watch_found[0]) fail("the first rx word accepted after rx reset never reached tx");
     if (tx_reset_codeword > 0 && !resumed[2]) fail("lane 2 did not resume after tx reset");
     finish_run();

@@ -101,6 +101,8 @@ optimize_mirroring
 detailed_placement
 
 # CHECKS
+# Cells added since the grid was built get their supply pins here.
+global_connect
 check_placement_strict $reports/6_cts_check_placement.txt
 check_supply_pins
 check_constrained $reports/6_cts_check_setup.txt {scan_out* */SI */SE}

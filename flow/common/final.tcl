@@ -3,6 +3,19 @@ source flow/$design/clock.tcl
 set reports [file dirname $::env(OUT)]/reports
 set results [file rootname $::env(OUT)]
 
+# NET NAMES
+# Scan stitching and the channel buffers move ports onto new nets, and the nets they leave keep the
+# port's name. write_verilog prints such a net as the port and so shorts it to the port's new driver, so
+# each is renamed.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  set bterm [$block findBTerm [$net getName]]
+  if {$bterm eq "NULL" || [$bterm getNet] eq $net} continue
+  set name [$net getName]
+  $net rename "[string map {[ _ ] {}} $name]_left"
+  puts "NET $name renamed to [$net getName]"
+}
+
 # FILL
 filler_placement $fill_cells
 global_connect

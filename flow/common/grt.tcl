@@ -30,6 +30,8 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/7_grt.incremental.rpt
 
 # CHECKS
+# Cells added since the grid was built get their supply pins here.
+global_connect
 check_placement_strict $reports/7_grt_check_placement.txt
 check_supply_pins
 

@@ -6,8 +6,8 @@ set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_la
 # DETAILED ROUTE
 # The guides of the global-route stage are stored in its database.
 set_thread_count $::env(ROUTE_THREADS)
-detailed_route -output_drc $reports/8_route.drc.rpt -bottom_routing_layer $min_layer \
-  -top_routing_layer $max_layer -droute_end_iter $route_iterations -verbose 1
+detailed_route -output_drc $reports/8_route.drc.rpt \
+  -droute_end_iter $route_iterations -verbose 1
 set violations [detailed_route_num_drvs]
 puts "ROUTE violations $violations"
 
