@@ -248,6 +248,24 @@ handoff: $(foreach b,rsfec_lane rsfec_top,$(BUILD)/$(b)/9_final.gds) $(LANE_VIEW
 	done
 	cp $(LANE_VIEWS) $(HANDOFF)/rsfec_lane/
 
+# OWN CHECKS
+# Targets that the sign-off command does not measure, on the final databases and the sign-off runs.
+own-checks: $(foreach b,rsfec_lane rsfec_top,$(BUILD)/$(b)/9_final.odb)
+	@mkdir -p $(BUILD)/checks
+	status=0; \
+	for b in rsfec_lane rsfec_top; do \
+	  $(PYTHON) scripts/scan_flush.py --block $$b --db $(BUILD)/$$b/9_final.odb --work $(BUILD)/checks/scan_flush_$$b \
+	    > $(BUILD)/checks/scan_flush_$$b.txt 2>&1 || status=1; \
+	  tail -n 1 $(BUILD)/checks/scan_flush_$$b.txt; \
+	  BLOCK=$$b DB=$(BUILD)/$$b/9_final.odb $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl \
+	    > $(BUILD)/checks/floorplan_$$b.txt 2>&1 || status=1; \
+	  tail -n 1 $(BUILD)/checks/floorplan_$$b.txt; \
+	done; \
+	bash scripts/xprop.sh $(BUILD)/checks/xprop > $(BUILD)/checks/xprop.txt 2>&1 || status=1; \
+	tail -n 1 $(BUILD)/checks/xprop.txt; \
+	bash scripts/checks/run_all.sh || status=1; \
+	exit $$status
+
 # SIGN-OFF
 # Every level is built and signed off, the lane first, because the top's run reads the lane's. The
 # project's own checks follow. A failing level does not stop the others.

@@ -84,7 +84,8 @@
       "+test=resets",
       "+test=lanes",
       "+test=errors",
-      "+test=hunt"
+      "+test=hunt",
+      "+test=receive"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1,4 +1,4 @@
-include = "signoff/rsfec_top.limits.toml"
+include = ["signoff/rsfec_top.limits.toml", "signoff/rsfec_top.power.toml"]
 design = "designs/rsfec_top.json"
 
 [[macro]]

@@ -882,14 +882,18 @@ module rsfec_top_tb;
       width = (stop - piece < 128) ? stop - piece : 128;
       if (width < 32) break;
       found = 1'b0;
-      if (guess >= 0 && raw_match(lane, piece, guess, width)) begin
+      if (guess >= 0 && guess <= sent - width && raw_match(lane, piece, guess, width)) begin
         found = 1'b1;
         offset = guess;
       end
-      for (offset = sent - width; !found && offset >= 0 && offset > sent - 128 * RAW_SEARCH_WORDS; offset--) begin
-        if (raw_match(lane, piece, offset, width)) begin
-          found = 1'b1;
-          break;
+
+      // the search is slow, so it runs only when the word does not follow the previous one
+      if (!found) begin
+        for (offset = sent - width; offset >= 0 && offset > sent - 128 * RAW_SEARCH_WORDS; offset--) begin
+          if (raw_match(lane, piece, offset, width)) begin
+            found = 1'b1;
+            break;
+          end
         end
       end
       if (!found && after_lock) begin
@@ -1372,8 +1376,10 @@ module rsfec_top_tb;
 
     if (test_name == "workload") $display("FIGURE lane_gbps %0.3f", lowest_rate);
     if (test_name == "workload" || test_name == "slow") $display("FIGURE latency_ns %0.3f", worst_latency);
-    finished = 1'b1;
-    $display("BENCH PASS");
+    if (!finished) begin
+      finished = 1'b1;
+      $display("BENCH PASS");
+    end
     $finish;
   endtask
 
@@ -1434,6 +1440,56 @@ module rsfec_top_tb;
     end
   endtask
 
+  // RECEIVE RESET RUN
+  // Four rounds of one receive reset per lane, at lengths from 3 to 17, so that the releases meet the core and
+  // transmit clocks at many phases. A length is the driver's request, and the port stays low for two rx edges
+  // more. The resets of a round are 30 rx words apart and end before the next marker, so the lanes relock
+  // from the two markers after it. The first round waits until the first lock has been checked.
+  localparam int RECEIVE_RESETS = 16;
+  localparam int RECEIVE_FIRST = 17;
+  localparam int RECEIVE_LANE [RECEIVE_RESETS] = '{1, 2, 3, 0, 2, 3, 0, 1, 3, 0, 1, 2, 0, 1, 2, 3};
+  localparam int RECEIVE_LENGTH [RECEIVE_RESETS] = '{13, 15, 5, 15, 14, 16, 3, 12, 15, 13, 8, 17, 16, 15, 11, 12};
+
+  event receive_start;
+  int receive_checked;
+  bit receive_pending [LANES];
+  int receive_relocks [LANES];
+  int receive_length [LANES];
+  real receive_asserted [LANES];
+
+  task automatic receive_reset(input int lane, input int length, input int word);
+    wait (!receive_pending[lane] && anchors[lane] > 0 || finished);
+    if (rx_index[lane] >= word) fail($sformatf("lane %0d has not locked by rx word %0d, where its next rx reset is due", lane, word));
+    rx_reset_at_word[lane] = word;
+    watch_target[lane] = rx_words[lane][word + 2];
+    watch_found[lane] = 1'b0;
+    watch_active[lane] = 1'b1;
+    count_exact[lane] = 1'b0;
+    receive_length[lane] = length;
+    rx_reset_request[lane] = length;
+    wait (!rx_rst_n[lane] || finished);
+    receive_asserted[lane] = $realtime;
+    receive_relocks[lane] = anchors[lane];
+    receive_pending[lane] = 1'b1;
+    wait (rx_reset_request[lane] == 0 || finished);
+  endtask
+
+  // the first word after the reset is due at tx long before the lane relocks
+  for (genvar l = 0; l < LANES; l++) begin : g_first_word
+    initial begin
+      @(receive_start);
+      forever begin
+        wait (receive_pending[l] && anchors[l] > receive_relocks[l]);
+        if (!watch_found[l]) begin
+          fail($sformatf("lane %0d relocked at %0.3f ns, but the first rx word after its rx reset of length %0d at %0.3f ns never reached tx",
+                         l, $realtime, receive_length[l], receive_asserted[l]));
+        end
+        receive_checked++;
+        receive_pending[l] = 1'b0;
+      end
+    end
+  end
+
   // SEQUENCE
   initial begin
     logic [31:0] value;
@@ -1466,6 +1522,7 @@ module rsfec_top_tb;
     ring_dropped = 0;
     snap_enable = 1'b0;
     snapshots = 0;
+    receive_checked = 0;
     core_period = 0.0;
     rx_period = 0.0;
     for (int lane = 0; lane < LANES; lane++) begin
@@ -1476,6 +1533,7 @@ module rsfec_top_tb;
       tx_fall_edges[lane] = 100;
       rx_reset_request[lane] = 0;
       rx_reset_at_word[lane] = -1;
+      receive_pending[lane] = 1'b0;
       tx_reset_request[lane] = 0;
       rx_index[lane] = 0;
       arm_word[lane] = -1;
@@ -1548,6 +1606,7 @@ module rsfec_top_tb;
       "slow": case_set = "brief";
       "resets", "lanes", "errors": case_set = test_name;
       "hunt": case_set = "brief";
+      "receive": case_set = "work";
       default: fail({"unknown test ", test_name});
     endcase
     $display("run %s: case set %s, core %0.4f ns, rx and tx %0.6f ns (%0.0f ppm)", test_name, case_set, core_period,
@@ -1635,10 +1694,20 @@ module rsfec_top_tb;
       snap_enable = 1'b1;
     end
 
+    if (test_name == "receive") begin
+      -> receive_start;
+      for (int i = 0; i < RECEIVE_RESETS; i++) begin
+        receive_reset(RECEIVE_LANE[i], RECEIVE_LENGTH[i], (RECEIVE_FIRST + 4 * spacing * (i / 4)) * LANE_BITS / 32 + 30 * (i % 4));
+      end
+    end
+
     if (test_name == "hunt") wait (rx_reset_request[1] == 0);
     for (int lane = 0; lane < LANES; lane++) wait (ended[lane] || never_locks[lane]);
     if (rx_reset_word > 0 && !watch_found[0]) fail("the first rx word accepted after rx reset never reached tx");
     if (tx_reset_codeword > 0 && !resumed[2]) fail("lane 2 did not resume after tx reset");
+    if (test_name == "receive" && receive_checked != RECEIVE_RESETS) begin
+      fail($sformatf("only %0d of %0d rx resets were followed by a relock", receive_checked, RECEIVE_RESETS));
+    end
     finish_run();
   end
 
