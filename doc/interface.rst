@@ -328,7 +328,9 @@ accepts no transfer. The first transfer at the next edge is accepted.
    * - ``rxN_rst_n``
      - Clears lane N's receive buffer write side. Words presented while in reset are not written. The core side
        restarts at the write pointer after release, lane N loses lock (a locked codeword in flight is aborted
-       and forwarded uncorrected), hunts, relocks, and its transmit buffer refills to half full.
+       and forwarded uncorrected), hunts, relocks, and its transmit buffer refills to half full. The last words
+       received before the reset may be dropped with the refill, but the first word after release is
+       transmitted, unchanged and starting a transmit word.
    * - ``txN_rst_n``
      - Clears lane N's transmit buffer read side and drives ``txN_data`` to 0. The core keeps reading the delay
        line at the same pace and drops the words. After release the buffer refills to half full and the

@@ -236,17 +236,33 @@ The transmit clock is frequency-locked to the receive clock, so in steady state 
 absorbs phase and never needs a level loop. Its level must however return to the middle after every event that
 breaks the word stream: a transmit reset, a core reset, a receive reset, a change of lock (the gearbox restart can
 drop up to one codeword of bits), and an overflow or underflow. After each of these the reader pauses and sends
-zeros, takes the synchronized write pointer, and resumes once it sees 2 words in the buffer. The reader's view
-lags the writer by the two-flop synchronizer, about 2 words, so the true level is then about 4 of 8. Over 200
-restarts at random phase the true level stayed between 2 and 5 in the unit bench.
+zeros, takes the synchronized write pointer, and resumes once it sees 3 words in the buffer. The reader's view
+lags the writer by the two-flop synchronizer, 2 to 3 words, so the true level is then about 5 of 8. A resume
+at 2 words is not enough, because the transmit gearbox can deliver its words in bursts after a lock change,
+and the reader's view could then reach 0 while the buffer still holds words. Over 200 restarts at random
+phase the true level stayed between 3 and 6 in the unit bench.
 
 A restart for a lock change is raised D + 8 cycles after the event, when the break in the stream reaches the
 transmit side, so that the buffer refills once after the break and not before it. A lock loss takes effect
 at the end of the codeword that carried the third bad marker, so its restart counts from word 32 of that
-codeword. A receive restart is raised after D cycles, 8 earlier, because the gap that a receive reset leaves
-in the stream is shorter than the time the buffer takes to accept words again. Two events closer than
-D + 8 cycles give one restart, at the later one. While a
-lane's transmit domain is in reset the core keeps reading the delay line and drops the words.
+codeword. Two events closer than D + 8 cycles give one restart, at the later one. While a lane's transmit
+domain is in reset the core keeps reading the delay line and drops the words.
+
+A receive reset needs more care, because its gap in the stream can be shorter than the pause of about 30
+core cycles in which the buffer accepts no word. We handle it as follows:
+
+- At the restart the framing gearbox drops the words it holds and holds phase 0 for two input words, so the
+  first framed word after the reset starts with bit 0 of the first word received after the release.
+- Right after the restart the gearbox sends up to three filler words, so that the number of framed words
+  is a multiple of 4. The transmit gearbox then holds no chunk from before the reset, and the first word
+  after the release starts a transmit word.
+- The transmit restart is raised D cycles after the receive restart, 8 earlier than for a lock change, so
+  that the filler words fall into the pause. It is also raised D - 30 cycles after the first framed word
+  after the reset, and the earlier of the two is kept. The pause then ends before that word reaches the
+  buffer, whatever the length of the reset.
+
+The last words received before the reset can therefore be dropped, but the first word after the release is
+always transmitted.
 
 Latency budget
 --------------

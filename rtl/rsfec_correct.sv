@@ -196,7 +196,9 @@ module rsfec_correct
   end
 
   // OCCUPANCY WINDOW
+  // The raw port reset guards the check too, because the synchronized reset holds any value until the
+  // port reset has reached it, and a gate-level run starts from random register contents.
   occupancy_window : assert property (@(posedge clk)
-    !rst_n || !read_valid || (occupancy >= 8'd1 && occupancy <= 8'(OCCUPANCY_MAX)));
+    !core_rst_n || !rst_n || !read_valid || (occupancy >= 8'd1 && occupancy <= 8'(OCCUPANCY_MAX)));
 
 endmodule

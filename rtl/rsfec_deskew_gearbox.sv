@@ -22,7 +22,8 @@ module rsfec_deskew_gearbox
   output logic             out_valid,
   output logic [159:0]     out_data,
   output word_flags_t      out_flags,
-  output logic             out_abort
+  output logic             out_abort,
+  output logic             out_resume       // first word framed after a restart
 );
 
   logic tick_clk;
@@ -132,7 +133,29 @@ module rsfec_deskew_gearbox
   logic        framing;
   logic        emit;
   logic        last_word;
-  logic [1:0]  warm;        // input words since a reset, up to 2
+  logic [1:0]  warm;        // input words since a reset or restart, up to 2
+  logic        resuming;    // restart seen, no word framed since
+  logic [1:0]  emitted;     // output words, modulo 4
+  logic [1:0]  padding;     // filler words still to send
+
+  // FILLER WORDS
+  // The transmit gearbox keeps the chunks of an output word count that is not a multiple of 4, and they
+  // would share a transmit word with the first word after a restart. Filler words are sent right after
+  // the restart to complete that transmit word. They reach the transmit buffer while it is paused and are
+  // dropped there. Phase 0 is held for at least four cycles after a restart, so they never meet a word.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      emitted <= '0;
+      padding <= '0;
+    end else begin
+      emitted <= emitted + {1'b0, out_valid};
+      if (restart) begin
+        padding <= 2'd0 - emitted - {1'b0, out_valid};
+      end else if (padding != 2'd0) begin
+        padding <= padding - 2'd1;
+      end
+    end
+  end
 
   logic [12:0] spacing_less_one;
 
@@ -143,27 +166,37 @@ module rsfec_deskew_gearbox
   assign emit      = phase != 3'd0;
   assign last_word = emit && index == 6'd33;
 
-  // After a reset the slip and gearbox registers still hold words from before it. Phase 0 is held for
-  // two input words, so the first output word is built from new words only. A restart keeps them,
-  // because the receive words before and after it follow one another.
+  // After a reset or a restart the slip and gearbox registers still hold words from before it. Phase 0 is
+  // held for two input words, so the first output word starts with bit 0 of the first new word. Words
+  // held across a restart could carry the deskew and lane map of a lock that has ended.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      phase     <= '0;
-      index     <= '0;
-      codeword  <= '0;
-      framing   <= 1'b0;
-      active    <= 1'b0;
-      warm      <= '0;
-      out_valid <= 1'b0;
-      out_abort <= 1'b0;
+      phase      <= '0;
+      index      <= '0;
+      codeword   <= '0;
+      framing    <= 1'b0;
+      active     <= 1'b0;
+      warm       <= '0;
+      resuming   <= 1'b0;
+      out_valid  <= 1'b0;
+      out_abort  <= 1'b0;
+      out_resume <= 1'b0;
     end else if (restart) begin
-      framing   <= 1'b0;
-      active    <= 1'b0;
-      out_valid <= 1'b0;
-      out_abort <= framing && index != 6'd0;
+      phase      <= '0;
+      framing    <= 1'b0;
+      active     <= 1'b0;
+      warm       <= '0;
+      resuming   <= 1'b1;
+      out_valid  <= 1'b0;
+      out_abort  <= framing && index != 6'd0;
+      out_resume <= 1'b0;
     end else begin
-      out_valid <= in_valid && emit;
-      out_abort <= 1'b0;
+      out_valid  <= (in_valid && emit) || padding != 2'd0;
+      out_abort  <= 1'b0;
+      out_resume <= in_valid && emit && resuming;
+      if (in_valid && emit) begin
+        resuming <= 1'b0;
+      end
       if (in_valid) begin
         if (warm != 2'd2) begin
           warm <= warm + 2'd1;
@@ -238,7 +271,7 @@ module rsfec_deskew_gearbox
 
   rsfec_clock_gate u_word_gate (
     .clk      (clk),
-    .enable   (in_valid && emit),
+    .enable   ((in_valid && emit) || padding != 2'd0),
     .scan_en  (scan_en),
     .clk_gated(word_clk)
   );

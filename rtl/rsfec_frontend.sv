@@ -17,7 +17,8 @@ module rsfec_frontend
   output logic         fr_lock_change,
   output logic         rx_overflow,
   output logic         rx_underflow,
-  output logic         fr_restart
+  output logic         fr_restart,
+  output logic         fr_resume
 );
 
   logic             word_valid;
@@ -90,7 +91,8 @@ module rsfec_frontend
     .out_valid     (fr_valid),
     .out_data      (fr_data),
     .out_flags     (fr_flags),
-    .out_abort     (fr_abort)
+    .out_abort     (fr_abort),
+    .out_resume    (fr_resume)
   );
 
 endmodule

@@ -117,6 +117,7 @@ module rsfec_lane
   logic         rx_overflow;
   logic         rx_underflow;
   logic         fr_restart;
+  logic         fr_resume;
 
   rsfec_frontend u_frontend (
     .rx_clk        (rx_clock),
@@ -134,7 +135,8 @@ module rsfec_lane
     .fr_lock_change(fr_lock_change),
     .rx_overflow   (rx_overflow),
     .rx_underflow  (rx_underflow),
-    .fr_restart    (fr_restart)
+    .fr_restart    (fr_restart),
+    .fr_resume     (fr_resume)
   );
 
   // DELAY-LINE WRITE
@@ -320,20 +322,25 @@ module rsfec_lane
   // A lock loss is decided early in a codeword that is still framed to its end, so its jump is taken
   // from word 32 of that codeword. The last locked words are then dropped with the pause rather than
   // the deskewed residue that follows them being sent.
-  // A receive restart is followed by a gap of about the receive reset, which is shorter than the time
-  // the buffer takes to accept words again. Its request is raised 8 cycles earlier, so that the last
-  // words before the reset are dropped and the first words after it are sent.
+  // A receive restart is raised 8 cycles earlier, so that the filler words sent by the gearbox at the
+  // restart are dropped with the pause. The buffer then accepts no word for about 30 cycles, longer
+  // than the gap that a short receive reset leaves. The request is therefore also timed from the first
+  // word framed after the reset, which reaches the buffer 139 cycles after it, and the earlier of the
+  // two requests is kept, so that the first words after the reset are sent.
   localparam int RESTART_DELAY = READOUT_DELAY + 8;
   localparam int RECEIVE_RESTART_DELAY = READOUT_DELAY;
+  localparam int RESUME_RESTART_DELAY = READOUT_DELAY - 30;
 
   logic [7:0] restart_countdown;
   logic       stream_jump;
   logic       lock_gained;
   logic       locked_ending;   // near the end of the last codeword framed under a lost lock
+  logic       resume_earlier;
 
-  assign stream_jump   = restart_countdown == 8'd1;
-  assign lock_gained   = fr_lock_change && fr_locked;
-  assign locked_ending = fr_valid && fr_flags.locked && fr_flags.index == 6'd32 && !fr_locked;
+  assign stream_jump    = restart_countdown == 8'd1;
+  assign lock_gained    = fr_lock_change && fr_locked;
+  assign locked_ending  = fr_valid && fr_flags.locked && fr_flags.index == 6'd32 && !fr_locked;
+  assign resume_earlier = fr_resume && restart_countdown > 8'(RESUME_RESTART_DELAY);
 
   always_ff @(posedge core_clock) begin
     if (!core_reset_n) begin
@@ -346,6 +353,8 @@ module rsfec_lane
         restart_countdown <= 8'(RECEIVE_RESTART_DELAY);
       end else if (lock_gained || locked_ending) begin
         restart_countdown <= 8'(RESTART_DELAY);
+      end else if (resume_earlier) begin
+        restart_countdown <= 8'(RESUME_RESTART_DELAY);
       end else if (restart_countdown != 8'd0) begin
         restart_countdown <= restart_countdown - 8'd1;
       end

@@ -29,9 +29,11 @@ module rsfec_rx_fifo (
   endfunction
 
   // WRITE SIDE
-  logic [5:0] stop_shift;
+  logic [3:0] stop_shift;
   logic       write_enable;
   logic       writing;      // registered copy of write_enable for the core side
+  logic       cleared;      // the pointer was cleared in the last reset
+  logic [2:0] resume_shift;
   logic [3:0] write_ptr;
   logic [3:0] write_gray;
   logic [3:0] write_next;
@@ -40,22 +42,31 @@ module rsfec_rx_fifo (
 
   // Writing stops at the first reset edge, but the pointer is cleared only after four reset
   // cycles, so the core side has already seen writing low and never uses a jumping pointer.
-  // Writing resumes with the word at the first edge after the reset. If the clear was taken at
-  // the last reset edge, that word is skipped, so the clear is settled in the core domain two
-  // cycles before the first new write.
-  assign write_enable = rx_rst_n && !(stop_shift[4] && !stop_shift[5]);
+  // Writing resumes with the word at the first edge after the reset. A clear at the last reset
+  // edge may not have settled in the core domain when the reader takes its start pointer, so
+  // cleared tells the reader to start at entry 0 instead. It is held for three cycles of writing,
+  // which covers the reader's start.
+  assign write_enable = rx_rst_n;
 
   always_ff @(posedge rx_clk) begin
     if (!rx_rst_n) begin
-      writing    <= 1'b0;
-      stop_shift <= {stop_shift[4:0], 1'b1};
+      writing      <= 1'b0;
+      stop_shift   <= {stop_shift[2:0], 1'b1};
+      resume_shift <= '0;
       if (stop_shift[3]) begin
         write_ptr  <= '0;
         write_gray <= '0;
+        cleared    <= 1'b1;
+      end else if (!stop_shift[0]) begin
+        cleared    <= 1'b0;
       end
     end else begin
-      writing    <= write_enable;
-      stop_shift <= '0;
+      writing      <= write_enable;
+      stop_shift   <= '0;
+      resume_shift <= {resume_shift[1:0], 1'b1};
+      if (resume_shift[2]) begin
+        cleared <= 1'b0;
+      end
       if (write_enable) begin
         write_ptr  <= write_next;
         write_gray <= binary_to_gray(write_next);
@@ -135,6 +146,7 @@ module rsfec_rx_fifo (
   // READ SIDE
   logic [3:0] write_gray_core;
   logic       writing_core;
+  logic       cleared_core;
   logic [3:0] write_binary_core;
   logic       writing_last;
   logic [3:0] read_ptr;
@@ -157,6 +169,14 @@ module rsfec_rx_fifo (
     .rst_n(core_rst_n),
     .d    (writing),
     .q    (writing_core)
+  );
+
+  // cleared changes at least one rx cycle before writing rises, so it is never seen later
+  rsfec_sync u_cleared_sync (
+    .clk  (core_clk),
+    .rst_n(core_rst_n),
+    .d    (cleared),
+    .q    (cleared_core)
   );
 
   assign write_binary_core = gray_to_binary(write_gray_core);
@@ -191,7 +211,8 @@ module rsfec_rx_fifo (
   // there and the read pointer never jumps while the writer checks it. The pointer and writing
   // change on the same rx edge and may be seen one core cycle apart, so the reader follows the
   // pointer one cycle late and stops when writing is seen. It then holds the pointer from before
-  // the first new write and reads that word first.
+  // the first new write and reads that word first. After a reset that cleared the pointer that
+  // word is in entry 0.
   logic [3:0] write_gray_last;
 
   always_ff @(posedge core_clk) begin
@@ -202,6 +223,9 @@ module rsfec_rx_fifo (
     if (resync) begin
       read_ptr  <= write_binary_core;
       read_gray <= write_gray_core;
+    end else if (start && cleared_core) begin
+      read_ptr  <= '0;
+      read_gray <= '0;
     end else if (!reading && !writing_core) begin
       read_ptr  <= gray_to_binary(write_gray_last);
       read_gray <= write_gray_last;

@@ -23,9 +23,10 @@ module rsfec_tx_fifo
   localparam int SETTLE_CYCLES = 7;
   localparam int ARM_CYCLES = 3;
 
-  // The reader resumes when its synchronized view holds two words. The view lags the write pointer by two
-  // tx cycles, in which about two more words arrive, so reading starts from a true level of about four.
-  localparam logic [POINTER_BITS-1:0] RESUME_LEVEL = POINTER_BITS'(2);
+  // The reader resumes when its synchronized view holds three words. The view lags the write pointer by two
+  // to three tx cycles, and the gearbox can deliver those words in bursts, so with a view of two the true
+  // level could start as low as three and the view later reach zero with words still held.
+  localparam logic [POINTER_BITS-1:0] RESUME_LEVEL = POINTER_BITS'(3);
 
   typedef logic [POINTER_BITS-1:0] pointer_t;
 

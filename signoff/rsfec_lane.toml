@@ -65,8 +65,8 @@ reason = "scan_en is 0 in func, so no scan flop selects its scan input"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_frontend.u_rx_fifo.write_gray", "u_frontend.u_rx_fifo.read_gray", "u_frontend.u_rx_fifo.writing", "u_frontend.u_rx_fifo.reading", "u_tx_fifo.write_gray", "u_tx_fifo.read_gray", "u_tx_fifo.write_on", "u_tx_fifo.reading", "u_tx_fifo.tx_alive"]
-reason = "Gray-coded pointers and running levels of the elastic buffers, each through rsfec_sync"
+from = ["u_frontend.u_rx_fifo.write_gray", "u_frontend.u_rx_fifo.read_gray", "u_frontend.u_rx_fifo.writing", "u_frontend.u_rx_fifo.cleared", "u_frontend.u_rx_fifo.reading", "u_tx_fifo.write_gray", "u_tx_fifo.read_gray", "u_tx_fifo.write_on", "u_tx_fifo.reading", "u_tx_fifo.tx_alive"]
+reason = "Gray-coded pointers, running levels and the pointer-cleared level of the elastic buffers, each through rsfec_sync"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -490,20 +490,20 @@ module tx_path_tb;
     @(negedge core_clk) core_rst_n = 1'b1;
     @(negedge tx_clk) tx_rst_n = 1'b1;
     expect_refill("start", 0, 0);
-    steady_run("steady 0ppm", 8000, 2, 5);
+    steady_run("steady 0ppm", 8000, 3, 6);
 
     // tx reset alone
     @(negedge tx_clk) tx_rst_n = 1'b0;
     repeat (20) @(negedge tx_clk);
     tx_rst_n = 1'b1;
     expect_refill("tx reset", 0, 0);
-    steady_run("after reset", 4000, 2, 5);
+    steady_run("after reset", 4000, 3, 6);
 
     // restart request
     @(negedge core_clk) restart = 1'b1;
     @(negedge core_clk) restart = 1'b0;
     expect_refill("restart", 0, 0);
-    steady_run("after restart", 4000, 2, 5);
+    steady_run("after restart", 4000, 3, 6);
 
     // underflow: the source stops for 40 cycles
     stress_mode = 1;
@@ -511,7 +511,7 @@ module tx_path_tb;
     repeat (40) @(posedge core_clk);
     source_pause = 1'b0;
     expect_refill("underflow", 0, 1);
-    steady_run("after under", 4000, 2, 5);
+    steady_run("after under", 4000, 3, 6);
 
     // overflow: tx_clk stops for 12 cycles
     stress_mode = 2;
@@ -519,14 +519,14 @@ module tx_path_tb;
     repeat (12) @(posedge core_clk);
     tx_hold = 1'b0;
     expect_refill("overflow", 1, 0);
-    steady_run("after over", 4000, 2, 5);
+    steady_run("after over", 4000, 3, 6);
 
     // core reset
     @(negedge core_clk) core_rst_n = 1'b0;
     repeat (6) @(negedge core_clk);
     core_rst_n = 1'b1;
     expect_refill("core reset", 0, 0);
-    steady_run("after core", 4000, 2, 5);
+    steady_run("after core", 4000, 3, 6);
 
     // Many restarts at random phases, each followed by a short window
     for (int trial = 0; trial < RESTART_TRIALS; trial++) begin
@@ -534,7 +534,7 @@ module tx_path_tb;
       @(negedge core_clk) restart = 1'b1;
       @(negedge core_clk) restart = 1'b0;
       expect_refill("", 0, 0);
-      steady_run("", 600, 2, 5);
+      steady_run("", 600, 3, 6);
     end
     $display("restarts     %0d trials, level %0d..%0d, reader view min %0d, writer view max %0d", RESTART_TRIALS,
              total_level_min, total_level_max, total_reader_min, total_writer_max);
@@ -542,10 +542,10 @@ module tx_path_tb;
     // Receive and transmit clocks together 100 ppm off the core clock
     rx_ppm = 100.0;
     tx_ppm = 100.0;
-    steady_run("slow 100 ppm", 30000, 2, 5);
+    steady_run("slow 100 ppm", 30000, 3, 6);
     rx_ppm = -100.0;
     tx_ppm = -100.0;
-    steady_run("fast 100 ppm", 30000, 2, 5);
+    steady_run("fast 100 ppm", 30000, 3, 6);
 
     // Transmit clock 100 ppm off the receive rate: a short steady window, then re-centring on every
     // overflow or underflow
