@@ -160,10 +160,10 @@ $$(B_$(1))/9_final.gds: $$(call hashes,$(1),$$(B_$(1))/9_final.odb) $(3)
 	  > $$(B_$(1))/logs/9_final_gds.log 2>&1
 	GDS_ALLOW_EMPTY='fakeregfile.*' klayout -zz -rd design_name=$(1) -rd in_def=$$(B_$(1))/9_final.def \
 	  -rd in_files="$$(wildcard $$(PLATFORM)/gds/asap7sc7p5t_28_[LRS]*_220121a.gds) $(5)" -rd seal_file="" \
-	  -rd out_file=$$@.tmp -rd tech_file=$$(B_$(1))/klayout.lyt -rd layer_map="" \
+	  -rd out_file=$$(basename $$@).tmp.gds -rd tech_file=$$(B_$(1))/klayout.lyt -rd layer_map="" \
 	  -r $$(FLOW_HOME)/util/def2stream.py >> $$(B_$(1))/logs/9_final_gds.log 2>&1 \
 	  || { tail -n 20 $$(B_$(1))/logs/9_final_gds.log; exit 1; }
-	mv $$@.tmp $$@
+	mv $$(basename $$@).tmp.gds $$@
 
 $$(B_$(1))/reports/5_place.png: $$(call hashes,$(1),$$(B_$(1))/5_place.odb flow/common/image.tcl)
 	@mkdir -p $$(@D)

@@ -14,7 +14,7 @@ if {$view_corner eq "SS"} {
 
 # CLOCK TREE
 # A placed lane gets a trial tree in this session only, because its unbuffered clock nets give tree
-# delays of many nanoseconds. A routed lane is read with its extracted parasitics.
+# delays of many nanoseconds. A routed lane is read with the parasitics that its final stage extracted.
 read_sdc_strict $::env(SDC_FILE)
 if {[string match *5_place* $::env(IN)]} {
   set_wire_rc -clock -layer $clock_wire_layer
@@ -28,7 +28,7 @@ if {[string match *5_place* $::env(IN)]} {
 } else {
   set ::clock_tree_built 1
   read_sdc_strict $::env(SDC_FILE)
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  read_spef [file rootname $::env(IN)].spef
 }
 set_propagated_clock [all_clocks]
 

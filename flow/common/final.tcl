@@ -17,7 +17,14 @@ foreach net [$block getNets] {
 }
 
 # FILL
-filler_placement $fill_cells
+# Rows take the well type of their cells' flavour, so every flavour's fillers are offered.
+set fillers {}
+foreach cell $fill_cells {
+  foreach flavour {L R SL} {
+    lappend fillers [regsub {_[A-Z]+$} $cell _$flavour]
+  }
+}
+filler_placement $fillers
 global_connect
 
 # CHECKS
@@ -31,7 +38,7 @@ write_db $::env(OUT)
 # HAND-OFF VIEWS
 # The DEF is the input of the GDS merge.
 write_def $results.def
-write_verilog -remove_cells [concat $fill_cells $tap_cell] $results.v
+write_verilog -remove_cells [concat $fillers $tap_cell] $results.v
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 write_spef $results.spef
 

@@ -31,6 +31,9 @@ set clock_detached_pins {fakeregfile_128x64 {rclk wclk} rsfec_lane {core_clk}}
 
 proc before_clock_tree {} {
   global clock_detached_pins
+  place_core_mux
+
+  # MACRO SINKS
   set ::detached_sinks {}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
@@ -40,10 +43,242 @@ proc before_clock_tree {} {
       set net [$iterm getNet]
       if {$net eq "NULL"} continue
       lappend ::detached_sinks [list $iterm $net]
-      $iterm disconnect
+      disconnect_pin [$net getName] [$inst getName]/$pin
     }
   }
   puts "CLOCK [llength $::detached_sinks] macro clock pins detached"
+  build_region_trunk
+}
+
+# REGION TRUNK
+# The top's registers stand in nine fenced columns (the west strip, and a correction and an h2c column
+# for each lane). The core tree is a trunk of buffers along the south channel with one buffer at the foot
+# of each column, and the tree builder makes a tree inside each column from that buffer, so that no tree
+# buffer lands on a lane. The columns are then balanced at their foot buffers.
+set trunk_buffer BUFx24_ASAP7_75t_L
+set trunk_stage 100.0                ;# um between trunk buffers
+set column_buffer BUFx16f_ASAP7_75t_L
+
+proc clock_net_of_mux {mux} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match $mux.* [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        return [$iterm getNet]
+      }
+    }
+  }
+  error "no output net on $mux"
+}
+
+proc clock_mux_inst {mux} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $mux.* [$inst getName]]} {
+      return $inst
+    }
+  }
+  error "no cell in $mux"
+}
+
+# The core clock multiplexer goes beside the core_clk port, and the repeaters that placement put on the
+# port's net are taken out, since the net is now short.
+proc place_core_mux {} {
+  set block [ord::get_db_block]
+  set mux [clock_mux_inst u_core_clock_mux]
+  set box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+  $mux setLocation [$box xMin] [expr {[$box yMax] + 2000}]
+  $mux setPlacementStatus PLACED
+  set net [$block findNet core_clk]
+  set repeaters {}
+  while 1 {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    if {[llength $loads] != 1} break
+    set inst [[lindex $loads 0] getInst]
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} break
+    lappend repeaters [$inst getName]
+    set net [[$inst findITerm Y] getNet]
+  }
+  if {[llength $repeaters]} {
+    remove_buffers {*}$repeaters
+  }
+  puts "CLOCK core clock multiplexer beside its port, [llength $repeaters] port repeaters removed"
+}
+
+proc new_buffer {master name x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc new_clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+proc build_region_trunk {} {
+  global trunk_buffer trunk_stage column_buffer
+  set block [ord::get_db_block]
+  set unit [$block getDbUnitsPerMicron]
+  set root [clock_net_of_mux u_core_clock_mux]
+  set channel_y [expr {([[$block getCoreArea] yMin] + [[[lindex [$block getRegions] 0] getBoundaries] yMin]) / 2}]
+
+  # COLUMNS
+  set columns {}
+  foreach region [$block getRegions] {
+    set box [lindex [$region getBoundaries] 0]
+    dict set columns [$region getName] [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box xMin] [$box xMax]]
+  }
+  set sinks {}
+  foreach iterm [$root getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set group [$inst getGroup]
+    if {$group ne "NULL"} {
+      set column [$group getName]
+    } else {
+      lassign [$inst getLocation] x y
+      set column ""
+      dict for {name values} $columns {
+        set distance [expr {abs($x - [lindex $values 0])}]
+        if {$column eq "" || $distance < $best} {
+          set column $name
+          set best $distance
+        }
+      }
+    }
+    dict lappend sinks $column $iterm
+  }
+
+  # TRUNK
+  # Stages run east and west from the multiplexer along the south channel.
+  set west [lindex [dict get $columns west] 0]
+  set east $west
+  dict for {name values} $columns {
+    set east [expr {max($east, [lindex $values 0])}]
+  }
+  lassign [[clock_mux_inst u_core_clock_mux] getLocation] root_x root_y
+  set taps [list [list $root_x $root]]
+  set stages 0
+  foreach {direction limit} [list 1 $east -1 $west] {
+    set input $root
+    set x $root_x
+    while {$direction * ($limit - $x) > 0} {
+      set x [expr {$direction > 0 ? min($limit, $x + $trunk_stage * $unit) : max($limit, $x - $trunk_stage * $unit)}]
+      set buffer [new_buffer $trunk_buffer core_trunk_$stages $x $channel_y]
+      set output [new_clock_net core_trunk_$stages]
+      [$buffer findITerm A] connect $input
+      [$buffer findITerm Y] connect $output
+      lappend taps [list $x $output]
+      set input $output
+      incr stages
+    }
+  }
+
+  # COLUMN FEET
+  set ::clock_tree_nets {}
+  set ::column_feet {}
+  dict for {name members} $sinks {
+    set x [lindex [dict get $columns $name] 0]
+    set tap ""
+    foreach entry $taps {
+      lassign $entry tap_x tap_net
+      if {$tap eq "" || abs($tap_x - $x) < $tap_distance} {
+        set tap $tap_net
+        set tap_distance [expr {abs($tap_x - $x)}]
+      }
+    }
+    set foot [new_buffer $column_buffer core_foot_$name $x $channel_y]
+    set net [new_clock_net core_column_$name]
+    [$foot findITerm A] connect $tap
+    [$foot findITerm Y] connect $net
+    foreach iterm $members {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lappend ::clock_tree_nets [$net getName]
+    dict set ::column_feet $name [list $foot $members]
+  }
+  lappend ::clock_tree_nets [[clock_net_of_mux u_ring_clock_mux] getName]
+  puts "CLOCK core trunk of $stages stages, [dict size $sinks] columns: [dict keys $sinks]"
+}
+
+# Once the tree is built and its long nets repaired, each column's foot gets padding buffers at its input
+# so that the column's mean arrival comes up to the latest column's. A buffer there gives 12 to 24 ps
+# depending on the column, so the first pass assumes the most, later passes use what each column's own
+# buffers gave, and the count is rounded down so that no column passes the latest and moves the target.
+set balance_stage_ps 30.0
+set balance_passes 4
+
+proc balance_columns {} {
+  global clock_padding_buffer balance_stage_ps balance_passes
+  set block [ord::get_db_block]
+  set unit [$block getDbUnitsPerMicron]
+  set added {}
+  set stage {}
+  set before {}
+  for {set pass 1} {$pass <= $balance_passes} {incr pass} {
+    estimate_parasitics -placement
+    set means [column_means]
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    dict for {name mean} $means {
+      if {[dict exists $before $name] && [dict get $before $name count] > 0} {
+        set gain [expr {($mean - [dict get $before $name mean]) / [dict get $before $name count]}]
+        dict set stage $name [expr {max($gain, 4.0)}]
+      } elseif {![dict exists $stage $name]} {
+        dict set stage $name $balance_stage_ps
+      }
+      lassign [dict get $::column_feet $name] foot members
+      lassign [$foot getLocation] x y
+      set count [expr {int(floor(($latest - $mean) / [dict get $stage $name]))}]
+      dict set before $name [dict create mean $mean count $count]
+      for {set i 0} {$i < $count} {incr i} {
+        dict incr added $name
+        set index [dict get $added $name]
+        insert_buffer -load_pins [get_pins [$foot getName]/A] -buffer_cell $clock_padding_buffer \
+          -buffer_name ${name}_balance_$index -net_name ${name}_balance_$index \
+          -location [list [expr {$x / double($unit)}] [expr {$y / double($unit)}]]
+      }
+      puts [format "CLOCK pass %d column %-12s mean %.1f ps, latest %.1f ps, %d balance buffers added" \
+        $pass $name $mean $latest $count]
+    }
+  }
+  estimate_parasitics -placement
+  dict for {name mean} [column_means] {
+    puts [format "CLOCK column %-12s mean %.1f ps after balancing" $name $mean]
+  }
+}
+
+# Mean core_clk arrival at each column's registers, in ps. Database names escape brackets, timer names
+# don't.
+proc column_means {} {
+  set arrival {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+    dict set arrival [get_full_name $pin] [expr {[tcl::mathfunc::max {*}[dict values $corners]] * 1e12}]
+  }
+  set means {}
+  dict for {name entry} $::column_feet {
+    lassign $entry foot members
+    set total 0.0
+    set count 0
+    foreach iterm $members {
+      set key [string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+      if {[dict exists $arrival $key]} {
+        set total [expr {$total + [dict get $arrival $key]}]
+        incr count
+      }
+    }
+    if {$count == 0} {
+      error "no core_clk arrival at the registers of column $name"
+    }
+    dict set means $name [expr {$total / $count}]
+  }
+  return $means
 }
 
 proc after_clock_padding {} {
@@ -59,6 +294,7 @@ proc after_clock_padding {} {
       join_register_tree $iterm $net
     }
   }
+  estimate_parasitics -placement
 }
 
 # The lane's mean core_clk arrival from its own clock report.
@@ -91,7 +327,7 @@ proc join_register_tree {iterm net} {
   if {$best eq ""} {
     error "no register under [$net getName] for [[$iterm getInst] getName]"
   }
-  $iterm connect $best
+  connect_pin [$best getName] [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
 }
 
 # Walks a clock net up through buffers, inverters and clock gates to the net that starts it.
@@ -116,8 +352,8 @@ proc clock_root {net} {
   }
 }
 
-# A lane pin gets a chain of trunk buffers from the clock mux, one every lane_trunk_stage um along the
-# path, then padding buffers at the pin until its arrival reaches the target.
+# A lane pin gets a chain of trunk buffers from the core_clk port, one every lane_trunk_stage um along
+# the path, then padding buffers at the pin until its arrival reaches the target.
 proc build_lane_trunk {iterm net target} {
   global lane_trunk_buffer lane_trunk_stage clock_padding_buffer clock_padding_limit clock_insertion_tolerance_ps
   set block [ord::get_db_block]
@@ -125,26 +361,30 @@ proc build_lane_trunk {iterm net target} {
   set inst [$iterm getInst]
   set lane [$inst getName]
   set index [regsub -all {\D} $lane ""]
-  $iterm connect $net
-  set pin [get_pins -of_objects [get_cells $lane] -filter "name == core_clk"]
+  connect_pin [$net getName] $lane/core_clk
+  set pin [get_pins $lane/core_clk]
+
+  # Edits through the database leave the estimate stale, and insert_buffer refuses to start then (EST-0104).
+  estimate_parasitics -placement
 
   # TRUNK
-  set driver ""
-  foreach other [$net getITerms] {
-    if {[$other isOutputSignal]} { set driver $other }
+  # The lanes take core_clk from the port and have their own clock multiplexer.
+  set port [lindex [$net getBTerms] 0]
+  if {$port eq ""} {
+    error "[$net getName] is not a port net"
   }
-  lassign [$driver getAvgXY] found start_x start_y
+  set box [[lindex [$port getBPins] 0] getBBox]
+  set start_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set start_y [expr {([$box yMin] + [$box yMax]) / 2}]
   lassign [$iterm getAvgXY] found end_x end_y
   set length [expr {(abs($end_x - $start_x) + abs($end_y - $start_y)) / double($unit)}]
   set stages [expr {max(1, int(ceil($length / $lane_trunk_stage)))}]
   for {set stage 1} {$stage <= $stages} {incr stage} {
-    set buffer [insert_buffer -load_pins $pin -buffer_cell $lane_trunk_buffer \
-      -buffer_name lane${index}_trunk_$stage -net_name lane${index}_trunk_$stage]
-    set fraction [expr {double($stage) / ($stages + 1)}]
-    set trunk_inst [$block findInst lane${index}_trunk_$stage]
-    $trunk_inst setLocation [expr {int($start_x + $fraction * ($end_x - $start_x))}] \
-      [expr {int($start_y + $fraction * ($end_y - $start_y))}]
-    $trunk_inst setPlacementStatus PLACED
+    set fraction [expr {double($stage - 1) / $stages}]
+    set x [expr {($start_x + $fraction * ($end_x - $start_x)) / $unit}]
+    set y [expr {($start_y + $fraction * ($end_y - $start_y)) / $unit}]
+    insert_buffer -load_pins $pin -buffer_cell $lane_trunk_buffer -buffer_name lane${index}_trunk_$stage \
+      -net_name lane${index}_trunk_$stage -location [list $x $y]
   }
 
   # PADDING
@@ -153,11 +393,8 @@ proc build_lane_trunk {iterm net target} {
   set arrival [pin_arrival $pin]
   while {$arrival < $target - $clock_insertion_tolerance_ps && $added < $clock_padding_limit} {
     incr added
-    insert_buffer -load_pins $pin -buffer_cell $clock_padding_buffer \
-      -buffer_name lane${index}_padding_$added -net_name lane${index}_padding_$added
-    set padding [$block findInst lane${index}_padding_$added]
-    $padding setLocation [expr {int($end_x)}] [expr {int($end_y)}]
-    $padding setPlacementStatus PLACED
+    insert_buffer -load_pins $pin -buffer_cell $clock_padding_buffer -buffer_name lane${index}_padding_$added \
+      -net_name lane${index}_padding_$added -location [list [expr {$end_x / $unit}] [expr {$end_y / $unit}]]
     estimate_parasitics -placement
     set arrival [pin_arrival $pin]
   }
@@ -167,10 +404,39 @@ proc build_lane_trunk {iterm net target} {
 
 # Late rising arrival of the core clock at a pin, in ps.
 proc pin_arrival {pin} {
+  # Arrivals are searched on demand, so a full search comes first.
+  sta::worst_slack_cmd max
   set vertex [lindex [$pin vertices] 0]
   set times [::clock_arrival::at_vertex $vertex rise 1]
   if {![dict exists $times core_clk]} {
     error "no core_clk arrival at [get_full_name $pin]"
   }
   return [expr {[tcl::mathfunc::max {*}[dict values [dict get $times core_clk]]] * 1e12}]
+}
+
+# TREE BUILDER
+# The tree is built inside each column from its foot buffer, its long nets are repaired, and the columns
+# are balanced right after.
+if {![llength [info commands clock_tree_synthesis_kit]]} {
+  rename clock_tree_synthesis clock_tree_synthesis_kit
+  proc clock_tree_synthesis {args} {
+    clock_tree_synthesis_kit {*}$args -clk_nets $::clock_tree_nets
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    repair_clock_nets
+    balance_columns
+  }
+}
+
+# LEGALIZATION
+# Tree buffers land over the lanes and must move up to half a lane height to the channels, so every
+# detailed placement in this level's clock stages takes the level's displacement limit. A buffer that
+# lands in a fence joins it first, or it would be pushed out of the channel.
+source flow/common/fence_cells.tcl
+if {![llength [info commands detailed_placement_kit]]} {
+  rename detailed_placement detailed_placement_kit
+  proc detailed_placement {args} {
+    join_fenced_cells $::fence_join_margin
+    detailed_placement_kit {*}$::detail_place_options {*}$args
+  }
 }

@@ -5,6 +5,10 @@ set repair_flavor SLVT
 set repair_flavor_max_share 0.35
 set hold_buffer BUFx2_ASAP7_75t_R
 
+# Flat timing across the levels reads hold inside a lane 4 to 6 ps worse than the lane alone, so the lane
+# keeps that margin. The top's own paths are timed as they are here.
+set hold_margin_block_ps 0
+
 # Delay-line inputs need about 50 ps of hold at every corner, so room is left beside the macro pins
 # for about five buffers an input.
 set macro_hold_buffers 5
@@ -17,4 +21,10 @@ set eco_reroute_limit 3
 # between neighbouring flops get hold repair too (sign-off's shift mode checks them on the same trees).
 proc free_scan_enable {} {
   unset_case_analysis [get_ports scan_en]
+
+  # The receive data's hold budget counts from the port clock here, because the lane registers that sample
+  # it are inside the lane's view and the top has none on the lane clocks. The lane's view adds its own
+  # 350 ps of clock insertion to the hold arc, which the SerDes times at its pin, so repair would pad every
+  # receive bit by about 300 ps. Repair leaves these paths alone, and flat timing judges them.
+  set_false_path -hold -from [get_ports rx*_data*]
 }

@@ -62,7 +62,8 @@ foreach {name width} $widths {
 
 # MEMBERS
 # The h2c pipe's flops go to the quarter of their bit, its inverters to the fence of the flop they serve.
-# The ring node, counters, resets and clock muxes share the west strip.
+# The ring node, counters, resets and the ring clock multiplexer share the west strip. The core clock
+# multiplexer stays unfenced, because it is put beside its port in the south channel before the tree.
 set quarter [expr {544 / $lanes}]
 set h2c_loose {}
 foreach inst [$block getInsts] {
@@ -74,7 +75,7 @@ foreach inst [$block getInsts] {
     [dict get $fences h2c[expr {$bit / $quarter}]] addInst $inst
   } elseif {[string match u_h2c_pipe.* $name]} {
     lappend h2c_loose $inst
-  } elseif {[regexp {^(u_ring_node|gen_lane\\?\[\d+\\?\]\.u_counters|u_core_reset_sync|u_ring_reset_sync|u_core_clock_mux|u_ring_clock_mux)\.} $name]} {
+  } elseif {[regexp {^(u_ring_node|gen_lane\\?\[\d+\\?\]\.u_counters|u_core_reset_sync|u_ring_reset_sync|u_ring_clock_mux)\.} $name]} {
     [dict get $fences west] addInst $inst
   }
 }

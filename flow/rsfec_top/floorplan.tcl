@@ -79,6 +79,12 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
     }
   }
 }
+# The core clock enters near the middle of the south edge, below the correction channel of the lane
+# west of the middle, so that its trunks reach both ends of the die and the four lane pins.
+set clock_lane [expr {$lanes / 2 - 1}]
+set clock_x [expr {0.009 + $m3_pitch * round(([lindex $lane_x $clock_lane] + $lane_width + $correction_channel / 2) / $m3_pitch)}]
+place_pin_row [list core_clk] south $pin_layer_vertical $clock_x 0
+
 set quarter [expr {544 / $lanes}]
 for {set lane 0} {$lane < $lanes} {incr lane} {
   set channel_west [expr {[lindex $lane_x $lane] + $lane_width + $correction_channel + $macro_width}]
@@ -97,7 +103,7 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
 
 # WEST PINS
 # Clock, reset and test pins enter low, next to the south channel that carries them to the lanes.
-set west_pins [concat core_clk core_rst_n test_mode scan_clk scan_en [bus_bits scan_in 80] [bus_bits scan_out 80] \
+set west_pins [concat core_rst_n test_mode scan_clk scan_en [bus_bits scan_in 80] [bus_bits scan_out 80] \
   ring_clk ring_rst_n ring_in_valid ring_in_write ring_in_ack [bus_bits ring_in_addr 16] [bus_bits ring_in_data 32] \
   ring_out_valid ring_out_write ring_out_ack [bus_bits ring_out_addr 16] [bus_bits ring_out_data 32]]
 place_pin_row $west_pins west $pin_layer_horizontal [expr {$core_margin + 0.012}] [expr {4 * $m4_pitch}]
