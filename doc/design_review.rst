@@ -44,7 +44,9 @@ test or run that covers it. Runs named ``test=...`` are runs of the top-level te
      - serious
      - The reset-synchronizer wrapper passes the reset port straight through under ``test_mode``, and the
        reset ports are held inactive during shift.
-     - Scan shift simulation through every chain with a 0011 pattern (with the scan chains, after layout).
+     - ``scripts/scan_flush.py``: every chain of a level's database flushed with 0011 in a gate-level run.
+       On the placed databases it found ``scan_out[0]`` shorted to a tie net in the written netlist (fixed in
+       the final stage, run r004); the routed lane's result is in run r006.
    * - R5
      - A rotation-only lane map accepts 4 of the 24 FEC-lane orders. With lanes 0, 2, 1, 3 every codeword is
        marked uncorrectable.
@@ -58,7 +60,8 @@ test or run that covers it. Runs named ``test=...`` are runs of the top-level te
      - serious
      - Lane clock trees are built to 350 ps as a target, and the project's script checks the measured mean
        against 350 ps (595 ps for the core clock).
-     - Clock report script on each routed lane and flat timing of the top (after clock tree synthesis).
+     - The flow's clock report on the routed lane (398.5, 350.9, 343.2 ps, run r004) and
+       ``scripts/checks/flat_timing.py`` through the hierarchy, which needs the routed top (not run yet).
    * - R7
      - A readout start above about 106 words makes a key-equation result wait past the next syndromes and
        pairs error vectors with the wrong data.
@@ -89,7 +92,8 @@ test or run that covers it. Runs named ``test=...`` are runs of the top-level te
      - An IR-drop split of 1.0% in a lane and 2.0% at the top adds up to 3.0%, not under 3%.
      - minor
      - The top's limit is 1.9%.
-     - Sign-off IR at each level and the project's script that adds the two levels.
+     - Sign-off IR at each level and ``scripts/checks/ir_sum.py``, which adds the two levels (lane in run
+       r006, top not routed yet).
    * - R12
      - The transmit buffer is centred only by its own reset. A core reset, a receive reset or a relock leaves
        its level wherever the word stream restarts, possibly at 0 or 1, and later clock wander repeats or
@@ -99,8 +103,10 @@ test or run that covers it. Runs named ``test=...`` are runs of the top-level te
        refills to half full. The interface document states what each reset does to both buffers.
      - ``test=resets`` (core reset, receive reset of lane 0) and ``test=lanes`` (relock): latency after
        re-centring within one transmit word of that before, every later bit exact, no overflow or underflow bit.
-       Open: after the receive reset the latency rose by one transmit word plus 0.11 ps, beyond the bench's
-       window (``signoff/pending``).
+       ``test=receive``: 16 receive resets of 3 to 17 edges on every lane. It found a false underflow after a
+       refill, a lost first word after short resets and a wrong lane map after the refill, all fixed in the
+       RTL. Open: the latency after a restart takes one of two values one transmit word apart, so both runs
+       miss the bench's one-word window by under 1 ps at some phases (``signoff/pending``).
    * - R13
      - Markers checked before correction with no error tolerance lose lock on three successive markers with
        one wrong bit each, about every eight minutes per lane at a bit error ratio of 1e-4.
@@ -115,4 +121,5 @@ test or run that covers it. Runs named ``test=...`` are runs of the top-level te
      - serious
      - The top analysis adds each lane's power from the sustained workload as a load on its M6 supply pins and
        is invalid with a lane unloaded.
-     - Top-level IR run (after routing); not built yet.
+     - The top's sign-off IR, in which each lane carries its own sign-off power by default, fed at the bump
+       sites of ``signoff/rsfec_top.power.toml``. Not run yet, because the top is not routed.

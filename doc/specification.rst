@@ -391,16 +391,20 @@ The west strip holds the ring node, the counters, the top's reset synchronizers 
 Clock trees
 -----------
 
-The core clock enters low on the west edge, where its multiplexer sits in the west strip. Every core
-register sees 595 ps of insertion delay from the top's ``core_clk`` port, within 100 ps of skew through the
-hierarchy. We split the 595 ps between the levels as follows:
+The core clock enters near the middle of the south edge, below the correction channel of lane 1, and its
+multiplexer sits beside the port in the south channel. Every core register sees 595 ps of insertion delay
+from the top's ``core_clk`` port, within 100 ps of skew through the hierarchy. We split the 595 ps between
+the levels as follows:
 
 - Inside a lane the core tree is built to a mean of 400 ps from the lane's ``core_clk`` pin.
-- At the top, the register tree (with the delay-line macros hung on its leaves, not on a separate macro tree)
-  is padded at its root to a mean of 595 ps.
-- Each lane's ``core_clk`` pin is fed by its own trunk of buffers along the south channel, padded at the pin
-  to 595 ps less the lane's measured mean arrival. The top tree is therefore built for the lanes' own
-  measured insertion, which it reads from the lane's clock report.
+- At the top, a trunk of buffers every 100 um runs east and west along the south channel. Each of the nine
+  fenced columns (the west strip, and a correction and an h2c column for each lane) has a foot buffer on the
+  trunk and its own tree above it, so that no tree buffer lands on a lane. The columns are balanced at their
+  feet, and the whole is padded at the root to a mean of 595 ps. The delay-line macros hang on the leaves of
+  their column's tree, not on a separate macro tree.
+- Each lane's ``core_clk`` pin is fed by its own trunk of buffers from the port, padded at the pin to 595 ps
+  less the lane's measured mean arrival. The top tree is therefore built for the lanes' own measured
+  insertion, which it reads from the lane's clock report.
 
 The lane clocks stay inside their partition. They are built to 340 ps inside the lane, so that with about
 10 ps of top wiring from the port they reach 350 ps of insertion from the top port. This is a target rather

@@ -56,3 +56,33 @@ Each row is a run that decided something. Slack is setup at SS with ideal clocks
      - 0
      - not run
      - 25,758 die
+   * - r004
+     - 1e937f0
+     - lane
+     - detailed route, final, GDS
+     - -19.2 (SS, extracted)
+     - -75.5
+     - +4.2 (FF, sign-off)
+     - 0
+     - 0
+     - 13,257 cells, 25,758 die
+   * - r005
+     - 88e7cad
+     - top
+     - clock tree (trial)
+     - not timed
+     - 
+     - -129 before repair (FF)
+     - 
+     - not run
+     - 
+   * - r006
+     - 1e937f0
+     - lane
+     - sign-off run
+     - -8.9 (SS)
+     - -9.3
+     - -70.3 (shift, SS)
+     - 0
+     - 0 (kit deck)
+     - 13,257 cells, 25,758 die
