@@ -123,3 +123,20 @@ test or run that covers it. Runs named ``test=...`` are runs of the top-level te
        is invalid with a lane unloaded.
      - The top's sign-off IR, in which each lane carries its own sign-off power by default, fed at the bump
        sites of ``signoff/rsfec_top.power.toml``. Not run yet, because the top is not routed.
+   * - R15
+     - A core clock port on the west edge and one tree over the whole top put the tree's branch points on the
+       lanes. The trial tree read 1,181 ps of mean insertion and 432 ps of skew, against 595 ps and 100 ps.
+     - serious
+     - The port moves near the middle of the south edge. A trunk along the south channel feeds one tree per
+       fenced column, the columns are balanced at their feet, and each lane pin gets its own padded trunk.
+     - Run r005: columns within 22 ps, 624.6 ps mean before hold repair. The routed figure comes from
+       ``scripts/checks/flat_timing.py`` once the top is routed.
+   * - R16
+     - The top has no register on the lane clocks, so its receive-data budget counts from the port clock,
+       while the lane's view adds the lane's 350 ps of clock insertion to its hold arc. Hold repair at the top
+       padded every receive bit by about 300 ps.
+     - serious
+     - The top's repair leaves the receive-data hold paths alone. They are judged through the hierarchy by
+       flat timing, whose budgets count from the lane registers' mean arrival.
+     - ``scripts/checks/flat_timing.py`` (top not routed yet). Sign-off at the top will list these paths until
+       then.
