@@ -86,3 +86,13 @@ Each row is a run that decided something. Slack is setup at SS with ideal clocks
      - 0
      - 0 (kit deck)
      - 13,257 cells, 25,758 die
+   * - r007
+     - 9b7fda8
+     - lane
+     - global route
+     - +8.8
+     - 0
+     - +16.0 (FF)
+     - 0
+     - not run
+     - 12,342 placed

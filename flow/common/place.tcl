@@ -12,6 +12,21 @@ if {[file exists flow/$design/channel_nets.tcl]} {
   source flow/$design/channel_nets.tcl
 }
 
+# PORT BUFFERS
+# Every port that switches gets a buffer beside it. buffer_ports leaves out the inputs that the functional
+# SDC holds by case analysis, so test_mode and scan_en get theirs by insert_buffer.
+set port_buffer BUFx4_ASAP7_75t_L
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+set block [ord::get_db_block]
+foreach port {test_mode scan_en} {
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} continue
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set unit [$block getDbUnitsPerMicron]
+  insert_buffer -net [[$bterm getNet] getName] -buffer_cell $port_buffer -buffer_name ${port}_port_buffer \
+    -net_name ${port}_buffered -location [list [expr {[$box xMin] / double($unit)}] [expr {[$box yMin] / double($unit)}]]
+}
+
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 if {![info exists repair_design_options]} {
