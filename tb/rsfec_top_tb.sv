@@ -452,7 +452,7 @@ module rsfec_top_tb;
 
     if (core_reset_request > 0 && core_rst_n) begin
       core_rst_n = 1'b0;
-    end else if (!core_rst_n && core_fall_edges >= core_reset_request + 2) begin
+    end else if (!core_rst_n && core_fall_edges >= core_reset_request + 2 && core_reset_request > 0) begin
       core_rst_n = 1'b1;
       core_reset_request = 0;
     end
