@@ -22,6 +22,10 @@ export NUM_THREADS ROUTE_THREADS FLOW_HOME KIT BUILD CONGESTION
 
 # SOURCES
 RTL_FILES ?= rtl/rsfec_pkg.sv $(filter-out rtl/rsfec_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# The lane is built from its own design file's list, so that a change to the top's RTL leaves the
+# hardened lane alone.
+RTL_FILES_rsfec_lane := $(filter $(RTL_FILES),$(shell python3 -c 'import json; print(*json.load(open("designs/rsfec_lane.json"))["files"])'))
+RTL_FILES_rsfec_top := $(RTL_FILES)
 SLANG_ARGS ?=
 export SLANG_ARGS
 
@@ -67,8 +71,8 @@ $(BUILD)/$(1)/hash/%.md5: % FORCE
 
 $(BUILD)/$(1)/hash/settings.txt: FORCE
 	@mkdir -p $$(@D)
-	@printf '%s\n' "rtl=$$(RTL_FILES)" "slang=$$(SLANG_ARGS)" "sdc=$$(SDC_$(1))" "threads=$$(THREADS_$(1))" "congestion=$$(CONGESTION)" \
-	  | cmp -s - $$@ || printf '%s\n' "rtl=$$(RTL_FILES)" "slang=$$(SLANG_ARGS)" "sdc=$$(SDC_$(1))" \
+	@printf '%s\n' "rtl=$$(RTL_FILES_$(1))" "slang=$$(SLANG_ARGS)" "sdc=$$(SDC_$(1))" "threads=$$(THREADS_$(1))" "congestion=$$(CONGESTION)" \
+	  | cmp -s - $$@ || printf '%s\n' "rtl=$$(RTL_FILES_$(1))" "slang=$$(SLANG_ARGS)" "sdc=$$(SDC_$(1))" \
 	  "threads=$$(THREADS_$(1))" "congestion=$$(CONGESTION)" > $$@
 endef
 $(eval $(call hash_rules,rsfec_lane))
@@ -99,6 +103,8 @@ $(foreach v,$(LANE_VIEWS),$(eval $(call product_hash,rsfec_top,$(v))))
 sdc_of = $(firstword $(wildcard sdc/$(1).func.sdc) $(BUILD)/$(1)/scratch.sdc)
 SDC_rsfec_lane := $(call sdc_of,rsfec_lane)
 SDC_rsfec_top := $(call sdc_of,rsfec_top)
+SHIFT_SDC_rsfec_lane := $(wildcard sdc/rsfec_lane.shift.sdc)
+SHIFT_SDC_rsfec_top := $(wildcard sdc/rsfec_top.shift.sdc)
 
 # STAGES
 # The top's timing stages read the lane's timing views.
@@ -109,10 +115,10 @@ TIMING_VIEWS_rsfec_top := $(BUILD)/rsfec_lane/abstract/rsfec_lane_SS.lib $(BUILD
 define block_rules
 B_$(1) := $(BUILD)/$(1)
 
-$$(B_$(1))/1_synth.v: $$(call hashes,$(1),$$(RTL_FILES) flow/common/synth.tcl flow/common/abc.script \
+$$(B_$(1))/1_synth.v: $$(call hashes,$(1),$$(RTL_FILES_$(1)) flow/common/synth.tcl flow/common/abc.script \
     scripts/synth_cells.py flow/$(1)/setup.tcl) | $$(KIT_LIBS)
 	@mkdir -p $$(@D)/logs $$(@D)/reports
-	BLOCK=$(1) OUT=$$@ RTL_FILES="$$(RTL_FILES)" $$(TIME) -o $$(@D)/logs/1_synth.time \
+	BLOCK=$(1) OUT=$$@ RTL_FILES="$$(RTL_FILES_$(1))" $$(TIME) -o $$(@D)/logs/1_synth.time \
 	  $$(YOSYS) -q -l $$(@D)/logs/1_synth.log -c flow/common/synth.tcl > /dev/null
 	$$(PYTHON) scripts/synth_cells.py $$(@D)/reports/synth_stat.json $$(@D)/reports/synth_cells.txt $(1)
 
@@ -134,12 +140,16 @@ $$(B_$(1))/5_place.odb: $$(call hashes,$(1),$$(B_$(1))/4_global_place.odb $$(TIM
 
 # Stages after placement repair at the slow and the fast corner together.
 $$(B_$(1))/6_cts.odb: $$(call hashes,$(1),$$(B_$(1))/5_place.odb $$(TIMING_VIEWS_$(1)) $$(SDC_$(1)) $(COMMON) flow/common/cts.tcl \
+    $$(SHIFT_SDC_$(1)) flow/common/shift_hold.tcl \
     flow/common/report.tcl flow/common/clock_report.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl flow/$(1)/eco.tcl)
-	$$(call run_openroad,$(1),cts,$$(B_$(1))/5_place.odb,$$@,SS FF)
+	$$(call run_openroad,$(1),cts,$$(B_$(1))/5_place.odb,$$(B_$(1))/6_cts.func.odb,SS FF)
+	$$(call run_openroad,$(1),shift_hold,$$(B_$(1))/6_cts.func.odb,$$@,SS FF,SHIFT_PARASITICS=placement)
 
 $$(B_$(1))/7_grt.odb: $$(call hashes,$(1),$$(B_$(1))/6_cts.odb $$(TIMING_VIEWS_$(1)) $$(SDC_$(1)) $(COMMON) flow/common/grt.tcl \
+    $$(SHIFT_SDC_$(1)) flow/common/shift_hold.tcl \
     flow/common/report.tcl flow/common/clock_report.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl flow/$(1)/eco.tcl)
-	$$(call run_openroad,$(1),grt,$$(B_$(1))/6_cts.odb,$$@,SS FF)
+	$$(call run_openroad,$(1),grt,$$(B_$(1))/6_cts.odb,$$(B_$(1))/7_grt.func.odb,SS FF)
+	$$(call run_openroad,$(1),shift_hold,$$(B_$(1))/7_grt.func.odb,$$@,SS FF,SHIFT_PARASITICS=global_routing)
 
 $$(B_$(1))/8_route.odb: $$(call hashes,$(1),$$(B_$(1))/7_grt.odb $(COMMON) flow/common/route.tcl flow/$(1)/setup.tcl \
     flow/$(1)/clock.tcl) $$(B_$(1))/hash/route_settings.txt
@@ -189,10 +199,11 @@ clean-$(subst rsfec_,,$(1)):
 	rm -rf $$(B_$(1))/[1-9]_* $$(B_$(1))/hash $$(B_$(1))/logs $$(B_$(1))/reports
 endef
 
-# $(1) block, $(2) stage, $(3) input database, $(4) output, $(5) timing corners if not the slow one alone
+# $(1) block, $(2) stage, $(3) input database, $(4) output, $(5) timing corners if not the slow one alone,
+# $(6) further settings of the stage
 define run_openroad
 @mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
-BLOCK=$(1) STAGE=$(2) IN=$(3) OUT=$(4) SDC_FILE=$(SDC_$(1)) TIMING_CORNERS="$(5)" NUM_THREADS=$(THREADS_$(1)) \
+$(6) BLOCK=$(1) STAGE=$(2) IN=$(3) OUT=$(4) SDC_FILE=$(SDC_$(1)) TIMING_CORNERS="$(5)" NUM_THREADS=$(THREADS_$(1)) \
   $(TIME) -o $(BUILD)/$(1)/logs/$(notdir $(basename $(4))).time \
   $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS_$(1)) flow/common/$(2).tcl \
   > $(BUILD)/$(1)/logs/$(notdir $(basename $(4))).log 2>&1 \

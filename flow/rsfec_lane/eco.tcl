@@ -19,3 +19,6 @@ set eco_reroute_limit 3
 proc free_scan_enable {} {
   unset_case_analysis [get_ports scan_en]
 }
+
+# Shift-mode hold is repaired in a session of its own after the functional one, to the same margin.
+set shift_hold_margin_ps 0

@@ -16,6 +16,9 @@ set macro_hold_buffers 5
 # ECO ROUTING
 set eco_reroute_limit 3
 
+# Shift-mode hold is repaired in a session of its own after the functional one, to the same margin.
+set shift_hold_margin_ps 0
+
 # SHIFT PATHS
 # The functional SDC holds scan_en at 0. Repair after the tree sees it free, so that the scan paths
 # between neighbouring flops get hold repair too (sign-off's shift mode checks them on the same trees).
@@ -26,5 +29,10 @@ proc free_scan_enable {} {
   # it are inside the lane's view and the top has none on the lane clocks. The lane's view adds its own
   # 350 ps of clock insertion to the hold arc, which the SerDes times at its pin, so repair would pad every
   # receive bit by about 300 ps. Repair leaves these paths alone, and flat timing judges them.
+  set_false_path -hold -from [get_ports rx*_data*]
+}
+
+# The receive data's budget in shift counts from the port clock as in func (see free_scan_enable).
+proc shift_repair_exceptions {} {
   set_false_path -hold -from [get_ports rx*_data*]
 }
