@@ -52,31 +52,29 @@ modes = ["func"]
 reason = "raw reset ports, asserted asynchronously and released through rsfec_reset_sync in their own domain"
 
 [[crossing]]
-scheme = "other"
-from = ["core_rst_n", "rx_rst_n", "tx_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses rsfec_reset_sync, so each port reaches its whole domain; the tester holds the resets inactive while shifting"
-
-[[crossing]]
-scheme = "static"
-from = ["scan_in"]
-modes = ["func"]
-reason = "scan_en is 0 in func, so no scan flop selects its scan input"
-
-[[crossing]]
 scheme = "synchroniser"
-from = ["u_frontend.u_rx_fifo.write_gray", "u_frontend.u_rx_fifo.read_gray", "u_frontend.u_rx_fifo.writing", "u_frontend.u_rx_fifo.cleared", "u_frontend.u_rx_fifo.reading", "u_tx_fifo.write_gray", "u_tx_fifo.read_gray", "u_tx_fifo.write_on", "u_tx_fifo.reading", "u_tx_fifo.tx_alive"]
+from = ["u_frontend.u_rx_fifo.write_gray[*]_reg", "u_frontend.u_rx_fifo.read_gray[*]_reg", "u_frontend.u_rx_fifo.writing_reg", "u_frontend.u_rx_fifo.cleared_reg", "u_frontend.u_rx_fifo.reading_reg", "u_tx_fifo.write_gray[*]_reg", "u_tx_fifo.read_gray[*]_reg", "u_tx_fifo.write_on_reg", "u_tx_fifo.reading_reg", "u_tx_fifo.tx_alive_reg"]
 reason = "Gray-coded pointers, running levels and the pointer-cleared level of the elastic buffers, each through rsfec_sync"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*.src_toggle"]
+from = ["u_frontend.u_rx_fifo.u_overflow_sync.src_toggle_reg", "u_tx_fifo.u_refill_sync.src_toggle_reg", "u_tx_fifo.u_underflow_sync.src_toggle_reg"]
 reason = "toggles of rsfec_pulse_sync, which carry the elastic buffers' fault pulses into core_clk"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_frontend.u_rx_fifo.g_entry*.word", "u_tx_fifo.g_entry*.stored"]
+from = ["u_frontend.u_rx_fifo.entry_word[*]_reg", "u_tx_fifo.entry[*]_reg"]
 reason = "elastic buffer words, read only at entries that the synchronized write pointer shows as written"
+
+[[allow]]
+what = "constant_output"
+names = ["sts_fault[7]"]
+reason = "reserved bit of the lane fault pulses, 0 by the interface"
+
+[[allow]]
+what = "unread_input"
+names = ["cd_flags[0]", "cd_flags[1]", "cd_flags[2]", "cd_flags[3]", "cd_flags[4]", "cd_flags[5]", "cd_flags[6]", "cd_flags[7]"]
+reason = "the corrected words carry the whole flag word, and the transmit path reads only its lane map (bits 15:8)"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

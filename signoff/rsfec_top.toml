@@ -47,30 +47,18 @@ modes = ["func"]
 reason = "raw reset ports, asserted asynchronously and released through rsfec_reset_sync in their own domain, here or in a lane"
 
 [[crossing]]
-scheme = "other"
-from = ["core_rst_n", "ring_rst_n", "rx*_rst_n", "tx*_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses rsfec_reset_sync, so each port reaches its whole domain; the tester holds the resets inactive while shifting"
-
-[[crossing]]
-scheme = "static"
-from = ["scan_in"]
-modes = ["func"]
-reason = "scan_en is 0 in func, so no scan flop selects its scan input"
-
-[[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_node.ring_up", "u_ring_node.snap_request", "u_ring_node.cfg_request", "u_ring_node.snap_seen", "u_ring_node.cfg_seen"]
+from = ["u_ring_node.ring_up_reg", "u_ring_node.snap_request_reg", "u_ring_node.cfg_request_reg", "u_ring_node.snap_seen_reg", "u_ring_node.cfg_seen_reg"]
 reason = "ring-running level and the request and acknowledge toggles of the snapshot and configuration handshakes, each through rsfec_sync"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_node.spacing"]
+from = ["u_ring_node.spacing[*]_reg"]
 reason = "SPACING is held in the ring domain and loaded into core_clk only after the synchronized configuration request"
 
 [[crossing]]
 scheme = "other"
-from = ["gen_lane*.u_counters.snap_*"]
+from = ["gen_lane*.u_counters.snap_*_reg"]
 reason = "snapshot registers change only in the core cycle of a snapshot, and the ring reads them only after the synchronized acknowledge has cleared the busy bit"
 
 [[inserted]]
