@@ -1319,7 +1319,8 @@ module rsfec_top_tb;
         if (latency[lane][c] > 0.0 && latency_epoch[lane][c] > from
             && (d + 1 >= disruptions[lane] || latency_epoch[lane][c] <= disruption_epoch[lane][d + 1])) begin
           value = latency[lane][c];
-          if (value < low - rx_period || value > high + rx_period) begin
+          // Clock edges are placed on the 1 ps time grid, so a latency is read to within 1 ps.
+          if (value < low - rx_period - 0.001 || value > high + rx_period + 0.001) begin
             fail($sformatf("lane %0d: marker latency %0.3f ns after restart %0d is outside %0.3f..%0.3f ns before it",
                            lane, value, d, low, high));
           end
