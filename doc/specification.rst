@@ -349,7 +349,10 @@ of three delay-line macros with their pins facing that channel, and a channel wi
 host-to-cable bus and its two register stages. Channels are at most 12 um wide. A 12 um channel along the south
 edge carries the east-west top nets (the core clock trunk, resets, scan, configuration and counter events),
 because the top routes only up to M7, which runs north-south, while the partitions own M1 to M6. The ring node
-and the counters sit in a strip along the west edge.
+and the counters sit in a strip along the west edge, beside the ring, reset and test pins and the top's own
+scan chain ports. Each lane's chain ports lie on the south edge straight below the lane's scan pins, because a
+lane's view already gives about 630 ps from its clock pin to ``scan_out`` at SS, and the wire from the west
+edge to lane 3 added 450 ps more.
 
 Sizes
 -----
@@ -362,12 +365,12 @@ and below exceed the 150 ns latency budget (run r001).
 The lane's core area is its mapped cell area (about 11,100 um2 as the flow reads it), plus the scan swap
 (0.073 um2 for each of its 10,364 flops), times 1.08 for repair and the clock tree, times 1.004 for tap cells,
 divided by the utilization of 52%: about 25,000 um2. The lane spans the die height, so its height h follows from the outline. With a fixed
-width of 147.92 um for the channels, macros and margins of the four columns and the west strip, and a fixed
-height of 19.44 um for the south channel and margins, 2.5 (h + 19.44) = 4 A / h + 147.92 gives h of about
+width of 149.65 um for the channels, macros and margins of the four columns and the west strip, and a fixed
+height of 19.44 um for the south channel and margins, 2.5 (h + 19.44) = 4 A / h + 149.65 gives h of about
 220 um. The height is rounded up to 2.16 um (rows and M4 tracks) and the width to 1.728 um (sites, M3 and M7
 tracks), so that the lane's pins fall on the top's tracks.
 
-.. list-table:: Outline (run r003)
+.. list-table:: Outline (run r009)
    :header-rows: 1
 
    * - Item
@@ -375,9 +378,9 @@ tracks), so that the lane's pins fall on the top's tracks.
    * - Lane die
      - 115.776 x 222.480
    * - Top die
-     - 599.616 x 239.760 (2.50:1)
+     - 601.344 x 239.760 (2.51:1)
    * - West strip
-     - 9.288
+     - 11.016
    * - South channel
      - 11.880
    * - Correction channels
@@ -386,7 +389,9 @@ tracks), so that the lane's pins fall on the top's tracks.
      - 10.864 (11.512 east of lane 3)
 
 The west strip holds the ring node, the counters, the top's reset synchronizers and clock multiplexers, about
-1,010 um2 with scan flops and repair, at 46% over its height. These sizes become locked goals at RTL freeze.
+1,010 um2 with scan flops and repair. Its width is set by routing rather than area: at 9.288 um (run r003) its
+vertical nets overflowed onto lane 0 at global route, so it takes 11.016 um, the widest below the channel
+limit that keeps lane 0 on the 1.728 um grid. These sizes become locked goals at RTL freeze.
 
 Clock trees
 -----------
@@ -399,9 +404,15 @@ the levels as follows:
 - Inside a lane the core tree is built to a mean of 400 ps from the lane's ``core_clk`` pin.
 - At the top, a trunk of buffers every 100 um runs east and west along the south channel. Each of the nine
   fenced columns (the west strip, and a correction and an h2c column for each lane) has a foot buffer on the
-  trunk and its own tree above it, so that no tree buffer lands on a lane. The columns are balanced at their
-  feet, and the whole is padded at the root to a mean of 595 ps. The delay-line macros hang on the leaves of
-  their column's tree, not on a separate macro tree.
+  trunk and its own tree above it, so that no tree buffer lands on a lane. An h2c column has two feet, one
+  for its first stage at the north end and one for its second stage at the south end, because the tree
+  builder clones the root driver of a net whose sinks form two groups 150 um apart and leaves the far group
+  without a tree. The roots are balanced at their feet, and the whole is padded at the root to a mean of
+  595 ps.
+- The delay-line macros are on their column's tree, not on a separate macro tree. Each macro has a clock
+  buffer of its own beside its clock pins, fed from the column's root net, so that its clock arrives with the
+  leaves of the column and with a sharp edge. The macro needs 50 ps of hold on its write data, which leaves a
+  register of the same column about 50 ps after its clock, while its read data has a whole cycle.
 - Each lane's ``core_clk`` pin is fed by its own trunk of buffers from the port, padded at the pin to 595 ps
   less the lane's measured mean arrival. The top tree is therefore built for the lanes' own measured
   insertion, which it reads from the lane's clock report.
@@ -410,6 +421,8 @@ The lane clocks stay inside their partition. They are built to 340 ps inside the
 10 ps of top wiring from the port they reach 350 ps of insertion from the top port. This is a target rather
 than a ceiling, because the SerDes times the interface at its pin against that latency. Their skew stays
 within 80 ps. The ring and scan clocks are slow (10 ns) and need only a balanced tree within 300 ps of skew.
+The ring tree is still padded to the core's 595 ps, because in shift mode both run on ``scan_clk``, and with
+its natural 105 ps the ring-to-core crossings missed hold by 710 ps there.
 
 Power
 -----

@@ -21,7 +21,11 @@ set targets {
   rsfec_lane {utilization 0.52 tolerance 0.04 max_layer M6 supply_layer M6
               south {rx_* core_clk core_rst_n scan_* test_mode} north {tx_*} east {cw_* ev_* cd_* cfg_* sts_*} west {}}
   rsfec_top  {utilization {} tolerance {} max_layer M7 supply_layer M7
-              south {rx* h2c_out*} north {tx* h2c_in*} east {} west {ring_* scan_* test_mode core_clk core_rst_n}}
+              south {rx* h2c_out* core_clk {scan_in\[1[6-9]\]} {scan_in\[[2-7][0-9]\]} {scan_out\[1[6-9]\]}
+                     {scan_out\[[2-7][0-9]\]}}
+              north {tx* h2c_in*} east {}
+              west {ring_* scan_clk scan_en {scan_in\[[0-9]\]} {scan_in\[1[0-5]\]} {scan_out\[[0-9]\]}
+                    {scan_out\[1[0-5]\]} test_mode core_rst_n}}
 }
 set target [dict get $targets $block_name]
 set tech [ord::get_db_tech]

@@ -12,8 +12,10 @@ set clock_ndr none
 
 # INSERTION DELAY
 # The top's own core registers get the full 595 ps. Each lane's core_clk pin gets its own trunk, timed
-# to 595 ps less the lane's own mean arrival from its pin. The ring and scan clocks only need balance.
-set clock_insertion_ps {core_clk 595}
+# to 595 ps less the lane's own mean arrival from its pin.
+# The ring tree is padded to the core's insertion too. In shift both run on scan_clk, and with the ring
+# tree at its natural 105 ps the ring-to-core crossings missed hold by 710 ps there.
+set clock_insertion_ps {core_clk 595 ring_clk 595}
 set clock_skew_limit_ps {core_clk 100 ring_clk 300}
 set clock_mux_of {core_clk u_core_clock_mux ring_clk u_ring_clock_mux}
 set clock_insertion_tolerance_ps 10
@@ -141,6 +143,12 @@ proc build_region_trunk {} {
     set group [$inst getGroup]
     if {$group ne "NULL"} {
       set column [$group getName]
+      # The h2c pipe's two stages stand 150 um apart in their column, at the h2c_in and h2c_out ends.
+      # The tree builder clones the root driver of such a net for the far group and leaves that group
+      # without a tree or balancing, so each stage gets a root of its own.
+      if {[regexp {^u_h2c_pipe\.(stage|out_data)} [$inst getName] -> register]} {
+        append column [expr {$register eq "stage" ? "_in" : "_out"}]
+      }
     } else {
       lassign [$inst getLocation] x y
       set column ""
@@ -184,7 +192,7 @@ proc build_region_trunk {} {
   set ::clock_tree_nets {}
   set ::column_feet {}
   dict for {name members} $sinks {
-    set x [lindex [dict get $columns $name] 0]
+    set x [lindex [dict get $columns [regsub {_(in|out)$} $name ""]] 0]
     set tap ""
     foreach entry $taps {
       lassign $entry tap_x tap_net
@@ -281,18 +289,53 @@ proc column_means {} {
   return $means
 }
 
+# Global route reads the top's core tree about 38 ps slower than the placement estimate that the padding
+# is sized on (run r009), and the padding loop stops a batch past its target. Padding comes off again
+# until the estimate is that much below the insertion target, and the lane trunks aim lower too.
+set clock_route_rise_ps 38.0
+
+proc trim_padding {clock target} {
+  global clock_mux_of clock_insertion_tolerance_ps
+  set removed 0
+  while 1 {
+    estimate_parasitics -placement
+    set mean [lindex [dict get [mean_latencies] $clock] 0]
+    if {$mean <= $target + $clock_insertion_tolerance_ps} break
+    # The newest padding buffer is the multiplexer's only load.
+    set loads {}
+    foreach iterm [[[mux_output [dict get $clock_mux_of $clock]] getNet] getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
+    }
+    if {[llength $loads] != 1 || ![string match ${clock}_padding_* [[lindex $loads 0] getName]]} break
+    remove_buffers [[lindex $loads 0] getName]
+    incr removed
+  }
+  puts [format "CLOCK %-8s %d padding buffers removed, mean %.1f ps against %.1f ps" $clock $removed $mean $target]
+}
+
 proc after_clock_padding {} {
-  global lane_clock_report
+  global lane_clock_report clock_insertion_ps clock_route_rise_ps
   set block [ord::get_db_block]
+  dict for {clock target} $clock_insertion_ps {
+    trim_padding $clock [expr {$target - $clock_route_rise_ps}]
+  }
+  # A lane trunk is the top's wiring for its share of the 595 ps only, and rises in proportion.
   set lane_arrival [lane_core_arrival $lane_clock_report]
+  set lane_arrival [expr {$lane_arrival + $clock_route_rise_ps * (595.0 - $lane_arrival) / 595.0}]
+  set macro_pins {}
   foreach sink $::detached_sinks {
     lassign $sink iterm net
     set inst [$iterm getInst]
     if {[[$inst getMaster] getName] eq "rsfec_lane"} {
       build_lane_trunk $iterm $net [expr {595.0 - $lane_arrival}]
     } else {
-      join_register_tree $iterm $net
+      dict lappend macro_pins [$inst getName] $iterm
+      dict set macro_net [$inst getName] $net
     }
+  }
+  estimate_parasitics -placement
+  dict for {name iterms} $macro_pins {
+    join_register_tree $iterms [dict get $macro_net $name]
   }
   estimate_parasitics -placement
 }
@@ -309,10 +352,16 @@ proc lane_core_arrival {file} {
   return $mean
 }
 
-# A delay-line clock pin joins the leaf net of the nearest register that its old net clocked.
-proc join_register_tree {iterm net} {
+# A delay-line macro gets a clock buffer of its own beside its clock pins, fed from the root of the column
+# tree of the nearest register on its old tree. Hung on a leaf net itself, the two clock pins' load slowed
+# that leaf by about 75 ps at FF, and the macro's write data then missed hold by 130 ps.
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+
+proc join_register_tree {iterms net} {
+  global macro_clock_buffer
   set root [clock_root $net]
-  lassign [[$iterm getInst] getLocation] x y
+  set macro [[lindex $iterms 0] getInst]
+  lassign [[lindex $iterms 0] getAvgXY] found x y
   set best ""
   foreach inst [[ord::get_db_block] getInsts] {
     if {![regexp {^SDFH} [[$inst getMaster] getName]]} continue
@@ -325,9 +374,32 @@ proc join_register_tree {iterm net} {
     set best_distance $distance
   }
   if {$best eq ""} {
-    error "no register under [$net getName] for [[$iterm getInst] getName]"
+    error "no register under [$net getName] for [$macro getName]"
   }
-  connect_pin [$best getName] [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+
+  # FEED
+  # The column's root net, so that the macro's clock arrives about with the leaves of the column's tree.
+  # The write data leaves a register of the same column 50 ps after its clock and the macro needs 50 ps
+  # of hold, while the read data has a full cycle, so the macro is better early than late.
+  set feed $best
+  while {![string match core_column_* [$feed getName]]} {
+    set driver ""
+    foreach iterm [$feed getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+      error "no column root above [$best getName] for [$macro getName]"
+    }
+    set feed [[$driver findITerm A] getNet]
+  }
+  set name [string map {. _ [ _ ] _ \\ ""} [$macro getName]]_clock
+  set buffer [new_buffer $macro_clock_buffer $name $x $y]
+  set output [new_clock_net $name]
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $output
+  foreach iterm $iterms {
+    $iterm connect $output
+  }
 }
 
 # Walks a clock net up through buffers, inverters and clock gates to the net that starts it.

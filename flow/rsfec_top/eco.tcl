@@ -36,3 +36,22 @@ proc free_scan_enable {} {
 proc shift_repair_exceptions {} {
   set_false_path -hold -from [get_ports rx*_data*]
 }
+
+# HOLD BUFFERS
+# The kit's delay cells are barred with every *xp* cell, but they give hold repair two to four times a
+# buffer's delay in one cell, so they are freed while repair runs.
+set hold_delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
+
+# Repair may add up to 20% of the instances as buffers by default. The h2c ports' hold budgets and the
+# paths between columns at FF took more than 11,000 buffers in the first runs of the whole top.
+# Buffer removal is left out: at global route its first move on the reset nets stopped the incremental
+# router with GRT-0228 (an edge usage of 65529, an underflow), in two runs on the same database.
+set max_buffer_percent 40
+if {![llength [info commands repair_timing_kit]]} {
+  rename repair_timing repair_timing_kit
+  proc repair_timing {args} {
+    unset_dont_use $::hold_delay_cells
+    repair_timing_kit -max_buffer_percent $::max_buffer_percent -skip_buffer_removal {*}$args
+    set_dont_use $::hold_delay_cells
+  }
+}

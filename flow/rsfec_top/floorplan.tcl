@@ -79,6 +79,19 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
     }
   }
 }
+# A lane's chain ports lie below the lane's own scan pins too. From the west edge the longest of them took
+# 450 ps of wire to reach lane 3, after the 630 ps that the lane's view gives from its clock to scan_out.
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  set x0 [lindex $lane_x $lane]
+  for {set chain 0} {$chain < 16} {incr chain} {
+    set bit [expr {16 * ($lane + 1) + $chain}]
+    foreach name {scan_in scan_out} {
+      place_pin_row [list "$name\[$bit\]"] south $pin_layer_vertical \
+        [expr {$x0 + [pin_centre $lane_master "$name\[$chain\]" x]}] 0
+    }
+  }
+}
+
 # The core clock enters near the middle of the south edge, below the correction channel of the lane
 # west of the middle, so that its trunks reach both ends of the die and the four lane pins.
 set clock_lane [expr {$lanes / 2 - 1}]
@@ -103,7 +116,7 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
 
 # WEST PINS
 # Clock, reset and test pins enter low, next to the south channel that carries them to the lanes.
-set west_pins [concat core_rst_n test_mode scan_clk scan_en [bus_bits scan_in 80] [bus_bits scan_out 80] \
+set west_pins [concat core_rst_n test_mode scan_clk scan_en [bus_bits scan_in 16] [bus_bits scan_out 16] \
   ring_clk ring_rst_n ring_in_valid ring_in_write ring_in_ack [bus_bits ring_in_addr 16] [bus_bits ring_in_data 32] \
   ring_out_valid ring_out_write ring_out_ack [bus_bits ring_out_addr 16] [bus_bits ring_out_data 32]]
 place_pin_row $west_pins west $pin_layer_horizontal [expr {$core_margin + 0.012}] [expr {4 * $m4_pitch}]

@@ -17,12 +17,12 @@ set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN
 # its correction channel, its stack of three delay-line macros and a channel for a quarter of h2c.
 # Channel widths run from block edge to block edge, macro halos included, and none may exceed
 # channel_limit. The h2c channel is a minimum, because the column pitch is rounded up to the block grid.
-# The west strip holds about 1,010 um2 (ring node and counters with scan flops and 8% for repair) at
-# the lane's density, so it is 9.288 um wide (4,600 um2 over the core height, 46%), and lane 0 starts
-# on the block grid.
+# The west strip holds about 1,010 um2 of cells (ring node and counters with scan flops and 8% for
+# repair). Routing sets its width rather than area: at 9.288 um its vertical nets overflowed onto lane 0's
+# M7 at global route, so it takes the widest width under channel_limit that puts lane 0 on the block grid.
 set lanes 4
 set channel_limit 12.0
-set west_strip 9.288
+set west_strip 11.016
 set correction_channel 11.88
 set macro_halo 1.08
 set h2c_channel 9.72
