@@ -62,6 +62,7 @@ step lock signoff lock
 # FUNCTION
 background lane_function signoff run signoff/rsfec_lane.toml --only lock,design,bench --out "$CI_DIR/lane_fn"
 background top_function signoff run signoff/rsfec_top.toml --only lock,design,bench --out "$CI_DIR/top_fn"
+background lane_mutants signoff run signoff/rsfec_lane.toml --only mutants --out "$CI_DIR/lane_mutants"
 
 # FLOW
 # The kit's Liberty is unpacked first, because the two builds below would both unpack it.
@@ -81,6 +82,7 @@ collect top_early
 
 collect lane_function
 collect top_function
+collect lane_mutants
 
 echo "Tests took $(( $(date +%s) - start_all )) s"
 echo "$passed passed, $failed failed"
