@@ -18,9 +18,9 @@ proc microns {value} {
 
 # TARGETS
 set targets {
-  rsfec_lane {utilization 0.52 tolerance 0.04 max_layer M6 supply_layer M6
+  rsfec_lane {utilization 0.52 tolerance 0.04 max_layer M6 supply_layer M6 supply_top M6
               south {rx_* core_clk core_rst_n scan_* test_mode} north {tx_*} east {cw_* ev_* cd_* cfg_* sts_*} west {}}
-  rsfec_top  {utilization {} tolerance {} max_layer M7 supply_layer M7
+  rsfec_top  {utilization {} tolerance {} max_layer M7 supply_layer M9 supply_top M9
               south {rx* h2c_out* core_clk {scan_in\[1[6-9]\]} {scan_in\[[2-7][0-9]\]} {scan_out\[1[6-9]\]}
                      {scan_out\[[2-7][0-9]\]}}
               north {tx* h2c_in*} east {}
@@ -30,6 +30,8 @@ set targets {
 set target [dict get $targets $block_name]
 set tech [ord::get_db_tech]
 set layer_limit [[$tech findLayer [dict get $target max_layer]] getRoutingLevel]
+# The top's supply mesh continues above the signal layers, up to the bumps.
+set supply_limit [[$tech findLayer [dict get $target supply_top]] getRoutingLevel]
 
 # ROUTING LAYERS
 verdict "flow max layer" [expr {$max_layer eq [dict get $target max_layer]}] "setup $max_layer, target [dict get $target max_layer]"
@@ -40,7 +42,8 @@ foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       set layer [$box getTechLayer]
-      if {$layer ne "NULL" && [$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $layer_limit} {
+      set limit [expr {[$net getSigType] in {POWER GROUND} ? $supply_limit : $layer_limit}]
+      if {$layer ne "NULL" && [$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $limit} {
         lappend high "[$net getName]:[$layer getName]"
       }
     }
@@ -49,7 +52,8 @@ foreach net [$block getNets] {
 foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
-      if {[[$box getTechLayer] getRoutingLevel] > $layer_limit} { lappend high "[$bterm getName]:[[$box getTechLayer] getName]" }
+      set limit [expr {[$bterm getSigType] in {POWER GROUND} ? $supply_limit : $layer_limit}]
+      if {[[$box getTechLayer] getRoutingLevel] > $limit} { lappend high "[$bterm getName]:[[$box getTechLayer] getName]" }
     }
   }
 }

@@ -117,6 +117,7 @@ proc new_buffer {master name x y} {
   return $inst
 }
 
+# A net never takes its driver's name, because a Verilog module can't hold a wire and a cell of one name.
 proc new_clock_net {name} {
   set net [odb::dbNet_create [ord::get_db_block] $name]
   $net setSigType CLOCK
@@ -179,7 +180,7 @@ proc build_region_trunk {} {
     while {$direction * ($limit - $x) > 0} {
       set x [expr {$direction > 0 ? min($limit, $x + $trunk_stage * $unit) : max($limit, $x - $trunk_stage * $unit)}]
       set buffer [new_buffer $trunk_buffer core_trunk_$stages $x $channel_y]
-      set output [new_clock_net core_trunk_$stages]
+      set output [new_clock_net core_trunk_net_$stages]
       [$buffer findITerm A] connect $input
       [$buffer findITerm Y] connect $output
       lappend taps [list $x $output]
@@ -289,35 +290,43 @@ proc column_means {} {
   return $means
 }
 
-# Global route reads the top's core tree about 38 ps slower than the placement estimate that the padding
-# is sized on (run r009), and the padding loop stops a batch past its target. Padding comes off again
-# until the estimate is that much below the insertion target, and the lane trunks aim lower too.
-set clock_route_rise_ps 38.0
+# The routed and extracted tree came out 50 ps faster than the placement estimate that the padding is sized
+# on (run r011: 549 ps estimated after the tree, 499 ps in the final stage). Padding is added or taken off
+# until the estimate is the target plus that difference, and the lane trunks aim higher by their share of it.
+set clock_route_rise_ps -50.0
 
-proc trim_padding {clock target} {
-  global clock_mux_of clock_insertion_tolerance_ps
-  set removed 0
-  while 1 {
+proc adjust_padding {clock target} {
+  global clock_mux_of clock_insertion_tolerance_ps clock_padding_limit
+  set output [mux_output [dict get $clock_mux_of $clock]]
+  # A buffer moves the mean by about twice the tolerance, so the loop stops once it would turn back.
+  set changed 0
+  while {abs($changed) < $clock_padding_limit} {
     estimate_parasitics -placement
     set mean [lindex [dict get [mean_latencies] $clock] 0]
-    if {$mean <= $target + $clock_insertion_tolerance_ps} break
+    if {$mean < $target - $clock_insertion_tolerance_ps} {
+      if {$changed < 0} break
+      pad_clock $clock $output 1
+      incr changed
+      continue
+    }
+    if {$mean <= $target + $clock_insertion_tolerance_ps || $changed > 0} break
     # The newest padding buffer is the multiplexer's only load.
     set loads {}
-    foreach iterm [[[mux_output [dict get $clock_mux_of $clock]] getNet] getITerms] {
+    foreach iterm [[$output getNet] getITerms] {
       if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
     }
     if {[llength $loads] != 1 || ![string match ${clock}_padding_* [[lindex $loads 0] getName]]} break
     remove_buffers [[lindex $loads 0] getName]
-    incr removed
+    incr changed -1
   }
-  puts [format "CLOCK %-8s %d padding buffers removed, mean %.1f ps against %.1f ps" $clock $removed $mean $target]
+  puts [format "CLOCK %-8s padding changed by %d buffers, mean %.1f ps against %.1f ps" $clock $changed $mean $target]
 }
 
 proc after_clock_padding {} {
   global lane_clock_report clock_insertion_ps clock_route_rise_ps
   set block [ord::get_db_block]
   dict for {clock target} $clock_insertion_ps {
-    trim_padding $clock [expr {$target - $clock_route_rise_ps}]
+    adjust_padding $clock [expr {$target - $clock_route_rise_ps}]
   }
   # A lane trunk is the top's wiring for its share of the 595 ps only, and rises in proportion.
   set lane_arrival [lane_core_arrival $lane_clock_report]
@@ -394,7 +403,7 @@ proc join_register_tree {iterms net} {
   }
   set name [string map {. _ [ _ ] _ \\ ""} [$macro getName]]_clock
   set buffer [new_buffer $macro_clock_buffer $name $x $y]
-  set output [new_clock_net $name]
+  set output [new_clock_net ${name}_net]
   [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $output
   foreach iterm $iterms {
