@@ -131,7 +131,7 @@ test or run that covers it. Runs named ``test=...`` are runs of the top-level te
        fenced column, the columns are balanced at their feet, and each lane pin gets its own padded trunk.
      - Run r005: columns within 22 ps, 624.6 ps mean before hold repair. Routed (run r011), the flow's final
        report read 498.7 ps and 140.6 ps of spread, 90 ps faster than global route had estimated, and
-       sign-off's port-register skew failed. The padding is now sized for that difference (run r012).
+       sign-off's port-register skew failed. The padding is now sized for that difference.
    * - R16
      - The top has no register on the lane clocks, so its receive-data budget counts from the port clock,
        while the lane's view adds the lane's 350 ps of clock insertion to its hold arc. Hold repair at the top
@@ -142,4 +142,4 @@ test or run that covers it. Runs named ``test=...`` are runs of the top-level te
      - Sign-off of the routed top (run r011) reads -235.6 ps of hold at SS on the receive ports (528
        endpoints), listed as a 'tool:' row in ``signoff/pending`` because its port budget counts from the port
        where no register of that clock stands at the top. ``scripts/checks/flat_timing.py`` is the check that
-       stands in. It has not run yet, because the top's netlist of run r011 could not be read (run r012).
+       stands in. It has not run yet, because the top's netlist of run r011 could not be read.

@@ -96,3 +96,43 @@ Each row is a run that decided something. Slack is setup at SS with ideal clocks
      - 0
      - not run
      - 12,342 placed
+   * - r008
+     - 71bf0de
+     - lane
+     - detailed route, final, views
+     - -19.0 (SS, flow's extraction)
+     - -203.7
+     - +15.9 (shift, global route)
+     - 0
+     - 0 router markers
+     - 13,448 cells, 25,758 die
+   * - r009
+     - e8bba0b
+     - top
+     - global route (trials)
+     - +0.4
+     - 0
+     - +8.9 (FF)
+     - 0
+     - not run
+     - 601.344 x 239.760 die
+   * - r010
+     - b6a6d7a
+     - lane
+     - sign-off run
+     - -19.0 (SS)
+     - -203.7
+     - -21.3 (shift, FF)
+     - 0
+     - 0 (kit deck)
+     - 13,352 cells, 25,758 die
+   * - r011
+     - fab3cdd
+     - top
+     - sign-off run, stopped after routing
+     - -100.6 (SS)
+     - -1,267
+     - -235.6 (receive ports, SS)
+     - 0
+     - not finished
+     - 601.344 x 239.760 die

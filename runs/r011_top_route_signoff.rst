@@ -18,7 +18,7 @@ The final stage's own report, from the extracted wires, read a different clock t
 The routed tree came out 90 ps faster than global route had estimated, and its spread grew from 86 to 141 ps.
 Paths from the lanes, whose registers sit at their own 595 ps, into the top's earlier registers lost that
 difference. The padding is now sized on the placement estimate plus the measured difference of 50 ps, and
-the lane trunks by their share of it (run r012).
+the lane trunks by their share of it.
 
 Sign-off ran from a snapshot of commit ``fab3cdd`` and was stopped after 1,954 s, once routing had passed, to
 free the machine for the rebuild. DRC, LVS, mutants, levels and record had not finished.
