@@ -62,3 +62,11 @@ What still fails, each with its figure in ``signoff/pending``:
 
 The project's own checks on this layout: scan flush PASS (16 chains, 10,391 flops), floorplan PASS, Gray
 buses PASS (40.8 ps spread, 313.0 ps delay, SS).
+
+RTL freeze
+----------
+
+RTL freeze is declared with this run, at the RTL of commit ``9b7fda8``: every bench run passes, coverage is
+100% of lines and 99.7% of branches, and the gate-level runs from random starts pass. The lane's die at a
+utilization of 52% is 115.776 x 222.480 um (25,758 um2), 54% utilized after routing. The failing rtl item
+(register matching) is open, and a change it calls for would come with its report.
