@@ -85,7 +85,9 @@
       "+test=lanes",
       "+test=errors",
       "+test=hunt",
-      "+test=receive"
+      "+test=receive",
+      "+test=scan",
+      "+test=offsets"
     ],
     "timescale": "1ns/1ps"
   },

@@ -143,3 +143,12 @@ test or run that covers it. Runs named ``test=...`` are runs of the top-level te
        endpoints), listed as a 'tool:' row in ``signoff/pending`` because its port budget counts from the port
        where no register of that clock stands at the top. ``scripts/checks/flat_timing.py`` is the check that
        stands in. It has not run yet, because the top's netlist of run r011 could not be read.
+   * - R17
+     - After a core reset the core takes one snapshot that nobody requested if an odd number of snapshots had
+       been requested before. The counts and faults of those few cycles land in it and are overwritten by the
+       next requested snapshot.
+     - minor
+     - None yet, because the RTL is frozen and no count is lost: the next requested snapshot still carries
+       every event. A change needs this row as its reason.
+     - ``test=offsets`` reads each lane's status right after every core reset, so the run passes around it.
+       Not tested as a failure.

@@ -4,8 +4,8 @@ module rsfec_top_tb;
   localparam int LANES = 4;
   localparam int CW_BITS = 5440;
   localparam int LANE_BITS = 1360;
-  localparam int MAX_CODEWORDS = 160;
-  localparam int MAX_RX_WORDS = 7000;
+  localparam int MAX_CODEWORDS = 320;
+  localparam int MAX_RX_WORDS = 13700;
   localparam int MAX_PATCHES = 8192;
   localparam int PARAM_WORDS = 48;
   localparam int CHECK_WORDS = 64;
@@ -24,6 +24,9 @@ module rsfec_top_tb;
   localparam int SEARCH = 0;
   localparam int LOCKED = 1;
   localparam int RECOVER = 2;
+
+  // LANE MAP BEFORE LOCK
+  localparam logic [7:0] IDENTITY_MAP = 8'b11_10_01_00;
 
   // DISRUPTIONS
   localparam int ARM_NONE = 0;
@@ -545,6 +548,9 @@ module rsfec_top_tb;
   bit raw_gap [LANES];
   bit raw_paused [LANES];
   int raw_resumes [LANES];
+  int zero_words [LANES];
+  real resume_times [LANES][$];
+  bit first_exact [LANES];
 
   for (genvar l = 0; l < LANES; l++) begin : g_transmit
     always @(posedge tx_clk[l]) begin
@@ -594,6 +600,8 @@ module rsfec_top_tb;
     tx_total[lane] += 128;
     scan_for_poison(lane, word, launched);
     if (watch_active[lane] && !watch_found[lane]) scan_for_target(lane);
+    if (offsets_on) scan_episodes(lane);
+    note_resume(lane, word, launched);
     if (word === '0) begin
       if (last_zero_end[lane] != tx_total[lane] - 128) begin
         earlier_zero_end[lane] = last_zero_end[lane];
@@ -610,9 +618,22 @@ module rsfec_top_tb;
       locked_word(lane, word, launched);
     end else if (mode[lane] == RECOVER) begin
       recover_word(lane, word, launched);
-    end else begin
+    end else if (!offsets_on) begin
       search_word(lane);
     end
+  endtask
+
+  // A paused reader sends zeros, and it resumes only after refilling its buffer to half full, so every
+  // resume after a pause must be reported by the refill fault bit of a later snapshot.
+  localparam int PAUSE_WORDS = 8;
+
+  task automatic note_resume(input int lane, input logic [127:0] word, input real launched);
+    if (word === '0) begin
+      zero_words[lane]++;
+      return;
+    end
+    if (zero_words[lane] >= PAUSE_WORDS) resume_times[lane].push_back(launched);
+    zero_words[lane] = 0;
   endtask
 
   // Poison words stand for everything presented while rx is in reset; 128 ones in a row on one
@@ -823,6 +844,13 @@ module rsfec_top_tb;
     if (first < hunt_floor[lane]) begin
       fail($sformatf("lane %0d: first corrected codeword %0d comes before codeword %0d, the first after two good markers in a row",
                      lane, first, hunt_floor[lane]));
+    end
+
+    // Correction starts with the codeword after the marker codeword that completed lock. Where the skew or
+    // the lane map changes the bits, that marker codeword is not exact, so the exact run starts right after it.
+    if (first_exact[lane] && (first - 1) % spacing != 0) begin
+      fail($sformatf("lane %0d: first corrected codeword %0d does not follow a marker codeword; the codeword after lock is not corrected",
+                     lane, first));
     end
 
     // latency of markers already passed
@@ -1168,13 +1196,22 @@ module rsfec_top_tb;
   bit snap_idle;
   int snapshots;
 
+  // A refill reaches the counters about 6 ns after the first word it releases. The snapshot itself is
+  // taken between the command and the end of the busy poll, so a resume more than REFILL_MARGIN_NS before
+  // the command must be in its LANE_STATUS, and a reported refill covers every resume before the poll ended.
+  localparam real REFILL_MARGIN_NS = 20.0;
+
   task automatic snapshot();
     frame_t frames [24];
     logic [31:0] data [24];
     logic [31:0] status;
+    real issued;
+    real taken;
     for (int lane = 0; lane < LANES; lane++) lock_window[lane] = lock_expected[lane];
+    issued = $realtime;
     ring_write(REG_CONTROL, 32'h1);
     wait_not_busy(0, "snapshot");
+    taken = $realtime;
     for (int lane = 0; lane < LANES; lane++) begin
       for (int r = 0; r < 5; r++) frames[5 * lane + r] = {1'b1, 1'b0, 1'b0, REG_LANE + 16'(8 * lane + r), 32'h0};
     end
@@ -1191,6 +1228,7 @@ module rsfec_top_tb;
                        status[8:1] & ~allow_since[lane]));
       end
       if (status[5]) lock_lost_seen[lane] = 1'b1;
+      check_refill(lane, status[7], issued, taken);
       if (never_locks[lane] && (status[0] !== 1'b0 || status[5] !== 1'b0
                                 || {data[5 * lane], data[5 * lane + 1], data[5 * lane + 2], data[5 * lane + 3]} !== '0)) begin
         fail($sformatf("lane %0d with a skew beyond 64 bits reports lock or decoded codewords at %0.3f ns (status %h, %0d codewords)",
@@ -1208,6 +1246,20 @@ module rsfec_top_tb;
       end
       allow_since[lane] = allow_now[lane];
     end
+  endtask
+
+  task automatic check_refill(input int lane, input logic reported, input real issued, input real taken);
+    if (reported) begin
+      while (resume_times[lane].size() > 0 && resume_times[lane][0] <= taken) void'(resume_times[lane].pop_front());
+    end else if (resume_times[lane].size() > 0 && resume_times[lane][0] < issued - REFILL_MARGIN_NS) begin
+      fail($sformatf("lane %0d resumed sending at %0.3f ns after a pause, but the snapshot requested at %0.3f ns reports no buffer refill",
+                     lane, resume_times[lane][0], issued));
+    end
+  endtask
+
+  // refills lost with the counters
+  task automatic forget_refills();
+    for (int lane = 0; lane < LANES; lane++) resume_times[lane].delete();
   endtask
 
   initial begin
@@ -1384,6 +1436,60 @@ module rsfec_top_tb;
     $finish;
   endtask
 
+  // CORE RESET
+  // A length of 0 holds the port low for a single core edge, so each domain is in reset for exactly one
+  // edge and every core register must clear on it.
+  task automatic core_reset(input int length, input bit restart);
+    pause_snapshots();
+    @(negedge core_clk);
+    $display("core reset of %0d edges asserted at %0.3f ns", (length > 0) ? length + 2 : 1, $realtime);
+    for (int lane = 0; lane < LANES; lane++) begin
+      disrupt(lane, ARM_RESET, ALLOW_CORE_RESET, restart);
+      ranges[lane] = 0;
+      range_open[lane] = 1'b0;
+      count_exact[lane] = 1'b1;
+      for (int r = 0; r < 4; r++) sums[lane][r] = 0;
+    end
+
+    // timed reset or single edge
+    if (length > 0) begin
+      core_reset_request = length;
+      wait (core_rst_n == 1'b0);
+      wait (core_rst_n == 1'b1);
+    end else begin
+      core_rst_n = 1'b0;
+      @(negedge core_clk);
+      core_rst_n = 1'b1;
+    end
+    forget_refills();
+    check_reset_status();
+    for (int lane = 0; lane < LANES; lane++) hunt_from_now(lane);
+    snap_enable = 1'b1;
+  endtask
+
+  // Right after a core reset the snapshot registers hold their reset values, or a snapshot of the first
+  // cycles after release: a snapshot toggle left odd on the ring side is taken again by the restarted core.
+  // The registers are therefore read once STATUS shows no snapshot in progress.
+  localparam real RESET_SETTLE_NS = 60.0;
+
+  task automatic check_reset_status();
+    frame_t frames [24];
+    logic [31:0] data [24];
+    logic [31:0] status;
+    #(RESET_SETTLE_NS);
+    wait_not_busy(0, "snapshot after core reset");
+
+    // LANE_STATUS of every lane
+    for (int lane = 0; lane < LANES; lane++) frames[lane] = {1'b1, 1'b0, 1'b0, REG_LANE + 16'(8 * lane + 4), 32'h0};
+    ring_burst(LANES, frames, data);
+    for (int lane = 0; lane < LANES; lane++) begin
+      status = data[lane];
+      if (status[31:9] !== '0 || status[0] !== 1'b0 || (status[8:1] & ~ALLOW_CORE_RESET) !== 8'h00) begin
+        fail($sformatf("lane %0d status reads %h right after a core reset", lane, status));
+      end
+    end
+  endtask
+
   // RING RESET
   // Reads of ID are presented on every edge: two before the reset acts, seven while the node is in
   // reset (dropped), and three from the first edge after it (answered).
@@ -1491,12 +1597,414 @@ module rsfec_top_tb;
     end
   end
 
+  // OFFSETS RUN
+  // Each episode restarts the hunt just ahead of a marker, by an rx reset or a one-edge core reset, with new
+  // skews, and the lane must relock on the next two markers. Over 32 episodes every position of every lane
+  // meets its marker at all 32 bit offsets. In odd episodes one position's first marker sits DECOY_SHIFT bits
+  // off, so lock must wait for a third marker. The last episode starts with a group skewed past 64 bits and a
+  // false marker right after it, then moves the late position back, so the lane must give the group up and
+  // lock on the next two markers. Episode targets in the tx stream replace the locked-stream search.
+  localparam int OFFSET_SPACING = 2;
+  localparam int OFFSET_EPISODES = 32;
+  localparam int OFFSET_START = 10;
+  localparam int OFFSET_RESET_WORD = 14;     // rx words into the codeword before the first marker
+  localparam int OFFSET_CORE_EVERY = 2;
+  localparam int OFFSET_CORE_LAST = 21;     // later episodes keep their break targets
+  localparam int OFFSET_TAIL = 4;
+  localparam int DECOY_SHIFT = 11;
+  localparam int GIVE_UP_LATE = 110;         // late position before the move, in position bits
+  localparam int GIVE_UP_MOVED = 40;
+  localparam int FALSE_MARKER_WORDS = 6;     // start of the false marker after the late marker's word
+  localparam int FALSE_MARKER_OFFSET = 5;
+  localparam int MAX_TARGETS = 6 * OFFSET_EPISODES + 2;
+  localparam logic [23:0] MARKER_COMMON = 24'hC16821;
+
+  // The rx reset after a lock comes within D + 8 cycles of it, so the two transmit restarts merge into one at
+  // the reset, which drops the last part of the lock codeword. The target is therefore in its middle. A lock
+  // with no rx reset after it restarts the transmit buffer about 20 words after the break, so an early lock
+  // is looked for, and such a lock is checked, at the end of the codeword.
+  localparam int TARGET_BIT = 2048;
+  localparam int LATE_TARGET_BIT = CW_BITS - 320;
+
+  // Without a pause at the break, the lock codeword is exact from bit 768, the first transmit word that holds
+  // no bit framed before lock. The words right after the break carry the new lane map first, so the first
+  // BREAK_SLICES slices from there are looked for too.
+  localparam int BREAK_FIRST_BIT = 768;
+  localparam int BREAK_SLICES = 4;
+
+  // A core reset empties the delay line, so the lock before it gets CORE_GAP more codewords. The resets land
+  // at different iterations of a key-equation pass with at least BUSY_SYMBOLS errors, most of them one core
+  // cycle apart around the start of the pass on every lane, and the first codeword decoded after the relock
+  // must still come out corrected, so the next episode waits FIXED_GAP codewords.
+  localparam int CORE_GAP = 4;
+  localparam int CORE_RESET_WORD = 7;
+  localparam int CORE_RESET_CYCLES [11] = '{0, 1, 2, 3, 4, 5, 6, 9, 14, 20, 2};
+  localparam int BUSY_SYMBOLS = 8;
+  localparam int FIXED_GAP = 2;
+  localparam int FIXED_FIRST_BIT = 256;
+  localparam int FIXED_LAST_BIT = 3840;
+
+  int episode_marker [OFFSET_EPISODES + 1];  // first marker codeword after the restart
+  int episode_lock [OFFSET_EPISODES + 1];    // marker codeword that completes lock
+  int episode_word [OFFSET_EPISODES + 1];    // rx word at which the restart is applied
+  bit episode_core [OFFSET_EPISODES + 1];
+  bit episode_decoy [OFFSET_EPISODES + 1];
+  int episode_skew [OFFSET_EPISODES + 1][LANES][4];
+  int start_skew [LANES][4];
+  logic [127:0] target_bits [LANES][MAX_TARGETS];
+  logic [127:0] early_bits [LANES][MAX_TARGETS];
+  int target_episode [MAX_TARGETS];
+  int target_codeword [MAX_TARGETS];
+  int target_bit [MAX_TARGETS];
+  bit target_fixed [MAX_TARGETS];
+  bit target_early [MAX_TARGETS];
+  int targets;
+  int episode_targets [OFFSET_EPISODES + 2];  // first target of each episode
+  int targets_seen [LANES];
+  bit offsets_on;
+  logic [CW_BITS-1:0] source_rx [MAX_CODEWORDS];
+  logic [CW_BITS-1:0] source_tx [MAX_CODEWORDS];
+  logic [7:0] source_info [MAX_CODEWORDS];
+
+  function automatic logic [63:0] marker_pattern(input int fec_lane);
+    return {~LANE_CODE[fec_lane], ~MARKER_COMMON, LANE_CODE[fec_lane], MARKER_COMMON};
+  endfunction
+
+  // FEC lane bit m of position p is serial bit 40 (m / 10) + 4 (m % 10) + p of its codeword
+  function automatic bit marker_exact(input int lane, input int c);
+    logic [63:0] expected;
+    for (int p = 0; p < 4; p++) begin
+      expected = marker_pattern(lane_map[lane][p]);
+      for (int m = 0; m < 64; m++) begin
+        if (rx_serial[lane][c][40 * (m / 10) + 4 * (m % 10) + p] !== expected[m]) return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic int decoy_position(input int e, input int lane);
+    return (e / 2 + lane) % 4;
+  endfunction
+
+  function automatic int late_position(input int lane);
+    return (lane + 1) % 4;
+  endfunction
+
+  // The last episode keeps the late position out of range until its third codeword.
+  function automatic int word_skew(input int lane, input int p, input int w);
+    int e;
+    int value;
+    e = -1;
+    while (e < OFFSET_EPISODES && w >= episode_word[e + 1]) e++;
+    if (e < 0) return start_skew[lane][p];
+    value = episode_skew[e][lane][p];
+    if (episode_decoy[e] && p == decoy_position(e, lane) && w < (episode_marker[e] + 1) * LANE_BITS / 32) begin
+      value += (value < 16) ? DECOY_SHIFT : -DECOY_SHIFT;
+    end
+    if (e == OFFSET_EPISODES && p == late_position(lane)
+        && w < (episode_marker[e] + 3) * LANE_BITS / 32 + OFFSET_RESET_WORD) value = GIVE_UP_LATE;
+    return value;
+  endfunction
+
+  task automatic add_target(input int e, input int c, input int first_bit, input bit fixed, input bit early);
+    for (int lane = 0; lane < LANES; lane++) begin
+      target_bits[lane][targets] = fixed ? tx_serial[lane][c][first_bit +: 128] : rx_serial[lane][c][first_bit +: 128];
+      early_bits[lane][targets] = rx_serial[lane][episode_marker[e] + OFFSET_SPACING][LATE_TARGET_BIT +: 128];
+    end
+    target_episode[targets] = e;
+    target_codeword[targets] = c;
+    target_bit[targets] = first_bit;
+    target_fixed[targets] = fixed;
+    target_early[targets] = early;
+    targets++;
+  endtask
+
+  // slice corrected on every lane
+  function automatic int fixed_slice(input int c);
+    bit changed;
+    for (int b = FIXED_FIRST_BIT; b <= FIXED_LAST_BIT; b += 32) begin
+      changed = 1'b1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (tx_serial[lane][c][b +: 128] === rx_serial[lane][c][b +: 128]) changed = 1'b0;
+      end
+      if (changed) return b;
+    end
+    return -1;
+  endfunction
+
+  task automatic prepare_offsets();
+    int markers [$];
+    int busy [$];
+    int others [$];
+    int fixable [$];
+    int next;
+    int from;
+    int original;
+    int late;
+    int other;
+    longint start;
+    logic [63:0] pattern;
+    bit exact;
+    bit late_end;
+
+    // exact and busy marker codewords
+    for (int c = 0; c < codewords; c++) begin
+      if (c % spacing != 0) begin
+        others.push_back(c);
+      end else begin
+        exact = 1'b1;
+        for (int lane = 0; lane < LANES; lane++) if (!marker_exact(lane, c)) exact = 1'b0;
+        if (exact) markers.push_back(c);
+        for (int lane = 0; lane < LANES; lane++) if (info[lane][c][1] || info[lane][c][5:2] < BUSY_SYMBOLS) exact = 1'b0;
+        if (exact) busy.push_back(c);
+      end
+    end
+    foreach (others[i]) if (fixed_slice(others[i]) >= 0) fixable.push_back(others[i]);
+    if (markers.size() < 4 || busy.size() < 1 || fixable.size() < 2) begin
+      fail($sformatf("case set %s has %0d exact marker codewords, %0d of them with %0d errors, and %0d codewords corrected early on every lane",
+                     case_set, markers.size(), busy.size(), BUSY_SYMBOLS, fixable.size()));
+    end
+
+    // episode plan
+    next = OFFSET_START;
+    for (int e = 0; e <= OFFSET_EPISODES; e++) episode_core[e] = e <= OFFSET_CORE_LAST && e % OFFSET_CORE_EVERY == OFFSET_CORE_EVERY - 1;
+    for (int e = 0; e <= OFFSET_EPISODES; e++) begin
+      episode_marker[e] = next;
+      episode_word[e] = (next - 1) * LANE_BITS / 32 + (episode_core[e] ? CORE_RESET_WORD : OFFSET_RESET_WORD);
+      episode_decoy[e] = e < OFFSET_EPISODES && e % 2 == 1;
+      episode_lock[e] = next + OFFSET_SPACING * ((e == OFFSET_EPISODES) ? 3 : (episode_decoy[e] ? 2 : 1));
+      next = episode_lock[e] + OFFSET_SPACING;
+      if (episode_core[e]) next += FIXED_GAP;
+      if (e < OFFSET_EPISODES && episode_core[e + 1]) next += CORE_GAP;
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int p = 0; p < 4; p++) episode_skew[e][lane][p] = (e + 8 * p + 3 * lane) % 32;
+      end
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      late = late_position(lane);
+      for (int p = 0; p < 4; p++) begin
+        episode_skew[OFFSET_EPISODES][lane][p] = (p == late) ? GIVE_UP_MOVED : 4 + 6 * p + lane;
+      end
+    end
+
+    // marker codewords on even places
+    original = codewords;
+    codewords = episode_lock[OFFSET_EPISODES] + OFFSET_TAIL;
+    if (codewords > MAX_CODEWORDS) fail("offsets run needs more codewords than MAX_CODEWORDS");
+    spacing = OFFSET_SPACING;
+    mid_break = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int c = 0; c < original; c++) begin
+        source_rx[c] = rx_serial[lane][c];
+        source_tx[c] = tx_serial[lane][c];
+        source_info[c] = info[lane][c];
+      end
+      for (int c = 0; c < codewords; c++) begin
+        from = (c % 2 == 0) ? markers[(c / 2) % markers.size()] : others[(c / 2) % others.size()];
+        for (int e = 0; e < OFFSET_EPISODES; e++) begin
+          if (episode_core[e] && c == episode_lock[e] + 1) from = fixable[e % fixable.size()];
+          if (episode_core[e] && c == episode_marker[e] - OFFSET_SPACING) from = busy[e % busy.size()];
+        end
+        rx_serial[lane][c] = source_rx[from];
+        tx_serial[lane][c] = source_tx[from];
+        info[lane][c] = source_info[from];
+      end
+      for (int p = 0; p < 4; p++) start_skew[lane][p] = skew[lane][p];
+      arm_word[lane] = -1;
+    end
+
+    // rx words per skew segment
+    rx_word_count = codewords * LANE_BITS / 32 + 64;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int w = 0; w < MAX_RX_WORDS; w++) begin
+        if (w < rx_word_count) begin
+          for (int p = 0; p < 4; p++) skew[lane][p] = word_skew(lane, p, w);
+          rx_words[lane][w] = receive_word(lane, w);
+        end else begin
+          rx_words[lane][w] = '0;
+        end
+      end
+
+      // false marker after the late one
+      late = late_position(lane);
+      other = (late + 1) % 4;
+      pattern = marker_pattern(lane_map[lane][other]);
+      start = longint'(episode_marker[OFFSET_EPISODES] + OFFSET_SPACING) * LANE_BITS + GIVE_UP_LATE;
+      start = 32 * (start / 32 + FALSE_MARKER_WORDS) + FALSE_MARKER_OFFSET;
+      for (int i = 0; i < 64; i++) rx_words[lane][int'((start + i) / 32)][4 * int'((start + i) % 32) + other] = pattern[i];
+      targets_seen[lane] = 0;
+    end
+
+    // targets in transmit order
+    targets = 0;
+    for (int e = 0; e <= OFFSET_EPISODES; e++) begin
+      episode_targets[e] = targets;
+      late_end = e == OFFSET_EPISODES || episode_core[e] || episode_core[e + 1];
+      if (!late_end) begin
+        for (int i = 0; i < BREAK_SLICES; i++) add_target(e, episode_lock[e], BREAK_FIRST_BIT + 128 * i, 1'b0, episode_decoy[e]);
+      end
+      add_target(e, episode_lock[e], late_end ? LATE_TARGET_BIT : TARGET_BIT, 1'b0, episode_decoy[e]);
+      if (episode_core[e]) add_target(e, episode_lock[e] + 1, fixed_slice(episode_lock[e] + 1), 1'b1, 1'b0);
+    end
+    episode_targets[OFFSET_EPISODES + 1] = targets;
+    offsets_on = 1'b1;
+  endtask
+
+  task automatic scan_episodes(input int lane);
+    logic [255:0] window;
+    longint number;
+    int t;
+    t = targets_seen[lane];
+    number = tx_total[lane] / 128 - 1;
+    if (number < 1 || t >= targets) return;
+    window = {history[lane][int'(number % HISTORY_WORDS)], history[lane][int'((number - 1) % HISTORY_WORDS)]};
+    for (int s = 0; s < 128; s++) begin
+      if (target_early[t] && window[s +: 128] === early_bits[lane][t]) begin
+        fail($sformatf("lane %0d episode %0d: codeword %0d came out deskewed, but position %0d moved its marker %0d bits after the marker before",
+                       lane, target_episode[t], episode_marker[target_episode[t]] + OFFSET_SPACING,
+                       decoy_position(target_episode[t], lane), DECOY_SHIFT));
+      end
+      if (window[s +: 128] === target_bits[lane][t]) begin
+        targets_seen[lane]++;
+        return;
+      end
+    end
+  endtask
+
+  task automatic offsets_sequence();
+    int word;
+    for (int e = 0; e <= OFFSET_EPISODES && !finished; e++) begin
+      word = episode_word[e];
+
+      wait (rx_index[0] >= word - 2 * OFFSET_RESET_WORD || finished);
+
+      // No snapshot may be in flight at a core reset, so they stop one or two episodes ahead.
+      if (e + 1 <= OFFSET_EPISODES && episode_core[e + 1] || e + 2 <= OFFSET_EPISODES && episode_core[e + 2]) snap_enable = 1'b0;
+
+      // Targets reach tx within three codewords, so those of two episodes back must all be seen. Codewords
+      // repeat further on, so a late match would blame the wrong episode.
+      if (e >= 2) for (int lane = 0; lane < LANES; lane++) if (targets_seen[lane] < episode_targets[e - 1]) report_missing(lane);
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (rx_index[lane] >= word) fail($sformatf("episode %0d of lane %0d starts late, at rx word %0d", e, lane, rx_index[lane]));
+      end
+      if (episode_core[e]) begin
+        // The status check after a core reset takes longer than an episode, so the next rx resets are armed first.
+        for (int lane = 0; lane < LANES; lane++) begin
+          rx_reset_at_word[lane] = episode_word[e + 1];
+          rx_reset_request[lane] = 3;
+        end
+        wait (rx_index[0] >= word || finished);
+        repeat (CORE_RESET_CYCLES[e / OFFSET_CORE_EVERY]) @(negedge core_clk);
+        if (!snap_idle) fail($sformatf("a snapshot is still in flight at the core reset of episode %0d", e));
+        core_reset(0, 1'b0);
+      end else if (e == 0 || !episode_core[e - 1]) begin
+        // rx resets of all lanes
+        for (int lane = 0; lane < LANES; lane++) begin
+          rx_reset_at_word[lane] = word;
+          rx_reset_request[lane] = 3;
+        end
+      end
+      wait (rx_index[0] >= word + 1 || finished);
+    end
+
+    // tail and end checks
+    wait (rx_index[0] >= rx_word_count || finished);
+    finish_offsets();
+  endtask
+
+  task automatic report_missing(input int lane);
+    int t;
+    int e;
+    t = targets_seen[lane];
+    e = target_episode[t];
+    if (target_fixed[t]) begin
+      fail($sformatf("lane %0d episode %0d: codeword %0d, the first decoded after the relock that follows a core reset, never came out corrected",
+                     lane, e, target_codeword[t]));
+    end else begin
+      fail($sformatf("lane %0d episode %0d (skews %0d %0d %0d %0d): bits %0d to %0d of lock codeword %0d never came out deskewed",
+                     lane, e, episode_skew[e][lane][0], episode_skew[e][lane][1], episode_skew[e][lane][2], episode_skew[e][lane][3],
+                     target_bit[t], target_bit[t] + 127, target_codeword[t]));
+    end
+  endtask
+
+  task automatic finish_offsets();
+    logic [31:0] status;
+    pause_snapshots();
+    #500.0;
+    snapshot();
+    ring_read(REG_STATUS, status);
+    if (status !== 32'h0) fail($sformatf("STATUS reads %h at the end", status));
+
+    // episode targets
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (targets_seen[lane] < targets) report_missing(lane);
+      $display("lane %0d: %0d of %0d episode targets seen", lane, targets_seen[lane], targets);
+    end
+    if (h2c_checked < 1000) fail("h2c bus barely checked");
+    if (ring_frames < 50) fail("ring barely exercised");
+    $display("ring: %0d frames checked, %0d snapshots; h2c: %0d cycles checked", ring_frames, snapshots, h2c_checked);
+    if (!finished) begin
+      finished = 1'b1;
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+  // SCAN RUN
+  // scan_clk has no functional period and is never toggled, so this run holds it high and raises test_mode
+  // while one lane's tx_clk is low. The transmit clock root of that lane then rises once, from scan_clk, and
+  // its reset port, held low and no longer synchronized, must clear txN_data on that edge. The switch waits
+  // for core_clk and ring_clk to be high, so that the h2c and ring checks see no extra edge. Receive and other
+  // transmit roots may take one, so the run ends after the four lanes.
+  localparam int SCAN_CODEWORD = 20;
+  localparam real SWITCH_NS = 0.05;
+  localparam int SWITCH_TRIES = 200;
+
+  task automatic scan_sequence();
+    logic [127:0] last_word;
+    int tries;
+    wait (rx_index[0] >= SCAN_CODEWORD * LANE_BITS / 32 || finished);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (mode[lane] != LOCKED) fail($sformatf("lane %0d carries no corrected stream at codeword %0d", lane, SCAN_CODEWORD));
+    end
+
+    // stream checks off
+    pause_snapshots();
+    for (int lane = 0; lane < LANES; lane++) tx_checks_on[lane] = 1'b0;
+
+    // one root at a time
+    for (int lane = 0; lane < LANES; lane++) begin
+      tries = 0;
+      do begin
+        @(negedge tx_clk[lane]);
+        #(SWITCH_NS);
+        tries++;
+        if (tries > SWITCH_TRIES) fail($sformatf("no moment with tx_clk of lane %0d low and core_clk and ring_clk high", lane));
+      end while (!(core_clk === 1'b1 && ring_clk === 1'b1) && !finished);
+      last_word = tx_data[lane];
+      if (last_word === '0) fail($sformatf("lane %0d tx_data is zero before test_mode is raised", lane));
+      tx_rst_n[lane] = 1'b0;
+      test_mode = 1'b1;
+      #(SWITCH_NS);
+      if (tx_data[lane] !== '0) begin
+        fail($sformatf("lane %0d tx_data stays %h when test_mode selects scan_clk, high, with its tx reset port low", lane, tx_data[lane]));
+      end
+      test_mode = 1'b0;
+      $display("lane %0d: tx_data %h cleared by the scan_clk edge at %0.3f ns", lane, last_word, $realtime);
+    end
+    if (!finished) begin
+      finished = 1'b1;
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
   // SEQUENCE
   initial begin
     logic [31:0] value;
 
     finished = 1'b0;
-    scan_clk = 1'b0;
+    offsets_on = 1'b0;
     scan_en = 1'b0;
     test_mode = 1'b0;
     scan_in = '0;
@@ -1578,6 +2086,8 @@ module rsfec_top_tb;
       raw_gap[lane] = 1'b0;
       raw_paused[lane] = 1'b0;
       raw_resumes[lane] = 0;
+      zero_words[lane] = 0;
+      resume_times[lane].delete();
       allow_now[lane] = ALLOW_START;
       allow_since[lane] = ALLOW_START;
       settle[lane] = -1;
@@ -1600,6 +2110,7 @@ module rsfec_top_tb;
 
     // plusargs
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    scan_clk = (test_name == "scan");
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 0.9411;
     ppm = (test_name == "slow") ? -100.0 : 100.0;
     case (test_name)
@@ -1607,6 +2118,8 @@ module rsfec_top_tb;
       "slow": case_set = "brief";
       "resets", "lanes", "errors": case_set = test_name;
       "hunt": case_set = "brief";
+      "scan": case_set = "work";
+      "offsets": case_set = "lanes";
       "receive": case_set = "work";
       default: fail({"unknown test ", test_name});
     endcase
@@ -1618,6 +2131,11 @@ module rsfec_top_tb;
       plan_break(lane, end_break);
     end
     if (test_name == "hunt") prepare_hunt();
+    if (test_name == "offsets") prepare_offsets();
+    for (int lane = 0; lane < LANES; lane++) begin
+      first_exact[lane] = {lane_map[lane][3], lane_map[lane][2], lane_map[lane][1], lane_map[lane][0]} != IDENTITY_MAP;
+      for (int p = 0; p < 4; p++) if (skew[lane][p] != 0) first_exact[lane] = 1'b1;
+    end
     rx_period = RX_PERIOD_NS / (1.0 + ppm * 1.0e-6);
 
     // release every domain
@@ -1649,6 +2167,10 @@ module rsfec_top_tb;
     end
     check_registers();
     snap_enable = 1'b1;
+    if (test_name == "scan") begin
+      scan_sequence();
+      wait (!finished);
+    end
 
     // run plan
     if (mid_break > 0) begin
@@ -1672,27 +2194,18 @@ module rsfec_top_tb;
     end
     if (core_reset_codeword > 0) begin
       wait (rx_index[0] >= core_reset_codeword * LANE_BITS / 32);
-      pause_snapshots();
-      @(negedge core_clk);
-      $display("core reset asserted at %0.3f ns", $realtime);
-      for (int lane = 0; lane < LANES; lane++) begin
-        disrupt(lane, ARM_RESET, ALLOW_CORE_RESET, 1'b1);
-        ranges[lane] = 0;
-        range_open[lane] = 1'b0;
-        count_exact[lane] = 1'b1;
-        for (int r = 0; r < 4; r++) sums[lane][r] = 0;
-      end
-      core_reset_request = 24;
-      wait (core_rst_n == 1'b0);
-      wait (core_rst_n == 1'b1);
-      for (int lane = 0; lane < LANES; lane++) hunt_from_now(lane);
-      snap_enable = 1'b1;
+      core_reset(24, 1'b1);
     end
     if (ring_reset_codeword > 0) begin
       wait (rx_index[0] >= ring_reset_codeword * LANE_BITS / 32);
       pause_snapshots();
       ring_reset_sequence();
       snap_enable = 1'b1;
+    end
+
+    if (test_name == "offsets") begin
+      offsets_sequence();
+      wait (!finished);
     end
 
     if (test_name == "receive") begin
