@@ -416,6 +416,10 @@ the levels as follows:
 - Each lane's ``core_clk`` pin is fed by its own trunk of buffers from the port, padded at the pin to 595 ps
   less the lane's measured mean arrival. The top tree is therefore built for the lanes' own measured
   insertion, which it reads from the lane's clock report.
+- The padding is sized on estimated wires, which the routed tree beats by about 22 ps (run r012). After
+  routing, the ECO stage measures the mean on extracted wires and takes padding buffers off at the root
+  until it lies within 10 ps of 595 ps. It also gives a leaf buffer of its own to registers that lie more
+  than 40 um from their leaf buffer, which the tree builder left on a few leaves of the h2c output columns.
 
 The lane clocks stay inside their partition. They are built to 340 ps inside the lane, so that with about
 10 ps of top wiring from the port they reach 350 ps of insertion from the top port. This is a target rather
@@ -429,9 +433,10 @@ Power
 
 Lanes have their grid on M1, M2, M5 and M6 with supply pins on M6. The top adds M7 straps and an M8 and M9
 mesh, fed at the bump sites of the package, on a 50 um pitch per rail over the die. The mesh straps are
-1.6 um wide, with one strap of each rail every 25 um on both layers. A bump pad is 16 um across and sits on
-an M9 strap of its rail, and the VSS rows lie 25 um above the VDD rows. The IR analysis feeds each strap
-every 2 um under each pad (``signoff/rsfec_top.power.toml``, written by ``scripts/bump_sources.tcl``). Static IR drop is limited to
+1.5 um wide and 1.0 um apart, so each rail has a strap every 5 um on both layers. A bump pad is 16 um across
+and is centred on an M9 strap of its rail, with two more of its rail's straps under it. The VSS columns lie
+12.5 um east of the VDD columns and the VSS rows 25 um above the VDD rows. The IR analysis feeds each strap
+of the pad's rail every 2 um under each pad (``signoff/rsfec_top.power.toml``, written by ``scripts/bump_sources.tcl``). Static IR drop is limited to
 1.0% in a lane and 1.9% at the top, so that the sum stays under 3%. The top's analysis counts 3 mW for each
 delay-line macro and each lane's own power from the sustained workload as a load on the lane's M6 supply pins,
 because the top mesh also carries the lanes' current. A top analysis in which a lane carries no load is

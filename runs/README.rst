@@ -136,3 +136,23 @@ Each row is a run that decided something. Slack is setup at SS with ideal clocks
      - 0
      - not finished
      - 601.344 x 239.760 die
+   * - r012
+     - 7bb0d5b
+     - top
+     - sign-off run without drc, lvs and the function checks
+     - -112.8 (SS)
+     - -4,322
+     - -235.6 (receive ports, SS)
+     - 0
+     - not run
+     - IR 5.64% (VDD), 601.344 x 239.760 die
+   * - r013
+     - 7bb0d5b with the first ECO stage
+     - top
+     - post-route ECO, whole sign-off run
+     - -115.8 (SS)
+     - -1,248
+     - -235.5 (receive ports, SS)
+     - 0
+     - 15,548 minimum-area markers (patches dropped)
+     - IR 5.67% (VDD)

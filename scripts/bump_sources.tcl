@@ -1,6 +1,7 @@
-# Writes the top's bump sites as IR-drop feed points: each bump covers bump_pad of its rail's M9 strap,
-# and the strap is fed every bump_point_step um under the pad. VDD bumps take every second VDD strap and
-# VSS bumps the VSS straps between them, with the VSS rows half a bump pitch above the VDD rows.
+# Writes the top's bump sites as IR-drop feed points. The sites are the package's: bump_origin places each
+# rail's first bump from the core's lower left corner, and the others follow at bump_pitch in both
+# directions. A pad feeds every M9 strap of its rail whose centre lies under it, every bump_point_step um
+# along the strap.
 source flow/rsfec_top/setup.tcl
 set db [ord::get_db]
 read_lef $::env(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
@@ -8,6 +9,8 @@ read_db $::env(DB)
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set unit [$block getDbUnitsPerMicron]
+set left [expr {[$core xMin] / double($unit)}]
+set right [expr {[$core xMax] / double($unit)}]
 set bottom [expr {[$core yMin] / double($unit)}]
 set top [expr {[$core yMax] / double($unit)}]
 
@@ -27,20 +30,23 @@ proc strap_centres {net_name} {
 # SITES
 set half [expr {$bump_pad / 2.0}]
 set lines {}
-foreach net {VDD VSS} first {0 1} row_offset {25.0 50.0} {
-  set columns [strap_centres $net]
-  if {[llength $columns] < 2} {
-    error "only [llength $columns] M9 straps on $net"
-  }
+foreach net {VDD VSS} {
+  lassign [dict get $bump_origin $net] column_offset row_offset
+  set centres [strap_centres $net]
   set points {}
   set bumps 0
-  for {set c $first} {$c < [llength $columns]} {incr c 2} {
-    set x [lindex $columns $c]
+  for {set x [expr {$left + $column_offset}]} {$x + $half <= $right} {set x [expr {$x + $bump_pitch}]} {
+    set under [lmap centre $centres {expr {abs($centre - $x) <= $half ? $centre : [continue]}}]
+    if {$under eq ""} {
+      error "no M9 strap of $net under the bumps at x $x"
+    }
     for {set y [expr {$bottom + $row_offset}]} {$y + $half <= $top} \
         {set y [expr {$y + $bump_pitch}]} {
       incr bumps
-      for {set d -$half} {$d <= $half} {set d [expr {$d + $bump_point_step}]} {
-        lappend points [format {["M9", %.3f, %.3f]} $x [expr {$y + $d}]]
+      foreach centre $under {
+        for {set d -$half} {$d <= $half} {set d [expr {$d + $bump_point_step}]} {
+          lappend points [format {["M9", %.3f, %.3f]} $centre [expr {$y + $d}]]
+        }
       }
     }
   }

@@ -41,10 +41,29 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "ring_rst_n", "rx*_rst_n", "tx*_rst_n"]
+scheme = "other"
+from = ["core_rst_n", "rx*_rst_n", "tx*_rst_n"]
+to = ["u_lane*.core_rst_n", "u_lane*.rx_rst_n", "u_lane*.tx_rst_n"]
 modes = ["func"]
-reason = "raw reset ports, asserted asynchronously and released through rsfec_reset_sync in their own domain, here or in a lane"
+reason = "raw reset ports wired to the hardened lanes' reset pins with no register between; each lane releases them through its own rsfec_reset_sync, which the lane's own run judges under its reset entry"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_lane*.scan_in"]
+modes = ["func"]
+reason = "chain inputs of the lanes: scan_en is held low in this mode, so the lanes' scan flops take their functional input and the chain input is not sampled"
+
+[[crossing]]
+scheme = "static"
+from = ["u_lane*.sts_fault[7]"]
+reason = "reserved fault bit, tied low inside the lane, so the lane's timing view gives it no clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "raw reset ports, asserted asynchronously and released through rsfec_reset_sync in their own domain at the top"
 
 [[crossing]]
 scheme = "synchroniser"

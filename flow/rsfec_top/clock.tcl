@@ -290,10 +290,11 @@ proc column_means {} {
   return $means
 }
 
-# The routed and extracted tree came out 50 ps faster than the placement estimate that the padding is sized
-# on (run r011: 549 ps estimated after the tree, 499 ps in the final stage). Padding is added or taken off
-# until the estimate is the target plus that difference, and the lane trunks aim higher by their share of it.
-set clock_route_rise_ps -50.0
+# The routed and extracted tree comes out faster than the placement estimate that the padding is sized on
+# (run r012: 639.8 ps estimated when padded, 618.2 ps in the final stage). Padding is added or taken off
+# until the estimate is the target plus that difference, and the lane trunks aim higher by their share of
+# it. The post-route ECO trims what is left.
+set clock_route_rise_ps -22.0
 
 proc adjust_padding {clock target} {
   global clock_mux_of clock_insertion_tolerance_ps clock_padding_limit

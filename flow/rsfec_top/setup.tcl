@@ -49,20 +49,40 @@ set pin_layer_horizontal M4
 
 # POWER GRID
 set rail_pitch 0.54
-# M8 and M9 form the mesh under the bumps. Each rail has a strap every 25 um on both layers, so VDD and
-# VSS alternate every 12.5 um. Bumps sit on a 50 um pitch per rail over the M9 straps of their rail.
+# M5 straps every 2.7 um keep each cell within 1.35 um of a strap, and the M7 offset puts a strap pair over
+# every register-file column.
+# M8 and M9 form the mesh under the bumps. Their straps are 1.5 um wide and 1.0 um apart, the widest that
+# keeps the wide-metal spacing and still puts a strap of each rail under the centre of each of its bumps.
 set strap_layers {M5 M6 M7 M8 M9}
-set strap_width {M5 0.12 M6 0.288 M7 0.544 M8 1.6 M9 1.6}
-set strap_spacing {M5 0.072 M6 0.096 M7 0.096 M8 10.9 M9 10.9}
-set strap_pitch {M5 5.4 M6 5.4 M7 10.8 M8 25.0 M9 25.0}
-set strap_offset {M8 6.0 M9 6.0}
+set strap_width {M5 0.12 M6 0.288 M7 0.544 M8 1.5 M9 1.5}
+set strap_spacing {M5 0.072 M6 0.096 M7 0.096 M8 1.0 M9 1.0}
+set strap_pitch {M5 2.7 M6 5.4 M7 10.8 M8 5.0 M9 5.0}
+set strap_offset {M7 1.08 M8 1.0 M9 1.0}
 set macro_grids {fakeregfile_128x64 {M4 M5} rsfec_lane {M6 M7}}
 set supply_pin_layer M9
+
+# REGISTER-FILE STRAPS
+# A register file draws 3 mW through M4 rails that one core M5 pair would cross, so its macro grid gets M5
+# straps of its own, joined to the core grid on M6 (run r012 read 39.5 mV of drop at the register files).
+# The common grid script takes one connect per macro kind, so they are added just before the grid is built.
+set macro_straps {fakeregfile_128x64 {M5 0.216 0.072 1.152 0.6}}
+if {[llength [info commands pdngen]] && ![llength [info commands pdngen_common]]} {
+  rename pdngen pdngen_common
+  proc pdngen {args} {
+    dict for {cell straps} $::macro_straps {
+      lassign $straps layer width spacing pitch offset
+      add_pdn_stripe -grid grid_$cell -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+      add_pdn_connect -grid grid_$cell -layers {M5 M6}
+    }
+    pdngen_common {*}$args
+  }
+}
 
 # BUMPS
 set bump_pitch 50.0
 set bump_pad 16.0
 set bump_point_step 2.0
+set bump_origin {VDD {18.5 25.0} VSS {31.0 50.0}}   ;# um from the core's lower left corner
 
 # SCAN
 set scan_chains 16

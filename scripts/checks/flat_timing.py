@@ -115,7 +115,7 @@ def main():
                 "CHECK_CORNER": corner, "CHECK_KIT": args.kit, "CHECK_SRAM_LIB": files["SRAM Liberty"],
                 "CHECK_SRAM": SRAM, "CHECK_TOP_NETLIST": files["top netlist"],
                 "CHECK_LANE_NETLIST": files["lane netlist"], "CHECK_TOP_SPEF": files[f"top SPEF {corner}"],
-                "CHECK_LANE_SPEF": files[f"lane SPEF {corner}"], "CHECK_SDC": sdc,
+                "CHECK_LANE_SPEF": files[f"lane SPEF {corner}"], "CHECK_SDC": sdc, "CHECK_MODE": mode,
                 "SIGNOFF_CORNER": corner,
             }
             # In a sign-off session the shift SDC holds scan_en at 1, and OpenSTA then passes no clock edge

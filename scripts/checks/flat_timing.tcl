@@ -28,6 +28,21 @@ read_parasitics $lanes
 # files are read again too, because the top's file alone cuts every net at a lane's pins.
 set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
+
+# LANE CROSSINGS
+# The lane's own constraints bound its crossings between core_clk and its receive and transmit clocks.
+# The top's file has no such paths, so in func each lane's pair of clocks gets the lane's bounds here.
+if {$::env(CHECK_MODE) eq "func"} {
+  if {![info exists crossing_bound]} { error "the SDC left no crossing_bound" }
+  foreach lane $lanes {
+    if {![regexp {(\d+)$} $lane -> index]} { error "no lane number in $lane" }
+    foreach {launch capture} [list rx${index}_clk core_clk core_clk rx${index}_clk core_clk tx${index}_clk \
+        tx${index}_clk core_clk] {
+      set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
+      set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
+    }
+  }
+}
 set_propagated_clock [all_clocks]
 read_parasitics $lanes
 
