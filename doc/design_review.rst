@@ -122,7 +122,12 @@ test or run that covers it. Runs named ``test=...`` are runs of the top-level te
      - The top analysis adds each lane's power from the sustained workload as a load on its M6 supply pins and
        is invalid with a lane unloaded.
      - The top's sign-off IR, in which each lane carries its own sign-off power by default, fed at the bump
-       sites of ``signoff/rsfec_top.power.toml``. Not run yet, because the top is not routed.
+       sites of ``signoff/rsfec_top.power.toml``. Run r012 read 5.64% (VDD) with the first grid (1.6 um M8
+       and M9 straps every 25 um per rail): with the lanes loaded, the mesh was most of the drop and the
+       delay-line macros the worst points. The grid of run r014 (1.5 um straps every 5 um per rail, M5 every
+       2.7 um, M5 straps over each register file) reads 1.19% (VDD) with every lane loaded, 1.73% summed
+       with the lane's own drop. A first r014 run whose build folder lacked the lane's sign-off run loaded
+       the lanes with nothing, which this row calls invalid, and was run again.
    * - R15
      - A core clock port on the west edge and one tree over the whole top put the tree's branch points on the
        lanes. The trial tree read 1,181 ps of mean insertion and 432 ps of skew, against 595 ps and 100 ps.
@@ -131,7 +136,9 @@ test or run that covers it. Runs named ``test=...`` are runs of the top-level te
        fenced column, the columns are balanced at their feet, and each lane pin gets its own padded trunk.
      - Run r005: columns within 22 ps, 624.6 ps mean before hold repair. Routed (run r011), the flow's final
        report read 498.7 ps and 140.6 ps of spread, 90 ps faster than global route had estimated, and
-       sign-off's port-register skew failed. The padding is now sized for that difference.
+       sign-off's port-register skew failed. The padding is now sized for that difference. Run r012 came
+       out 22 ps faster than its placement estimate, and the post-route ECO stage now trims the padding on
+       the extracted tree (run r013: 618.2 ps to 597.1 ps).
    * - R16
      - The top has no register on the lane clocks, so its receive-data budget counts from the port clock,
        while the lane's view adds the lane's 350 ps of clock insertion to its hold arc. Hold repair at the top
@@ -142,7 +149,8 @@ test or run that covers it. Runs named ``test=...`` are runs of the top-level te
      - Sign-off of the routed top (run r011) reads -235.6 ps of hold at SS on the receive ports (528
        endpoints), listed as a 'tool:' row in ``signoff/pending`` because its port budget counts from the port
        where no register of that clock stands at the top. ``scripts/checks/flat_timing.py`` is the check that
-       stands in. It has not run yet, because the top's netlist of run r011 could not be read.
+       stands in. On run r012 it reads +33.5 ps of hold on the receive ports at SS, once it bounds the lanes'
+       crossings as the lane's own constraints do. Signoff 1.6d still reads -235.5 ps (run r013).
    * - R17
      - After a core reset the core takes one snapshot that nobody requested if an odd number of snapshots had
        been requested before. The counts and faults of those few cycles land in it and are overwritten by the

@@ -156,3 +156,13 @@ Each row is a run that decided something. Slack is setup at SS with ideal clocks
      - 0
      - 15,548 minimum-area markers (patches dropped)
      - IR 5.67% (VDD)
+   * - r014
+     - c7a4203
+     - top
+     - sign-off run without drc and the function checks, no post-route ECO
+     - -58.7 (SS)
+     - -1,428
+     - -35.7 (shift, FF); -235.8 (receive ports, SS)
+     - 0
+     - not run; LVS passes
+     - IR 1.19% (VDD), 0.94% (VSS)
