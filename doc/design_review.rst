@@ -125,9 +125,9 @@ test or run that covers it. Runs named ``test=...`` are runs of the top-level te
        sites of ``signoff/rsfec_top.power.toml``. Run r012 read 5.64% (VDD) with the first grid (1.6 um M8
        and M9 straps every 25 um per rail): with the lanes loaded, the mesh was most of the drop and the
        delay-line macros the worst points. The grid of run r014 (1.5 um straps every 5 um per rail, M5 every
-       2.7 um, M5 straps over each register file) reads 1.19% (VDD) with every lane loaded, 1.73% summed
-       with the lane's own drop. A first r014 run whose build folder lacked the lane's sign-off run loaded
-       the lanes with nothing, which this row calls invalid, and was run again.
+       2.7 um, M5 straps over each register file) reads 1.19% (VDD) and 1.00% (VSS) with every lane
+       loaded, 1.613% summed with the lane's own drop. A first r014 run whose build folder lacked the lane's
+       sign-off run loaded the lanes with nothing, which this row calls invalid, and was run again.
    * - R15
      - A core clock port on the west edge and one tree over the whole top put the tree's branch points on the
        lanes. The trial tree read 1,181 ps of mean insertion and 432 ps of skew, against 595 ps and 100 ps.

@@ -34,9 +34,13 @@ snapshot's build folder held no lane sign-off run, so its power and IR checks lo
 (129.7 mW in all), which the specification calls an invalid analysis. Power and IR ran again with the lane's
 run of r010 in place (each lane at 36.83 mW)::
 
-    Net              : VDD
-    Worstcase IR drop: 8.35e-03 V
-    Percentage drop  : 1.19 %
+    PASS  ir           2 of 2 items passed, 1344 s
+    VDD  Worstcase IR drop: 8.35e-03 V   Percentage drop  : 1.19 %
+    VSS  Worstcase IR drop: 7.03e-03 V   Percentage drop  : 1.00 %
+    figures: power_mw=277.01
+
+With the lane's own drop of run r010, ``scripts/checks/ir_sum.py`` reads 1.613% on VDD and 1.544% on VSS,
+under the 3% sum.
 
 .. list-table::
    :header-rows: 1
@@ -46,7 +50,7 @@ run of r010 in place (each lane at 36.83 mW)::
      - r014 (new grid, no ECO)
    * - IR drop VDD, VSS
      - 5.67%, 4.35%
-     - 1.19%, VSS not finished with the lanes loaded (0.94% with them unloaded)
+     - 1.19%, 1.00%
    * - setup WNS at SS
      - -115.8 ps (20 endpoints)
      - -58.7 ps (52 endpoints, h2c inputs)
@@ -67,7 +71,7 @@ run of r010 in place (each lane at 36.83 mW)::
      - passes
 
 Passing: lock, size, structure, equiv, rtl, crossings, gatesim, placement, grid, parasitics, corners, power,
-macros, routing, lvs, exceptions, sdc, and ir (VDD) with the lanes loaded. The IR drop now meets the top's 1.9% and, with the lane's 0.539%, the 3%
+macros, routing, lvs, exceptions, sdc, and ir with the lanes loaded. The IR drop now meets the top's 1.9% and, with the lane's 0.539%, the 3%
 sum. The h2c input column's registers sit 80 ps after the mean, and its port budget then needs hold buffers
 in both modes. The remaining timing and slew misses are those that the ECO stage repaired on run r012, and
 its run on this layout is the next step.
