@@ -82,11 +82,147 @@ proc split_tie_nets {} {
   }
 }
 
+# COLUMN BALANCE
+# The columns were balanced at their feet on estimated wires, and some feet stand far from their trunk
+# tap. Routed and extracted, the four h2c input columns spread from 570 to 688 ps at SS around a mean of
+# 609 ps (run r014), so sign-off's port skew failed on 272 registers. Each column's mean is measured on
+# the extracted wires, and balance buffers next to its foot come off a column later than the mean of all
+# registers, one buffer's delay (about 26 ps at SS) at a time. No buffer goes on an early column, and the
+# first buffer of a chain stays: either would change the long net from the trunk, whose placement
+# estimate read up to 90 ps more than its extraction.
+set eco_balance_stage_ps 26.0
+set eco_balance_tolerance_ps 13.0
+set eco_balance_passes 4
+
+# Register clock pins under a column foot, through buffers, inverters and clock gates.
+proc foot_members {foot} {
+  set found {}
+  set nets [list [[$foot findITerm Y] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[regexp {^ICG} $master]} {
+        lappend nets [[$inst findITerm GCLK] getNet]
+      } else {
+        lappend found $iterm
+      }
+    }
+  }
+  return $found
+}
+
+proc find_column_feet {} {
+  set ::column_feet {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^core_foot_(.+)$} [$inst getName] -> name]} {
+      dict set ::column_feet $name [list $inst [foot_members $inst]]
+    }
+  }
+  if {[dict size $::column_feet] == 0} {
+    error "no column feet (core_foot_*) in the routed database"
+  }
+}
+
+# The balance buffer that drives a column's foot, or "".
+proc foot_balance_buffer {name foot} {
+  set net [[$foot findITerm A] getNet]
+  if {$net eq "NULL"} { return "" }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} { return "" }
+  set inst [$driver getInst]
+  if {![string match ${name}_balance_* [$inst getName]]} { return "" }
+  set feed [[[$inst findITerm A] getNet] getFirstOutput]
+  if {$feed eq "NULL" || ![string match ${name}_balance_* [[$feed getInst] getName]]} { return "" }
+  return [$inst getName]
+}
+
+proc balance_routed_columns {} {
+  global eco_balance_stage_ps eco_balance_tolerance_ps eco_balance_passes
+  find_column_feet
+  set removed 0
+  for {set pass 1} {$pass <= $eco_balance_passes} {incr pass} {
+    set target [lindex [dict get [mean_latencies] core_clk] 0]
+    set changed 0
+    dict for {name mean} [column_means] {
+      set foot [lindex [dict get $::column_feet $name] 0]
+      set delta [expr {$mean - $target}]
+      set count [expr {$delta <= $eco_balance_tolerance_ps ? 0 : \
+        ($pass == 1 ? int(round($delta / $eco_balance_stage_ps)) : 1)}]
+      set taken 0
+      while {$taken < $count} {
+        set buffer [foot_balance_buffer $name $foot]
+        if {$buffer eq ""} break
+        remove_buffers $buffer
+        incr taken
+      }
+      puts [format "ECO CLOCK pass %d column %-12s mean %.1f ps, all registers %.1f ps, %d balance buffers taken off" \
+        $pass $name $mean $target $taken]
+      incr removed $taken
+      incr changed $taken
+    }
+    if {$changed == 0} break
+  }
+  dict for {name mean} [column_means] {
+    puts [format "ECO CLOCK column %-12s mean %.1f ps after balancing" $name $mean]
+  }
+  puts "ECO CLOCK $removed balance buffers taken off"
+}
+
+# LANE SCAN CLOCKS
+# In shift each lane's scan_clk pin came straight from the port, about 370 ps ahead of the top's padded
+# tree, so lane outputs into top registers missed shift hold by up to 189 ps in flat timing (run r013).
+# Each lane pin gets padding buffers beside it until its arrival is the top registers' mean scan_clk
+# arrival less the lane's own mean arrival from its pin (its core_clk figure: both clock pins feed the
+# lane's clock multiplexer and the same tree).
+proc scan_pin_arrival {pin} {
+  sta::worst_slack_cmd max
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $times scan_clk]} {
+    error "no scan_clk arrival at [get_full_name $pin]"
+  }
+  return [expr {[tcl::mathfunc::max {*}[dict values [dict get $times scan_clk]]] * 1e12}]
+}
+
+proc pad_lane_scan_clocks {} {
+  global lane_clock_report clock_padding_buffer clock_padding_limit clock_insertion_tolerance_ps
+  set unit [[ord::get_db_block] getDbUnitsPerMicron]
+  set lane_arrival [lane_core_arrival $lane_clock_report]
+  set top_mean [lindex [dict get [mean_latencies] scan_clk] 0]
+  set target [expr {$top_mean - $lane_arrival}]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "rsfec_lane"} continue
+    set lane [$inst getName]
+    set pin [get_pins $lane/scan_clk]
+    lassign [[$inst findITerm scan_clk] getAvgXY] found x y
+    set added 0
+    set arrival [scan_pin_arrival $pin]
+    while {$arrival < $target - $clock_insertion_tolerance_ps && $added < $clock_padding_limit} {
+      incr added
+      insert_buffer -load_pins $pin -buffer_cell $clock_padding_buffer -buffer_name ${lane}_scan_padding_$added \
+        -net_name ${lane}_scan_padding_$added -location [list [expr {$x / double($unit)}] [expr {$y / double($unit)}]]
+      set arrival [scan_pin_arrival $pin]
+    }
+    puts [format "ECO CLOCK %s scan_clk %d padding buffers, arrival %.1f ps, target %.1f ps (top mean %.1f, lane %.1f)" \
+      $lane $added $arrival $target $top_mean $lane_arrival]
+  }
+}
+
 # TEST MODE NET
 # test_mode is a constant in both modes, so repair left its 574 um net behind one BUFx4, and sign-off read
 # 2.26 ns of slew on it (run r012). The net is repaired once with the constant lifted.
 proc before_eco_repair {mode} {
-  if {$mode ne "func"} return
+  if {$mode eq "shift"} {
+    pad_lane_scan_clocks
+    return
+  }
+  balance_routed_columns
   trim_padding
   split_long_leaves
   split_tie_nets
