@@ -166,3 +166,33 @@ Each row is a run that decided something. Slack is setup at SS with ideal clocks
      - 0
      - not run; LVS passes
      - IR 1.19% (VDD), 0.94% (VSS)
+   * - r015
+     - 22c2dd9 (layout), eb66ef9 (sign-off)
+     - top
+     - post-route ECO with column balance and lane scan padding, whole sign-off run
+     - -27.8 (SS)
+     - -50.1
+     - -11.9 (shift, FF); -235.7 (receive ports, SS)
+     - 0
+     - 0 (kit deck, 293 of 1,464 windows)
+     - IR 1.20% (VDD), 1.00% (VSS)
+   * - r016
+     - c85ada3
+     - lane
+     - sign-off again on the layout of r010 (OPEN); ECO stage's shift session killed (out of memory)
+     - -19.0 (SS); +6.0 estimated after the ECO's first session
+     - -203.7
+     - -21.3 (shift, FF)
+     - 0
+     - 0 (kit deck)
+     - 13,352 cells, 25,758 die
+   * - r017
+     - 22c2dd9 with three ECO settings changed (not adopted)
+     - top
+     - post-route ECO trial on the routed top of r014; sign-off of timing, clocks and electrical only
+     - -17.6 (SS)
+     - -25.9
+     - -12.5 (shift, FF); -235.7 (receive ports, SS)
+     - 0
+     - not run
+     - clock slew 164.5 ps at TT on 15 pins (fails)

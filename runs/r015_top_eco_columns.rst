@@ -79,4 +79,41 @@ What is still wrong, and why:
   150 um along the column on an INVx1. The functional session read one violator on the routed wires
   of run r014, and the new route made these nets slower. Repair there needs a slew margin.
 
-Not run here: the whole sign-off run of this layout follows in run r015's second part below.
+Whole sign-off
+--------------
+
+The whole run (``signoff run signoff/rsfec_top.toml -j 10 --record``, from a snapshot of ``eb66ef9`` with
+this layout and the lane's run of r016) took 1 hour 45 minutes, most of it in DRC::
+
+    PASS  drc          3 of 3 items passed, 6210 s
+            note: the deck ran on 293 of the die's 1464 windows; --seed draws others
+    OPEN  levels       0 of 1 items passed, 0 s
+            fail rsfec_lane: build/signoff/rsfec_lane/report.json says OPEN
+    SIGNOFF OPEN rsfec_top (not signed off): 24 passed; open: slack, clocks, electrical, constrained, levels
+
+Every miss is a pending row. The checks that failed in run r013 on the first ECO's dropped router patches
+(routing, DRC, LVS) pass, as do IR (1.20% VDD, 1.00% VSS, with the lanes loaded), power (277.6 mW), rtl,
+equivalence, gate-level simulation, crossings and the bench. DRC ran the deck on the 293 windows that the
+command drew out of 1,464, so four fifths of the die were not checked by this run. The mutant run caught
+96.7% and 85% with the same four survivors as run r013 (17, 93, 104, 110). The receive-data hold stays a
+'tool:' row at -235.7 ps after this second try.
+
+The project's own checks on this layout (``build/checks``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan flush
+     - PASS, 16 chains, 5,241 flops
+   * - floorplan
+     - PASS
+   * - SLVT share
+     - PASS, 0.24% in total (top 1.88%, lane 0.13%)
+   * - IR sum
+     - PASS, 1.618% on VDD, 1.544% on VSS
+   * - flat timing
+     - FAIL, func setup -80.3 ps (ring configuration into lane 3, through the lane's input hold buffers),
+       shift hold -90.0 ps (scan inputs into lane 0's chains; -189.3 ps in run r013), core spread 141.6 ps at
+       SS (158.0 ps), transmit clocks 325.6 ps against 350 ps
