@@ -138,7 +138,10 @@ test or run that covers it. Runs named ``test=...`` are runs of the top-level te
        report read 498.7 ps and 140.6 ps of spread, 90 ps faster than global route had estimated, and
        sign-off's port-register skew failed. The padding is now sized for that difference. Run r012 came
        out 22 ps faster than its placement estimate, and the post-route ECO stage now trims the padding on
-       the extracted tree (run r013: 618.2 ps to 597.1 ps).
+       the extracted tree (run r013: 618.2 ps to 597.1 ps). Routed, the h2c input columns spread from 570 to
+       688 ps (run r014), because some feet stand 200 um from the trunk. The ECO now takes balance buffers
+       off late columns on the extracted wires: port skew 80.4 ps on 272 registers became 62.3 ps on 6, and
+       the spread through the hierarchy 141.6 ps in flat timing (run r015, still over 100 ps).
    * - R16
      - The top has no register on the lane clocks, so its receive-data budget counts from the port clock,
        while the lane's view adds the lane's 350 ps of clock insertion to its hold arc. Hold repair at the top
@@ -150,7 +153,8 @@ test or run that covers it. Runs named ``test=...`` are runs of the top-level te
        endpoints), listed as a 'tool:' row in ``signoff/pending`` because its port budget counts from the port
        where no register of that clock stands at the top. ``scripts/checks/flat_timing.py`` is the check that
        stands in. On run r012 it reads +33.5 ps of hold on the receive ports at SS, once it bounds the lanes'
-       crossings as the lane's own constraints do. Signoff 1.6d still reads -235.5 ps (run r013).
+       crossings as the lane's own constraints do. Signoff 1.6d still reads -235.7 ps on the layout of run
+       r015, where flat timing reads +33.5 ps.
    * - R17
      - After a core reset the core takes one snapshot that nobody requested if an odd number of snapshots had
        been requested before. The counts and faults of those few cycles land in it and are overwritten by the
