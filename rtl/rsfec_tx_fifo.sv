@@ -282,9 +282,9 @@ module rsfec_tx_fifo
   end
 
   // STATUS INTO core_clk
-  // A pulse synchronizer reports a false event when either side is reset while its toggle is set. The
-  // toggles are therefore cleared with the delayed tx reset, after tx_alive has fallen, core ignores tx
-  // status while tx_alive is low, and it also ignores the first cycles after its own reset.
+  // The toggles are cleared with the delayed tx reset, after tx_alive has fallen, core ignores tx status
+  // while tx_alive is low, and it also ignores the first cycles after its own reset. These masks are
+  // redundant, because rsfec_pulse_sync never makes up an event from a reset on either side.
   logic underflow_pulse;
   logic refill_pulse;
 

@@ -95,3 +95,15 @@ proc check_placement_strict {report} {
     error "check_placement failed: $message"
   }
 }
+
+# Slew and capacitance margins of repair_design, where the level's eco.tcl sets them.
+proc repair_design_margins {} {
+  set options {}
+  if {[info exists ::repair_slew_margin]} {
+    lappend options -slew_margin $::repair_slew_margin
+  }
+  if {[info exists ::repair_cap_margin]} {
+    lappend options -cap_margin $::repair_cap_margin
+  }
+  return $options
+}

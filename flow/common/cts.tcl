@@ -94,7 +94,7 @@ read_sdc_strict $::env(SDC_FILE)
 free_scan_enable
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_design
+repair_design {*}[repair_design_margins]
 repair_timing -setup -setup_margin $setup_margin_ps -hold -hold_margin [expr {$hold_margin_ps + $hold_margin_block_ps}]
 detailed_placement
 optimize_mirroring

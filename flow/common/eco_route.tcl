@@ -147,7 +147,7 @@ if {[llength [info procs before_eco_repair]]} {
 # The second session re-routes every net, which moved setup by up to 20 ps on the top, so a level may ask
 # for more setup margin here than before routing (eco_setup_margin_ps).
 if {$mode eq "func"} {
-  repair_design
+  repair_design {*}[repair_design_margins]
   set margin [expr {[info exists eco_setup_margin_ps] ? $eco_setup_margin_ps : $setup_margin_ps}]
   repair_timing -setup -setup_margin $margin -hold -hold_margin [expr {$hold_margin_ps + $hold_margin_block_ps}]
 } else {

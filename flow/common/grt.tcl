@@ -24,7 +24,7 @@ check_antennas
 # Repair moves and adds cells, so the route is reopened around it.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design {*}[repair_design_margins]
 repair_timing -setup -setup_margin $setup_margin_ps -hold -hold_margin [expr {$hold_margin_ps + $hold_margin_block_ps}]
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/7_grt.incremental.rpt

@@ -55,7 +55,15 @@ chformal -remove
 delete {t:$print}
 
 # GENERIC SYNTHESIS
-synth -top $design -noabc
+# Flops keep their RTL names for the rtl check, so none are merged, widened or recoded (run r010 lost
+# 348 lane registers to merging). Arrays become bit-level flops first and stay kept through synth, which
+# still drops constant ones. The keep comes off before unread flops are removed.
+yosys proc
+memory -nordff -nowiden
+simplemap {t:$*dff*}
+setattr -set keep 1 {t:$_*DFF*}
+synth -top $design -noabc -nofsm
+setattr -unset keep {t:$_*DFF*}
 opt_clean -purge
 
 # Flops take the name of the register they hold, so that equivalence can pair them.

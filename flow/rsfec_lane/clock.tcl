@@ -20,7 +20,10 @@ set clock_view_corners {SS FF}
 # Targets are mean arrivals at the registers from each lane clock pin. The top's trunk reaches the lane's
 # core_clk pin after about 195 ps and its lane-clock ports after about 10 ps, so that every register sees
 # 595 ps of core clock and 350 ps of lane clock from the top's ports.
-set clock_insertion_ps {core_clk 400 rx_clk 340 tx_clk 340}
+# The lane clocks aim above 340 ps by what run r010 lost between the tree's estimate and the routed
+# view (rx 331.6 ps, tx 308.4 ps at SS), because flat timing of run r015 read them at 342.9 ps and
+# 325.6 ps through the top.
+set clock_insertion_ps {core_clk 400 rx_clk 348 tx_clk 366}
 set clock_skew_limit_ps {core_clk 100 rx_clk 80 tx_clk 80}
 set clock_mux_of {core_clk u_core_clock_mux rx_clk u_rx_clock_mux tx_clk u_tx_clock_mux}
 set clock_insertion_tolerance_ps 10

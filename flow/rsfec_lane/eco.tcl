@@ -1,5 +1,6 @@
 # TIMING REPAIR
-set setup_margin_ps 0
+# Run r010 lost 28 ps of setup between global and detailed route, so repair before routing keeps 30.
+set setup_margin_ps 30
 set hold_margin_ps 10
 set repair_flavor SLVT
 set repair_flavor_max_share 0.35     ;# of all cells
@@ -20,5 +21,11 @@ proc free_scan_enable {} {
   unset_case_analysis [get_ports scan_en]
 }
 
-# Shift-mode hold is repaired in a session of its own after the functional one, to the same margin.
-set shift_hold_margin_ps 0
+# Shift-mode hold is repaired in a session of its own after the functional one. Run r010 read -21.3 ps
+# at FF on the transmit pointers into their synchronizers after routing, where the scan clock reaches
+# the two ends through different trees, so shift keeps 25 ps more.
+set shift_hold_margin_ps 25
+
+# Run r010 left 15 pins over the 320 ps slew limit after routing.
+set repair_slew_margin 20
+set repair_cap_margin 10
