@@ -63,6 +63,8 @@ step lock signoff lock
 background lane_function signoff run signoff/rsfec_lane.toml --only lock,design,bench --out "$CI_DIR/lane_fn"
 background top_function signoff run signoff/rsfec_top.toml --only lock,design,bench --out "$CI_DIR/top_fn"
 background lane_mutants signoff run signoff/rsfec_lane.toml --only mutants --out "$CI_DIR/lane_mutants"
+background units bash -c "UNIT_THREADS=2 bash tests/unit/run.sh $CI_DIR/unit pulse_sync_tb rtl/rsfec_sync.sv rtl/rsfec_pulse_sync.sv && \
+  UNIT_THREADS=2 bash tests/unit/run.sh $CI_DIR/unit ring_node_tb rtl/rsfec_sync.sv rtl/rsfec_ring_node.sv"
 
 # FLOW
 # The kit's Liberty is unpacked first, because the two builds below would both unpack it.
@@ -83,6 +85,7 @@ collect top_early
 collect lane_function
 collect top_function
 collect lane_mutants
+collect units
 
 echo "Tests took $(( $(date +%s) - start_all )) s"
 echo "$passed passed, $failed failed"

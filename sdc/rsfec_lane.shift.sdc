@@ -26,7 +26,11 @@ set scan_edge [at_mean_arrival scan_clk]
 # SCAN CHAINS
 # The top's wiring to a lane's scan ports takes up to 500 ps of the 4.5 ns outside the lane.
 set_input_delay {*}$scan_edge -max 4500 [get_ports scan_in*]
-set_input_delay {*}$scan_edge -min 0 [get_ports scan_in*]
+# At the top a chain head's data can arrive 120 ps before the scan edge that its lane register sees,
+# because each lane's scan_clk pin is padded to the top's mean arrival plus the lane's own tree (flat
+# timing of run r015: -90.0 ps of shift hold from the scan_in ports into lane 0's chain heads). The top
+# can't repair these paths, since the lane's view clocks no register in shift, so the lane pads them.
+set_input_delay {*}$scan_edge -min -120 [get_ports scan_in*]
 set_output_delay {*}$scan_edge -max 4500 [get_ports scan_out*]
 set_output_delay {*}$scan_edge -min 0 [get_ports scan_out*]
 if {!$signoff_session} {
