@@ -87,7 +87,9 @@
       "+test=hunt",
       "+test=receive",
       "+test=scan",
-      "+test=offsets"
+      "+test=offsets",
+      "+test=events",
+      "+test=ppm"
     ],
     "timescale": "1ns/1ps"
   },

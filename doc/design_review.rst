@@ -74,7 +74,12 @@ test or run that covers it. Runs named ``test=...`` are runs of the top-level te
        content of the transmit buffer, 5 to 8 ns.
      - minor
      - The budget table reads 143.3 ns at P = 16, and P below 14 does not fit.
-     - ``FIGURE latency_ns`` at +100 and -100 ppm and the goal on ``bench_max_latency_ns``.
+     - ``FIGURE latency_ns`` at +100 and -100 ppm and the goal on ``bench_max_latency_ns``. ``test=ppm`` runs
+       lanes 0 and 2 at +100 ppm and lanes 1 and 3 at -100 ppm, swaps the signs at codeword 48 and prints a
+       ``LATENCY`` line with the marker minimum and maximum for each lane and sign. It fails above 150 ns or
+       with fewer than 6 markers. On the RTL with the per-lane read multiplexer it read 143.78 to 145.52 ns
+       (lane 3 highest, the two signs 0.03 ns apart), and with a 0.975 ns core clock it failed on lane 3 at
+       151.54 ns.
    * - R9
      - The 32-bit codeword counter saturates after 220 s, and without a clear every later read is all ones.
      - minor
@@ -156,11 +161,43 @@ test or run that covers it. Runs named ``test=...`` are runs of the top-level te
        crossings as the lane's own constraints do. Signoff 1.6d still reads -235.7 ps on the layout of run
        r015, where flat timing reads +33.5 ps.
    * - R17
-     - After a core reset the core takes one snapshot that nobody requested if an odd number of snapshots had
-       been requested before. The counts and faults of those few cycles land in it and are overwritten by the
-       next requested snapshot.
+     - As raised: after a core reset the core takes one snapshot that nobody requested if an odd number of
+       snapshots had been requested before. Simulation of the top finds no such snapshot. What the ring does
+       see with the request toggle odd is STATUS bit 0 set during the core reset and a few core cycles
+       after it, because the core's acknowledge toggle restarts at 0 until the core has taken up the request
+       again. A CONTROL write in that time is dropped. One accepted just before or during a core reset is
+       lost with either parity, and STATUS then shows it done (3 and 17 commands around resets in the two unit
+       benches below).
      - minor
-     - None yet, because the RTL is frozen and no count is lost: the next requested snapshot still carries
-       every event. A change needs this row as its reason.
-     - ``test=offsets`` reads each lane's status right after every core reset, so the run passes around it.
-       Not tested as a failure.
+     - No RTL change. After a core reset the ring node's request stage takes up the toggle one core cycle
+       before the ring-running history lets the node act, so the node follows it without a snapshot. The
+       counters hold nothing from before the reset, so a dropped or lost command loses no event, and a host
+       that finds STATUS busy retries.
+     - Both unit benches count the ring node's snapshot pulses against accepted commands. The ring node's
+       own bench ran 96 trials (21 quiet core resets with the toggle odd). The top's snapshot bench also
+       watches every lane's counters over 168 core resets of 1 to 24 edges, 91 with the toggle odd: port
+       resets, resets under ``test_mode``, the ring node's reset released one cycle before or after the
+       counters', a one-edge pulse taken by one side alone, and overlapping ring resets. Neither found a
+       snapshot without a command, on the RTL of ead05d9 or with the per-lane read multiplexer. STATUS read
+       busy without a command in 60 reads, all with the toggle odd, and in up to 4 of the 6 reads (20 ns
+       apart) that follow one reset. With a probe on the RTL of ead05d9, the top bench's runs held 7 core
+       resets with the toggle odd and no snapshot after any. A ring node that acts at the restart
+       (``ring_ok`` without its history) fails both unit benches (33 of 96 and 68 of 168 trials) but passes
+       every top bench run, because its snapshot copies counters still at their reset values.
+       ``test=resets`` and ``test=offsets`` now require every LANE_STATUS to read 0 after a core reset.
+   * - R18
+     - A receive reset or a core reset reports a receive-buffer overflow again when the overflow had toggled
+       the lane's pulse synchronizer an odd number of times: the reset clears the set toggle and the core
+       side takes the change for a new event.
+     - minor
+     - The pulse synchronizer ignores its toggle from the source's first reset edge until the toggle has been
+       cleared and the cleared value has reached the destination, and for three destination cycles after
+       the destination's own reset (ead05d9). An event in those edges may be lost but is never made up.
+     - ``test=events``: every lane's receive clock runs at 0.5 ns for 16 to 24 cycles, so its buffer
+       overflows an odd number of times. One snapshot must then show the overflow and the next none. The
+       first snapshot after receive resets of 5 to 15 edges, and in a second round after a core reset of
+       5 edges, must show none. With the RTL of 0fbc3eb, and with only that commit's pulse synchronizer in
+       the present RTL, it fails with 8 faults (every lane, both rounds), the first line reading ``BENCH
+       FAIL 8 faults, the first: lane 0 reports a receive overflow after the receive reset, with none since
+       the snapshot before it (status 00000022)``. It passes on the RTL of ead05d9 and with the per-lane read
+       multiplexer.

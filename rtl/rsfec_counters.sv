@@ -15,16 +15,13 @@ module rsfec_counters (
 
   input  logic        snapshot,          // copy live values to the snapshot and clear them
 
-  output logic [31:0] snap_codewords,
-  output logic [31:0] snap_corrected,
-  output logic [31:0] snap_uncorrectable,
-  output logic [31:0] snap_symbols,
-  output logic [11:0] snap_status        // locked, faults [8:1], overflow, underflow, index mismatch
+  input  logic [2:0]  read_select,       // ring domain, lane register 0 to 4
+  output logic [31:0] read_word          // selected snapshot register, 0 above 4
 );
 
   // LOCAL RESET
   // Each lane's counters synchronize the core reset themselves, because one synchronizer could not reach
-  // the counters of four lanes along the west strip within a core cycle.
+  // the counters in four lane columns within a core cycle.
   logic rst_n;
 
   rsfec_reset_sync u_reset_sync (
@@ -110,6 +107,12 @@ module rsfec_counters (
   end
 
   // SNAPSHOT
+  logic [31:0] snap_codewords;
+  logic [31:0] snap_corrected;
+  logic [31:0] snap_uncorrectable;
+  logic [31:0] snap_symbols;
+  logic [11:0] snap_status;            // locked, faults [8:1], overflow, underflow, index mismatch
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       snap_codewords     <= '0;
@@ -124,6 +127,20 @@ module rsfec_counters (
       snap_symbols       <= live_symbols;
       snap_status        <= {live_status, locked};
     end
+  end
+
+  // READ SELECT
+  // No register stands between this multiplexer and the ring node's output register in the west strip. The
+  // select follows the ring address within the ring cycle, and the snapshot registers are still while read.
+  always_comb begin
+    case (read_select)
+      3'd0:    read_word = snap_codewords;
+      3'd1:    read_word = snap_corrected;
+      3'd2:    read_word = snap_uncorrectable;
+      3'd3:    read_word = snap_symbols;
+      3'd4:    read_word = {20'd0, snap_status};
+      default: read_word = '0;
+    endcase
   end
 
 endmodule

@@ -18,7 +18,8 @@ module rsfec_ring_node (
   input  logic               core_rst_n,
   output logic               snapshot,          // core pulse
   output logic [12:0]        cfg_spacing,       // core level
-  input  logic [3:0][4:0][31:0] snapshot_words  // core domain, stable while no snapshot is pending
+  output logic [2:0]         lane_select,       // ring domain, register of every lane's read word
+  input  logic [3:0][31:0]   lane_words         // core domain, stable while no snapshot is pending
 );
 
   localparam logic [7:0] NODE_WINDOW = 8'h40;
@@ -73,8 +74,9 @@ module rsfec_ring_node (
   end
 
   // READ DATA
-  // Snapshot words are core-domain flops read without a synchronizer. They are sampled only while no
-  // snapshot is pending, so they have been stable since before the acknowledgement, and read as zero otherwise.
+  // Each lane's counters return the snapshot register that lane_select names. Those are core-domain flops
+  // read without a synchronizer. They are sampled only while no snapshot is pending, so they have been
+  // stable since before the acknowledgement, and read as zero otherwise.
   logic [31:0] read_data;
   logic [7:0]  lane_offset;
   logic [1:0]  lane;
@@ -85,6 +87,7 @@ module rsfec_ring_node (
   assign lane          = lane_offset[4:3];
   assign lane_register = lane_offset[2:0];
   assign lane_space    = offset >= ADDR_LANES && lane_offset < 8'd32 && lane_register < 3'd5;
+  assign lane_select   = lane_register;
 
   always_comb begin
     read_data = '0;
@@ -95,7 +98,7 @@ module rsfec_ring_node (
     end else if (offset == ADDR_SPACING) begin
       read_data = {19'd0, spacing};
     end else if (lane_space && !snap_busy) begin
-      read_data = snapshot_words[lane][lane_register];
+      read_data = lane_words[lane];
     end
   end
 

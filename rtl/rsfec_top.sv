@@ -59,6 +59,7 @@ module rsfec_top (
 );
 
   localparam int LANES = 4;
+  localparam logic [12:0] SPACING_RESET = 13'd4096;  // reset value of the ring node's cfg_spacing
 
   // CLOCKS AND RESETS
   logic core_clock;
@@ -115,6 +116,7 @@ module rsfec_top (
   logic [3:0]   sts_symbols       [LANES];
   logic [7:0]   sts_fault         [LANES];
   logic [12:0]  cfg_spacing;
+  logic [12:0]  lane_spacing      [LANES];
 
   rsfec_lane u_lane0 (
     .core_clk         (core_clk),
@@ -140,7 +142,7 @@ module rsfec_top (
     .cd_valid         (cd_valid[0]),
     .cd_data          (cd_data[0]),
     .cd_flags         (cd_flags[0]),
-    .cfg_spacing      (cfg_spacing),
+    .cfg_spacing      (lane_spacing[0]),
     .sts_locked       (sts_locked[0]),
     .sts_event        (sts_event[0]),
     .sts_uncorrectable(sts_uncorrectable[0]),
@@ -172,7 +174,7 @@ module rsfec_top (
     .cd_valid         (cd_valid[1]),
     .cd_data          (cd_data[1]),
     .cd_flags         (cd_flags[1]),
-    .cfg_spacing      (cfg_spacing),
+    .cfg_spacing      (lane_spacing[1]),
     .sts_locked       (sts_locked[1]),
     .sts_event        (sts_event[1]),
     .sts_uncorrectable(sts_uncorrectable[1]),
@@ -204,7 +206,7 @@ module rsfec_top (
     .cd_valid         (cd_valid[2]),
     .cd_data          (cd_data[2]),
     .cd_flags         (cd_flags[2]),
-    .cfg_spacing      (cfg_spacing),
+    .cfg_spacing      (lane_spacing[2]),
     .sts_locked       (sts_locked[2]),
     .sts_event        (sts_event[2]),
     .sts_uncorrectable(sts_uncorrectable[2]),
@@ -236,7 +238,7 @@ module rsfec_top (
     .cd_valid         (cd_valid[3]),
     .cd_data          (cd_data[3]),
     .cd_flags         (cd_flags[3]),
-    .cfg_spacing      (cfg_spacing),
+    .cfg_spacing      (lane_spacing[3]),
     .sts_locked       (sts_locked[3]),
     .sts_event        (sts_event[3]),
     .sts_uncorrectable(sts_uncorrectable[3]),
@@ -245,15 +247,40 @@ module rsfec_top (
   );
 
   // DELAY LINES AND COUNTERS
-  logic                  snapshot;
-  logic [LANES-1:0][4:0][31:0] snapshot_words;
+  logic                   snapshot;
+  logic [2:0]             lane_select;
+  logic [LANES-1:0][31:0] lane_words;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
     logic        line_overflow;
     logic        line_underflow;
     logic        index_mismatch;
-    logic [11:0] snap_status;
 
+    // CONFIGURATION STAGE
+    // cfg_spacing runs from the ring node in the west strip to every lane, about 550 um to lane 3, so each
+    // correction channel registers its own copy, with a local reset as the channel's other registers have.
+    // The setting is static, and the extra cycle only delays a new spacing.
+    logic        config_reset_n;
+    logic [12:0] cfg_spacing_q;
+
+    rsfec_reset_sync u_config_reset_sync (
+      .clk      (core_clock),
+      .rst_n_in (core_rst_n),
+      .test_mode(test_mode),
+      .rst_n_out(config_reset_n)
+    );
+
+    always_ff @(posedge core_clock) begin
+      if (!config_reset_n) begin
+        cfg_spacing_q <= SPACING_RESET;
+      end else begin
+        cfg_spacing_q <= cfg_spacing;
+      end
+    end
+
+    assign lane_spacing[lane] = cfg_spacing_q;
+
+    // DELAY LINE AND CORRECTION
     rsfec_correct u_correct (
       .clk           (core_clock),
       .core_rst_n    (core_rst_n),
@@ -286,14 +313,9 @@ module rsfec_top (
       .line_underflow    (line_underflow),
       .index_mismatch    (index_mismatch),
       .snapshot          (snapshot),
-      .snap_codewords    (snapshot_words[lane][0]),
-      .snap_corrected    (snapshot_words[lane][1]),
-      .snap_uncorrectable(snapshot_words[lane][2]),
-      .snap_symbols      (snapshot_words[lane][3]),
-      .snap_status       (snap_status)
+      .read_select       (lane_select),
+      .read_word         (lane_words[lane])
     );
-
-    assign snapshot_words[lane][4] = {20'd0, snap_status};
   end
 
   // MANAGEMENT RING
@@ -314,7 +336,8 @@ module rsfec_top (
     .core_rst_n    (core_reset_n),
     .snapshot      (snapshot),
     .cfg_spacing   (cfg_spacing),
-    .snapshot_words(snapshot_words)
+    .lane_select   (lane_select),
+    .lane_words    (lane_words)
   );
 
   // HOST-TO-CORE BUS

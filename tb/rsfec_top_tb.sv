@@ -369,20 +369,27 @@ module rsfec_top_tb;
     end
   end
 
+  // A lane's receive and transmit clocks share lane_period[l], which the ppm run changes in mid-traffic. The
+  // receive clock runs rx_shorten[l] ns faster than that while the events run asks for it.
+  real lane_period [LANES];
+  real rx_shorten [LANES];
+
   for (genvar l = 0; l < LANES; l++) begin : g_clocks
     initial begin
       real start;
+      real period;
       rx_clk[l] = 1'b0;
       rx_edge[l] = 0.0;
       wait (rx_period > 0.0);
       start = 1.1 + 0.23 * l;
       forever begin
+        period = lane_period[l] - rx_shorten[l];
         #(start + rx_edge[l] - $realtime);
         rx_clk[l] = 1'b1;
-        #(start + rx_edge[l] + rx_period / 2.0 - $realtime);
-        rx_next_rise[l] = start + rx_edge[l] + rx_period;
+        #(start + rx_edge[l] + period / 2.0 - $realtime);
+        rx_next_rise[l] = start + rx_edge[l] + period;
         rx_clk[l] = 1'b0;
-        rx_edge[l] += rx_period;
+        rx_edge[l] += period;
       end
     end
 
@@ -397,9 +404,9 @@ module rsfec_top_tb;
         #(start + tx_edge[l] - $realtime);
         tx_last_rise[l] = $realtime;
         tx_clk[l] = 1'b1;
-        #(start + tx_edge[l] + rx_period / 2.0 - $realtime);
+        #(start + tx_edge[l] + lane_period[l] / 2.0 - $realtime);
         tx_clk[l] = 1'b0;
-        tx_edge[l] += rx_period;
+        tx_edge[l] += lane_period[l];
       end
     end
   end
@@ -1195,6 +1202,7 @@ module rsfec_top_tb;
   bit snap_enable;
   bit snap_idle;
   int snapshots;
+  bit holes_checked;
 
   // A refill reaches the counters about 6 ns after the first word it releases. The snapshot itself is
   // taken between the command and the end of the busy poll, so a resume more than REFILL_MARGIN_NS before
@@ -1217,6 +1225,11 @@ module rsfec_top_tb;
     end
     ring_burst(20, frames, data);
     snapshots++;
+    if (!holes_checked) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (!holes_checked && data[5 * lane] != 0) check_lane_holes(lane);
+      end
+    end
     for (int lane = 0; lane < LANES; lane++) begin
       for (int r = 0; r < 4; r++) sums[lane][r] += longint'(data[5 * lane + r]);
       status = data[5 * lane + 4];
@@ -1297,6 +1310,19 @@ module rsfec_top_tb;
     frames[4] = {1'b1, 1'b0, 1'b0, REG_SPACING, 32'h0};
     ring_burst(5, frames, data);
     if (data[4] !== 32'(spacing)) fail("SPACING changed by a frame that was not served");
+  endtask
+
+  // The three holes after a lane's registers read 0. They are read once, after the first snapshot that
+  // holds a count, because a hole that passed on a snapshot register would read 0 before that.
+  task automatic check_lane_holes(input int lane);
+    frame_t frames [24];
+    logic [31:0] data [24];
+    for (int i = 0; i < 3; i++) frames[i] = {1'b1, 1'b0, 1'b0, REG_LANE + 16'(8 * lane + 5 + i), 32'h0};
+    ring_burst(3, frames, data);
+    for (int i = 0; i < 3; i++) begin
+      if (data[i] !== 32'h0) fail($sformatf("unused lane register %h reads %h", frames[i].addr, data[i]));
+    end
+    holes_checked = 1'b1;
   endtask
 
   // END OF RUN
@@ -1392,6 +1418,7 @@ module rsfec_top_tb;
     pause_snapshots();
     #500.0;
     snapshot();
+    if (!holes_checked) fail("no snapshot held a count, so the lane register holes were not read");
     wait_not_busy(1, "configuration");
     ring_read(REG_STATUS, status);
     if (status !== 32'h0) fail($sformatf("STATUS reads %h at the end", status));
@@ -1428,7 +1455,8 @@ module rsfec_top_tb;
              ring_frames, ring_dropped, snapshots, h2c_checked);
 
     if (test_name == "workload") $display("FIGURE lane_gbps %0.3f", lowest_rate);
-    if (test_name == "workload" || test_name == "slow") $display("FIGURE latency_ns %0.3f", worst_latency);
+    if (ppm_run) ppm_table();
+    if (test_name == "workload" || test_name == "slow" || test_name == "ppm") $display("FIGURE latency_ns %0.3f", worst_latency);
     if (!finished) begin
       finished = 1'b1;
       $display("BENCH PASS");
@@ -1467,9 +1495,9 @@ module rsfec_top_tb;
     snap_enable = 1'b1;
   endtask
 
-  // Right after a core reset the snapshot registers hold their reset values, or a snapshot of the first
-  // cycles after release: a snapshot toggle left odd on the ring side is taken again by the restarted core.
-  // The registers are therefore read once STATUS shows no snapshot in progress.
+  // No snapshot is requested between a core reset and this check, so every LANE_STATUS must read its reset
+  // value. With the request toggle odd, STATUS shows a snapshot in progress during the reset and a few core
+  // cycles after it, because the core's acknowledge toggle restarts at 0. The registers are read once it is clear.
   localparam real RESET_SETTLE_NS = 60.0;
 
   task automatic check_reset_status();
@@ -1484,9 +1512,7 @@ module rsfec_top_tb;
     ring_burst(LANES, frames, data);
     for (int lane = 0; lane < LANES; lane++) begin
       status = data[lane];
-      if (status[31:9] !== '0 || status[0] !== 1'b0 || (status[8:1] & ~ALLOW_CORE_RESET) !== 8'h00) begin
-        fail($sformatf("lane %0d status reads %h right after a core reset", lane, status));
-      end
+      if (status !== 32'h0) fail($sformatf("lane %0d status reads %h after a core reset, with no snapshot since", lane, status));
     end
   endtask
 
@@ -1999,11 +2025,178 @@ module rsfec_top_tb;
     $finish;
   endtask
 
+  // EVENTS RUN
+  // A receive overflow is reported once, and no later reset of the receive side or the core may report it
+  // again. Each lane's receive clock runs faster than the core clock for a number of cycles, so that its
+  // buffer overflows a few times. A snapshot must then show the overflow and the next one a clear bit. After
+  // the receive sides are reset, and in a second round after a core reset, the next snapshot must still show
+  // no overflow. The cycle counts give every lane an odd number of overflows in both rounds with the RTL of
+  // this bench, which leaves each overflow toggle set, and a change of the buffer's timing can change that.
+  // The fast clock is kept short, because the core then reads a word on every cycle and the delay line
+  // fills beyond its window after about 70 cycles. Stream checks are off, because an overflow drops words.
+  localparam real FAST_RX_PERIOD_NS = 0.50;
+  localparam int FAST_CYCLES [2][LANES] = '{'{19, 21, 16, 24}, '{16, 22, 19, 17}};
+  localparam int EVENT_RESET_EDGES [LANES] = '{3, 5, 8, 13};
+  localparam int EVENT_CORE_RESET = 3;
+  localparam real EVENT_SETTLE_NS = 100.0;
+  localparam int EVENT_START_WORD = 400;
+
+  // Both rounds run, and their faults are reported together at the end.
+  string event_faults [$];
+
+  task automatic event_fault(input string reason);
+    $display("events: %s", reason);
+    event_faults.push_back(reason);
+  endtask
+
+  task automatic status_snapshot(output logic [31:0] status [LANES]);
+    frame_t frames [24];
+    logic [31:0] data [24];
+    ring_write(REG_CONTROL, 32'h1);
+    wait_not_busy(0, "snapshot");
+    for (int lane = 0; lane < LANES; lane++) frames[lane] = {1'b1, 1'b0, 1'b0, REG_LANE + 16'(8 * lane + 4), 32'h0};
+    ring_burst(LANES, frames, data);
+    for (int lane = 0; lane < LANES; lane++) status[lane] = data[lane];
+  endtask
+
+  task automatic overflow_round(input int round);
+    logic [31:0] status [LANES];
+    int first [LANES];
+    int fast;
+
+    // fast receive clocks
+    for (int lane = 0; lane < LANES; lane++) begin
+      first[lane] = rx_rise_edges[lane];
+      rx_shorten[lane] = lane_period[lane] - FAST_RX_PERIOD_NS;
+    end
+    fast = LANES;
+    while (fast > 0 && !finished) begin
+      @(posedge rx_clk[0] or posedge rx_clk[1] or posedge rx_clk[2] or posedge rx_clk[3]);
+      #0.01;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (rx_shorten[lane] != 0.0 && rx_rise_edges[lane] - first[lane] >= FAST_CYCLES[round][lane]) begin
+          rx_shorten[lane] = 0.0;
+          fast--;
+        end
+      end
+    end
+    #(EVENT_SETTLE_NS);
+
+    // overflow reported once
+    status_snapshot(status);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (status[lane][1] !== 1'b1) begin
+        event_fault($sformatf("lane %0d: %0d receive cycles of %0.2f ns gave no overflow (status %h)", lane,
+                              FAST_CYCLES[round][lane], FAST_RX_PERIOD_NS, status[lane]));
+      end
+    end
+    status_snapshot(status);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (status[lane][1] !== 1'b0) event_fault($sformatf("lane %0d reports the overflow in two snapshots (status %h)", lane, status[lane]));
+    end
+
+    // reset
+    if (round == 0) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        rx_reset_at_word[lane] = rx_index[lane] + 2;
+        rx_reset_request[lane] = EVENT_RESET_EDGES[lane];
+      end
+      for (int lane = 0; lane < LANES; lane++) wait (rx_reset_request[lane] == 0 || finished);
+    end else begin
+      core_reset_request = EVENT_CORE_RESET;
+      wait (core_rst_n == 1'b0);
+      wait (core_rst_n == 1'b1);
+    end
+    #(EVENT_SETTLE_NS);
+    status_snapshot(status);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (status[lane][1] !== 1'b0) begin
+        event_fault($sformatf("lane %0d reports a receive overflow after the %0s reset, with none since the snapshot before it (status %h)",
+                              lane, (round == 0) ? "receive" : "core", status[lane]));
+      end
+    end
+    $display("round %0d done: %0s reset", round, (round == 0) ? "receive" : "core");
+  endtask
+
+  task automatic events_sequence();
+    pause_snapshots();
+    for (int lane = 0; lane < LANES; lane++) tx_checks_on[lane] = 1'b0;
+    wait (rx_index[0] >= EVENT_START_WORD || finished);
+    overflow_round(0);
+    overflow_round(1);
+    if (event_faults.size() > 0) fail($sformatf("%0d faults, the first: %s", event_faults.size(), event_faults[0]));
+    if (ring_frames < 50) fail("ring barely exercised");
+    if (!finished) begin
+      finished = 1'b1;
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+  // PPM RUN
+  // Lanes 0 and 2 start at +100 ppm and lanes 1 and 3 at -100 ppm against the nominal receive and transmit
+  // period, with the core clock nominal. Each lane changes to the other sign a few words ahead of codeword
+  // PPM_SWITCH_CODEWORD, so the markers before it give one sign's latency and the markers from it the other's.
+  // Each lane and sign is reported on one line:
+  //   LATENCY lane=0 ppm=+100 markers=10 min_ns=145.301 max_ns=145.512
+  localparam int PPM_SWITCH_CODEWORD = 48;
+  localparam int PPM_SWITCH_LEAD = 8;         // rx words ahead of the codeword
+  localparam real PPM_OFFSET = 100.0;
+  localparam int PPM_MIN_MARKERS = 6;
+  localparam real LATENCY_LIMIT_NS = 150.0;
+
+  bit ppm_run;
+  real lane_ppm [LANES];
+  bit ppm_switched [LANES];
+
+  function automatic real ppm_period(input real offset);
+    return RX_PERIOD_NS / (1.0 + offset * 1.0e-6);
+  endfunction
+
+  for (genvar l = 0; l < LANES; l++) begin : g_ppm
+    always @(negedge rx_clk[l]) begin
+      if (ppm_run && !ppm_switched[l] && rx_index[l] >= PPM_SWITCH_CODEWORD * LANE_BITS / 32 - PPM_SWITCH_LEAD) begin
+        lane_ppm[l] = -lane_ppm[l];
+        lane_period[l] = ppm_period(lane_ppm[l]);
+        ppm_switched[l] = 1'b1;
+        $display("lane %0d: receive and transmit clocks to %0d ppm at rx word %0d, %0.3f ns", l, int'(lane_ppm[l]), rx_index[l], $realtime);
+      end
+    end
+  end
+
+  task automatic ppm_table();
+    string sign;
+    real offset;
+    real low;
+    real high;
+    int markers;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!ppm_switched[lane]) fail($sformatf("lane %0d never changed its clock rate", lane));
+      for (int half = 0; half < 2; half++) begin
+        offset = (half == 0) ? -lane_ppm[lane] : lane_ppm[lane];
+        markers = 0;
+        low = 1.0e9;
+        high = 0.0;
+        for (int c = (half == 0) ? 0 : PPM_SWITCH_CODEWORD; c < ((half == 0) ? PPM_SWITCH_CODEWORD : codewords); c += spacing) begin
+          if (latency[lane][c] <= 0.0) continue;
+          markers++;
+          if (latency[lane][c] < low) low = latency[lane][c];
+          if (latency[lane][c] > high) high = latency[lane][c];
+        end
+        sign = (offset > 0.0) ? $sformatf("+%0d", int'(offset)) : $sformatf("%0d", int'(offset));
+        $display("LATENCY lane=%0d ppm=%s markers=%0d min_ns=%0.3f max_ns=%0.3f", lane, sign, markers, (markers > 0) ? low : 0.0, high);
+        if (markers < PPM_MIN_MARKERS) fail($sformatf("lane %0d at %s ppm: %0d marker latencies, fewer than %0d", lane, sign, markers, PPM_MIN_MARKERS));
+        if (high > LATENCY_LIMIT_NS) fail($sformatf("lane %0d at %s ppm: marker latency %0.3f ns above %0.1f ns", lane, sign, high, LATENCY_LIMIT_NS));
+      end
+    end
+  endtask
+
   // SEQUENCE
   initial begin
     logic [31:0] value;
 
     finished = 1'b0;
+    ppm_run = 1'b0;
     offsets_on = 1'b0;
     scan_en = 1'b0;
     test_mode = 1'b0;
@@ -2031,6 +2224,7 @@ module rsfec_top_tb;
     ring_dropped = 0;
     snap_enable = 1'b0;
     snapshots = 0;
+    holes_checked = 1'b0;
     receive_checked = 0;
     core_period = 0.0;
     rx_period = 0.0;
@@ -2038,6 +2232,8 @@ module rsfec_top_tb;
       rx_rst_n[lane] = 1'b0;
       tx_rst_n[lane] = 1'b0;
       rx_data[lane] = POISON;
+      rx_shorten[lane] = 0.0;
+      ppm_switched[lane] = 1'b0;
       rx_fall_edges[lane] = 100;
       tx_fall_edges[lane] = 100;
       rx_reset_request[lane] = 0;
@@ -2121,10 +2317,12 @@ module rsfec_top_tb;
       "scan": case_set = "work";
       "offsets": case_set = "lanes";
       "receive": case_set = "work";
+      "events": case_set = "brief";
+      "ppm": case_set = "work";
       default: fail({"unknown test ", test_name});
     endcase
-    $display("run %s: case set %s, core %0.4f ns, rx and tx %0.6f ns (%0.0f ppm)", test_name, case_set, core_period,
-             RX_PERIOD_NS / (1.0 + ppm * 1.0e-6), ppm);
+    $display("run %s: case set %s, core %0.4f ns, rx and tx %0.6f ns (%0.0f ppm)%s", test_name, case_set, core_period,
+             RX_PERIOD_NS / (1.0 + ppm * 1.0e-6), ppm, (test_name == "ppm") ? " on lanes 0 and 2, the other sign on lanes 1 and 3" : "");
     load_cases();
     for (int lane = 0; lane < LANES; lane++) begin
       marker_header[lane] = tx_serial[lane][0];
@@ -2136,7 +2334,13 @@ module rsfec_top_tb;
       first_exact[lane] = {lane_map[lane][3], lane_map[lane][2], lane_map[lane][1], lane_map[lane][0]} != IDENTITY_MAP;
       for (int p = 0; p < 4; p++) if (skew[lane][p] != 0) first_exact[lane] = 1'b1;
     end
-    rx_period = RX_PERIOD_NS / (1.0 + ppm * 1.0e-6);
+    ppm_run = test_name == "ppm";
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_ppm[lane] = ppm;
+      if (ppm_run) lane_ppm[lane] = (lane % 2 == 0) ? PPM_OFFSET : -PPM_OFFSET;
+      lane_period[lane] = ppm_period(lane_ppm[lane]);
+    end
+    rx_period = ppm_period(ppm);
 
     // release every domain
     #20.0;
@@ -2169,6 +2373,10 @@ module rsfec_top_tb;
     snap_enable = 1'b1;
     if (test_name == "scan") begin
       scan_sequence();
+      wait (!finished);
+    end
+    if (test_name == "events") begin
+      events_sequence();
       wait (!finished);
     end
 
