@@ -75,11 +75,6 @@ foreach {launch capture} {ring_clk core_clk core_clk ring_clk} {
     set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
 }
 
-# Snapshot words change one core cycle after the acknowledge toggle, and the ring reads them only once that
-# toggle has passed both flops of its ring-side synchronizer, at least one ring period later. They therefore
-# get half a ring period, as the ring's ports have, for the 500 um from a lane column to the ring node.
-set_max_delay 5000 -ignore_clock_latency -from [get_cells gen_lane*.u_counters.snap_*_reg] -to [get_clocks ring_clk]
-
 # SCAN PORTS
 # Chains are stitched in layout. Until then the scan ports connect to nothing, and the bounds
 # below would match no path.
