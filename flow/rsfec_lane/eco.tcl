@@ -21,10 +21,11 @@ proc free_scan_enable {} {
   unset_case_analysis [get_ports scan_en]
 }
 
-# Shift-mode hold is repaired in a session of its own after the functional one. Run r010 read -21.3 ps
-# at FF on the transmit pointers into their synchronizers after routing, where the scan clock reaches
-# the two ends through different trees, so shift keeps 25 ps more.
-set shift_hold_margin_ps 25
+# Shift-mode hold is repaired in a session of its own after the functional one, to the same margin. A
+# further 25 ps for shift alone put a hold buffer on most of the 15,740 scan paths and stopped at the
+# buffer limit (RSZ-0060 after 19,409 buffers), so the transmit pointers that routing took to -21.3 ps at
+# FF in run r010 are left to the post-route ECO, which times them on the extracted wires.
+set shift_hold_margin_ps 0
 
 # Run r010 left 15 pins over the 320 ps slew limit after routing.
 set repair_slew_margin 20
