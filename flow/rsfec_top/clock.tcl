@@ -5,10 +5,37 @@ set clock_roots {u_core_clock_mux u_ring_clock_mux}
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_sink_cluster 20
-set clock_sink_diameter 40
+# Leaf clusters stay within 30 um, because the h2c out_data leaves of run r015 reached 100 um and needed
+# buffers after routing.
+set clock_sink_diameter 30
 set clock_min_layer M4
 set clock_wire_layer M5
 set clock_ndr none
+
+# CLOCK LAYERS
+# Clock nets route on M4 and M5 alone, and every estimate of their wires takes those two layers' RC. With
+# M4 to M7 open and M5 alone in the estimate, trunks and column spines went to M6 and M7, whose resistance
+# is 40% lower, and the routed columns came out 50 to 90 ps from their estimates (run r015: 141.6 ps of
+# core spread through the hierarchy).
+set clock_layers {M4 M5}
+if {![llength [info commands set_routing_layers_kit]]} {
+  rename set_routing_layers set_routing_layers_kit
+  proc set_routing_layers {args} {
+    set index [lsearch -exact $args -clock]
+    if {$index >= 0} {
+      lset args [expr {$index + 1}] [join $::clock_layers -]
+    }
+    set_routing_layers_kit {*}$args
+  }
+  rename set_wire_rc set_wire_rc_kit
+  proc set_wire_rc {args} {
+    if {[lsearch -exact $args -clock] >= 0} {
+      set_wire_rc_kit -clock -layers $::clock_layers
+    } else {
+      set_wire_rc_kit {*}$args
+    }
+  }
+}
 
 # INSERTION DELAY
 # The top's own core registers get the full 595 ps. Each lane's core_clk pin gets its own trunk, timed
@@ -290,11 +317,11 @@ proc column_means {} {
   return $means
 }
 
-# The routed and extracted tree comes out faster than the placement estimate that the padding is sized on
-# (run r012: 639.8 ps estimated when padded, 618.2 ps in the final stage). Padding is added or taken off
-# until the estimate is the target plus that difference, and the lane trunks aim higher by their share of
-# it. The post-route ECO trims what is left.
-set clock_route_rise_ps -22.0
+# The placement estimate that the padding is sized on differs from the routed tree. With clocks on M4 to
+# M7 the routed tree came out 22 ps faster (run r012). Held to M4 and M5, the global route read the mean
+# 14 ps later than the tree's own estimate (run r019), so padding aims that much lower and the lane trunks
+# by their share of it. The post-route ECO trims what is left.
+set clock_route_rise_ps 14.0
 
 proc adjust_padding {clock target} {
   global clock_mux_of clock_insertion_tolerance_ps clock_padding_limit

@@ -1,5 +1,7 @@
 # TIMING REPAIR
-set setup_margin_ps 0
+# The ECO's full re-route of run r015 moved setup by 48 ps against its estimate, so repair before
+# routing keeps 20.
+set setup_margin_ps 20
 set hold_margin_ps 10
 set repair_flavor SLVT
 set repair_flavor_max_share 0.35
@@ -16,8 +18,13 @@ set macro_hold_buffers 5
 # ECO ROUTING
 set eco_reroute_limit 3
 
-# Shift-mode hold is repaired in a session of its own after the functional one, to the same margin.
-set shift_hold_margin_ps 0
+# Shift-mode hold is repaired in a session of its own after the functional one. Run r015 lost up to 16 ps
+# of shift hold at FF on the h2c inputs between the repair and the routed sign-off, so shift keeps 20.
+set shift_hold_margin_ps 20
+
+# Run r015 left 105 pins over the 320 ps slew limit after routing.
+set repair_slew_margin 20
+set repair_cap_margin 10
 
 # SHIFT PATHS
 # The functional SDC holds scan_en at 0. Repair after the tree sees it free, so that the scan paths

@@ -62,20 +62,23 @@ foreach {name width} $widths {
 
 # MEMBERS
 # The h2c pipe's flops go to the quarter of their bit, its inverters to the fence of the flop they serve.
-# The ring node, counters, resets and the ring clock multiplexer share the west strip. The core clock
-# multiplexer stays unfenced, because it is put beside its port in the south channel before the tree.
+# Each lane's counters and configuration stage stand in its correction channel beside the lane's status
+# pins, so that status events stay local and only the ring's reads and writes cross the die (run r015 read
+# -27.8 ps from lane 3's sts_fault into counters in the west strip). The ring node, resets and the ring
+# clock multiplexer share the west strip. The core clock multiplexer stays unfenced, because it is put
+# beside its port in the south channel before the tree.
 set quarter [expr {544 / $lanes}]
 set h2c_loose {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} continue
   set name [$inst getName]
-  if {[regexp {^gen_lane\\?\[(\d+)\\?\]\.u_correct\.} $name -> lane]} {
+  if {[regexp {^gen_lane\\?\[(\d+)\\?\]\.} $name -> lane]} {
     [dict get $fences correction$lane] addInst $inst
   } elseif {[regexp {^u_h2c_pipe\.(stage|out_data)\\?\[(\d+)\\?\]} $name -> register bit]} {
     [dict get $fences h2c[expr {$bit / $quarter}]] addInst $inst
   } elseif {[string match u_h2c_pipe.* $name]} {
     lappend h2c_loose $inst
-  } elseif {[regexp {^(u_ring_node|gen_lane\\?\[\d+\\?\]\.u_counters|u_core_reset_sync|u_ring_reset_sync|u_ring_clock_mux)\.} $name]} {
+  } elseif {[regexp {^(u_ring_node|u_core_reset_sync|u_ring_reset_sync|u_ring_clock_mux)\.} $name]} {
     [dict get $fences west] addInst $inst
   }
 }
@@ -92,6 +95,113 @@ foreach inst $h2c_loose {
     error "h2c cell [$inst getName] touches no fenced flop"
   }
   $group addInst $inst
+}
+
+# H2C REGISTERS
+# The two stages of a quarter of h2c have no logic between them, so the placer can put a bit's pair
+# anywhere along the 225 um of its column at equal wire length. It spread them over the column (run r015:
+# leaf clock nets of 100 um, 105 slew pins and 62 ps of port skew). Each stage is therefore placed as a
+# block of rows before global placement, the first stage at the north end beside h2c_in and the second
+# at the south end beside h2c_out, in pin order. The long
+# net between them is left to the placement's repair.
+set h2c_row_registers 4
+
+proc place_register_block {fence registers from_top} {
+  global block
+  set box [lindex [[$fence getRegion] getBoundaries] 0]
+  set width [[[lindex $registers 0] getMaster] getWidth]
+
+  # Free spans of the fence's rows, taps and end caps taken out.
+  set fixed {}
+  foreach inst [$block getInsts] {
+    if {![$inst isFixed]} continue
+    set inst_box [$inst getBBox]
+    if {[$inst_box xMax] <= [$box xMin] || [$inst_box xMin] >= [$box xMax]} continue
+    dict lappend fixed [$inst_box yMin] [list [$inst_box xMin] [$inst_box xMax]]
+  }
+  set spans {}
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] < [$box yMin] || [$row_box yMax] > [$box yMax]} continue
+    set x1 [expr {max([$row_box xMin], [$box xMin])}]
+    set x2 [expr {min([$row_box xMax], [$box xMax])}]
+    if {$x2 - $x1 < $width} continue
+    set site [[$row getSite] getWidth]
+    set taken {}
+    if {[dict exists $fixed [$row_box yMin]]} {
+      foreach interval [dict get $fixed [$row_box yMin]] {
+        lassign $interval taken_min taken_max
+        if {$taken_max > $x1 && $taken_min < $x2} {
+          lappend taken $interval
+        }
+      }
+    }
+    set x [expr {[$row_box xMin] + $site * int(ceil(($x1 - [$row_box xMin]) / double($site)))}]
+    set slots {}
+    foreach interval [lsort -integer -index 0 $taken] {
+      lassign $interval taken_min taken_max
+      while {$x + $width <= min($taken_min, $x2)} {
+        lappend slots $x
+        incr x $width
+      }
+      if {$x < $taken_max} {
+        set x [expr {[$row_box xMin] + $site * int(ceil(($taken_max - [$row_box xMin]) / double($site)))}]
+      }
+    }
+    while {$x + $width <= $x2} {
+      lappend slots $x
+      incr x $width
+    }
+    if {[llength $slots]} {
+      lappend spans [list [$row_box yMin] [$row getOrient] $slots]
+    }
+  }
+  set spans [lsort -integer -index 0 {*}[expr {$from_top ? "-decreasing" : ""}] $spans]
+
+  # Rows are filled in pin order from the fence's end, with room left between the registers for the
+  # inverters, hold buffers and clock leaves beside them.
+  global h2c_row_registers
+  set index 0
+  set rows 0
+  foreach span $spans {
+    lassign $span y orient slots
+    if {$index >= [llength $registers]} break
+    incr rows
+    set count [expr {min([llength $slots], $h2c_row_registers)}]
+    for {set slot 0} {$slot < $count} {incr slot} {
+      if {$index >= [llength $registers]} break
+      set x [lindex $slots [expr {$slot * [llength $slots] / $count}]]
+      set inst [lindex $registers $index]
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
+      incr index
+    }
+  }
+  if {$index < [llength $registers]} {
+    error "[llength $registers] registers don't fit in fence [$fence getName]"
+  }
+  return $rows
+}
+
+set h2c_registers {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_h2c_pipe\.(stage|out_data)\\?\[(\d+)\\?\]_reg$} [$inst getName] -> register bit]} {
+    dict set h2c_registers $register $bit $inst
+  }
+}
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  foreach {register from_top} {stage 1 out_data 0} {
+    set registers {}
+    for {set bit [expr {$lane * $quarter}]} {$bit < ($lane + 1) * $quarter} {incr bit} {
+      if {![dict exists $h2c_registers $register $bit]} {
+        error "no register u_h2c_pipe.$register\[$bit\]"
+      }
+      lappend registers [dict get $h2c_registers $register $bit]
+    }
+    set rows [place_register_block [dict get $fences h2c$lane] $registers $from_top]
+    puts "H2C lane $lane $register: [llength $registers] registers in $rows rows"
+  }
 }
 
 # DENSITY
