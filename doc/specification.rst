@@ -69,6 +69,13 @@ so the clock must run while a reset is applied. We use plain flip-flops here bec
 an asynchronous reset. Under ``test_mode`` the synchronizer passes the port straight through, so a value shifted
 through a synchronizer register never resets a domain during shift.
 
+Signals cross between domains only through two-flop synchronizers (levels, toggles and Gray-coded pointers)
+or as elastic-buffer words that a synchronized pointer qualifies. Every crossing path is bounded at 800 ps
+from the launching register's clock pin, clock latency left out, which is less than the period of either
+clock. The bits of one Gray-coded pointer reach their synchronizer within 250 ps of one another at every
+corner, about a quarter of the shortest period, so that two successive pointer values never overlap at the
+capture edge. The Gray-coded buses are the write and read pointers of each lane's two elastic buffers.
+
 Code and word format
 --------------------
 
@@ -267,7 +274,7 @@ always transmitted.
 Latency budget
 --------------
 
-.. list-table:: Receive port to transmit port at P = 16 (plan; measured figures are in the README)
+.. list-table:: Receive port to transmit port at P = 16 (plan)
    :header-rows: 1
 
    * - Step
@@ -295,6 +302,11 @@ Latency budget
 
 Each Chien position below 16 adds ceil(544/P) - 34 cycles to the pass, so P = 14 (39 cycles, 4.7 ns more) is the
 lowest setting that keeps margin.
+
+The bench measures the latency on the sustained workload at +100 ppm. It read 145.49 ns on average and
+145.52 ns at most in the bench runs of the sign-off runs r015 (top) and r016 (lane), which are not signed off.
+That is 2.2 ns over the plan, which was not broken down by step, and it leaves 4.5 ns of margin against
+150 ns, about five core cycles.
 
 Top level
 ---------
@@ -344,15 +356,17 @@ lanes stand in one row, each partition spanning the die height, so that its rece
 and its transmit pins the north edge. Inside a lane the data flows north: receive buffer and lock at the
 south, syndrome and key equation in the middle, Chien-Forney and transmit path at the north.
 
-From west to east each lane column holds the partition, a channel with that lane's correction logic, the stack
-of three delay-line macros with their pins facing that channel, and a channel with a quarter of the
-host-to-cable bus and its two register stages. Channels are at most 12 um wide. A 12 um channel along the south
-edge carries the east-west top nets (the core clock trunk, resets, scan, configuration and counter events),
-because the top routes only up to M7, which runs north-south, while the partitions own M1 to M6. The ring node
-and the counters sit in a strip along the west edge, beside the ring, reset and test pins and the top's own
-scan chain ports. Each lane's chain ports lie on the south edge straight below the lane's scan pins, because a
-lane's view already gives about 630 ps from its clock pin to ``scan_out`` at SS, and the wire from the west
-edge to lane 3 added 450 ps more.
+From west to east each lane column holds the partition, a channel with that lane's correction logic, error
+counters and ``cfg_spacing`` register stage, the stack of three delay-line macros with their pins facing that
+channel, and a channel with a quarter of the host-to-cable bus and its two register stages. Channels are at
+most 12 um wide. A 12 um channel along the south edge carries the east-west top nets (the core clock trunk,
+resets, scan, configuration and the ring's counter reads), because the top routes only up to M7, which runs
+north-south, while the partitions own M1 to M6. The counters stand beside their lane's status pins, so that
+status events stay inside the column (on the layout of run r015, with the counters in the west strip, a lane 3
+fault pulse missed setup by 27.8 ps). The ring node sits in a strip along the west edge, beside the ring,
+reset and test pins and the top's own scan chain ports. Each lane's chain ports lie on the south edge straight
+below the lane's scan pins, because a lane's view already gives about 630 ps from its clock pin to
+``scan_out`` at SS, and the wire from the west edge to lane 3 added 450 ps more.
 
 Sizes
 -----
@@ -362,23 +376,49 @@ cells for the top's own logic. The lane is therefore planned at 79,000 cells, no
 estimate, and P stays at 16 because no setting from 12 to 16 changes the count by more than 1.5% while P = 14
 and below exceed the 150 ns latency budget (run r001).
 
-The lane's core area is its mapped cell area (about 11,100 um2 as the flow reads it), plus the scan swap
-(0.073 um2 for each of its 10,364 flops), times 1.08 for repair and the clock tree, times 1.004 for tap cells,
-divided by the utilization of 52%: about 25,000 um2. The lane spans the die height, so its height h follows from the outline. With a fixed
-width of 149.65 um for the channels, macros and margins of the four columns and the west strip, and a fixed
-height of 19.44 um for the south channel and margins, 2.5 (h + 19.44) = 4 A / h + 149.65 gives h of about
-220 um. The height is rounded up to 2.16 um (rows and M4 tracks) and the width to 1.728 um (sites, M3 and M7
-tracks), so that the lane's pins fall on the top's tracks.
+The lane's outline follows from its cell area, and the top's from the lane. The floorplan stage takes the
+lane's mapped cell area as the flow reads it, adds the scan swap of every flop (an SDFH is 0.073 um2 larger
+than its DFFHQN), allows 8% for repair and the clock tree and 0.4% for tap cells, and divides by the
+utilization of 52% to get the core area A. The lane spans the die height, so its height h follows from the
+outline. With a fixed width of 149.65 um for the channels, macros and margins of the four columns and the
+west strip, and a fixed height of 19.44 um for the south channel and margins, the aspect of 2.5 gives
+2.5 (h + 19.44) = 4 A / h + 149.65. The height is rounded up to 2.16 um (rows and M4 tracks) and the width
+to 1.728 um (sites, M3 and M7 tracks), so that the lane's pins fall on the top's tracks.
 
-.. list-table:: Outline (run r009)
+The lane is being rebuilt from synthesis from commit ``ead05d9`` on, which keeps flops unmerged for the rtl
+check, and its floorplan stage gives the outline below. It is one 2.16 um step taller than that of runs r009
+and r010 (222.480 um), because the kept flops add about 190 um2 of cells.
+
+.. list-table:: Lane outline from the cell area (floorplan stage of the rebuild)
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Mapped cell area
+     - 11,288 um2
+   * - Scan swap
+     - 783 um2 (10,737 flops)
+   * - Core area A
+     - 25,178 um2
+   * - Core height from the outline equation
+     - 221.9 um
+   * - Lane die
+     - 115.776 x 224.640 um (26,008 um2)
+
+The top's column pitch is the lane's width plus the correction channel (11.880 um), the macro (8.360 um)
+and at least 9.720 um for the h2c channel, rounded up to 1.728 um: 146.880 um. Four columns, the west strip
+and the core margins give the width, and the lane's height with the south channel and the margins gives
+the height, each rounded up to its grid.
+
+.. list-table:: Outline of the rebuild
    :header-rows: 1
 
    * - Item
      - Size (um)
    * - Lane die
-     - 115.776 x 222.480
+     - 115.776 x 224.640
    * - Top die
-     - 601.344 x 239.760 (2.51:1)
+     - 601.344 x 241.920 (2.49:1)
    * - West strip
      - 11.016
    * - South channel
@@ -388,10 +428,60 @@ tracks), so that the lane's pins fall on the top's tracks.
    * - Host-to-cable channels
      - 10.864 (11.512 east of lane 3)
 
-The west strip holds the ring node, the counters, the top's reset synchronizers and clock multiplexers, about
-1,010 um2 with scan flops and repair. Its width is set by routing rather than area: at 9.288 um (run r003) its
-vertical nets overflowed onto lane 0 at global route, so it takes 11.016 um, the widest below the channel
-limit that keeps lane 0 on the 1.728 um grid. These sizes become locked goals at RTL freeze.
+The west strip holds the ring node, the top's reset synchronizers and the clock multiplexers. Its width is
+set by routing rather than area: at 9.288 um (run r003) its vertical nets overflowed onto lane 0 at global
+route, so it takes 11.016 um, the widest below the channel limit that keeps lane 0 on the 1.728 um grid.
+The channel widths do not depend on the lane's height, so they are those of runs r009 to r015.
+
+The die areas are goals of the sign-off limits. The table gives the margins of the rebuild's outline, and
+the figures of the old layouts beside them (runs r010 and r015, neither signed off).
+
+.. list-table:: Sizes and margins
+   :header-rows: 1
+
+   * - Item
+     - Plan or limit
+     - Rebuild
+     - Margin
+     - Old layouts
+   * - Lane die area
+     - at most 26,300 um2
+     - 26,008 um2
+     - 292 um2 (1.1%)
+     - 25,758 um2 (r010)
+   * - Top die area
+     - at most 147,000 um2
+     - 145,477 um2
+     - 1,523 um2 (1.0%)
+     - 144,178 um2 (r015)
+   * - Top aspect ratio
+     - about 2.5:1
+     - 2.49:1
+     -
+     - 2.51:1 (r015)
+   * - Widest channel (correction and south)
+     - at most 12 um
+     - 11.880 um
+     - 0.120 um
+     - 11.880 um (r015)
+   * - West strip
+     - at most 12 um
+     - 11.016 um
+     - 0.984 um
+     - 11.016 um (r015)
+   * - Lane cells after synthesis
+     - 79,000 planned
+     - to be read from the rebuild's run
+     -
+     - 78,324 (r010)
+   * - Lane utilization after routing
+     - 52% +/- 4
+     - to be read from the rebuild's run
+     -
+     - 53.7% (r010)
+
+The old channel widths are those that the floorplan check read from the routed top (10 channels, run
+r015).
 
 Clock trees
 -----------
@@ -421,26 +511,98 @@ the levels as follows:
   until it lies within 10 ps of 595 ps. It also gives a leaf buffer of its own to registers that lie more
   than 40 um from their leaf buffer, which the tree builder left on a few leaves of the h2c output columns.
 
-The lane clocks stay inside their partition. They are built to 340 ps inside the lane, so that with about
-10 ps of top wiring from the port they reach 350 ps of insertion from the top port. This is a target rather
-than a ceiling, because the SerDes times the interface at its pin against that latency. Their skew stays
-within 80 ps. The ring and scan clocks are slow (10 ns) and need only a balanced tree within 300 ps of skew.
-The ring tree is still padded to the core's 595 ps, because in shift mode both run on ``scan_clk``, and with
-its natural 105 ps the ring-to-core crossings missed hold by 710 ps there.
+The lane clocks stay inside their partition. They are built to 340 ps inside the lane, so that with about 10
+ps of top wiring from the port they reach 350 ps of insertion from the top port. This is a target rather than
+a ceiling, because the SerDes times the interface at its pin against that latency. Their skew stays within 80
+ps. The tree builder aims higher on its estimated wires (348 ps for ``rx_clk``, 366 ps for ``tx_clk``), by
+what the routed lane of run r010 lost against its estimate. The ring and scan clocks are slow (10 ns) and need
+only a balanced tree within 300 ps of skew. The ring tree is still padded to the core's 595 ps, because in
+shift mode both run on ``scan_clk``, and with its natural 105 ps the ring-to-core crossings missed hold by 710
+ps there.
+
+The insertion budget and what the routed trees give against it are below, at SS, through the hierarchy
+from the top's ports as flat timing measures it on the top of run r015 with the lane of run r016. Neither
+run is signed off, and both layouts are being rebuilt. A mean is held within 5% of its target.
+
+.. list-table:: Clock insertion budget (ps, SS)
+   :header-rows: 1
+
+   * - Clock
+     - Target from the port
+     - Inside the lane
+     - Skew limit
+     - Mean, skew through the hierarchy
+     - Margin
+   * - ``core_clk``
+     - 595
+     - 400 (394.8 built)
+     - 100
+     - 609.5, 141.6
+     - mean 14.5 late, skew 41.6 over
+   * - ``rxN_clk``
+     - 350
+     - 340 (339.1 built)
+     - 80
+     - 342.7 to 343.2, 13.9
+     - mean 7.3 early at most, skew 66.1 under
+   * - ``txN_clk``
+     - 350
+     - 340 (324.3 built)
+     - 80
+     - 325.6 to 326.2, 6.2
+     - mean 24.4 early, outside 5%
+   * - ``ring_clk``
+     - 595
+     -
+     - 300
+     - 586.2, 2.2
+     - mean 8.8 early
+   * - ``scan_clk``
+     -
+     - (454.2 mean built)
+     - 300
+     - 868.9, 382.0
+     - skew 82.0 over
+
+The latest core register through the hierarchy is an h2c output register behind a leaf buffer of the
+post-route ECO (665.2 ps, run r015). The transmit trees were built short of their target inside the lane
+(run r010).
 
 Power
 -----
 
 Lanes have their grid on M1, M2, M5 and M6 with supply pins on M6. The top adds M7 straps and an M8 and M9
-mesh, fed at the bump sites of the package, on a 50 um pitch per rail over the die. The mesh straps are
-1.5 um wide and 1.0 um apart, so each rail has a strap every 5 um on both layers. A bump pad is 16 um across
-and is centred on an M9 strap of its rail, with two more of its rail's straps under it. The VSS columns lie
-12.5 um east of the VDD columns and the VSS rows 25 um above the VDD rows. The IR analysis feeds each strap
-of the pad's rail every 2 um under each pad (``signoff/rsfec_top.power.toml``, written by ``scripts/bump_sources.tcl``). Static IR drop is limited to
-1.0% in a lane and 1.9% at the top, so that the sum stays under 3%. The top's analysis counts 3 mW for each
-delay-line macro and each lane's own power from the sustained workload as a load on the lane's M6 supply pins,
-because the top mesh also carries the lanes' current. A top analysis in which a lane carries no load is
-invalid.
+mesh, fed at the bump sites of the package, on a 50 um pitch per rail over the die. The mesh straps are 1.5 um
+wide and 1.0 um apart, so each rail has a strap every 5 um on both layers. A bump pad is 16 um across and is
+centred on an M9 strap of its rail, with two more of its rail's straps under it. The VSS columns lie 12.5 um
+east of the VDD columns and the VSS rows 25 um above the VDD rows. The IR analysis feeds each strap of the
+pad's rail every 2 um under each pad (``signoff/rsfec_top.power.toml``, written by
+``scripts/bump_sources.tcl``). Static IR drop is limited to 1.0% in a lane and 1.9% at the top, so that the
+sum stays under 3%. The top's analysis counts 3 mW for each delay-line macro and each lane's own power from
+the sustained workload as a load on the lane's M6 supply pins, because the top mesh also carries the lanes'
+current. A top analysis in which a lane carries no load is invalid.
+
+.. list-table:: IR split (% of the 0.7 V supply, static, runs r016 and r015, not signed off)
+   :header-rows: 1
+
+   * - Rail
+     - Lane, limit 1.0
+     - Top, limit 1.9
+     - Sum, under 3
+     - Margin
+   * - VDD
+     - 0.421
+     - 1.197
+     - 1.618
+     - 1.382
+   * - VSS
+     - 0.539
+     - 1.005
+     - 1.544
+     - 1.456
+
+The top's drop rests on the register files' power, which their typical-only Liberty and the 3 mW load
+give, so it is an estimate. Its worst VDD point is a register file of lane 1.
 
 Test
 ----
@@ -461,3 +623,72 @@ latency, a run at -100 ppm, each reset alone in mid-traffic with an access right
 lane orders with bit skew, lock loss and relock, every error class (up to 15 symbols, 16 and more, bursts,
 first and last symbol, parity only, marker-bearing codewords), counter snapshots that meet increments, and the
 host-to-cable bus.
+
+Known limitations
+-----------------
+
+The points below are design decisions that a reader of the RTL may take for omissions. For each we give the
+argument that it is safe and what stays open.
+
+**Receive reset with a non-identity lane map or skew.** Before commit ``9b7fda8`` the bench found a lane with
+a non-identity map sending words framed under its map with the identity map after a receive reset, and losing
+the first word after a short reset. The restart now undoes every piece of the lock in the front end, and the
+transmit side takes the break as a word boundary:
+
+- The deskew gearbox returns slip, word delay, lane order and lane map to identity at the restart, and the
+  words it frames from then on carry the identity map in their flags. A word framed earlier keeps the map in
+  its own flags, and the transmit multiplexer uses each word's own map, so no word is sent with another word's
+  map.
+- The words that the slip and word-delay registers still hold (at most two receive words of each position) are
+  dropped, because phase 0 is held for the first two input words after the restart. The first framed word
+  therefore starts with bit 0 of the first word received after the release.
+- Up to three filler words bring the count of framed words to a multiple of four, so the transmit gearbox
+  holds no chunk from before the reset when the first new word arrives. The transmit restart is raised D
+  cycles after the receive restart and D - 30 cycles after the first new framed word, whichever is earlier, so
+  the fillers fall into the buffer's pause and the first new word does not.
+
+Skew does not enter the argument, because every deskew setting is back at identity before the first new word
+is framed, and until relock the lane forwards the raw stream, skew included, as it does before any lock. The
+bench covers it with 16 receive resets of 3 to 17 edges on all lanes (``test=receive``, lanes 1 to 3 with
+rotated orders and skews up to 64 bits) and with receive and core resets ahead of markers on the four
+non-rotational orders, in episodes that put each position's marker at every bit offset (``test=offsets``).
+Open: the last receive words before the reset are lost, as the interface states, and a receive reset
+within D + 8 cycles of a lock change gives a single transmit restart, which drops the end of the lock
+codeword.
+
+**Chien root queue without an overflow flag.** The queue has 16 entries and takes one entry for each search
+cycle that finds roots. A pass evaluates a locator of degree at most 15 with a nonzero Lambda_0 at 544
+distinct field elements (a zero Lambda_0 or a skipped codeword turns detection off), so it finds at most 15
+roots and pushes at most 15 entries. Key-equation starts are at least 34 cycles apart, because a codeword is
+34 words and words come at most one a cycle. A skip start (an aborted codeword) is held until 40 cycles after
+the last start, and the abort ends lock, so the next codeword is far behind it. A pass therefore pushes all
+its entries before the next pass pushes its first. The head sends one root a cycle and loads the next entry in
+the cycle its last root leaves, while a pass pushes at most one entry a cycle, so while a pass's roots drain
+the queue holds no more than the 14 entries that were behind its head, and afterwards no more than the 15 of
+the next pass. Its roots are gone within 15 cycles, long before the pass after next starts. The queue never
+holds more than 15 entries. Open: no flag or assertion watches it, and the bench's codewords come about 54
+cycles apart, so the 34-cycle case rests on this argument alone. A change to the framing rate or to the skip
+spacing has to repeat it.
+
+**Transmit gearbox without an overflow flag.** The gearbox queue has 16 chunk slots. Each corrected word adds
+five chunks, and the gearbox sends four whenever it holds four, so its fill grows by one chunk in a cycle with
+a word and falls by four in a cycle without one, and it holds at most three chunks before a run of words. The
+corrected words repeat the framing pattern D + 1 cycles later, because the readout is paced from the write
+side. The framing gearbox makes no output word from every fifth input word, so it sends at most four words in
+a row. After a restart its filler words (three at most) can be followed at once by such a run, because the
+first two input words after the restart make no output. At most seven words come in a row, and the fill stays
+at or below 10 chunks. Open: as for the root queue, nothing reports an overflow, and the argument depends on
+the framing pattern.
+
+**Key-equation registers without reset.** Only the control of the key-equation unit is reset (running,
+iteration, ``kes_valid``, ``kes_skip``). Its 46 delta and theta elements, the discrepancy and gamma multiples,
+the order and the update select are all loaded by every start and change only while a pass runs. ``kes_valid``
+rises only at the 30th iteration after a start, when every one of them holds that codeword's values, and the
+Chien-Forney unit takes the locator and evaluator only on ``kes_valid``. Whatever these registers hold after a
+reset or a scan shift never reaches a decision. Leaving the reset out keeps a gate off the one-cycle iteration
+loop, whose theta registers are the lane's setup-critical endpoints (run r010). The four-state reset check
+(``scripts/xprop.sh``), which starts every register at X and requires every lane-boundary control to be known
+at each core edge after release, passed on the working tree of commit ``ead05d9`` while these notes were
+written (not a numbered run), and the lane's gate-level runs from random starts pass (run r010). Open: a start
+while a pass runs restarts it and loses that codeword. The start spacing above excludes it, which is why the
+mutant that ignores such a start survives (lane 102, top 93).

@@ -2,8 +2,10 @@
 import argparse
 import os
 import re
+import tomllib
 from pathlib import Path
 
+import lane_view
 from sessions import ROOT, CheckError, existing, finish, guarded, kit_libraries, run_session
 
 NAME = "flat_timing"
@@ -66,6 +68,29 @@ def parse(output, log):
     return result
 
 
+def sign_off_views():
+    """The lane's timing view at each corner, as the top's sign-off configuration names it."""
+    config = ROOT / "signoff/rsfec_top.toml"
+    with open(existing(config, "top sign-off configuration"), "rb") as file:
+        macros = tomllib.load(file).get("macro", [])
+    libraries = next((macro.get("lib", {}) for macro in macros if macro.get("name") == "rsfec_lane"), {})
+    roles = {"SS": "slow", "FF": "fast"}
+    missing = [role for role in roles.values() if role not in libraries]
+    if missing:
+        raise CheckError(f"{config} names no {', '.join(missing)} view of rsfec_lane")
+    return {corner: ROOT / libraries[role] for corner, role in roles.items()}
+
+
+def slack_table(result):
+    lines = [f"  {'check':6} {'path group':16} {'WNS ps':>10} {'TNS ps':>14} {'failing':>8}"]
+    for check, group, slack, total, failing in result["slack"]:
+        if slack is None:
+            lines.append(f"  {check:6} {group:16} {'-':>10} {'-':>14} {'-':>8}")
+        else:
+            lines.append(f"  {check:6} {group:16} {slack:10.1f} {total:14.1f} {failing:8d}")
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser(description="Flat timing of rsfec_top with its four lanes, and the clock trees through the hierarchy.")
     parser.add_argument("top", help="sign-off folder of rsfec_top (layout/final.v, parasitics/CORNER.spef)")
@@ -74,12 +99,23 @@ def main():
     parser.add_argument("--kit", default=str(ROOT / "build/kit"))
     parser.add_argument("--sram-lib", default=f"{os.environ.get('FLOW_HOME', '/opt/orfs/flow')}/platforms/asap7/lib/NLDM/{SRAM}.lib")
     parser.add_argument("--modes", default=",".join(MODES), help="for development only; a partial run fails")
+    parser.add_argument("--view", action="append", default=[], metavar="CORNER=LIB",
+                        help="lane view to time the top with, in place of the one sign-off reads")
+    parser.add_argument("--probe", action="append", default=[], metavar="PIN",
+                        help="also report the paths through this lane pin, with the view and flat")
     args = parser.parse_args()
 
     report = Path(args.report).resolve()
     report.parent.mkdir(parents=True, exist_ok=True)
     top, lane = Path(args.top).resolve(), Path(args.lane).resolve()
+    views = sign_off_views()
+    for choice in args.view:
+        corner, _, library = choice.partition("=")
+        if corner not in CORNERS or not library:
+            raise CheckError(f"--view {choice} is not CORNER=LIB with a corner of {', '.join(CORNERS)}")
+        views[corner] = Path(library).resolve()
     files = {
+        "top database": existing(top / "layout/final.odb", "top database"),
         "top netlist": existing(top / "layout/final.v", "top netlist"),
         "lane netlist": existing(lane / "layout/final.v", "lane netlist"),
         "SRAM Liberty": existing(args.sram_lib, "SRAM Liberty"),
@@ -87,6 +123,7 @@ def main():
     for corner in CORNERS:
         files[f"top SPEF {corner}"] = existing(top / f"parasitics/{corner}.spef", "top SPEF")
         files[f"lane SPEF {corner}"] = existing(lane / f"parasitics/{corner}.spef", "lane SPEF")
+        files[f"lane view {corner}"] = existing(views[corner], "lane view")
     modes = [mode for mode in args.modes.split(",") if mode]
     if any(mode not in MODES for mode in modes):
         raise CheckError(f"unknown mode in {args.modes}")
@@ -100,6 +137,8 @@ def main():
         "func is read as in sign-off (SIGNOFF_MODE set). shift is read as the flow reads it, with scan_en",
         "clocked and not held at 1, so that the registers behind clock gates keep their clock in OpenSTA.",
         "Clock arrival is the mean of early and late arrival at each register's clock pin, from the clock port.",
+        "Each mode and corner is timed a second time as sign-off times it, in openroad from the top's database",
+        "with the lane's view and the flat run's settings, and every lane pin is compared between the two runs.",
         "",
     ]
     failures = []
@@ -107,6 +146,7 @@ def main():
         failures.append(f"only {', '.join(modes)} run")
     worst = {"setup": (float("inf"), ""), "hold": (float("inf"), "")}
     clock_rows = []
+    port_rows = []
     for mode in modes:
         sdc = existing(ROOT / f"sdc/rsfec_top.{mode}.sdc", "SDC")
         for corner in CORNERS:
@@ -123,11 +163,30 @@ def main():
             # the flow times it, with scan_en as a clocked input.
             if mode == "func":
                 env["SIGNOFF_MODE"] = mode
+            if args.probe:
+                env["CHECK_PROBE"] = " ".join(args.probe)
             log = report.parent / f"flat_timing.{mode}.{corner}.log"
             output, seconds, peak_mb = run_session("sta", ROOT / "scripts/checks/flat_timing.tcl", env, log, TIMEOUT_S)
             result = parse(output, log)
             where = f"{mode} {corner}"
             lines.append(f"{where}: {seconds / 60:.1f} min, peak {peak_mb / 1024:.1f} GB, log {log.name}")
+
+            # The view run's slack is sign-off's own figure, so here it is only shown.
+            view_env = dict(env, CHECK_LANE_VIEW=files[f"lane view {corner}"], CHECK_TOP_DB=files["top database"])
+            view_log = report.parent / f"flat_timing.view.{mode}.{corner}.log"
+            view_output, view_seconds, view_mb = run_session(
+                "openroad", ROOT / "scripts/checks/flat_timing.tcl", view_env, view_log, TIMEOUT_S)
+            view_result = parse(view_output, view_log)
+            if len(view_result["lanes"]) != LANES:
+                failures.append(f"{where}: {len(view_result['lanes'])} lane views placed, not {LANES}")
+            rows, misses = lane_view.compare(where, lane_view.parse_ports(view_output, view_log),
+                                             lane_view.parse_ports(output, log))
+            port_rows += rows
+            failures += misses
+            lines.append(f"  with the lane's view: {view_seconds / 60:.1f} min, peak {view_mb / 1024:.1f} GB, "
+                         f"log {view_log.name}")
+            lines += ["  " + line for line in slack_table(view_result)]
+            lines.append("  flat:")
 
             if len(result["lanes"]) != LANES:
                 failures.append(f"{where}: {len(result['lanes'])} lanes linked, not {LANES}")
@@ -141,12 +200,10 @@ def main():
 
             if not result["slack"]:
                 failures.append(f"{where}: no path group timed")
-            lines.append(f"  {'check':6} {'path group':16} {'WNS ps':>10} {'TNS ps':>14} {'failing':>8}")
+            lines += slack_table(result)
             for check, group, slack, total, failing in result["slack"]:
                 if slack is None:
-                    lines.append(f"  {check:6} {group:16} {'-':>10} {'-':>14} {'-':>8}")
                     continue
-                lines.append(f"  {check:6} {group:16} {slack:10.1f} {total:14.1f} {failing:8d}")
                 if slack < worst[check][0]:
                     worst[check] = (slack, f"{group} {where}")
                 if slack < 0:
@@ -198,8 +255,14 @@ def main():
     lines.append("")
     lines.append(f"The mean is held to its target within {MEAN_TOLERANCE:.0%} at {MEAN_CORNER}; the skew limit holds at every corner.")
 
+    port_rows.sort(key=lane_view.order([f"{mode} {corner}" for mode in modes for corner in CORNERS]))
+    lines += ["", "Lane pins timed through the lane's view against flat timing (ps)"]
+    lines += ["  " + line for line in lane_view.NOTES] + [""] + lane_view.table(port_rows)
+    ports_off = sum(1 for failure in failures if re.match(r"\S+ \S+ (setup|hold) \S+: view and flat", failure))
+
     figure = (f"worst setup {worst['setup'][0]:.1f} ps ({worst['setup'][1]}), "
-              f"worst hold {worst['hold'][0]:.1f} ps ({worst['hold'][1]})")
+              f"worst hold {worst['hold'][0]:.1f} ps ({worst['hold'][1]}), "
+              f"{ports_off} lane pin classes off their view by more than {lane_view.LIMIT_PS:.0f} ps in some mode and corner")
     if failures:
         figure += f", {len(failures)} misses"
     lines.extend(f"miss: {failure}" for failure in failures)

@@ -8,17 +8,27 @@ foreach vt {LVT RVT SLVT} {
   foreach lib $libs { read_liberty $lib }
 }
 read_liberty $::env(CHECK_SRAM_LIB)
+# With a view the top is timed as sign-off times it, with the lane as one cell.
+set view_run [info exists ::env(CHECK_LANE_VIEW)]
+if {$view_run} { read_liberty $::env(CHECK_LANE_VIEW) }
 
 # DESIGN
-read_verilog $::env(CHECK_LANE_NETLIST)
-read_verilog $::env(CHECK_TOP_NETLIST)
-link_design rsfec_top
+# A view run reads the top's database in openroad, as sign-off does, so that the SDC takes the lanes
+# for macros and not for registers when it looks for a clock's mean arrival.
+if {$view_run} {
+  read_db $::env(CHECK_TOP_DB)
+} else {
+  read_verilog $::env(CHECK_LANE_NETLIST)
+  read_verilog $::env(CHECK_TOP_NETLIST)
+  link_design rsfec_top
+}
 set lanes [lsort [lmap inst [get_cells -quiet -filter "ref_name == rsfec_lane" *] { get_full_name $inst }]]
 foreach lane $lanes { puts "LANE $lane" }
 if {![llength $lanes]} { error "rsfec_top holds no rsfec_lane instance" }
 
 proc read_parasitics {lanes} {
   read_spef $::env(CHECK_TOP_SPEF)
+  if {$::view_run} return
   foreach lane $lanes { read_spef -path $lane $::env(CHECK_LANE_SPEF) }
 }
 read_parasitics $lanes
@@ -32,7 +42,7 @@ read_sdc $::env(CHECK_SDC)
 # LANE CROSSINGS
 # The lane's own constraints bound its crossings between core_clk and its receive and transmit clocks.
 # The top's file has no such paths, so in func each lane's pair of clocks gets the lane's bounds here.
-if {$::env(CHECK_MODE) eq "func"} {
+if {$::env(CHECK_MODE) eq "func" && !$view_run} {
   if {![info exists crossing_bound]} { error "the SDC left no crossing_bound" }
   foreach lane $lanes {
     if {![regexp {(\d+)$} $lane -> index]} { error "no lane number in $lane" }
@@ -93,6 +103,68 @@ foreach {check delay} {setup max hold min} {
 }
 foreach {check delay} {setup max hold min} {
   report_checks -path_delay $delay -group_path_count 3 -format full_clock_expanded
+}
+
+# LANE PORTS
+# Worst slack of the paths through each lane pin, on the same pins with the view and flat. An input is
+# read at the view's pin, or flat at its loads inside the lane, because the top's driver can feed a
+# second lane. An output is read at its loads in the top, which the lane pin alone drives.
+proc worst_slack {pins side} {
+  set worst ""
+  foreach pin $pins {
+    set slack [get_property $pin slack_$side]
+    if {![string is double -strict $slack] || abs($slack) > 1e6} continue
+    if {$worst eq "" || $slack < $worst} { set worst $slack }
+  }
+  if {$worst eq ""} { return none }
+  return [format %.2f $worst]
+}
+
+proc largest_slew {pins} {
+  set largest 0.0
+  foreach pin $pins {
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew] && $slew > $largest} { set largest $slew }
+  }
+  return [format %.1f $largest]
+}
+
+proc leaf_pins {net direction} {
+  get_pins -quiet -of_objects $net -filter "is_hierarchical == 0 && direction == $direction"
+}
+
+foreach lane $lanes {
+  foreach pin [get_pins $lane/*] {
+    set name [get_full_name $pin]
+    set port [string range $name [string length $lane/] end]
+    set direction [get_property $pin direction]
+    if {$direction eq "input"} {
+      set loads [expr {$view_run ? $pin : [leaf_pins [get_nets $name] input]}]
+    } elseif {$direction eq "output"} {
+      set loads [leaf_pins [get_nets -of_objects $pin] input]
+    } else {
+      error "$name is neither an input nor an output"
+    }
+    puts [format "PORT %s %s %s %d %s %s %s" $lane $port $direction [llength $loads] \
+      [worst_slack $loads max] [worst_slack $loads min] [largest_slew $loads]]
+  }
+}
+
+# PATHS THROUGH LANE PINS
+# Only on request (CHECK_PROBE), to look into a difference that the port table shows.
+if {[info exists ::env(CHECK_PROBE)]} {
+  foreach name $::env(CHECK_PROBE) {
+    foreach delay {max min} {
+      puts "PROBE $delay $name"
+      report_checks -through [get_pins $name] -path_delay $delay -format full_clock_expanded \
+        -fields {slew cap input_pin} -digits 2
+    }
+  }
+}
+
+if {$view_run} {
+  puts "DONE"
+  exit
 }
 
 # CLOCK ARRIVAL

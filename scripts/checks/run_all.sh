@@ -40,8 +40,10 @@ run_check ir_sum python3 $checks/ir_sum.py \
   $lane_signoff/report.json $top_signoff/report.json $out/ir_sum.txt
 
 # TIMING
-run_check gray_bus python3 $checks/gray_bus.py \
-  $lane_signoff/layout/final.v $lane_signoff/parasitics/SS.spef $lane_signoff/parasitics/FF.spef $out/gray_bus.txt
+run_check gray_bus python3 $checks/gray_bus.py $lane_signoff $top_signoff $out/gray_bus.txt
+run_check lane_view python3 $checks/lane_view.py $out/lane_view.txt --db build/rsfec_lane/9_final.odb \
+  --view SS=build/rsfec_lane/abstract/rsfec_lane_SS.lib --view FF=build/rsfec_lane/abstract/rsfec_lane_FF.lib \
+  --spef SS=$lane_signoff/parasitics/SS.spef --spef FF=$lane_signoff/parasitics/FF.spef
 run_check flat_timing python3 $checks/flat_timing.py \
   $top_signoff $lane_signoff $out/flat_timing.txt
 

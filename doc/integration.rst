@@ -1,0 +1,327 @@
+rsfec integration notes
+=======================
+
+rsfec goes into the chip as one hard macro, ``rsfec_top``, which holds four placements of the hardened lane
+``rsfec_lane`` and twelve ``fakeregfile_128x64`` register files. The lane's views go with it, because the
+chip's flat timing and its own checks need them. These notes give what the chip needs to place, connect,
+time and test the block.
+
+Both levels are being rebuilt from synthesis from commit ``ead05d9`` on (flops kept unmerged for the rtl
+check), so no routed layout and no sign-off run of the rebuild exists yet. We keep two kinds of figures apart:
+
+- Tables included from ``doc/generated`` are written by ``make doc-tables`` from the rebuilt layouts' final
+  databases, sign-off runs and own checks, and name those runs. Until those runs are done each of them says
+  that it has not been generated.
+- Figures in the text come from the old layouts, the top of run r015 and the lane of run r016 (the layout
+  of run r010 signed off again), and name their run. Neither of those runs is signed off, and neither
+  layout is the one that will be delivered.
+
+Views
+-----
+
+``make handoff`` runs after ``make signoff`` and collects the views of both levels in ``build/handoff``,
+with a manifest that gives each file's md5, bytes, run, content and source, the commit and whether the tree
+was clean. Nothing in ``build/handoff`` is committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files (per level)
+     - Source
+   * - Layout
+     - ``LEVEL.gds``, ``LEVEL.def``
+     - final stage; the top's GDS holds the lane's GDS
+   * - Abstract
+     - ``LEVEL.lef``
+     - ``write_abstract_lef`` on the routed database
+   * - Timing models
+     - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - ``write_timing_model``, one OpenROAD session a corner, func constraints without port drivers, then
+       given the derated setup and hold of each input and the earliest clock-to-output of each output
+       (``scripts/patch_view.py``)
+   * - Netlists
+     - ``LEVEL.v``, ``LEVEL.pg.v`` (with supply pins)
+     - the sign-off run's export of the routed database, scan chains included
+   * - Parasitics
+     - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
+     - the sign-off run's extraction
+   * - Constraints
+     - ``sdc/LEVEL.func.sdc``, ``sdc/LEVEL.shift.sdc``, ``sdc/rsfec_common.sdc``, and
+       ``sdc/LEVEL.MODE.CORNER.sdc``
+     - the project's files, and the constraints as each sign-off session read them
+
+``scripts/handoff.py`` copies nothing when a level lacks a corner's parasitics, when a layout or view
+differs from the file that its sign-off run judged, or when a level's LEF and GDS disagree. For the last
+it compares pin names, the layer of each pin, the position of each pin label and every pin rectangle. It
+also checks that the top's GDS holds four placements of the lane's own GDS and twelve register-file cells.
+The LEF and GDS comparison was tried on the lane's abstract and GDS written from the rebuild's power-grid
+database (849 pins match) and fails on a LEF with one pin moved 2 um, renamed, or on another layer. The
+rest of the script has not run on the rebuilt layouts yet.
+
+Note these points about the views:
+
+- The kit has one parasitic rule set, so the three SPEF files of a level are one extraction. The corners
+  differ only by their Liberty files.
+- The kit delivers ``fakeregfile_128x64`` as LEF and Liberty alone. The register file is an empty cell in
+  the top's GDS, and its layout has to be merged at the chip level. Its files are not copied, and the
+  manifest gives their md5.
+- The standard cells and vias that both levels use can be drawn twice in the top's GDS, because the merge
+  adds the lane's copies of those cells to the kit's. The script accepts that only where both copies are
+  identical, so that the geometry is the same, and says so in the manifest.
+- The project's SDC files read the sign-off command's helper for ``at_mean_arrival``. The resolved files
+  ``sdc/LEVEL.MODE.CORNER.sdc`` need no helper, but their clock references are tied to named registers.
+
+Pins
+----
+
+The lane's pins fall on the top's routing tracks. Its receive side is on the south edge (M3), its transmit
+side on the north edge (M3), and the core-domain buses on the east edge (M4), facing the lane's correction
+channel, with each word bit at the height of its row in the delay-line stack. The core clock and reset, the test
+controls and the 16 chain ports of each direction are at the west end of the south edge, and each lane
+clock and reset stands beside its data. The supply pins are M6 straps.
+
+The top keeps the SerDes buses on the south edge (receive data, ``h2c_out``) and the north edge (transmit
+data, ``h2c_in``), each lane's clocks and resets beside its data, and ``core_clk`` near the middle of the
+south edge. The ring ports, ``core_rst_n``, ``ring_rst_n``, the test controls and the top's own chain ports
+are on the west edge, and each lane's chain ports on the south edge straight below the lane. The supply pins
+are the M9 straps of the bump mesh. The tables come from each level's final DEF.
+
+.. include:: generated/pins.rst
+
+Clocks
+------
+
+Each clock has one port and one tree through the hierarchy. ``core_clk`` has a target of 595 ps of insertion
+from the top's port to every core register, within 100 ps of skew, of which 400 ps lie inside the lane. The
+lane clocks ``rxN_clk`` and ``txN_clk`` reach only their lane and are built to 340 ps inside it, 350 ps from
+the top's port, within 80 ps. The SerDes times its interface against that insertion, so 350 ps is a target
+and not a ceiling. ``ring_clk`` is padded to the core's 595 ps and has 300 ps of skew allowance, and
+``scan_clk`` has no insertion target. The first generated table gives each level's own trees from its clock
+pin, and the second the trees through the hierarchy, measured by ``scripts/checks/flat_timing.py`` with the
+lane's netlist linked under each instance.
+
+.. include:: generated/clocks.rst
+
+On the old layouts (top of run r015, lane of run r016) the core tree missed its skew limit through the
+hierarchy (141.6 ps at SS), the top's port registers missed the sign-off command's port skew limit (62.3 ps
+against 47.1 ps at SS, six ``h2c_out`` registers behind leaf buffers of the post-route ECO), and the transmit
+clocks reached their registers at about 326 ps, 24 ps early. The rebuild aims the lane's transmit tree
+higher for that reason.
+
+Port budgets
+------------
+
+Every budget counts from the mean clock arrival at the registers that capture or launch on the port, so no
+clock insertion is part of a budget. The SDC sets this with ``at_mean_arrival``, which adds a reference pin at
+each corner. The lane clocks reach no register of the top, so at the top the receive and transmit budgets
+count from the clock port, while the lane counts them from its own registers. Inputs are driven by
+``BUFx4_ASAP7_75t_R`` and outputs carry 5 fF at the top and 3 fF at the lane, except while the timing models
+are written. Those leave the driver and the output load out, because the model would otherwise carry them in
+every arc, and the chip adds its own through the model's tables.
+
+.. list-table:: Port budgets (ps)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input max, min
+     - Output max, min
+     - What the budget leaves inside
+   * - ``rxN_data`` (top), ``rx_data`` (lane)
+     - ``rxN_clk``
+     - 480, 60
+     -
+     - 724.5 less 36.2 of uncertainty to the lane's receive registers
+   * - ``txN_data`` (top), ``tx_data`` (lane)
+     - ``txN_clk``
+     -
+     - 480, 0
+     - 724.5 less 36.2 from the lane's transmit registers
+   * - ``h2c_in``, ``h2c_out``
+     - ``core_clk``
+     - 425, 0
+     - 425, 0
+     - 516.1 less 28.3 to the first stage and from the second
+   * - ``ring_in*``, ``ring_out*``
+     - ``ring_clk``
+     - 5,000, 0
+     - 5,000, 0
+     - 5,000 less 300
+   * - lane ``cd_*``, ``cfg_*`` and ``cw_*``, ``ev_*``, ``sts_*``
+     - ``core_clk``
+     - 611.7, 0
+     - 611.7, 0
+     - 329.4 (35% of the period) inside the lane, the rest for the top's channel
+   * - every port in shift (top)
+     - ``scan_clk``
+     - 4,000, 0 (``rx*_data`` 60)
+     - 4,000, 0
+     - 6,000 less 300
+   * - every port in shift (lane)
+     - ``scan_clk``
+     - 4,500, 0 (``rx_data`` 60, ``scan_in`` -120)
+     - 4,500, 0
+     - 5,500 less 300; up to 500 ps of the outside share is the top's wiring
+
+The lane's ``scan_in`` hold budget is negative, because at the top a chain head's data can arrive up to
+120 ps before the lane's own scan clock edge, and only the lane can pad those paths. Resets are asynchronous
+at the ports and bounded like crossings (800 ps, clock latency ignored, no hold check). Setup uncertainty
+is 3% of each period (28.3 ps on ``core_clk``, 36.2 ps on the lane clocks) and 300 ps on ``ring_clk`` and
+``scan_clk``, hold uncertainty 10 ps, and every cell and net carries 5% of on-chip variation.
+
+Scan
+----
+
+Every register is a scan register, and the chains are stitched in layout. A chain stays inside one clock
+domain and one level (at the top, inside one fenced column), so no chain needs a lock-up latch. The ASAP7
+scan flip-flop has only an inverted output, so every chain inverts at each stage, and the tester's expected
+data must follow the chain's length. The shift clock is ``scan_clk`` at 100 MHz.
+
+In shift the chip must hold:
+
+- ``test_mode`` at 1, which selects ``scan_clk`` at every clock root of both levels and passes each reset
+  port straight past its synchronizer;
+- ``scan_en`` at 1, which shifts every scan flop and opens every clock gate;
+- every reset port at 1, so that a shifted value never resets a domain through the bypass.
+
+In mission mode ``test_mode`` and ``scan_en`` are 0. There are no capture-mode constraints, so capture is
+timed only as far as the functional mode covers it.
+
+The 80 chain ports are bits 15 to 0 of ``scan_in`` and ``scan_out`` for the top's own chains and bits
+16+16N to 31+16N for lane N. The table gives the chains of each level, as the flow stitched them.
+
+.. include:: generated/scan.rst
+
+``scripts/scan_flush.py`` flushes every chain of a level's routed netlist with a 0011 pattern in a
+gate-level simulation. On the old layouts the top's 16 chains of 5,241 flops passed (run r015), with the
+lanes' 64 chain ports left to the lane's own flush, whose 16 chains of 10,391 flops passed (run r010).
+
+Resets
+------
+
+Each domain has an active-low reset port, which a two-flop synchronizer in the domain turns into a
+synchronous reset. A reset acts and ends two edges of the domain's clock after the port changes, so the
+clock must run while the reset is applied.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Domain
+     - Synchronizers
+     - Clears
+   * - ``core_rst_n``
+     - ``core_clk``
+     - the top's, each correction channel's and each lane's
+     - every core register of the top and the lanes
+   * - ``rxN_rst_n``
+     - ``rxN_clk``
+     - in lane N
+     - the write side of lane N's receive buffer
+   * - ``txN_rst_n``
+     - ``txN_clk``
+     - in lane N
+     - the read side of lane N's transmit buffer, ``txN_data`` held at 0
+   * - ``ring_rst_n``
+     - ``ring_clk``
+     - the top's
+     - the ring node, its handshakes and SPACING
+
+Each reset may be applied alone at any time, and the interface document (section "Resets") gives its
+effect on traffic. At power-up the bench applies all of them while the clocks start, then releases them in
+the order ``core_rst_n``, each lane's ``rxN_rst_n`` and ``txN_rst_n``, and ``ring_rst_n``, each on a
+falling edge of its own clock, and then writes SPACING through the ring. Other orders at power-up have not
+been simulated. Each reset applied alone in mid-traffic is covered by the bench (``test=resets``,
+``test=receive``).
+
+Register ring
+-------------
+
+The block is one node of the management ring, at ``ring_in_addr[15:8]`` = 0x40, with one ``ring_clk`` cycle
+of latency. Its registers, their reset values and what a snapshot does are given in the interface document
+(section "Register ring"). Reading ID (0x00) returns 0x52534643.
+
+Supplies and IR drop
+--------------------
+
+The lane has its grid on M1, M2, M5 and M6 and its supply pins on M6. The top adds M7 straps and an M8 and
+M9 mesh, and its supply pins are the M9 straps. Bumps sit on a 50 um pitch for each rail, 16 um across and
+centred on an M9 strap of their rail, with the VSS columns 12.5 um east of the VDD columns and the VSS rows
+25 um north of the VDD rows. The top's IR analysis feeds the straps under each pad every 2 um, at the points
+that ``scripts/bump_sources.tcl`` writes from the built grid (``signoff/rsfec_top.power.toml``).
+
+Static IR drop is split between the levels: 1.0% of the supply in a lane and 1.9% at the top, so that the
+sum stays under 3%. The top's analysis loads each lane's M6 pins with the lane's own sign-off power,
+because the top's mesh carries the lanes' current too. On the old layouts the drop was 0.539% (VSS) in the
+lane (run r016) and 1.197% (VDD) at the top (run r015), 1.618% summed on VDD.
+
+.. include:: generated/supply.rst
+
+Gray-coded buses
+----------------
+
+The only Gray-coded buses are the pointers of each lane's two elastic buffers, four of them per lane. The
+ring node's two-bit request and acknowledge synchronizers carry two independent toggles each, so their
+spread does not matter. ``scripts/checks/gray_bus.py`` finds every multi-bit synchronizer in the RTL and
+fails if one is neither on its list of buses nor on its list of independent bits. It times each bus bit from
+the launching clock pin to the synchronizer's first stage on the sign-off runs' netlists and parasitics, in
+the lane and through each lane placement of the top, at SS, TT and FF. Each bus must keep its spread under
+250 ps and every bit under 800 ps. On the old lane the worst bus read 40.8 ps of spread and 313.0 ps of delay
+at SS (run r010). On the rebuild the check has so far run only on the lane's databases before detailed
+routing, with estimated wires, which gives no figure of the layout.
+
+.. include:: generated/gray_bus.rst
+
+Estimates from the typical-only register file
+---------------------------------------------
+
+``fakeregfile_128x64`` has a typical view only. Its delays and checks are scaled by the kit's own
+TT-to-SS and TT-to-FF ratios (1.575 late at SS, 0.674 early at FF), and its power is what its Liberty file
+and the top's limit of 3 mW a macro give. These figures therefore rest on it and are estimates:
+
+- every path into and out of the delay lines, among them the correction logic's setup and the write data's
+  hold (about 50 ps), at every corner;
+- the top's power (277.6 mW at TT on the old layout, run r015) and its IR drop (1.197% on VDD, worst at a
+  register file of lane 1, run r015), and so the sum of the levels' drops;
+- the flat timing through the correction channels.
+
+The lane's figures do not depend on the register file.
+
+Items the sign-off command cannot judge
+---------------------------------------
+
+Two items of the top stay in the pending list as 'tool:' rows, with a check of our own in their place:
+
+- Receive-data hold (``slack:hold/func``). The command counts the top's receive budget from the port,
+  because no register of the top is on a receive clock, while the lane's view adds the lane's 340 ps of
+  insertion to its hold arcs, so it reads -235.7 ps at SS on 512 receive bits (run r015). Flat timing
+  (``scripts/checks/flat_timing.py``) links the lane's netlist under each instance and counts the budget
+  from the lane's registers: +33.5 ps at SS and +13.6 ps at FF on every receive clock (run r015).
+- Shift-mode constraints (``constrained:input_delay/shift`` and ``constrained:clock/shift``). The command
+  times the lane by one Liberty file a corner in every mode, and the lane's view, written in func, clocks
+  its registers on the functional clock pins, which carry no clock in shift. Flat timing in shift stands
+  in. On the old layouts it failed: setup passed with 2,101 ps to spare, but hold missed by 90.0 ps at SS on
+  1,063 endpoints (scan inputs into the heads of lane 0's chains) and by 34.3 ps at FF (run r015).
+
+Known limitations
+-----------------
+
+- Neither level is signed off. On the old layouts the lane missed setup by 19.0 ps, shift hold by 21.3 ps at
+  FF, slew on 15 pins and its RTL register matching (run r016). The top missed setup by 27.8 ps, output
+  setup by 22.3 ps, shift hold by 11.9 ps at FF, slew on 105 pins of the h2c pipe and port skew, and it
+  inherited the lane's OPEN (run r015). Each miss has its row in the pending list. The rebuild addresses
+  the register matching, the lane's margins and the counters' placement, and its runs will show what is
+  left.
+- Flat timing through the hierarchy failed in func setup (-80.3 ps, the ring node's configuration into
+  lane 3), in shift hold (-90.0 ps) and on the core tree's skew, so the chip should not rely on the timing
+  models alone for the lane-to-top paths (run r015).
+- DRC ran on a sample of windows only: 56 of 276 in the lane (run r016) and 293 of 1,464 at the top (run
+  r015).
+- The timing models hold func only, at one corner each, and leave out the port drivers. Shift through the
+  lanes is covered by flat timing alone.
+- The register file's layout is not in the GDS (see "Views").
+- The design decisions that the specification lists under "Known limitations" (receive reset with a
+  non-identity lane map, the Chien root queue and the transmit gearbox without overflow flags, the
+  key-equation registers without reset) hold for the chip as well. None of them needs anything from the
+  chip.
