@@ -3,8 +3,8 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .NOTINTERMEDIATE:
 
-# Levels that take the post-route ECO stage. The lane's routed database of run r010 has not been through it.
-ECO_rsfec_lane ?= 0
+# Levels that take the post-route ECO stage.
+ECO_rsfec_lane ?= 1
 ECO_rsfec_top ?= 1
 
 # Results repeat exactly only at a fixed thread count, so each block has its own.
@@ -36,7 +36,7 @@ export SLANG_ARGS
 COMMON := flow/common/open.tcl flow/common/checks.tcl
 
 .PHONY: all lane top synth place kit clean-lane clean-top check-floorplan lane-global-place lane-grt lane-views test \
-  bump-sources handoff signoff own-checks FORCE
+  bump-sources layouts top-views handoff doc-tables signoff own-checks FORCE
 all: lane top
 lane: $(BUILD)/rsfec_lane/5_place.odb $(BUILD)/rsfec_lane/reports/5_place.png $(BUILD)/rsfec_lane/reports/5_place.small.png
 top: $(BUILD)/rsfec_top/5_place.odb $(BUILD)/rsfec_top/reports/5_place.png $(BUILD)/rsfec_top/reports/5_place.small.png
@@ -232,17 +232,25 @@ $(eval $(call block_rules,rsfec_top,$(BUILD)/rsfec_lane/abstract/rsfec_lane.lef 
 
 # LANE ABSTRACT FOR THE TOP
 # From the routed lane by default. LANE_ABSTRACT_DB=build/rsfec_lane/5_place.odb gives early views from
-# the placed lane with a trial tree, so that the top can be tried before the lane is routed.
+# the placed lane with a trial tree, so that the top can be tried before the lane is routed. The session
+# also measures the lane's derated setup and hold and its earliest clock-to-output (.figures.txt), and
+# scripts/patch_view.py writes them into write_timing_model's model (kept as .model) to give the view.
 LANE_ABSTRACT_DB ?= $(BUILD)/rsfec_lane/9_final.odb
 LANE_ABSTRACT_DEPS = $(call hashes,rsfec_lane,$(LANE_ABSTRACT_DB) $(SDC_rsfec_lane) $(COMMON) flow/common/abstract.tcl \
-  flow/rsfec_lane/clock.tcl)
+  flow/rsfec_lane/clock.tcl scripts/patch_view.py)
+# $(1) view, $(2) corner
+define lane_view
+$(call run_openroad,rsfec_lane,abstract,$(LANE_ABSTRACT_DB),$(1),$(2),VIEW_FIGURES=$(basename $(1)).figures.txt)
+mv $(1) $(basename $(1)).model
+$(PYTHON) scripts/patch_view.py $(basename $(1)).model $(basename $(1)).figures.txt $(1)
+endef
 $(BUILD)/rsfec_lane/abstract/rsfec_lane_SS.lib: $(LANE_ABSTRACT_DEPS)
-	$(call run_openroad,rsfec_lane,abstract,$(LANE_ABSTRACT_DB),$@,SS)
+	$(call lane_view,$@,SS)
 	test -s $(@D)/rsfec_lane.lef
 $(BUILD)/rsfec_lane/abstract/rsfec_lane.lef: $(BUILD)/rsfec_lane/abstract/rsfec_lane_SS.lib
 	test -s $@
 $(BUILD)/rsfec_lane/abstract/rsfec_lane_%.lib: $(LANE_ABSTRACT_DEPS)
-	$(call run_openroad,rsfec_lane,abstract,$(LANE_ABSTRACT_DB),$@,$*)
+	$(call lane_view,$@,$*)
 lane-views: $(LANE_VIEWS)
 
 # Lane stages up to global placement, for CI
@@ -261,21 +269,62 @@ $(BUILD)/rsfec_top/reports/bump_sources.toml: $(BUILD)/rsfec_top/3_pdn.odb scrip
 	  || { tail -n 20 $(BUILD)/rsfec_top/logs/bump_sources.log; exit 1; }
 
 # HAND-OFF
-# GDS, abstract, netlists, parasitics and both modes' constraints of each level.
+# GDS, DEF, abstract, timing models, netlists, parasitics and constraints of each level for the chip. The
+# parasitics, the exported netlists and the resolved constraints come from the sign-off runs, so this
+# follows them. build/handoff is written afresh each time and never committed. RUN_rsfec_lane and
+# RUN_rsfec_top name the runs in the manifest and in the generated tables.
 HANDOFF := $(BUILD)/handoff
-handoff: $(foreach b,rsfec_lane rsfec_top,$(BUILD)/$(b)/9_final.gds) $(LANE_VIEWS)
-	@mkdir -p $(HANDOFF)/rsfec_lane $(HANDOFF)/rsfec_top
-	for b in rsfec_lane rsfec_top; do \
-	  cp $(BUILD)/$$b/9_final.gds $(HANDOFF)/$$b/$$b.gds; \
-	  cp $(BUILD)/$$b/9_final.v $(HANDOFF)/$$b/$$b.v; \
-	  cp $(BUILD)/$$b/9_final.spef $(HANDOFF)/$$b/$$b.spef; \
-	  cp sdc/rsfec_common.sdc sdc/$$b.func.sdc sdc/$$b.shift.sdc $(HANDOFF)/$$b/; \
-	done
-	cp $(LANE_VIEWS) $(HANDOFF)/rsfec_lane/
+RUN_rsfec_lane ?=
+RUN_rsfec_top ?=
+export RUN_rsfec_lane RUN_rsfec_top
+LAYOUTS := $(foreach b,rsfec_lane rsfec_top,$(BUILD)/$(b)/9_final.gds) $(LANE_VIEWS)
+layouts: $(LAYOUTS)
+
+# Top views for the chip, one session a corner and mended by scripts/patch_view.py as the lane's are.
+# TOP_VIEWS_DIR moves them for a trial.
+TOP_VIEWS_DIR ?= $(BUILD)/rsfec_top/abstract
+TOP_VIEWS := $(addprefix $(TOP_VIEWS_DIR)/,rsfec_top.lef rsfec_top_SS.lib rsfec_top_TT.lib rsfec_top_FF.lib)
+TOP_ABSTRACT_DEPS = $(call hashes,rsfec_top,$(BUILD)/rsfec_top/9_final.odb $(SDC_rsfec_top) $(COMMON) \
+  flow/common/abstract.tcl flow/rsfec_top/clock.tcl scripts/patch_view.py $(LANE_VIEWS))
+# $(1) view, $(2) corner
+define top_view
+$(call run_openroad,rsfec_top,abstract,$(BUILD)/rsfec_top/9_final.odb,$(1),$(2),VIEW_FIGURES=$(basename $(1)).figures.txt)
+mv $(1) $(basename $(1)).model
+$(PYTHON) scripts/patch_view.py $(basename $(1)).model $(basename $(1)).figures.txt $(1)
+endef
+$(TOP_VIEWS_DIR)/rsfec_top_SS.lib: $(TOP_ABSTRACT_DEPS)
+	$(call top_view,$@,SS)
+	test -s $(@D)/rsfec_top.lef
+$(TOP_VIEWS_DIR)/rsfec_top.lef: $(TOP_VIEWS_DIR)/rsfec_top_SS.lib
+	test -s $@
+$(TOP_VIEWS_DIR)/rsfec_top_%.lib: $(TOP_ABSTRACT_DEPS)
+	$(call top_view,$@,$*)
+top-views: $(TOP_VIEWS)
+
+handoff: $(LAYOUTS) $(TOP_VIEWS)
+	$(PYTHON) scripts/handoff.py --build $(BUILD) --out $(HANDOFF) --signoff $(SIGNOFF_OUT) --top-views $(TOP_VIEWS_DIR) \
+	  --run rsfec_lane=$(RUN_rsfec_lane) --run rsfec_top=$(RUN_rsfec_top)
+
+# Tables that the integration notes include, from the final layouts, the sign-off runs and the own
+# checks. They are written into doc/generated with the run names above, for review and commit. A figure
+# in the documents names its run, so both names are required, and the Gray-bus table copied from the own
+# checks must carry the same names.
+doc-tables:
+	test -n "$(RUN_rsfec_lane)" -a -n "$(RUN_rsfec_top)" \
+	  || { echo "name the runs: make doc-tables RUN_rsfec_lane=rNNN RUN_rsfec_top=rNNN"; exit 1; }
+	$(PYTHON) scripts/pin_table.py doc/generated/pins.rst rsfec_top=$(BUILD)/rsfec_top/9_final.def=$(RUN_rsfec_top) \
+	  rsfec_lane=$(BUILD)/rsfec_lane/9_final.def=$(RUN_rsfec_lane)
+	$(PYTHON) scripts/integration_tables.py doc/generated --lane-signoff $(SIGNOFF_OUT)/rsfec_lane \
+	  --top-signoff $(SIGNOFF_OUT)/rsfec_top --lane-build $(BUILD)/rsfec_lane --top-build $(BUILD)/rsfec_top \
+	  --flat-timing $(BUILD)/checks/flat_timing.txt --lane-run "$(RUN_rsfec_lane)" --top-run "$(RUN_rsfec_top)"
+	test -s $(BUILD)/checks/gray_bus.rst
+	grep -q "lane run $(RUN_rsfec_lane), top run $(RUN_rsfec_top)" $(BUILD)/checks/gray_bus.rst \
+	  || { echo "$(BUILD)/checks/gray_bus.rst names other runs: run make own-checks with these run names"; exit 1; }
+	cp $(BUILD)/checks/gray_bus.rst doc/generated/gray_bus.rst
 
 # OWN CHECKS
 # Targets that the sign-off command does not measure, on the final databases and the sign-off runs.
-own-checks: $(foreach b,rsfec_lane rsfec_top,$(BUILD)/$(b)/9_final.odb)
+own-checks: $(foreach b,rsfec_lane rsfec_top,$(BUILD)/$(b)/9_final.odb) $(LANE_VIEWS)
 	@mkdir -p $(BUILD)/checks
 	status=0; \
 	for b in rsfec_lane rsfec_top; do \
@@ -293,12 +342,17 @@ own-checks: $(foreach b,rsfec_lane rsfec_top,$(BUILD)/$(b)/9_final.odb)
 
 # SIGN-OFF
 # Every level is built and signed off, the lane first, because the top's run reads the lane's. The
-# project's own checks follow. A failing level does not stop the others.
+# hand-off views, which take the runs' parasitics, and the project's own checks follow. A failing level
+# does not stop the others.
+# Each step has a line of its own and notes a failure in a file. Make runs a line that names $(MAKE) even
+# under -n, so a sign-off run must never share a line with it, or make -n signoff would start the run.
 SIGNOFF_OUT := $(BUILD)/signoff
+SIGNOFF_FAILED := $(BUILD)/signoff.failed
 signoff:
-	$(MAKE) handoff bump-sources
-	status=0; \
-	signoff run signoff/rsfec_lane.toml || status=1; \
-	signoff run signoff/rsfec_top.toml || status=1; \
-	$(MAKE) own-checks || status=1; \
-	exit $$status
+	$(MAKE) layouts bump-sources
+	rm -f $(SIGNOFF_FAILED)
+	signoff run signoff/rsfec_lane.toml || echo "signoff run rsfec_lane" >> $(SIGNOFF_FAILED)
+	signoff run signoff/rsfec_top.toml || echo "signoff run rsfec_top" >> $(SIGNOFF_FAILED)
+	$(MAKE) handoff || echo handoff >> $(SIGNOFF_FAILED)
+	$(MAKE) own-checks || echo own-checks >> $(SIGNOFF_FAILED)
+	if [ -s $(SIGNOFF_FAILED) ]; then echo "failed: $$(paste -sd, $(SIGNOFF_FAILED))"; exit 1; fi
