@@ -62,6 +62,11 @@ from = ["u_frontend.u_rx_fifo.u_overflow_sync.src_toggle_reg", "u_tx_fifo.u_refi
 reason = "toggles of rsfec_pulse_sync, which carry the elastic buffers' fault pulses into core_clk"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_frontend.u_rx_fifo.u_overflow_sync.src_live_reg", "u_tx_fifo.u_refill_sync.src_live_reg", "u_tx_fifo.u_underflow_sync.src_live_reg"]
+reason = "source-running levels of rsfec_pulse_sync, through their own rsfec_sync, so that core_clk ignores a toggle that a source reset clears"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_frontend.u_rx_fifo.entry_word[*]_reg", "u_tx_fifo.entry[*]_reg"]
 reason = "elastic buffer words, read only at entries that the synchronized write pointer shows as written"
