@@ -196,3 +196,23 @@ Each row is a run that decided something. Slack is setup at SS with ideal clocks
      - 0
      - not run
      - clock slew 164.5 ps at TT on 15 pins (fails)
+   * - r019
+     - 8907f09 with the top flow edits of 8e49fee, on lane views from the rebuilt lane's placement
+     - top
+     - two trials to global route (T: clocks on M4 to M7; T2: clocks held to M4 and M5)
+     - +19.1 (SS, T2), one snapshot read at -36.5 against the 800 ps crossing bound
+     - not read
+     - +9.3 (FF, T2)
+     - 0
+     - not run
+     - clock mean 14 ps from estimate to global route (T2), 35 ps (T)
+   * - r018
+     - ead05d9 to 78b5aed (layout), b7412c1 (sign-off)
+     - lane
+     - rebuilt from synthesis with flops kept; detailed route, final stage without the ECO, whole sign-off run (FAIL, see the record)
+     - +7.5 (SS)
+     - 0
+     - -17.8 (shift, FF); -2.9 (shift, SS)
+     - 0
+     - 0 (kit deck, 56 of 276 windows)
+     - 26,008 die, 13,664 cells; IR 0.362%
