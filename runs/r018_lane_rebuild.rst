@@ -170,3 +170,28 @@ What is left, and why:
 The lane's views were written from this layout with the new view step (``make ECO_rsfec_lane=0
 lane-views``). The project's own lane-view check and the Gray-bus table ran on it as well; their verdicts
 are below.
+
+.. image:: ../doc/images/rsfec_lane_route.png
+   :width: 30%
+   :alt: Placed-cell density of the routed lane of run r018
+
+The routed lane's placed-cell density (``scripts/layout_picture.py`` on ``9_final.odb``). Two corners, at
+the north-east and the south-west, reach over 95% in places; which units fill them was not read.
+
+Own checks on this layout
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lane view against the netlist (``scripts/checks/lane_view.py``, sign-off's SS and FF parasitics)
+     - PASS, largest view less netlist -0.6 ps (``cw_data[10]``) over every port class
+   * - Gray buses (``scripts/checks/gray_bus.py --lane-only``)
+     - PASS, worst spread 30.3 ps and worst delay 342.8 ps (``tx_write_gray`` at SS), 4 buses at SS, TT
+       and FF; the top was not measured
+   * - flat timing, scan flush, SLVT share, IR sum
+     - not run, because no top exists on this lane
+
+The Gray-bus table of this run is in the integration notes (``doc/generated/gray_bus.rst``).
