@@ -268,10 +268,40 @@ fails if one is neither on its list of buses nor on its list of independent bits
 the launching clock pin to the synchronizer's first stage on the sign-off runs' netlists and parasitics, in
 the lane and through each lane placement of the top, at SS, TT and FF. Each bus must keep its spread under
 250 ps and every bit under 800 ps. On the old lane the worst bus read 40.8 ps of spread and 313.0 ps of delay
-at SS (run r010). On the rebuild the check has so far run only on the lane's databases before detailed
-routing, with estimated wires, which gives no figure of the layout.
+at SS (run r010). On the rebuilt lane of run r018, routed and extracted by the sign-off run, the worst bus
+reads 30.3 ps of spread and 342.8 ps of delay at SS (table below). The lanes inside the top are not measured
+yet, because the top has not been rebuilt on that lane.
 
 .. include:: generated/gray_bus.rst
+
+Latency
+-------
+
+The testbench's ``test=ppm`` run measures each lane from the receive port to the transmit port at each
+alignment marker, with the receive clocks 100 ppm fast on lanes 0 and 2 and 100 ppm slow on lanes 1 and 3,
+swapped at codeword 48. The figures below are from that run on the RTL, in the bench of the lane's sign-off
+run r018. No gate-level run measures latency.
+
+.. list-table:: Receive port to transmit port latency, RTL, run r018 (limit 150 ns)
+   :header-rows: 1
+
+   * - Lane
+     - +100 ppm, min to max (ns)
+     - -100 ppm, min to max (ns)
+   * - 0
+     - 144.730 to 144.731
+     - 144.759 to 144.760
+   * - 1
+     - 143.778 to 143.779
+     - 143.807 to 143.808
+   * - 2
+     - 144.031 to 144.032
+     - 144.060 to 144.061
+   * - 3
+     - 145.488 to 145.489
+     - 145.518 to 145.518
+
+In every lane the two clock offsets give figures within 0.03 ns of each other.
 
 Estimates from the typical-only register file
 ---------------------------------------------
