@@ -187,7 +187,13 @@ foreach inst $h2c_loose {
 # block of rows before global placement, the first stage at the north end beside h2c_in and the second
 # at the south end beside h2c_out, in pin order. The long
 # net between them is left to the placement's repair.
-set h2c_row_registers 4
+# At four registers a row, starting at the fence's end, each block packed 136 flops into 9 um of a 9.7 um
+# channel right below its 136 pins on every second M3 track. Detailed routing of run r021 found 14,464
+# violations after two passes, 80% of them in those blocks (M3 shorts and end-of-line spacing) and the rest
+# mostly in the out_data blocks. Two registers a row halve the pin density of a block, and the first rows
+# at the fence's end stay free for the port nets to spread out before they reach a register.
+set h2c_row_registers 2
+set h2c_block_offset 16           ;# rows, 4.32 um
 
 proc place_register_block {fence registers from_top} {
   global block
@@ -243,10 +249,10 @@ proc place_register_block {fence registers from_top} {
 
   # Rows are filled in pin order from the fence's end, with room left between the registers for the
   # inverters, hold buffers and clock leaves beside them.
-  global h2c_row_registers
+  global h2c_row_registers h2c_block_offset
   set index 0
   set rows 0
-  foreach span $spans {
+  foreach span [lrange $spans $h2c_block_offset end] {
     lassign $span y orient slots
     if {$index >= [llength $registers]} break
     incr rows
