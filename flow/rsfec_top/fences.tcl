@@ -188,12 +188,17 @@ foreach inst $h2c_loose {
 # at the south end beside h2c_out, in pin order. The long
 # net between them is left to the placement's repair.
 # At four registers a row, starting at the fence's end, each block packed 136 flops into 9 um of a 9.7 um
-# channel right below its 136 pins on every second M3 track. Detailed routing of run r021 found 14,464
-# violations after two passes, 80% of them in those blocks (M3 shorts and end-of-line spacing) and the rest
-# mostly in the out_data blocks. Two registers a row halve the pin density of a block, and the first rows
-# at the fence's end stay free for the port nets to spread out before they reach a register.
-set h2c_row_registers 2
-set h2c_block_offset 16           ;# rows, 4.32 um
+# channel. Detailed routing of run r021's top was still at 10,201 violations after seven passes; a two-pass
+# probe on its global route put 80% of the 14,464 violations in the stage blocks and most of the rest in the
+# out_data blocks. The flops are not the bulk there: the h2c inputs' hold budget (0 ps from the mean clock
+# arrival) takes a chain of about nine hold and input buffers on every stage register's input and one on
+# every scan input, and the repair puts them beside their register, so 1,244 such cells stood in the north
+# 40 um of lane 3's channel. A denser block (two a row, 16 rows from the end) made it worse. Each block
+# therefore takes one register every third row over half of the column, so that a register's chain finds
+# room beside it.
+set h2c_row_registers 1
+set h2c_row_stride 3
+set h2c_block_offset 4            ;# rows
 
 proc place_register_block {fence registers from_top} {
   global block
@@ -249,17 +254,19 @@ proc place_register_block {fence registers from_top} {
 
   # Rows are filled in pin order from the fence's end, with room left between the registers for the
   # inverters, hold buffers and clock leaves beside them.
-  global h2c_row_registers h2c_block_offset
+  global h2c_row_registers h2c_block_offset h2c_row_stride
   set index 0
   set rows 0
+  set seen 0
   foreach span [lrange $spans $h2c_block_offset end] {
     lassign $span y orient slots
     if {$index >= [llength $registers]} break
+    if {[incr seen] % $h2c_row_stride != 1 % $h2c_row_stride} continue
     incr rows
     set count [expr {min([llength $slots], $h2c_row_registers)}]
     for {set slot 0} {$slot < $count} {incr slot} {
       if {$index >= [llength $registers]} break
-      set x [lindex $slots [expr {$slot * [llength $slots] / $count}]]
+      set x [lindex $slots [expr {int(($slot + 0.5) * [llength $slots] / $count)}]]
       set inst [lindex $registers $index]
       $inst setOrient $orient
       $inst setLocation $x $y
