@@ -42,6 +42,14 @@ proc free_scan_enable {} {
 # The receive data's budget in shift counts from the port clock as in func (see free_scan_enable).
 proc shift_repair_exceptions {} {
   set_false_path -hold -from [get_ports rx*_data*]
+  # Hold repair inserts no buffer that breaks setup, but only in the mode it times. With the 10 ns scan
+  # clock, the shift session of run r022 put delay cells on logic that the functional paths share (the
+  # correction channels' pointers into the delay-line macros, the ring node's crossings) and took func
+  # setup at SS from -13.0 to -370.8 ps between the global-route stage's two sessions. For repair alone,
+  # paths between registers are held to the core period less its setup uncertainty, so that a buffer
+  # that func setup can't afford is refused. Port paths keep the shift budgets.
+  set registers [all_registers]
+  set_max_delay [expr {$::clock_period_ps - 28.3}] -from $registers -to $registers
 }
 
 # HOLD BUFFERS
