@@ -184,10 +184,12 @@ if {$block_name eq "rsfec_top"} {
     [format "%d channels, widest %.3f um, limit %.1f um %s" [expr {[llength $widths] / 2}] \
       [tcl::mathfunc::max {*}[dict values $widths]] $channel_limit $wide]
 
-  # Each fenced cell lies inside its fence, and each unit's cells are in the fence named for it.
-  set expected [list west {^(u_ring_node|gen_lane\\?\[\d+\\?\]\.u_counters)\.}]
+  # Each fenced cell lies inside its fence, and each unit's cells are in a fence named for it: a lane's
+  # correction unit, counters and configuration stage in its correction channel, the ring node in the west
+  # strip or, for its read path, in the ring read fence.
+  set expected [list {west ring_read} {^u_ring_node\.}]
   for {set lane 0} {$lane < $lanes} {incr lane} {
-    lappend expected correction$lane "^gen_lane\\\\?\\\[$lane\\\\?\\\]\\.u_correct\\."
+    lappend expected correction$lane "^gen_lane\\\\?\\\[$lane\\\\?\\\]\\."
   }
   set outside {}
   set misplaced {}
@@ -202,7 +204,7 @@ if {$block_name eq "rsfec_top"} {
     set name [$inst getName]
     set fence [expr {$group eq "NULL" ? "" : [$group getName]}]
     foreach {want pattern} $expected {
-      if {[regexp $pattern $name] && $fence ne $want} { lappend misplaced "$name:$fence" }
+      if {[regexp $pattern $name] && $fence ni $want} { lappend misplaced "$name:$fence" }
     }
     if {[regexp {^u_h2c_pipe\.(stage|out_data)\\?\[(\d+)\\?\]} $name -> register bit]
         && $fence ne "h2c[expr {$bit / (544 / $lanes)}]"} {
@@ -217,7 +219,7 @@ if {$block_name eq "rsfec_top"} {
       lappend outside "$name:$fence"
     }
   }
-  verdict "fences" [expr {[llength $fence_names] == 1 + 2 * $lanes && $fenced > 0 && [llength $outside] == 0 && [llength $misplaced] == 0}] \
+  verdict "fences" [expr {[llength $fence_names] == 2 + 2 * $lanes && $fenced > 0 && [llength $outside] == 0 && [llength $misplaced] == 0}] \
     "[llength $fence_names] unit fences, $fenced cells fenced, [llength $outside] outside [lrange $outside 0 2], [llength $misplaced] in a wrong fence [lrange $misplaced 0 2]"
 }
 
