@@ -196,11 +196,21 @@ Each row is a run that decided something. Slack is setup at SS with ideal clocks
      - 0
      - not run
      - clock slew 164.5 ps at TT on 15 pins (fails)
+   * - r022
+     - eb4897b, 47503b3 (layout), 4a5b223 (trial)
+     - top
+     - probe of r021's route; h2c registers spread; detailed route, final stage without the ECO, whole sign-off (SIGNOFF FAIL: clocks; open: slack, electrical, constrained, levels); trial of a setup bound for shift-hold repair to global route
+     - -345.5 (SS, final); -370.8 after the global-route stage's shift session (-116.0 with the bound)
+     - -22,570 (sign-off)
+     - -148.1 (func FF, 512 of them the 'tool:' receive bits), -87.2 (shift FF)
+     - 0
+     - 0 (kit deck, 305 of 1,525 windows)
+     - route 2,277 s at 8 threads, 10.7 GB; core skew 283.1 ps (final stage)
    * - r021
      - 8e49fee with the top flow edits of 8c401db, on run r018's lane views
      - top
      - rebuilt from synthesis: four tries through placement, two to global route; detailed route not finished in the session
-     - +20.1 (SS, global route); scan_out -12.2 against the 800 ps bound through the lane's view
+     - +20.1 (SS, global route, func session only; -654.5 after the shift session, read in r022); scan_out -12.2 against the 800 ps bound through the lane's view
      - 0
      - +9.6 (FF), +18.2 (shift)
      - 0

@@ -92,6 +92,10 @@ No overflow (7.9% of the routing resource). Flow figures with global-route paras
      - -36.5 ps
      - above +20 ps
 
+Correction (run r022): these are the func session's figures. The global-route stage's shift session,
+which runs after it and writes only its hold report, took func setup to -654.5 ps (TNS -246,717 ps) with
+its hold buffers, read again in run r022 with global-route parasitics.
+
 The four ``scan_out`` ports behind the lanes' chain 12 read -12.2 ps against their 800 ps bound. The lane's
 view carries the lane's clock insertion (392 ps) inside its clock-to-output arc (748 ps at SS for
 ``scan_out[12]``, 5% derate on top), and ``-ignore_clock_latency`` can't take it off there, since it is an
