@@ -1203,6 +1203,7 @@ module rsfec_top_tb;
   bit snap_idle;
   int snapshots;
   bit holes_checked;
+  logic [31:0] lane_status [LANES];
 
   // A refill reaches the counters about 6 ns after the first word it releases. The snapshot itself is
   // taken between the command and the end of the busy poll, so a resume more than REFILL_MARGIN_NS before
@@ -1233,6 +1234,7 @@ module rsfec_top_tb;
     for (int lane = 0; lane < LANES; lane++) begin
       for (int r = 0; r < 4; r++) sums[lane][r] += longint'(data[5 * lane + r]);
       status = data[5 * lane + 4];
+      lane_status[lane] = status;
       if (status[31:12] !== '0 || status[11:9] !== 3'b000) begin
         fail($sformatf("lane %0d status register %h reports a delay-line fault", lane, status));
       end
@@ -1537,6 +1539,45 @@ module rsfec_top_tb;
       if (ring_responses[i].data !== ID_VALUE) fail($sformatf("read %0d around ring reset answered %h", i, ring_responses[i]));
     end
     expect_read(REG_SPACING, 32'd4096, "SPACING after ring reset");
+  endtask
+
+  // WIDE SPACING
+  // After the lanes run's mid-run break, while every lane hunts, SPACING holds the case's spacing plus 512 for
+  // WIDE_MARKERS of the case's markers. None of them comes where a lane set so expects one, so no lane may lock
+  // until the case's spacing is written back. A lane that drops bit 9 of its spacing locks on them. Snapshots
+  // stop at the first bad marker of the break, since one in flight could delay the write past the next good
+  // marker.
+  localparam int WIDE_SPACING = 512;
+  localparam int WIDE_MARKERS = 3;
+
+  task automatic wide_spacing_hold();
+    int setting;
+    int start;
+    int locks [LANES];
+
+    setting = spacing + WIDE_SPACING;
+    for (int lane = 0; lane < LANES; lane++) locks[lane] = anchors[lane];
+    ring_write(REG_SPACING, 32'(setting));
+    wait_not_busy(1, "configuration");
+    start = rx_index[0];
+    wait (rx_index[0] >= start + WIDE_MARKERS * spacing * LANE_BITS / 32 || finished);
+
+    // no lock on the case's markers
+    snapshot();
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane_status[lane][0] !== 1'b0 || anchors[lane] > locks[lane]) begin
+        fail($sformatf("lane %0d locks on markers %0d codewords apart with SPACING at %0d (status %h, %0d anchors)",
+                       lane, spacing, setting, lane_status[lane], anchors[lane]));
+      end
+    end
+    expect_read(REG_SPACING, 32'(setting), "wide SPACING");
+    if (!finished) $display("no lane locked in %0d markers with SPACING at %0d, up to %0.3f ns", WIDE_MARKERS, setting, $realtime);
+
+    // case spacing back
+    ring_write(REG_SPACING, 32'(spacing));
+    wait_not_busy(1, "configuration");
+    for (int lane = 0; lane < LANES; lane++) hunt_from_now(lane);
+    snap_enable = 1'b1;
   endtask
 
   // HUNT RUN
@@ -2384,8 +2425,13 @@ module rsfec_top_tb;
     if (mid_break > 0) begin
       wait (rx_index[0] > (mid_break - 3 * spacing) * LANE_BITS / 32);
       for (int lane = 0; lane < LANES; lane++) plan_break(lane, mid_break);
+      if (test_name == "lanes") begin
+        wait (rx_index[0] > (mid_break - 2 * spacing) * LANE_BITS / 32);
+        pause_snapshots();
+      end
       wait (rx_index[0] > (mid_break + 1) * LANE_BITS / 32);
       for (int lane = 0; lane < LANES; lane++) plan_break(lane, end_break);
+      if (test_name == "lanes") wide_spacing_hold();
     end
     if (rx_reset_word > 0) begin
       rx_reset_at_word[0] = rx_reset_word - 2;
