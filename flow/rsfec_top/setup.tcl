@@ -99,6 +99,7 @@ set detail_place_options {-max_displacement {130 130}}
 # Nets between the west strip and the far lanes run 600 um. Long wires get a repeater every 150 um, below
 # the 178 um that the resizer finds best for its buffers.
 set repair_design_options {-max_wire_length 150}
+set constant_ports {test_mode 0}
 # The counters' snapshot and reset registers each drive about 300 flops along the narrow west strip, so
 # setup is repaired already at placement.
 set repair_setup_at_place 1
