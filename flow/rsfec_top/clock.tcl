@@ -166,11 +166,30 @@ proc new_clock_root {clock name tap x y members} {
   return $foot
 }
 
+# The multiplexer's output is an AO21x1, so the trunk starts at a root buffer beside it. Left to drive both
+# trunk halves and the nearest feet, it gave 720 ps of slew and 320 ps of delay once the tree builder no
+# longer repaired its net (trial of the h2c spines on run r022's placement).
+proc trunk_root {clock net mux} {
+  global trunk_buffer
+  lassign [$mux getLocation] x y
+  set buffer [new_buffer $trunk_buffer ${clock}_trunk_root $x $y]
+  set output [new_clock_net ${clock}_trunk_root_net]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $output
+    }
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  return $output
+}
+
 proc build_region_trunk {} {
   global trunk_buffer trunk_stage
   set block [ord::get_db_block]
   set unit [$block getDbUnitsPerMicron]
-  set root [clock_net_of_mux u_core_clock_mux]
+  set root [trunk_root core [clock_net_of_mux u_core_clock_mux] [clock_mux_inst u_core_clock_mux]]
   set channel_y [expr {([[$block getCoreArea] yMin] + [[[lindex [$block getRegions] 0] getBoundaries] yMin]) / 2}]
 
   # COLUMNS
@@ -244,10 +263,83 @@ proc build_region_trunk {} {
         set tap_distance [expr {abs($tap_x - $x)}]
       }
     }
-    dict set ::column_feet $name [list [new_clock_root core $name $tap $x $channel_y $members] $members]
+    set foot [new_clock_root core $name $tap $x $channel_y $members]
+    dict set ::column_feet $name [list $foot $members]
+    if {[regexp {^h2c\d+_(in|out)$} $name]} {
+      build_h2c_spine $name $foot $members
+    }
   }
   puts "CLOCK core trunk of $stages stages, [dict size $sinks] columns: [dict keys $sinks]"
   build_ring_roots $channel_y
+}
+
+# H2C SPINES
+# An h2c group's 136 registers stand one every third row in a line about 110 um long. On such a net the
+# tree builder clustered no sinks and set its branch buffers beside the foot (run r022: leaf nets up to
+# 100 um long, registers up to 220 ps after the core mean, 180.9 ps of clock slew at TT). Each group
+# therefore gets its tree here: repeaters from the foot, a spine driver at the group's middle and a leaf
+# buffer for each run of 17 registers, at the run's centre. The tree builder leaves these nets alone.
+set h2c_leaf_size 17
+set h2c_leaf_buffer BUFx8_ASAP7_75t_L
+set h2c_spine_buffer BUFx12f_ASAP7_75t_L
+
+proc build_h2c_spine {name foot members} {
+  global h2c_leaf_size h2c_leaf_buffer h2c_spine_buffer trunk_stage
+  set unit [[ord::get_db_block] getDbUnitsPerMicron]
+  set rows {}
+  foreach iterm $members {
+    lassign [$iterm getAvgXY] found x y
+    lappend rows [list $iterm $x $y]
+  }
+  set rows [lsort -integer -index 2 $rows]
+  set xs [lmap row $rows {lindex $row 1}]
+  set ys [lmap row $rows {lindex $row 2}]
+  set center_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set center_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+
+  # Repeaters
+  # They stand on the group's own line up the column, where the fence has free rows. On the diagonal from
+  # the foot they landed over a lane and were legalized 100 um away (trial on run r022's placement).
+  set input [[$foot findITerm Y] getNet]
+  lassign [$foot getLocation] foot_x foot_y
+  set length [expr {abs($center_y - $foot_y) + abs($center_x - $foot_x)}]
+  set stages [expr {int(ceil($length / ($trunk_stage * $unit))) - 1}]
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set fraction [expr {double($stage) / ($stages + 1)}]
+    set buffer [new_buffer $h2c_spine_buffer core_spine_${name}_repeater_$stage \
+      $center_x [expr {$foot_y + $fraction * ($center_y - $foot_y)}]]
+    set output [new_clock_net core_spine_${name}_repeated_$stage]
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    set input $output
+  }
+
+  # Spine
+  set driver [new_buffer $h2c_spine_buffer core_spine_$name $center_x $center_y]
+  set spine [new_clock_net core_spine_net_$name]
+  [$driver findITerm A] connect $input
+  [$driver findITerm Y] connect $spine
+
+  # Leaves
+  set leaves [expr {int(ceil([llength $rows] / double($h2c_leaf_size)))}]
+  for {set leaf 0} {$leaf < $leaves} {incr leaf} {
+    set first [expr {$leaf * [llength $rows] / $leaves}]
+    set last [expr {($leaf + 1) * [llength $rows] / $leaves - 1}]
+    set run [lrange $rows $first $last]
+    set x [expr {[tcl::mathop::+ {*}[lmap row $run {lindex $row 1}]] / [llength $run]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap row $run {lindex $row 2}]] / [llength $run]}]
+    set buffer [new_buffer $h2c_leaf_buffer core_leaf_${name}_$leaf $x $y]
+    set output [new_clock_net core_leaf_net_${name}_$leaf]
+    [$buffer findITerm A] connect $spine
+    [$buffer findITerm Y] connect $output
+    foreach row $run {
+      set iterm [lindex $row 0]
+      $iterm disconnect
+      $iterm connect $output
+    }
+  }
+  set ::clock_tree_nets [lsearch -all -inline -not -exact $::clock_tree_nets [[[$foot findITerm Y] getNet] getName]]
+  puts "CLOCK $name spine: $stages repeaters, [llength $rows] registers on $leaves leaves"
 }
 
 # RING ROOTS
@@ -479,6 +571,9 @@ proc join_register_tree {iterms net} {
   set best ""
   foreach inst [[ord::get_db_block] getInsts] {
     if {![regexp {^SDFH} [[$inst getMaster] getName]]} continue
+    # The h2c registers' tree is built by hand and balanced before the macros join, so a macro on it
+    # would come late (about 80 ps on stage 0 of h2c0_in in the trial of the h2c spines).
+    if {[string match *u_h2c_pipe* [$inst getName]]} continue
     lassign [$inst getLocation] rx ry
     set distance [expr {abs($rx - $x) + abs($ry - $y)}]
     if {$best ne "" && $distance >= $best_distance} continue
@@ -625,6 +720,21 @@ if {![llength [info commands clock_tree_synthesis_kit]]} {
   }
 }
 
+# The hand-built h2c trees are legalized once where they were put and then held there, since the shift
+# session's legalization moved their leaves 100 um down the column among its hold buffers (trial of the h2c
+# spines on run r022's placement), which made the leaf nets as long as before.
+proc hold_h2c_tree {} {
+  set held 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^core_(spine|leaf)_h2c} [$inst getName]] || [$inst isFixed]} continue
+    $inst setPlacementStatus FIRM
+    incr held
+  }
+  if {$held > 0} {
+    puts "CLOCK $held h2c tree buffers held where they were legalized"
+  }
+}
+
 # LEGALIZATION
 # Tree buffers land over the lanes and must move up to half a lane height to the channels, so every
 # detailed placement in this level's clock stages takes the level's displacement limit. A buffer that
@@ -635,5 +745,6 @@ if {![llength [info commands detailed_placement_kit]]} {
   proc detailed_placement {args} {
     join_fenced_cells $::fence_join_margin
     detailed_placement_kit {*}$::detail_place_options {*}$args
+    hold_h2c_tree
   }
 }

@@ -50,6 +50,19 @@ proc shift_repair_exceptions {} {
   # that func setup can't afford is refused. Port paths keep the shift budgets.
   set registers [all_registers]
   set_max_delay [expr {$::clock_period_ps - 28.3}] -from $registers -to $registers
+
+  # The bound left the h2c ports to their 4 ns shift budgets, and their hold chains then cost func setup
+  # 116 ps at global route (trial of this bound on run r022). For repair the ports get func's room inside
+  # the level: the core period less 425 ps outside and the setup uncertainty, counted back from the scan
+  # clock's edge and uncertainty.
+  set scan_clock [get_clocks scan_clk]
+  set scan_period [get_property $scan_clock period]
+  set inside [expr {$::clock_period_ps - 28.3 - 425.0}]
+  set outside [expr {$scan_period - 300.0 - $inside}]
+  set edge [at_mean_arrival scan_clk]
+  set_input_delay {*}$edge -max $outside [get_ports h2c_in*]
+  set_output_delay {*}$edge -max $outside [get_ports h2c_out*]
+  puts [format "SHIFT REPAIR h2c ports held to %.1f ps inside the level (scan period %.1f ps)" $inside $scan_period]
 }
 
 # HOLD BUFFERS
