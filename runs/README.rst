@@ -246,3 +246,13 @@ Each row is a run that decided something. Slack is setup at SS with ideal clocks
      - 0
      - 0 (kit deck, 56 of 276 windows)
      - 26,008 die, 13,664 cells; IR 0.362%
+   * - r023
+     - c470d02
+     - top (trial, interim lane view)
+     - global route
+     - +5.3 (SS, global route)
+     - 0
+     - shift -37.6 (SS/FF)
+     - 0
+     - not run
+     - core skew 42.8 ps
