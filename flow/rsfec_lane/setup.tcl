@@ -44,6 +44,9 @@ set scan_sync_first_stage {*meta*}
 set place_density 0.62
 set fence_join_margin 0
 set detail_place_options {}
+# test_mode is a case-analysis constant in both modes, so repair skipped its net and sign-off read 524 ps of
+# slew on the transmit reset synchronizer's inputs (run r018): repair it once with the case lifted.
+set constant_ports {test_mode 0}
 
 # DETAILED ROUTE AND FILL
 set route_iterations 64
