@@ -19,6 +19,12 @@ set_propagated_clock [all_clocks]
 set parasitics $::env(SHIFT_PARASITICS)
 estimate_parasitics -$parasitics
 
+# A level may balance its shift-mode trees before repair (once, on the placement estimate after the tree).
+if {$parasitics eq "placement" && [llength [info procs balance_shift_trees]]} {
+  balance_shift_trees
+  estimate_parasitics -$parasitics
+}
+
 # HOLD REPAIR
 if {$parasitics eq "global_routing"} {
   global_route -start_incremental
