@@ -147,13 +147,13 @@ $$(B_$(1))/5_place.odb: $$(call hashes,$(1),$$(B_$(1))/4_global_place.odb $$(TIM
 
 # Stages after placement repair at the slow and the fast corner together.
 $$(B_$(1))/6_cts.odb: $$(call hashes,$(1),$$(B_$(1))/5_place.odb $$(TIMING_VIEWS_$(1)) $$(SDC_$(1)) $(COMMON) flow/common/cts.tcl \
-    $$(SHIFT_SDC_$(1)) flow/common/shift_hold.tcl \
+    $$(SHIFT_SDC_$(1)) flow/common/shift_hold.tcl flow/common/shift_trees.tcl \
     flow/common/report.tcl flow/common/clock_report.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl flow/$(1)/eco.tcl)
 	$$(call run_openroad,$(1),cts,$$(B_$(1))/5_place.odb,$$(B_$(1))/6_cts.func.odb,SS FF)
 	$$(call run_openroad,$(1),shift_hold,$$(B_$(1))/6_cts.func.odb,$$@,SS FF,SHIFT_PARASITICS=placement)
 
 $$(B_$(1))/7_grt.odb: $$(call hashes,$(1),$$(B_$(1))/6_cts.odb $$(TIMING_VIEWS_$(1)) $$(SDC_$(1)) $(COMMON) flow/common/grt.tcl \
-    $$(SHIFT_SDC_$(1)) flow/common/shift_hold.tcl \
+    $$(SHIFT_SDC_$(1)) flow/common/shift_hold.tcl flow/common/shift_trees.tcl \
     flow/common/report.tcl flow/common/clock_report.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl flow/$(1)/eco.tcl)
 	$$(call run_openroad,$(1),grt,$$(B_$(1))/6_cts.odb,$$(B_$(1))/7_grt.func.odb,SS FF)
 	$$(call run_openroad,$(1),shift_hold,$$(B_$(1))/7_grt.func.odb,$$@,SS FF,SHIFT_PARASITICS=global_routing)

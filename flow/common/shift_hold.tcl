@@ -19,9 +19,11 @@ set_propagated_clock [all_clocks]
 set parasitics $::env(SHIFT_PARASITICS)
 estimate_parasitics -$parasitics
 
-# A level may balance its shift-mode trees before repair (once, on the placement estimate after the tree).
-if {$parasitics eq "placement" && [llength [info procs balance_shift_trees]]} {
-  balance_shift_trees
+# A level that names its clock multiplexers gets its shift-mode trees balanced before repair, once, on the
+# placement estimate after the tree.
+if {$parasitics eq "placement" && [info exists shift_tree_muxes]} {
+  source flow/common/shift_trees.tcl
+  balance_shift_trees $shift_tree_muxes $shift_tree_lead_ps
   estimate_parasitics -$parasitics
 }
 

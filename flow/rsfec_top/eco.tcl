@@ -68,97 +68,12 @@ proc shift_repair_exceptions {} {
 # SHIFT-MODE TREES
 # In shift, scan_clk reaches the ring clock multiplexer beside its west port at once, but the core clock
 # multiplexer only after 290 um of wire to the core_clk port in the south channel. The ring registers
-# were then clocked 176 ps (SS) and 146 ps (FF) before the core registers, and every ring-to-core
-# crossing needed that much hold delay: five cfg_spacing bits still missed by 37.6 ps after the
-# global-route stage's repair (run r023). The multiplexer's scan input gets padding buffers, one at a
-# time, while the ring registers stay at least shift_ring_lead_ps ahead of the core registers' mean at
-# every corner, so that no core-to-ring path needs new hold delay. The buffers scale about 1.75 times
-# from FF to SS where the wire does not, so FF keeps the larger remainder. Functional mode holds the
-# multiplexer on ring_clk and does not see them.
-set shift_ring_lead_ps 15.0
-set shift_ring_padding_limit 12
-
-proc tree_sinks {net} {
-  set sinks {}
-  set queue [list $net]
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
-        foreach out [$inst getITerms] {
-          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
-        }
-      } else {
-        dict set sinks [string map {\\ ""} [$inst getName]/[[$iterm getMTerm] getName]] 1
-      }
-    }
-  }
-  return $sinks
-}
-
-# Mean scan_clk arrival of the ring registers and of all others, {corner {ring others}} in ps.
-proc shift_tree_means {ring_sinks} {
-  set all [::clock_arrival::latencies [::clock_arrival::macros]]
-  set times {}
-  dict for {pin corners} [dict get $all scan_clk] {
-    set group [expr {[dict exists $ring_sinks [string map {\\ ""} [get_full_name $pin]]] ? "ring" : "others"}]
-    dict for {corner time} $corners { dict lappend times $corner $group [expr {$time * 1e12}] }
-  }
-  set means {}
-  dict for {corner groups} $times {
-    set pair {}
-    foreach group {ring others} {
-      if {![dict exists $groups $group]} { error "no $group registers on scan_clk at $corner" }
-      set values [dict get $groups $group]
-      lappend pair [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    }
-    dict set means $corner $pair
-  }
-  return $means
-}
-
-proc balance_shift_trees {} {
-  global shift_ring_lead_ps shift_ring_padding_limit clock_padding_buffer
-  set ring_sinks [tree_sinks [clock_net_of_mux u_ring_clock_mux]]
-  set scan_pin {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match u_ring_clock_mux.clk_scan* [$inst getName]]} continue
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getName] ne "test_mode"
-          && ![string match channel_net* [[$iterm getNet] getName]]} {
-        lappend scan_pin [string map {\\ ""} [$inst getName]]/[[$iterm getMTerm] getName]
-      }
-    }
-  }
-  if {[llength $scan_pin] != 1} { error "scan inputs on the ring clock multiplexer: '$scan_pin', not one" }
-  # Each buffer goes in right before the multiplexer's pin, so the chain grows from there. A buffer is
-  # added only where the step of the last one (30 ps assumed for the first) still leaves the
-  # ring registers the lead at every corner, so no buffer is ever taken out again.
-  set means [shift_tree_means $ring_sinks]
-  set steps [dict map {corner pair} $means { expr {30.0} }]
-  set added 0
-  while 1 {
-    set fits 1
-    dict for {corner pair} $means {
-      lassign $pair ring others
-      puts [format "SHIFT TREES %d ring scan padding buffers, %s: ring %.1f ps, others %.1f ps" $added $corner $ring $others]
-      if {$others - $ring - $shift_ring_lead_ps < 1.1 * [dict get $steps $corner]} { set fits 0 }
-    }
-    if {!$fits || $added >= $shift_ring_padding_limit} break
-    insert_buffer -load_pins [get_pins [lindex $scan_pin 0]] -buffer_cell $clock_padding_buffer \
-      -buffer_name ring_scan_padding_$added -net_name ring_scan_padding_$added
-    incr added
-    estimate_parasitics -placement
-    set next [shift_tree_means $ring_sinks]
-    dict for {corner pair} $next {
-      dict set steps $corner [expr {[lindex $pair 0] - [lindex [dict get $means $corner] 0]}]
-    }
-    set means $next
-  }
-}
+# were then clocked 217 ps (SS) and 187 ps (FF) before the core registers after the tree, and five
+# ring-to-core cfg_spacing bits still missed shift hold by 37.6 ps after the global-route stage (run r023).
+# The ring multiplexer's scan input is padded (flow/common/shift_trees.tcl) while its registers stay 15 ps
+# ahead of the core registers at every corner.
+set shift_tree_muxes {u_core_clock_mux u_ring_clock_mux}
+set shift_tree_lead_ps 15.0
 
 # HOLD BUFFERS
 # The kit's delay cells are barred with every *xp* cell, but they give hold repair two to four times a
