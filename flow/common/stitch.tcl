@@ -77,8 +77,16 @@ proc by_axis {axis flops} {
 
 # STITCHING
 # Bands are cut by y and run along x, unless the group is a strip over four times taller than wide.
+proc pin_centre {name} {
+  set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc distance_to {inst point} {
+  lassign $point x y
+  return [expr {abs([location $inst x] - $x) + abs([location $inst y] - $y)}]
+}
 set chain 0
-set report {}
+set plan {}
 dict for {root flops} $domains {
   set count [dict get $chain_plan $root]
   set xs [lmap inst $flops {location $inst x}]
@@ -92,13 +100,8 @@ dict for {root flops} $domains {
     set members [by_axis $run [lrange $sorted [expr {$band * $size}] [expr {($band + 1) * $size - 1}]]]
 
     # The chain ends at the band's end nearer its scan output pin.
-    set output_box [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBBox]
-    set pin_x [expr {([$output_box xMin] + [$output_box xMax]) / 2}]
-    set pin_y [expr {([$output_box yMin] + [$output_box yMax]) / 2}]
-    set first [lindex $members 0]
-    set last [lindex $members end]
-    if {abs([location $first x] - $pin_x) + abs([location $first y] - $pin_y)
-        < abs([location $last x] - $pin_x) + abs([location $last y] - $pin_y)} {
+    set pin [pin_centre "scan_out\[$chain\]"]
+    if {[distance_to [lindex $members 0] $pin] < [distance_to [lindex $members end] $pin]} {
       set members [lreverse $members]
     }
     if {[llength $members] > $scan_chain_max} {
@@ -119,47 +122,102 @@ dict for {root flops} $domains {
       set members [lreplace $members $i $i]
       lappend members $moved
     }
-
-    # Input port, then each flop's SI from the one before.
-    set input_term [$block findBTerm "scan_in\[$chain\]"]
-    set source_net [$input_term getNet]
-    if {$source_net eq "NULL"} {
-      set source_net [odb::dbNet_create $block "scan_in\[$chain\]"]
-      $input_term connect $source_net
-    }
-    foreach inst $members {
-      set scan_input [$inst findITerm SI]
-      if {[$scan_input getNet] ne "NULL"} { $scan_input disconnect }
-      $scan_input connect $source_net
-      set output [$inst findITerm QN]
-      set source_net [$output getNet]
-      if {$source_net eq "NULL"} {
-        set source_net [odb::dbNet_create $block "[$inst getName]_scan"]
-        $output connect $source_net
-      }
-    }
-
-    # Output port: its tie or buffer driver is dropped and the port joins the last QN.
-    set output_term [$block findBTerm "scan_out\[$chain\]"]
-    set old_net [$output_term getNet]
-    if {$old_net ne "NULL"} {
-      $output_term disconnect
-      foreach iterm [$old_net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isOutputSignal] && [regexp {^(TIE|BUF)} [[$inst getMaster] getName]]
-            && [llength [$old_net getITerms]] == 1} {
-          odb::dbInst_destroy $inst
-        }
-      }
-      if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
-        odb::dbNet_destroy $old_net
-      }
-    }
-    $output_term connect $source_net
-    lappend report [format "chain %2d  %-40s %5d flops  first %s  last %s" $chain $root [llength $members] \
-      [[lindex $members 0] getName] [[lindex $members end] getName]]
+    lappend plan [list $root $members]
     incr chain
   }
+}
+
+# CHAIN TAILS
+# A band far from the scan pins ends far from its output pin, and the wire from its last flop to the pin
+# is timed in func: the lane's chain 12 ended 200 um north of its pin behind four repeaters (374 ps at
+# SS), and the lane's view adds its clock insertion to that arc at the top (run r022: scan_out[12] of each
+# lane -10.4 ps). Where the last flop lies over scan_tail_reach um from the pin, it trades places with the
+# flop of its group nearest the pin that ends no chain and is no synchronizer's first stage. The long
+# wires then carry only scan shifts, between two flops of a chain.
+if {[info exists scan_tail_reach]} {
+  set dbu [$block getDbUnitsPerMicron]
+  set ends {}
+  foreach entry $plan { dict set ends [[lindex $entry 1 end] getName] 1 }
+  for {set chain 0} {$chain < [llength $plan]} {incr chain} {
+    lassign [lindex $plan $chain] root members
+    set pin [pin_centre "scan_out\[$chain\]"]
+    set tail [lindex $members end]
+    if {[distance_to $tail $pin] <= $scan_tail_reach * $dbu} continue
+    set best ""
+    for {set other 0} {$other < [llength $plan]} {incr other} {
+      lassign [lindex $plan $other] other_root other_members
+      if {$other_root ne $root} continue
+      set index 0
+      foreach inst $other_members {
+        if {![dict exists $ends [$inst getName]] && ![string match $scan_sync_first_stage [$inst getName]]} {
+          set d [distance_to $inst $pin]
+          if {$best eq "" || $d < [lindex $best 0]} { set best [list $d $other $index] }
+        }
+        incr index
+      }
+    }
+    if {$best eq "" || [lindex $best 0] >= [distance_to $tail $pin]} continue
+    lassign $best d other index
+    set other_members [lindex $plan $other 1]
+    set near [lindex $other_members $index]
+    if {$other == $chain} {
+      set members [lreplace $members $index $index $tail]
+      set members [lreplace $members end end $near]
+    } else {
+      set members [lreplace $members end end $near]
+      lset plan $other 1 [lreplace $other_members $index $index $tail]
+    }
+    lset plan $chain 1 $members
+    dict unset ends [$tail getName]
+    dict set ends [$near getName] 1
+    puts [format "SCAN chain %d ends on %s (%.1f um from its pin) for %s (%.1f um)" $chain [$near getName] \
+      [expr {$d / double($dbu)}] [$tail getName] [expr {[distance_to $tail $pin] / double($dbu)}]]
+  }
+}
+
+set report {}
+set chain 0
+foreach entry $plan {
+  lassign $entry root members
+  # Input port, then each flop's SI from the one before.
+  set input_term [$block findBTerm "scan_in\[$chain\]"]
+  set source_net [$input_term getNet]
+  if {$source_net eq "NULL"} {
+    set source_net [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $input_term connect $source_net
+  }
+  foreach inst $members {
+    set scan_input [$inst findITerm SI]
+    if {[$scan_input getNet] ne "NULL"} { $scan_input disconnect }
+    $scan_input connect $source_net
+    set output [$inst findITerm QN]
+    set source_net [$output getNet]
+    if {$source_net eq "NULL"} {
+      set source_net [odb::dbNet_create $block "[$inst getName]_scan"]
+      $output connect $source_net
+    }
+  }
+
+  # Output port: its tie or buffer driver is dropped and the port joins the last QN.
+  set output_term [$block findBTerm "scan_out\[$chain\]"]
+  set old_net [$output_term getNet]
+  if {$old_net ne "NULL"} {
+    $output_term disconnect
+    foreach iterm [$old_net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] && [regexp {^(TIE|BUF)} [[$inst getMaster] getName]]
+          && [llength [$old_net getITerms]] == 1} {
+        odb::dbInst_destroy $inst
+      }
+    }
+    if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
+      odb::dbNet_destroy $old_net
+    }
+  }
+  $output_term connect $source_net
+  lappend report [format "chain %2d  %-40s %5d flops  first %s  last %s" $chain $root [llength $members] \
+    [[lindex $members 0] getName] [[lindex $members end] getName]]
+  incr chain
 }
 puts [join $report "\n"]
 set handle [open [file dirname $::env(OUT)]/reports/scan_chains.txt w]
