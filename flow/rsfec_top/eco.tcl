@@ -47,9 +47,12 @@ proc shift_repair_exceptions {} {
   # correction channels' pointers into the delay-line macros, the ring node's crossings) and took func
   # setup at SS from -13.0 to -370.8 ps between the global-route stage's two sessions. For repair alone,
   # paths between registers are held to the core period less its setup uncertainty, so that a buffer
-  # that func setup can't afford is refused. Port paths keep the shift budgets.
+  # that func setup can't afford is refused. Port paths keep the shift budgets. Both bounds keep the
+  # repair's setup margin as well, since the shift round's re-route after the post-route ECO moved func
+  # setup on the h2c inputs by up to 25 ps (trial on the rebuilt lane's views: h2c_in[64] -4.4 ps
+  # estimated after the func round's repair, -25.1 ps in the final stage).
   set registers [all_registers]
-  set_max_delay [expr {$::clock_period_ps - 28.3}] -from $registers -to $registers
+  set_max_delay [expr {$::clock_period_ps - 28.3 - $::setup_margin_ps}] -from $registers -to $registers
 
   # The bound left the h2c ports to their 4 ns shift budgets, and their hold chains then cost func setup
   # 116 ps at global route (trial of this bound on run r022). For repair the ports get func's room inside
@@ -57,7 +60,7 @@ proc shift_repair_exceptions {} {
   # clock's edge and uncertainty.
   set scan_clock [get_clocks scan_clk]
   set scan_period [get_property $scan_clock period]
-  set inside [expr {$::clock_period_ps - 28.3 - 425.0}]
+  set inside [expr {$::clock_period_ps - 28.3 - 425.0 - $::setup_margin_ps}]
   set outside [expr {$scan_period - 300.0 - $inside}]
   set edge [at_mean_arrival scan_clk]
   set_input_delay {*}$edge -max $outside [get_ports h2c_in*]
@@ -66,14 +69,15 @@ proc shift_repair_exceptions {} {
 }
 
 # SHIFT-MODE TREES
-# In shift, scan_clk reaches the ring clock multiplexer beside its west port at once, but the core clock
-# multiplexer only after 290 um of wire to the core_clk port in the south channel. The ring registers
-# were then clocked 217 ps (SS) and 187 ps (FF) before the core registers after the tree, and five
-# ring-to-core cfg_spacing bits still missed shift hold by 37.6 ps after the global-route stage (run r023).
-# The ring multiplexer's scan input is padded (flow/common/shift_trees.tcl) while its registers stay 15 ps
-# ahead of the core registers at every corner.
-set shift_tree_muxes {u_core_clock_mux u_ring_clock_mux}
-set shift_tree_lead_ps 15.0
+# In shift, scan_clk reaches the ring clock multiplexer beside its west port at once and the core clock
+# multiplexer after 290 um of wire. The placement estimate after the tree put the ring registers 217 ps
+# (SS) and 187 ps (FF) before the core registers, but padding the ring multiplexer's scan input by that
+# estimate (seven buffers, flow/common/shift_trees.tcl) left the routed ring tree 119 ps (SS) and 50 ps
+# (FF) after the core registers' mean, and the ring read registers in the south channel, the ring tree's
+# latest, missed shift hold by 50.4 ps at FF on the snapshot words, whose functional crossing bound left
+# repair no room (trial on the rebuilt lane's views). Less the seven buffers, the routed trees stand 61 ps
+# (SS) and 49 ps (FF) apart, which the hold repair covers. So the top's multiplexers are not padded; the
+# estimate of the long scan_clk net is what misleads, and the lane's short one does not.
 
 # HOLD BUFFERS
 # The kit's delay cells are barred with every *xp* cell, but they give hold repair two to four times a
