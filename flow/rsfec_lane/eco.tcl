@@ -30,15 +30,3 @@ set shift_hold_margin_ps 0
 # Run r010 left 15 pins over the 320 ps slew limit after routing.
 set repair_slew_margin 20
 set repair_cap_margin 10
-
-# SHIFT-MODE TREES
-# In shift, scan_clk reaches the transmit clock multiplexer at the lane's north end last: after the tree
-# its registers were clocked 120 ps (SS) and 90 ps (FF) after the receive registers and 81 and 58 ps
-# after the core registers (shift session after the tree, rebuilt lane of 723f29a), so the transmit
-# buffer's entries into tx_data needed hold delay on the inputs that the functional read path shares, and
-# routing took them to -17.8 ps at FF (run r018). The core and receive multiplexers' scan inputs are
-# padded (flow/common/shift_trees.tcl) while their registers stay 5 ps ahead of the transmit registers at
-# every corner.
-set shift_tree_muxes {u_core_clock_mux u_rx_clock_mux u_tx_clock_mux}
-set shift_tree_lead_ps 5.0
-

@@ -39,9 +39,6 @@ set supply_pin_layer M6
 set scan_chains 16
 set scan_chain_max 1000
 set scan_sync_first_stage {*meta*}
-# Every scan pin is at the south-west corner, so the northern bands' chains end up to 200 um from their
-# output pins; a chain's last flop comes from within this reach (flow/common/stitch.tcl, CHAIN TAILS).
-set scan_tail_reach 40.0           ;# um
 
 # PLACEMENT
 set place_density 0.62
