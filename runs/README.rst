@@ -256,3 +256,13 @@ Each row is a run that decided something. Slack is setup at SS with ideal clocks
      - 0
      - not run
      - core skew 42.8 ps
+   * - r024
+     - 723f29a (layout kept); e179bc0 (second build, dropped)
+     - lane
+     - rebuilt from synthesis to the final stage and views; a second build with the shift-tree balance and chain tails
+     - +3.5 (SS, final stage); second build -7.0
+     - 0
+     - shift -7.6 (FF), -15.7 (SS), own probe; second build -33.6 (FF)
+     - 0
+     - not run here (sign-off in r025)
+     - 26,008 die, 13,758 cells
