@@ -266,3 +266,13 @@ Each row is a run that decided something. Slack is setup at SS with ideal clocks
      - 0
      - not run here (sign-off in r025)
      - 26,008 die, 13,758 cells
+   * - r025
+     - 502ac89 (configuration), 723f29a (layout)
+     - lane
+     - whole sign-off run of r024's layout (FAIL on a stale pending row; OPEN on shift hold after its removal)
+     - +9.8 (SS)
+     - 0
+     - -7.6 (shift, FF); -3.0 (shift, SS)
+     - 0
+     - 0 (kit deck, 56 of 276 windows)
+     - 26,008 die, 13,662 cells; IR 0.364%
