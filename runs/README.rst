@@ -276,3 +276,13 @@ Each row is a run that decided something. Slack is setup at SS with ideal clocks
      - 0
      - 0 (kit deck, 56 of 276 windows)
      - 26,008 die, 13,662 cells; IR 0.364%
+   * - r026
+     - d185329 (layout), 74ad369 (sign-off configuration)
+     - top
+     - rebuilt from synthesis on r024's lane views, routed, post-route ECO, final stage, views; whole sign-off run (FAIL on stale pending rows, see the record)
+     - -18.1 (SS, 4 h2c inputs); scan_out[12] -4.3
+     - -42.0
+     - shift passes; func only the 512 receive bits ('tool:')
+     - 0
+     - 0 (kit deck, 305 of 1,525 windows)
+     - 145,477 die; core clock 527.6 to 588.8 ps
