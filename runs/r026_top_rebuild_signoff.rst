@@ -125,7 +125,8 @@ The steps of ``make own-checks``, run one by one on these layouts and sign-off r
     ir_sum       PASS worst sum 1.556% on VDD (VDD 1.556%, VSS 1.420%)
     lane_view    PASS largest view less netlist -0.6 ps (ev_data[158]), both corners, every port class
     gray_bus     FLATGRAY
-    flat_timing  FLATTIMING
+    flat_timing  FAIL worst setup -47.3 ps (core_clk func SS), worst hold -74.8 ps (scan_clk shift SS),
+                 21 lane pin classes off their view by more than 5 ps in some mode and corner
 
 The lane-view check answers closure item 10 of run r015 (the view 80 ps faster than the netlist on the
 ``cfg_`` inputs): the views written one session a corner, from an SDC without port driving cells, agree
@@ -134,3 +135,14 @@ with the lane's netlist within 0.6 ps on every port class.
 ``make handoff RUN_rsfec_lane=r025 RUN_rsfec_top=r026`` on this build folder (not a clean checkout): PASS,
 40 files; lane LEF and GDS agree on 849 pins, top LEF and GDS on 2,399; the lane inside the top's GDS
 matches the lane's GDS in all 139 cells.
+
+Flat timing (``scripts/checks/flat_timing.py``, both netlists linked, 26 minutes for two modes at two
+corners, 5.2 GB): func setup at SS -47.3 ps on 41 endpoints, worst on the ring node's ``spacing`` into
+``cfg_spacing`` and ``ring_up`` into its synchronizer, then the h2c inputs; func hold passes at both
+corners, the receive data bits included (+33.3 ps at SS, +12.2 ps at FF), so the 'tool:' row of func hold
+has its stand-in passing; shift hold -74.8 ps at SS on 1,562 endpoints (``rx0_data`` into lane 0's receive
+buffer, ``scan_en`` into lane 3's transmit buffer) and -9.3 ps at FF on 361, which the view-based run cannot
+time (the 'tool:' rows of constrained), so those stand-ins fail. The core clock through the hierarchy reads
+583.7 ps mean and 176.7 ps of spread at SS (461.6 to 638.3 ps), 92.9 ps at FF; the receive and transmit
+clocks 363.9 to 366.1 ps against 350 ps within 80, which passes. None of these causes was read further in
+this run.
