@@ -124,7 +124,7 @@ The steps of ``make own-checks``, run one by one on these layouts and sign-off r
     slvt_share   PASS total 0.21% (lane 0.22%, top 0.17%)
     ir_sum       PASS worst sum 1.556% on VDD (VDD 1.556%, VSS 1.420%)
     lane_view    PASS largest view less netlist -0.6 ps (ev_data[158]), both corners, every port class
-    gray_bus     FLATGRAY
+    gray_bus     PASS worst spread 30.2 ps (tx_write_gray, lane, SS), worst delay 341.9 ps, 20 buses at SS, TT and FF
     flat_timing  FAIL worst setup -47.3 ps (core_clk func SS), worst hold -74.8 ps (scan_clk shift SS),
                  21 lane pin classes off their view by more than 5 ps in some mode and corner
 
