@@ -3,11 +3,11 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .NOTINTERMEDIATE:
 
-# Levels that take the post-route ECO stage. The lane's ECO (run r020) closed shift hold and the test_mode
-# slew, but its shift session put hold buffers on the transmit data registers' inputs, which the functional
-# read path shares, and left tx_clk setup at -111.2 ps. The lane is final from its routed database until
-# that session can time the functional mode too.
-ECO_rsfec_lane ?= 0
+# Levels that take the post-route ECO stage. The lane's ECO of run r020 closed shift hold but put hold
+# buffers on the transmit data registers' inputs, which the functional read path shares, and left tx_clk
+# setup at -111.2 ps; its shift round is now bounded by each endpoint's functional setup slack
+# (shift_repair_func_bound_ps in flow/rsfec_lane/post_route.tcl).
+ECO_rsfec_lane ?= 1
 ECO_rsfec_top ?= 1
 
 # Results repeat exactly only at a fixed thread count, so each block has its own.

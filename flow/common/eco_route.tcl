@@ -119,6 +119,59 @@ proc summary {label} {
 }
 set before [summary "before ($mode)"]
 
+# FUNCTIONAL SETUP IN THE SHIFT ROUND
+# The shift round times shift alone, so its hold buffers may land on inputs that a functional path shares
+# (the lane's ECO of run r020 took tx_clk setup to -111.2 ps on the transmit data registers). A level that
+# sets shift_repair_func_bound_ps has the func round write each endpoint's functional setup slack, and the
+# shift round bounds every path into that endpoint so that its shift setup slack equals the functional one
+# less that margin. A delay that repair adds at an endpoint lowers both by the same amount, so hold repair,
+# which inserts no buffer that breaks setup, leaves the functional slack at least that margin (or untouched
+# where it is already below). The bound is set with set_max_delay, whose slack is the shift slack less the
+# scan period plus the bound (slack is linear in the bound with unit slope).
+set func_slack_file $reports/[lindex [split $stage .] 0].func_slack.txt
+set func_slack_limit_ps 400
+proc bound_shift_by_func {file margin} {
+  set period [get_property [get_clocks scan_clk] period]
+  set handle [open $file]
+  set groups {}
+  set count 0
+  set skipped 0
+  while {[gets $handle line] >= 0} {
+    if {[llength $line] != 2} {
+      error "unparsed line in $file: $line"
+    }
+    lassign $line name func
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      set pin [get_ports -quiet $name]
+    }
+    if {![llength $pin]} {
+      error "endpoint $name of $file is not in the design"
+    }
+    set shift [get_property $pin slack_max]
+    if {![string is double -strict $shift] || abs($shift) > 1e20} {
+      # No shift path reaches this endpoint, so no shift hold buffer lands on it.
+      incr skipped
+      continue
+    }
+    set bound [expr {int(floor($func - $margin - $shift + $period))}]
+    dict lappend groups $bound $pin
+    incr count
+  }
+  close $handle
+  dict for {bound pins} $groups {
+    set_max_delay $bound -to $pins
+  }
+  puts "ECO shift repair bounded by functional setup less $margin ps on $count endpoints\
+    ([dict size $groups] bounds, $skipped without a shift path)"
+}
+if {$mode eq "shift" && [info exists shift_repair_func_bound_ps]} {
+  if {![file exists $func_slack_file]} {
+    error "no functional slack file $func_slack_file from the func round"
+  }
+  bound_shift_by_func $func_slack_file $shift_repair_func_bound_ps
+}
+
 # EDITS
 # Every instance's master and place and every net's pins before the edits, so that only new, resized or
 # moved cells are legalised and only the nets whose pins changed are rerouted.
@@ -247,6 +300,28 @@ if {$mode eq "shift"} {
 # REPORTS
 # The database is written before the extraction, which drops the router's patches from the wires.
 write_db $::env(OUT)
+if {$mode eq "func" && [info exists shift_repair_func_bound_ps]} {
+  # Each endpoint's worst functional setup slack over both corners, as the shift round will read this
+  # database (nets changed here on their estimates).
+  set slacks {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
+      -slack_max $func_slack_limit_ps] {
+    set name [get_full_name [get_property $path endpoint]]
+    set slack [get_property $path slack]
+    if {![dict exists $slacks $name] || $slack < [dict get $slacks $name]} {
+      dict set slacks $name $slack
+    }
+  }
+  if {![dict size $slacks]} {
+    error "no functional endpoint below $func_slack_limit_ps ps of setup slack"
+  }
+  set handle [open $func_slack_file w]
+  dict for {name slack} $slacks {
+    puts $handle [list $name [format %.2f $slack]]
+  }
+  close $handle
+  puts "ECO functional setup slack of [dict size $slacks] endpoints written to $func_slack_file"
+}
 if {$mode eq "shift"} {
   read_extracted $reports/$stage.out.spef
 }

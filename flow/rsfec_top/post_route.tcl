@@ -90,8 +90,11 @@ proc split_tie_nets {} {
 # registers, one buffer's delay (about 26 ps at SS) at a time. No buffer goes on an early column, and the
 # first buffer of a chain stays: either would change the long net from the trunk, whose placement
 # estimate read up to 90 ps more than its extraction.
+# A buffer comes off only where the column stays at or after the mean. In run r026 the second pass took
+# h2c0_in from 14.2 ps after the mean to 9.9 ps before it, the shift round's re-route moved it 20 ps
+# earlier again, and its stage registers, captured 30 ps before the mean at SS, missed func setup on the
+# h2c inputs by 18.1 ps while their shift hold at FF kept 29.9 ps.
 set eco_balance_stage_ps 26.0
-set eco_balance_tolerance_ps 13.0
 set eco_balance_passes 4
 
 # Register clock pins under a column foot, through buffers, inverters and clock gates.
@@ -144,7 +147,7 @@ proc foot_balance_buffer {name foot} {
 }
 
 proc balance_routed_columns {} {
-  global eco_balance_stage_ps eco_balance_tolerance_ps eco_balance_passes
+  global eco_balance_stage_ps eco_balance_passes
   find_column_feet
   set removed 0
   for {set pass 1} {$pass <= $eco_balance_passes} {incr pass} {
@@ -153,8 +156,8 @@ proc balance_routed_columns {} {
     dict for {name mean} [column_means] {
       set foot [lindex [dict get $::column_feet $name] 0]
       set delta [expr {$mean - $target}]
-      set count [expr {$delta <= $eco_balance_tolerance_ps ? 0 : \
-        ($pass == 1 ? int(round($delta / $eco_balance_stage_ps)) : 1)}]
+      set count [expr {$delta < $eco_balance_stage_ps ? 0 : \
+        ($pass == 1 ? int(floor($delta / $eco_balance_stage_ps)) : 1)}]
       set taken 0
       while {$taken < $count} {
         set buffer [foot_balance_buffer $name $foot]
@@ -227,6 +230,19 @@ proc before_eco_repair {mode} {
   split_long_leaves
   split_tie_nets
   unset_case_analysis [get_ports test_mode]
-  repair_design
+  repair_design {*}[repair_design_margins]
   set_case_analysis 0 [get_ports test_mode]
+}
+
+# SLEW IN THE ECO
+# The func round's repair judges the nets it changes on placement estimates, and the shift round's
+# full re-route made some of them longer: run r026 signed off 21 pins over the 320 ps limit, the worst
+# (449 ps) a repeater 170 um from the next, the rest the h2c registers' outputs and hold buffers 1 to
+# 35 ps over. In the ECO, repeaters stand at most 100 um apart and the slew margin is 30%.
+set repair_slew_margin 30
+if {![llength [info commands repair_design_margins_common]]} {
+  rename repair_design_margins repair_design_margins_common
+  proc repair_design_margins {} {
+    concat -max_wire_length 100 [repair_design_margins_common]
+  }
 }
