@@ -1,8 +1,12 @@
 # POST-ROUTE ECO OF THE TOP
 # The padding between each clock mux and its tree was sized on estimated wires. On the routed and extracted
-# tree each clock's mean arrival is measured again, and padding buffers next to the mux come off while the
-# mean lies above its target by more than the tolerance.
+# tree each clock's mean arrival is measured again, after the column balance, and padding buffers next to
+# the mux come off or go on, one at a time, while the mean lies more than half a buffer's delay from its
+# target. Taking off alone left the top's core registers at 560.1 ps against 595 ps after the column
+# balance (run r026), 22 ps before the lanes' registers, so flat timing, whose reference arrival is then a
+# lane register, read the h2c inputs 29 ps worse than sign-off did.
 set eco_padding_limit 3
+set eco_padding_stage_ps 25.0
 set eco_setup_margin_ps 20.0
 
 proc first_padding_buffer {clock} {
@@ -17,18 +21,29 @@ proc first_padding_buffer {clock} {
 }
 
 proc trim_padding {} {
-  global clock_insertion_ps clock_insertion_tolerance_ps eco_padding_limit
+  global clock_insertion_ps eco_padding_limit eco_padding_stage_ps clock_padding_buffer
+  set unit [[ord::get_db_block] getDbUnitsPerMicron]
   dict for {clock target} $clock_insertion_ps {
-    set removed 0
+    set changed 0
     set mean [lindex [dict get [mean_latencies] $clock] 0]
-    while {$removed < $eco_padding_limit && $mean > $target + $clock_insertion_tolerance_ps} {
+    while {abs($changed) < $eco_padding_limit && abs($mean - $target) > $eco_padding_stage_ps / 2} {
       set name [first_padding_buffer $clock]
       if {$name eq ""} break
-      remove_buffers $name
-      incr removed
+      if {$mean > $target} {
+        if {$changed > 0} break
+        remove_buffers $name
+        incr changed -1
+      } else {
+        if {$changed < 0} break
+        lassign [[[ord::get_db_block] findInst $name] getLocation] x y
+        insert_buffer -load_pins [get_pins $name/A] -buffer_cell $clock_padding_buffer \
+          -buffer_name ${clock}_padding_eco_[expr {$changed + 1}] -net_name ${clock}_padded_eco_[expr {$changed + 1}] \
+          -location [list [expr {$x / double($unit)}] [expr {$y / double($unit)}]]
+        incr changed
+      }
       set mean [lindex [dict get [mean_latencies] $clock] 0]
     }
-    puts [format "ECO CLOCK %-8s %d padding buffers taken off, mean %.1f ps against %.1f ps" $clock $removed \
+    puts [format "ECO CLOCK %-8s padding changed by %d buffers, mean %.1f ps against %.1f ps" $clock $changed \
       $mean $target]
   }
 }
