@@ -6,15 +6,17 @@ rsfec goes into the chip as one hard macro, ``rsfec_top``, which holds four plac
 chip's flat timing and its own checks need them. These notes give what the chip needs to place, connect,
 time and test the block.
 
-Both levels are being rebuilt from synthesis from commit ``ead05d9`` on (flops kept unmerged for the rtl
-check), so no routed layout and no sign-off run of the rebuild exists yet. We keep two kinds of figures apart:
+Both levels were rebuilt from synthesis, with flops kept unmerged for the rtl check from commit ``ead05d9``
+on. The lane's layout of run r024 (``723f29a``) went through the whole sign-off run as run r025, and the top
+of run r026 (``d185329``) was built on that lane's views and went through its sign-off run in the same run.
+Neither level is signed off, and neither layout is the hand-off. The open items are listed under "Known
+limitations". We keep two kinds of figures apart:
 
-- Tables included from ``doc/generated`` are written by ``make doc-tables`` from the rebuilt layouts' final
-  databases, sign-off runs and own checks, and name those runs. Until those runs are done each of them says
-  that it has not been generated.
-- Figures in the text come from the old layouts, the top of run r015 and the lane of run r016 (the layout
-  of run r010 signed off again), and name their run. Neither of those runs is signed off, and neither
-  layout is the one that will be delivered.
+- Tables included from ``doc/generated`` are written by ``make doc-tables`` from the final databases,
+  sign-off runs and own checks of the lane of run r025 and the top of run r026, and name those runs.
+- Figures in the text come from the same layouts, the lane of run r024 (its sign-off run is r025) and the
+  top of run r026, and name their run. Where a quantity was not measured again on these layouts, the text
+  keeps the figure of an old layout with its run and says so.
 
 Views
 -----
@@ -55,9 +57,11 @@ was clean. Nothing in ``build/handoff`` is committed.
 differs from the file that its sign-off run judged, or when a level's LEF and GDS disagree. For the last
 it compares pin names, the layer of each pin, the position of each pin label and every pin rectangle. It
 also checks that the top's GDS holds four placements of the lane's own GDS and twelve register-file cells.
-The LEF and GDS comparison was tried on the lane's abstract and GDS written from the rebuild's power-grid
-database (849 pins match) and fails on a LEF with one pin moved 2 um, renamed, or on another layer. The
-rest of the script has not run on the rebuilt layouts yet.
+The comparison was shown to fail on a lane abstract with one pin moved 2 um, renamed, or on another layer.
+On the layouts of runs r025 and r026, ``make handoff`` passed with 40 files (run r026). The lane's LEF and
+GDS agree on 849 pins and the top's on 2,399, and the lane inside the top's GDS matches the lane's own GDS
+in all 139 cells. That run used the build folder rather than a clean checkout, and no release has been made
+from it.
 
 Note these points about the views:
 
@@ -103,11 +107,11 @@ lane's netlist linked under each instance.
 
 .. include:: generated/clocks.rst
 
-On the old layouts (top of run r015, lane of run r016) the core tree missed its skew limit through the
-hierarchy (141.6 ps at SS), the top's port registers missed the sign-off command's port skew limit (62.3 ps
-against 47.1 ps at SS, six ``h2c_out`` registers behind leaf buffers of the post-route ECO), and the transmit
-clocks reached their registers at about 326 ps, 24 ps early. The rebuild aims the lane's transmit tree
-higher for that reason.
+The core tree misses its skew limit through the hierarchy, with 176.7 ps at SS (461.6 to 638.3 ps, mean
+583.7 ps) and 92.9 ps at FF (run r026). The top's own registers lie within 527.6 to 588.8 ps, and the
+sign-off command's port skew passes at the top with 34.8 ps against 47.1 ps at SS (run r026). The cause of
+the wider spread through the hierarchy has not been read yet. The receive and transmit clocks reach their
+registers at 363.9 to 366.1 ps through the hierarchy, within 20.3 ps of skew, and pass (run r026).
 
 Port budgets
 ------------
@@ -194,8 +198,8 @@ The 80 chain ports are bits 15 to 0 of ``scan_in`` and ``scan_out`` for the top'
 .. include:: generated/scan.rst
 
 ``scripts/scan_flush.py`` flushes every chain of a level's routed netlist with a 0011 pattern in a
-gate-level simulation. On the old layouts the top's 16 chains of 5,241 flops passed (run r015), with the
-lanes' 64 chain ports left to the lane's own flush, whose 16 chains of 10,391 flops passed (run r010).
+gate-level simulation. The top's 16 chains of 5,301 flops pass, with the lanes' 64 chain ports left to the
+lane's own flush, whose 16 chains of 10,737 flops pass (own checks of run r026, on the lane of run r025).
 
 Resets
 ------
@@ -253,8 +257,8 @@ that ``scripts/bump_sources.tcl`` writes from the built grid (``signoff/rsfec_to
 
 Static IR drop is split between the levels: 1.0% of the supply in a lane and 1.9% at the top, so that the
 sum stays under 3%. The top's analysis loads each lane's M6 pins with the lane's own sign-off power,
-because the top's mesh carries the lanes' current too. On the old layouts the drop was 0.539% (VSS) in the
-lane (run r016) and 1.197% (VDD) at the top (run r015), 1.618% summed on VDD.
+because the top's mesh carries the lanes' current too. The worst drop is 0.364% (VDD) in the lane (run
+r025) and 1.193% (VDD) at the top (run r026), and 1.556% summed on VDD (own checks of run r026).
 
 .. include:: generated/supply.rst
 
@@ -267,10 +271,9 @@ spread does not matter. ``scripts/checks/gray_bus.py`` finds every multi-bit syn
 fails if one is neither on its list of buses nor on its list of independent bits. It times each bus bit from
 the launching clock pin to the synchronizer's first stage on the sign-off runs' netlists and parasitics, in
 the lane and through each lane placement of the top, at SS, TT and FF. Each bus must keep its spread under
-250 ps and every bit under 800 ps. On the old lane the worst bus read 40.8 ps of spread and 313.0 ps of delay
-at SS (run r010). On the rebuilt lane of run r018, routed and extracted by the sign-off run, the worst bus
-reads 30.3 ps of spread and 342.8 ps of delay at SS (table below). The lanes inside the top are not measured
-yet, because the top has not been rebuilt on that lane.
+250 ps and every bit under 800 ps. In the lane of run r025 and through each lane placement of the top of
+run r026, the worst of the 20 buses (``tx_write_gray``) reads 30.2 ps of spread and 341.9 ps of delay at SS,
+and the check passes (table below). The lanes inside the top read the same figures as the lane alone.
 
 .. include:: generated/gray_bus.rst
 
@@ -319,8 +322,8 @@ and the top's limit of 3 mW a macro give. These figures therefore rest on it and
 
 - every path into and out of the delay lines, among them the correction logic's setup and the write data's
   hold (about 50 ps), at every corner;
-- the top's power (277.6 mW at TT on the old layout, run r015) and its IR drop (1.197% on VDD, worst at a
-  register file of lane 1, run r015), and so the sum of the levels' drops;
+- the top's power (286.3 mW at TT, run r026) and its IR drop (1.193% on VDD, worst at a register file of
+  lane 1, run r026), and so the sum of the levels' drops;
 - the flat timing through the correction channels.
 
 The lane's figures do not depend on the register file.
@@ -330,31 +333,51 @@ Items the sign-off command cannot judge
 
 Two items of the top stay in the pending list as 'tool:' rows, with a check of our own in their place:
 
-- Receive-data hold (``slack:hold/func``). The command counts the top's receive budget from the port,
-  because no register of the top is on a receive clock, while the lane's view adds the lane's 340 ps of
-  insertion to its hold arcs, so it reads -235.7 ps at SS on 512 receive bits (run r015). Flat timing
-  (``scripts/checks/flat_timing.py``) links the lane's netlist under each instance and counts the budget
-  from the lane's registers: +33.5 ps at SS and +13.6 ps at FF on every receive clock (run r015).
-- Shift-mode constraints (``constrained:input_delay/shift`` and ``constrained:clock/shift``). The command
-  times the lane by one Liberty file a corner in every mode, and the lane's view, written in func, clocks
-  its registers on the functional clock pins, which carry no clock in shift. Flat timing in shift stands
-  in. On the old layouts it failed: setup passed with 2,101 ps to spare, but hold missed by 90.0 ps at SS on
-  1,063 endpoints (scan inputs into the heads of lane 0's chains) and by 34.3 ps at FF (run r015).
+- Receive-data hold (``slack:hold/func``). ``at_mean_arrival`` leaves hardened blocks out, and no register
+  of the top is on a receive clock, so the command counts the top's receive budget from the port, while the
+  lane's view adds the lane's 340 ps of insertion to its hold arcs. Tried again with signoff 1.6d, it
+  reads -288.4 ps at SS, -199.2 ps at TT and -151.1 ps at FF on the 512 receive bits, and no other func hold
+  path misses (run r026). Flat timing (``scripts/checks/flat_timing.py``) links the lane's netlist under
+  each instance and counts the budget from the lane's registers. There func hold passes, the receive bits
+  included, with +33.3 ps at SS and +12.2 ps at FF (run r026).
+- Shift-mode constraints (``constrained:input_delay/shift``, and ``constrained:clock/shift`` on the 12 lane
+  clock pins). The command times the lane by one Liberty file a corner in every mode, and the lane's view,
+  written in func, clocks its registers on the functional clock pins, which carry no clock in shift. A view
+  written with both clocks would leave the same pins unclocked. Both rows were tried again with signoff 1.6d
+  and are unchanged (run r026). Flat timing in shift stands in, and it fails. Hold misses by 74.8 ps at SS on
+  1,562 endpoints (``rx0_data`` into lane 0's receive buffer, ``scan_en`` into lane 3's transmit buffer) and
+  by 9.3 ps at FF on 361 (run r026). Run r026's record gives no shift setup figure. On the old layouts shift
+  setup passed with 2,101 ps to spare (run r015), and it has not been read again.
 
 Known limitations
 -----------------
 
-- Neither level is signed off. On the old layouts the lane missed setup by 19.0 ps, shift hold by 21.3 ps at
-  FF, slew on 15 pins and its RTL register matching (run r016). The top missed setup by 27.8 ps, output
-  setup by 22.3 ps, shift hold by 11.9 ps at FF, slew on 105 pins of the h2c pipe and port skew, and it
-  inherited the lane's OPEN (run r015). Each miss has its row in the pending list. The rebuild addresses
-  the register matching, the lane's margins and the counters' placement, and its runs will show what is
-  left.
-- Flat timing through the hierarchy failed in func setup (-80.3 ps, the ring node's configuration into
-  lane 3), in shift hold (-90.0 ps) and on the core tree's skew, so the chip should not rely on the timing
-  models alone for the lane-to-top paths (run r015).
-- DRC ran on a sample of windows only: 56 of 276 in the lane (run r016) and 293 of 1,464 at the top (run
-  r015).
+- Neither level is signed off. Both sign-off runs failed only on stale pending rows, which were removed, and
+  would read OPEN without them (not repeated). The misses below each have a row in the pending list.
+- The lane misses shift hold by 7.6 ps at FF on 33 endpoints (the transmit buffer's entries into
+  ``tx_data``) and by 3.0 ps at SS on 11 (``rx_data`` into the receive buffer), in run r025. In shift
+  ``scan_clk`` reaches the transmit clock multiplexer at the lane's north end last, so the transmit
+  registers are clocked 82 ps after the core registers at FF (run r024). The top's level check carries this
+  OPEN.
+- The top misses func setup by 18.1 ps at SS on 4 endpoints, the ``h2c_in`` inputs of lane 0's h2c group
+  (run r026). A hold delay cell that the post-route ECO's shift round left drives the long wire to the
+  register.
+- ``scan_out[12]`` of each lane misses its 800 ps bound at the top by 4.3 ps (run r026). The lane's chain 12
+  ends 240 um from its pin behind four repeaters, and the lane view's arc adds the lane's 392 ps of clock
+  insertion. Chain tails close to their pins wait for the lane's next rebuild.
+- 21 pins of the top exceed the 320 ps slew limit at SS and 4 at TT and FF, in both modes, the worst at
+  449 ps (run r026). They are repeaters that the post-route ECO's func round put on long nets from the
+  correction channels, which the shift round's re-route made longer.
+- Flat timing through the hierarchy fails in func setup (-47.3 ps at SS on 41 endpoints, worst on the ring
+  node's ``spacing`` into ``cfg_spacing`` and ``ring_up`` into its synchronizer, then the h2c inputs), in
+  shift hold (-74.8 ps at SS, -9.3 ps at FF) and on the core tree's skew (176.7 ps at SS), in run r026. It
+  also finds 21 lane pin classes where view and netlist differ by more than 5 ps in some mode and corner. The
+  largest are on the receive, transmit, scan and reset ports (200 to 416 ps, because the top counts their
+  budgets from the port clock and the lane from its registers), and ``cd_`` setup differs by -49.7 ps at SS.
+  The own check of the lane's view against its netlist passes, with the two within 0.6 ps on every port
+  class (run r026). The chip should not rely on the timing models alone for the lane-to-top paths.
+- DRC ran on a sample of windows only: 56 of 276 in the lane (run r025) and 305 of 1,525 at the top (run
+  r026).
 - The timing models hold func only, at one corner each, and leave out the port drivers. Shift through the
   lanes is covered by flat timing alone.
 - The register file's layout is not in the GDS (see "Views").

@@ -527,8 +527,9 @@ shift mode both run on ``scan_clk``, and with its natural 105 ps the ring-to-cor
 ps there.
 
 The insertion budget and what the routed trees give against it are below, at SS, through the hierarchy
-from the top's ports as flat timing measures it on the top of run r015 with the lane of run r016. Neither
-run is signed off, and both layouts are being rebuilt. A mean is held within 5% of its target.
+from the top's ports as flat timing measures it on the top of run r026 with the lane of run r025. The means
+built inside the lane are those of the lane's sign-off run r025. Neither run signs its level off. A mean is
+held within 5% of its target.
 
 .. list-table:: Clock insertion budget (ps, SS)
    :header-rows: 1
@@ -541,38 +542,39 @@ run is signed off, and both layouts are being rebuilt. A mean is held within 5% 
      - Margin
    * - ``core_clk``
      - 595
-     - 400 (394.8 built)
+     - 400 (391.1 built)
      - 100
-     - 609.5, 141.6
-     - mean 14.5 late, skew 41.6 over
+     - 583.7, 176.7
+     - mean 11.3 early, skew 76.7 over
    * - ``rxN_clk``
      - 350
-     - 340 (339.1 built)
+     - 340 (361.0 built)
      - 80
-     - 342.7 to 343.2, 13.9
-     - mean 7.3 early at most, skew 66.1 under
+     - 365.0 to 366.1, 20.3
+     - mean 16.1 late at most, skew 59.7 under
    * - ``txN_clk``
      - 350
-     - 340 (324.3 built)
+     - 340 (362.5 built)
      - 80
-     - 325.6 to 326.2, 6.2
-     - mean 24.4 early, outside 5%
+     - 363.9 to 364.5, 10.5
+     - mean 14.5 late at most, skew 69.5 under
    * - ``ring_clk``
      - 595
      -
      - 300
-     - 586.2, 2.2
-     - mean 8.8 early
+     - 567.9, 99.0
+     - mean 27.1 early, skew 201.0 under
    * - ``scan_clk``
      -
-     - (454.2 mean built)
+     - (456.5 mean built)
      - 300
-     - 868.9, 382.0
-     - skew 82.0 over
+     - 775.3, 360.5
+     - skew 60.5 over
 
-The latest core register through the hierarchy is an h2c output register behind a leaf buffer of the
-post-route ECO (665.2 ps, run r015). The transmit trees were built short of their target inside the lane
-(run r010).
+Through the hierarchy the core registers arrive between 461.6 and 638.3 ps (run r026), while the top's own
+registers lie within 527.6 to 588.8 ps, and the cause of the wider spread has not been read yet. Inside the
+lane the receive and transmit trees now come out about 21 ps above their 340 ps target (run r025), where
+the transmit tree of run r010 fell short of it.
 
 Power
 -----
@@ -588,7 +590,7 @@ sum stays under 3%. The top's analysis counts 3 mW for each delay-line macro and
 the sustained workload as a load on the lane's M6 supply pins, because the top mesh also carries the lanes'
 current. A top analysis in which a lane carries no load is invalid.
 
-.. list-table:: IR split (% of the 0.7 V supply, static, runs r016 and r015, not signed off)
+.. list-table:: IR split (% of the 0.7 V supply, static, lane run r025, top run r026 and its own checks, not signed off)
    :header-rows: 1
 
    * - Rail
@@ -597,18 +599,18 @@ current. A top analysis in which a lane carries no load is invalid.
      - Sum, under 3
      - Margin
    * - VDD
-     - 0.421
-     - 1.197
-     - 1.618
-     - 1.382
+     - 0.364
+     - 1.193
+     - 1.556
+     - 1.444
    * - VSS
-     - 0.539
-     - 1.005
-     - 1.544
-     - 1.456
+     - 0.354
+     - 1.066
+     - 1.420
+     - 1.580
 
 The top's drop rests on the register files' power, which their typical-only Liberty and the 3 mW load
-give, so it is an estimate. Its worst VDD point is a register file of lane 1.
+give, so it is an estimate. Its worst VDD point is a register file of lane 1 (run r026).
 
 Test
 ----
