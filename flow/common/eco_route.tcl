@@ -122,20 +122,26 @@ set before [summary "before ($mode)"]
 # FUNCTIONAL SETUP IN THE SHIFT ROUND
 # The shift round times shift alone, so its hold buffers may land on inputs that a functional path shares
 # (the lane's ECO of run r020 took tx_clk setup to -111.2 ps on the transmit data registers). A level that
-# sets shift_repair_func_bound_ps has the func round write each endpoint's functional setup slack, and the
-# shift round bounds every path into that endpoint so that its shift setup slack equals the functional one
-# less that margin. A delay that repair adds at an endpoint lowers both by the same amount, so hold repair,
-# which inserts no buffer that breaks setup, leaves the functional slack at least that margin (or untouched
-# where it is already below). The bound is set with set_max_delay, whose slack is the shift slack less the
-# scan period plus the bound (slack is linear in the bound with unit slope).
+# sets shift_repair_func_bound_ps has the func round write each register input's functional setup slack,
+# and the shift round bounds every path into that input (set_max_delay) so that its shift setup slack is
+# the functional one less that margin (to 1 ps below), or about 1 ps where the functional slack is already
+# below the margin.
+# A delay that repair adds there lowers both by the same amount. Hold repair backs a buffer out only when
+# it takes the worst setup slack of the whole block below zero, so the bounds must leave none negative:
+# with any negative slack left (as the output ports' bounds did in run r027's first shift round), four
+# buffers went onto read_pointer to tx_data[118] and took its func setup from +119.3 to -63.5 ps.
+# Output ports are left out, because a bound on a port counts neither its output delay nor the clock
+# uncertainty, and the shift round's hold repair has no cause to delay a path into an output.
 set func_slack_file $reports/[lindex [split $stage .] 0].func_slack.txt
 set func_slack_limit_ps 400
 proc bound_shift_by_func {file margin} {
   set period [get_property [get_clocks scan_clk] period]
   set handle [open $file]
   set groups {}
+  set targets {}
   set count 0
   set skipped 0
+  set ports 0
   while {[gets $handle line] >= 0} {
     if {[llength $line] != 2} {
       error "unparsed line in $file: $line"
@@ -143,27 +149,54 @@ proc bound_shift_by_func {file margin} {
     lassign $line name func
     set pin [get_pins -quiet $name]
     if {![llength $pin]} {
-      set pin [get_ports -quiet $name]
-    }
-    if {![llength $pin]} {
+      if {[llength [get_ports -quiet $name]]} {
+        incr ports
+        continue
+      }
       error "endpoint $name of $file is not in the design"
     }
     set shift [get_property $pin slack_max]
     if {![string is double -strict $shift] || abs($shift) > 1e20} {
-      # No shift path reaches this endpoint, so no shift hold buffer lands on it.
+      # No shift path reaches this input, so no shift hold buffer lands on it.
       incr skipped
       continue
     }
-    set bound [expr {int(floor($func - $margin - $shift + $period))}]
+    set target [expr {max($func - $margin, 1.5)}]
+    set bound [expr {int(floor($target - $shift + $period))}]
     dict lappend groups $bound $pin
+    lappend targets $pin $target
     incr count
   }
   close $handle
   dict for {bound pins} $groups {
     set_max_delay $bound -to $pins
   }
-  puts "ECO shift repair bounded by functional setup less $margin ps on $count endpoints\
-    ([dict size $groups] bounds, $skipped without a shift path)"
+
+  # Every bound is read back, and the block's worst setup slack must not be negative.
+  set worst_error 0.0
+  foreach {pin target} $targets {
+    set slack [get_property $pin slack_max]
+    set worst_error [expr {max($worst_error, abs($slack - $target))}]
+    if {$slack < $target - 1.05 || $slack > $target + 0.05} {
+      error "shift bound on [get_full_name $pin] reads $slack ps against $target ps"
+    }
+  }
+  set worst ""
+  foreach path [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] {
+    set worst [get_property $path slack]
+    break
+  }
+  if {$worst eq ""} {
+    error "no setup path after the shift bounds"
+  }
+  if {$worst < 0} {
+    report_checks -path_delay max -group_path_count 3 -format end
+    error "setup slack $worst ps after the shift bounds, so hold repair would keep buffers that break them"
+  }
+  puts [format "ECO shift repair bounded by functional setup less %s ps on %d register inputs (%d bounds)" \
+    $margin $count [dict size $groups]]
+  puts [format "ECO %d inputs without a shift path, %d output ports left out, read back within %.2f ps,\
+    worst setup %.1f ps" $skipped $ports $worst_error $worst]
 }
 if {$mode eq "shift" && [info exists shift_repair_func_bound_ps]} {
   if {![file exists $func_slack_file]} {
