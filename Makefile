@@ -3,11 +3,13 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .NOTINTERMEDIATE:
 
-# Levels that take the post-route ECO stage. The lane's ECO of run r020 closed shift hold but put hold
-# buffers on the transmit data registers' inputs, which the functional read path shares, and left tx_clk
-# setup at -111.2 ps; its shift round is now bounded by each endpoint's functional setup slack
-# (shift_repair_func_bound_ps in flow/rsfec_lane/post_route.tcl).
-ECO_rsfec_lane ?= 1
+# Levels that take the post-route ECO stage. The lane's ECO closes shift hold but takes the transmit data
+# registers' func setup to -63.5 ps at SS (run r027): its shift round's hold buffers sit on inputs that the
+# functional read path shares, and with each register input's shift repair bounded by its functional slack
+# (shift_repair_func_bound_ps in flow/rsfec_lane/post_route.tcl) the repair read 43.2 ps left on
+# tx_data[118] on its estimates, the routed block -63.5 ps. The lane is final from its routed database until
+# that session's estimate of its new nets holds.
+ECO_rsfec_lane ?= 0
 ECO_rsfec_top ?= 1
 
 # Results repeat exactly only at a fixed thread count, so each block has its own.

@@ -127,11 +127,10 @@ set before [summary "before ($mode)"]
 # the functional one less that margin (to 1 ps below), or about 1 ps where the functional slack is already
 # below the margin.
 # A delay that repair adds there lowers both by the same amount. Hold repair backs a buffer out only when
-# it takes the worst setup slack of the whole block below zero, so the bounds must leave none negative:
-# with any negative slack left (as the output ports' bounds did in run r027's first shift round), four
-# buffers went onto read_pointer to tx_data[118] and took its func setup from +119.3 to -63.5 ps.
-# Output ports are left out, because a bound on a port counts neither its output delay nor the clock
-# uncertainty, and the shift round's hold repair has no cause to delay a path into an output.
+# it takes the worst setup slack of the whole block below zero, so the bounds must leave none negative, and
+# output ports are left out, because a bound on a port counts neither its output delay nor the clock
+# uncertainty. The bound holds on the session's estimates only: in run r027 repair left tx_data[118] 43.2 ps
+# of its 109.0 ps, and the routed block read its func setup at -63.5 ps.
 set func_slack_file $reports/[lindex [split $stage .] 0].func_slack.txt
 set func_slack_limit_ps 400
 proc bound_shift_by_func {file margin} {
