@@ -94,6 +94,12 @@ $(BUILD)/%/hash/route_settings.txt: FORCE
 	@mkdir -p $(@D)
 	@echo "route_threads=$(ROUTE_THREADS)" | cmp -s - $@ || echo "route_threads=$(ROUTE_THREADS)" > $@
 
+# Whether a level takes the post-route ECO is a setting of its final stage alone, so switching it remakes
+# the final stage from the other routed database.
+$(BUILD)/%/hash/final_settings.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "eco=$(ECO_$*)" | cmp -s - $@ || echo "eco=$(ECO_$*)" > $@
+
 # A hash of a flow product gets an explicit rule, so that make never treats the product as an
 # intermediate file of the hash pattern. $(1) block, $(2) product
 define product_hash
@@ -175,7 +181,8 @@ $$(B_$(1))/8_eco.odb: $$(call hashes,$(1),$$(B_$(1))/8_route.odb $$(TIMING_VIEWS
 	$$(call run_openroad,$(1),eco_route,$$(B_$(1))/8_eco.func.odb,$$@,SS FF,ECO_MODE=shift)
 
 $$(B_$(1))/9_final.odb: $$(call hashes,$(1),$$(ROUTED_$(1)) $$(TIMING_VIEWS_$(1)) $$(SDC_$(1)) $(COMMON) flow/common/final.tcl \
-    flow/common/report.tcl flow/common/clock_report.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl)
+    flow/common/report.tcl flow/common/clock_report.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl) \
+    $$(B_$(1))/hash/final_settings.txt
 	$$(call run_openroad,$(1),final,$$(ROUTED_$(1)),$$@)
 	test -s $$(B_$(1))/9_final.def && test -s $$(B_$(1))/9_final.v && test -s $$(B_$(1))/9_final.spef
 
