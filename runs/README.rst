@@ -286,3 +286,13 @@ Each row is a run that decided something. Slack is setup at SS with ideal clocks
      - 0
      - 0 (kit deck, 305 of 1,525 windows)
      - 145,477 die; core clock 527.6 to 588.8 ps
+   * - r027
+     - b22f714, be25790 (ECO), 7b0ea05 (top trial)
+     - lane, top
+     - lane post-route ECO with each input's shift repair bounded by its functional slack (two runs, one result, withdrawn); top trial from global placement on its views, checked by signoff --only slack,electrical
+     - lane tx_clk -63.5 (15 tx_data inputs); top trial -13.5 (8 h2c inputs)
+     - lane -285.6
+     - lane shift +2.9 (FF); top trial shift -7.5 (FF, 13 h2c inputs)
+     - 0
+     - not run
+     - top trial core clock 554.0 to 633.4 ps; slew 1 pin
