@@ -296,3 +296,13 @@ Each row is a run that decided something. Slack is setup at SS with ideal clocks
      - 0
      - not run
      - top trial core clock 554.0 to 633.4 ps; slew 1 pin
+   * - r028
+     - 723f29a (lane layout), 82d1add (top layout), 82d1add (sign-off configuration)
+     - lane, top
+     - lane final stage again from its routed database (ECO off), whole sign-off OPEN; top from global placement on those views with the new post-route ECO, whole sign-off (FAIL on stale slew rows, see the record)
+     - lane +9.8; top -27.6 (SS, 1 endpoint); scan_out[12] -4.1
+     - top -27.6
+     - lane shift -7.6 (FF); top shift passes, func only the 512 receive bits ('tool:')
+     - 0
+     - 0 (kit deck; lane 56 of 276, top 305 of 1,525 windows)
+     - 145,477 die; core clock 554.8 to 644.6 ps; slew 2 pins
