@@ -16,16 +16,16 @@ rsfec_lane,timed_endpoints,43981
 rsfec_lane,wire_length_um,669741
 rsfec_top,bench_lane_gbps,106.279
 rsfec_top,bench_latency_ns,145.49
-rsfec_top,cell_area_um2,4439.65
+rsfec_top,cell_area_um2,4605.69
 rsfec_top,core_area_um2,143660
 rsfec_top,die_area_um2,145477
 rsfec_top,excepted_endpoints,500
 rsfec_top,exceptions,13
-rsfec_top,hold_slack_ns,-0.288377
+rsfec_top,hold_slack_ns,-0.288353
 rsfec_top,max_delays_ns,0.8
 rsfec_top,period_ns,0.9411
-rsfec_top,power_mw,286.289
-rsfec_top,setup_slack_ns,-0.01811
+rsfec_top,power_mw,286.576
+rsfec_top,setup_slack_ns,-0.027631
 rsfec_top,synth_cells,14807
 rsfec_top,timed_endpoints,24665
-rsfec_top,wire_length_um,374903
+rsfec_top,wire_length_um,373474
