@@ -81,7 +81,8 @@ Top: ``signoff run signoff/rsfec_top.toml -j 12 --record`` with the lane's run a
 
 The failure is four pending rows with nothing left to cover: slew at TT and FF in both modes, which pass
 now. The rows were removed and the other top rows rewritten with this run's figures. ``signoff run --only
-electrical,slack`` into a folder of its own (no sign-off) then read TOP_ONLY_PLACEHOLDER.
+electrical,slack`` into a folder of its own (no sign-off) then read electrical OPEN (11 of 13) and slack OPEN (31 of 36), so with constrained and levels OPEN
+the whole run would read SIGNOFF OPEN. It was not repeated.
 
 .. list-table:: Top against run r026 (sign-off, SS unless named)
    :header-rows: 1
