@@ -128,3 +128,45 @@ synchronizer's output crosses the die to lane 3's counters in one cycle. Raising
 buffers on the long nets from the trunk, whose placement estimate read up to 90 ps from their extraction,
 so it was not done in the ECO. The slew rows close at TT and FF; two pins at SS remain on nets that the
 shift round's full re-route lengthened.
+
+Own checks
+----------
+
+``scripts/checks/run_all.sh`` with the run names set, and the scan flush, floorplan and four-state checks
+of ``make own-checks`` one by one, on these layouts and sign-off runs::
+
+    scan flush  rsfec_lane 16 chains, 10,737 flops PASS; rsfec_top 16 chains, 5,301 flops PASS
+    floorplan   0 failed at both levels; xprop PASS
+    slvt_share PASS total 0.22% (lane 0.22%, top 0.22%)
+    ir_sum PASS worst sum 1.557% on VDD (VDD 1.557%, VSS 1.420%)
+    gray_bus PASS worst spread 30.2 ps (tx_write_gray lane SS), worst delay 341.9 ps, 20 buses at SS/TT/FF
+    lane_view PASS largest view less netlist -0.6 ps (ev_data[158])
+    flat_timing FAIL worst setup -27.6 ps (core_clk func SS), worst hold -52.9 ps (scan_clk shift SS),
+      22 lane pin classes off their view by more than 5 ps in some mode and corner
+
+.. list-table:: Flat timing against run r026 (ps)
+   :header-rows: 1
+
+   * - Item
+     - r026
+     - r028
+   * - func setup, SS
+     - -47.3 on 41 (h2c inputs)
+     - -27.6 on 1 (ring_up synchronizer into lane 3's counters); h2c inputs +11.7
+   * - func hold, FF
+     - passes
+     - -3.9 on 2 (h2c_in[56], h2c_in[60])
+   * - shift hold, SS and FF
+     - -74.8 and -9.3
+     - -52.9 on 1,546 and -24.5 on 455
+   * - core clock through the hierarchy, SS
+     - 583.7 mean, 461.6 to 638.3 (176.7)
+     - 586.2 mean, 484.3 to 644.6 (160.3)
+
+With the top's registers at 595 ps like the lanes', the reference register of the h2c budgets is no longer
+a lane register 30 ps after the top's own, and the h2c inputs pass through the hierarchy. The earliest core
+sinks are the delay-line macros' clock pins (484.3 ps at SS), which the top clocks early for their write
+hold. The shift hold misses are the lane's receive registers, whose shift tree runs through the receive
+clock's padding, and lane outputs into the correction channels at FF. The Gray-bus table and the other
+generated tables were written by ``make doc-tables RUN_rsfec_lane=r028 RUN_rsfec_top=r028``. ``make
+handoff`` was not run on these layouts.
