@@ -527,8 +527,8 @@ shift mode both run on ``scan_clk``, and with its natural 105 ps the ring-to-cor
 ps there.
 
 The insertion budget and what the routed trees give against it are below, at SS, through the hierarchy
-from the top's ports as flat timing measures it on the top of run r026 with the lane of run r025. The means
-built inside the lane are those of the lane's sign-off run r025. Neither run signs its level off. A mean is
+from the top's ports as flat timing measures it on the top and lane of run r028. The means built inside
+the lane are those of the lane's sign-off runs r025 and r028. Neither run signs its level off. A mean is
 held within 5% of its target.
 
 .. list-table:: Clock insertion budget (ps, SS)
@@ -544,14 +544,14 @@ held within 5% of its target.
      - 595
      - 400 (391.1 built)
      - 100
-     - 583.7, 176.7
-     - mean 11.3 early, skew 76.7 over
+     - 586.2, 160.3
+     - mean 8.8 early, skew 60.3 over
    * - ``rxN_clk``
      - 350
      - 340 (361.0 built)
      - 80
-     - 365.0 to 366.1, 20.3
-     - mean 16.1 late at most, skew 59.7 under
+     - 365.0 to 366.2, 20.3
+     - mean 16.2 late at most, skew 59.7 under
    * - ``txN_clk``
      - 350
      - 340 (362.5 built)
@@ -562,17 +562,18 @@ held within 5% of its target.
      - 595
      -
      - 300
-     - 567.9, 99.0
-     - mean 27.1 early, skew 201.0 under
+     - 573.0, 109.3
+     - mean 22.0 early, skew 190.7 under
    * - ``scan_clk``
      -
      - (456.5 mean built)
      - 300
-     - 775.3, 360.5
-     - skew 60.5 over
+     - 776.9, 329.2
+     - skew 29.2 over
 
-Through the hierarchy the core registers arrive between 461.6 and 638.3 ps (run r026), while the top's own
-registers lie within 527.6 to 588.8 ps, and the cause of the wider spread has not been read yet. Inside the
+Through the hierarchy the core sinks arrive between 484.3 and 644.6 ps (run r028). The earliest are the
+delay-line macros' clock pins, which the top clocks early for their write-data hold, and the top's own
+registers lie within 554.8 to 644.6 ps. Inside the
 lane the receive and transmit trees now come out about 21 ps above their 340 ps target (run r025), where
 the transmit tree of run r010 fell short of it.
 
@@ -590,7 +591,7 @@ sum stays under 3%. The top's analysis counts 3 mW for each delay-line macro and
 the sustained workload as a load on the lane's M6 supply pins, because the top mesh also carries the lanes'
 current. A top analysis in which a lane carries no load is invalid.
 
-.. list-table:: IR split (% of the 0.7 V supply, static, lane run r025, top run r026 and its own checks, not signed off)
+.. list-table:: IR split (% of the 0.7 V supply, static, run r028 and its own checks, not signed off)
    :header-rows: 1
 
    * - Rail
@@ -601,8 +602,8 @@ current. A top analysis in which a lane carries no load is invalid.
    * - VDD
      - 0.364
      - 1.193
-     - 1.556
-     - 1.444
+     - 1.557
+     - 1.443
    * - VSS
      - 0.354
      - 1.066
@@ -610,7 +611,7 @@ current. A top analysis in which a lane carries no load is invalid.
      - 1.580
 
 The top's drop rests on the register files' power, which their typical-only Liberty and the 3 mW load
-give, so it is an estimate. Its worst VDD point is a register file of lane 1 (run r026).
+give, so it is an estimate. Its worst VDD point is a register file of lane 1 (run r028).
 
 Test
 ----
