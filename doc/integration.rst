@@ -59,7 +59,7 @@ differs from the file that its sign-off run judged, or when a level's LEF and GD
 it compares pin names, the layer of each pin, the position of each pin label and every pin rectangle. It
 also checks that the top's GDS holds four placements of the lane's own GDS and twelve register-file cells.
 The comparison was shown to fail on a lane abstract with one pin moved 2 um, renamed, or on another layer.
-On the layouts of runs r025 and r026, ``make handoff`` passed with 40 files (run r026). The lane's LEF and
+On the layouts of run r028, ``make handoff`` passed with 40 files (run r028). The lane's LEF and
 GDS agree on 849 pins and the top's on 2,399, and the lane inside the top's GDS matches the lane's own GDS
 in all 139 cells. That run used the build folder rather than a clean checkout, and no release has been made
 from it.

@@ -168,5 +168,12 @@ a lane register 30 ps after the top's own, and the h2c inputs pass through the h
 sinks are the delay-line macros' clock pins (484.3 ps at SS), which the top clocks early for their write
 hold. The shift hold misses are the lane's receive registers, whose shift tree runs through the receive
 clock's padding, and lane outputs into the correction channels at FF. The Gray-bus table and the other
-generated tables were written by ``make doc-tables RUN_rsfec_lane=r028 RUN_rsfec_top=r028``. ``make
-handoff`` was not run on these layouts.
+generated tables were written by ``make doc-tables RUN_rsfec_lane=r028 RUN_rsfec_top=r028``.
+
+``make handoff RUN_rsfec_lane=r028 RUN_rsfec_top=r028`` then wrote the top's views one session a corner and
+passed in this build folder (not a clean checkout)::
+
+    note: lane LEF against lane GDS: 849 LEF pins, 849 GDS labels (849 on their LEF pin)
+    note: top LEF against top GDS: 2399 LEF pins, 2399 GDS labels (2399 on their LEF pin)
+    note: the lane inside the top GDS matches the lane GDS in all 139 cells
+    handoff PASS 40 files in build/handoff, manifest build/handoff/MANIFEST (commit f770c2d; 2 distinct SPEF)
