@@ -7,17 +7,18 @@ chip's flat timing and its own checks need them. These notes give what the chip 
 time and test the block.
 
 Both levels were rebuilt from synthesis, with flops kept unmerged for the rtl check from commit ``ead05d9``
-on. The lane's layout of run r024 (``723f29a``) went through the whole sign-off run as runs r025 and r028,
-and the top of run r028 (``82d1add``, run r026's layout up to detailed routing with a new post-route ECO)
-was built on that lane's views and went through its sign-off run in run r028.
-Neither level is signed off, and neither layout is the hand-off. The open items are listed under "Known
-limitations". We keep two kinds of figures apart:
+on. Release 1.0 is commit ``e58f3ae``: run r029 ran ``make signoff`` and ``make handoff`` from a clean
+checkout of it, rebuilt both levels from synthesis and repeated the lane of run r024 (``723f29a``) and the
+top of run r028 (``82d1add``, run r026's layout up to detailed routing with a new post-route ECO, built on
+that lane's views) exactly, with the same final DEFs. Its sign-off runs and own checks gave the figures of
+runs r025, r028 and r029 again. Neither level is signed off: both sign-off runs say OPEN. The open items are
+listed under "Known limitations". We keep two kinds of figures apart:
 
 - Tables included from ``doc/generated`` are written by ``make doc-tables`` from the final databases,
-  sign-off runs and own checks of run r028, and name that run.
-- Figures in the text come from the same layouts, the lane of run r024 (its sign-off runs are r025 and
-  r028) and the top of run r028, and name their run. Where a quantity was not measured again on these layouts, the text
-  keeps the figure of an old layout with its run and says so.
+  sign-off runs and own checks of run r029, and name that run.
+- Figures in the text come from the same layouts and name the run that measured them: runs r028 and r029
+  where both did, r024 or r025 where only the lane's first runs did. Where a quantity was not measured
+  again on these layouts, the text keeps the figure of an old layout with its run and says so.
 
 Views
 -----
@@ -59,10 +60,9 @@ differs from the file that its sign-off run judged, or when a level's LEF and GD
 it compares pin names, the layer of each pin, the position of each pin label and every pin rectangle. It
 also checks that the top's GDS holds four placements of the lane's own GDS and twelve register-file cells.
 The comparison was shown to fail on a lane abstract with one pin moved 2 um, renamed, or on another layer.
-On the layouts of run r028, ``make handoff`` passed with 40 files (run r028). The lane's LEF and
-GDS agree on 849 pins and the top's on 2,399, and the lane inside the top's GDS matches the lane's own GDS
-in all 139 cells. That run used the build folder rather than a clean checkout, and no release has been made
-from it.
+From the clean checkout of release 1.0, ``make handoff`` passed with 40 files (run r029, as in run
+r028). The lane's LEF and GDS agree on 849 pins and the top's on 2,399, and the lane inside the top's GDS
+matches the lane's own GDS in all 139 cells.
 
 Note these points about the views:
 
@@ -109,11 +109,11 @@ lane's netlist linked under each instance.
 .. include:: generated/clocks.rst
 
 The core tree misses its skew limit through the hierarchy, with 160.3 ps at SS (484.3 to 644.6 ps, mean
-586.2 ps) and 96.7 ps at FF (run r028). The earliest sinks are the delay-line macros' clock pins, which the
+586.2 ps) and 96.7 ps at FF (runs r028 and r029). The earliest sinks are the delay-line macros' clock pins, which the
 top clocks early on purpose for their write-data hold (484.3 to 559.3 ps at SS). The top's own registers lie
 within 554.8 to 644.6 ps around a 598.2 ps mean, and the sign-off command's port skew passes at the top with
-28.0 ps against 47.1 ps at SS (run r028). The receive and transmit clocks reach their registers at 363.9
-to 366.2 ps through the hierarchy, within 20.3 ps of skew, and pass (run r028).
+28.0 ps against 47.1 ps at SS (runs r028 and r029). The receive and transmit clocks reach their registers at 363.9
+to 366.2 ps through the hierarchy, within 20.3 ps of skew, and pass (runs r028 and r029).
 
 Port budgets
 ------------
@@ -201,7 +201,7 @@ The 80 chain ports are bits 15 to 0 of ``scan_in`` and ``scan_out`` for the top'
 
 ``scripts/scan_flush.py`` flushes every chain of a level's routed netlist with a 0011 pattern in a
 gate-level simulation. The top's 16 chains of 5,301 flops pass, with the lanes' 64 chain ports left to the
-lane's own flush, whose 16 chains of 10,737 flops pass (own checks of run r028).
+lane's own flush, whose 16 chains of 10,737 flops pass (own checks of runs r028 and r029).
 
 Resets
 ------
@@ -260,7 +260,7 @@ that ``scripts/bump_sources.tcl`` writes from the built grid (``signoff/rsfec_to
 Static IR drop is split between the levels: 1.0% of the supply in a lane and 1.9% at the top, so that the
 sum stays under 3%. The top's analysis loads each lane's M6 pins with the lane's own sign-off power,
 because the top's mesh carries the lanes' current too. The worst drop is 0.364% (VDD) in the lane (run
-r025) and 1.193% (VDD) at the top (run r028), and 1.557% summed on VDD (own checks of run r028).
+r025) and 1.193% (VDD) at the top (runs r028 and r029), and 1.557% summed on VDD (own checks of runs r028 and r029).
 
 .. include:: generated/supply.rst
 
@@ -273,7 +273,7 @@ spread does not matter. ``scripts/checks/gray_bus.py`` finds every multi-bit syn
 fails if one is neither on its list of buses nor on its list of independent bits. It times each bus bit from
 the launching clock pin to the synchronizer's first stage on the sign-off runs' netlists and parasitics, in
 the lane and through each lane placement of the top, at SS, TT and FF. Each bus must keep its spread under
-250 ps and every bit under 800 ps. In the lane and through each lane placement of the top of run r028, the
+250 ps and every bit under 800 ps. In the lane and through each lane placement of the top of runs r028 and r029, the
 worst of the 20 buses (``tx_write_gray``) reads 30.2 ps of spread and 341.9 ps of delay at SS,
 and the check passes (table below). The lanes inside the top read the same figures as the lane alone.
 
@@ -324,8 +324,8 @@ and the top's limit of 3 mW a macro give. These figures therefore rest on it and
 
 - every path into and out of the delay lines, among them the correction logic's setup and the write data's
   hold (about 50 ps), at every corner;
-- the top's power (286.6 mW at TT, run r028) and its IR drop (1.193% on VDD, worst at a register file of
-  lane 1, run r028), and so the sum of the levels' drops;
+- the top's power (286.6 mW at TT, runs r028 and r029) and its IR drop (1.193% on VDD, worst at a register file of
+  lane 1, runs r028 and r029), and so the sum of the levels' drops;
 - the flat timing through the correction channels.
 
 The lane's figures do not depend on the register file.
@@ -338,45 +338,45 @@ Two items of the top stay in the pending list as 'tool:' rows, with a check of o
 - Receive-data hold (``slack:hold/func``). ``at_mean_arrival`` leaves hardened blocks out, and no register
   of the top is on a receive clock, so the command counts the top's receive budget from the port, while the
   lane's view adds the lane's 340 ps of insertion to its hold arcs. Tried again with signoff 1.6d, it
-  reads -288.4 ps at SS, -199.1 ps at TT and -151.1 ps at FF on the 512 receive bits (run r028). Flat timing
+  reads -288.4 ps at SS, -199.1 ps at TT and -151.1 ps at FF on the 512 receive bits (runs r028 and r029). Flat timing
   (``scripts/checks/flat_timing.py``) links the lane's netlist under each instance and counts the budget
-  from the lane's registers. There the receive bits pass, with +33.3 ps at SS and +12.2 ps at FF (run r028).
+  from the lane's registers. There the receive bits pass, with +33.3 ps at SS and +12.2 ps at FF (runs r028 and r029).
 - Shift-mode constraints (``constrained:input_delay/shift``, and ``constrained:clock/shift`` on the 12 lane
   clock pins). The command times the lane by one Liberty file a corner in every mode, and the lane's view,
   written in func, clocks its registers on the functional clock pins, which carry no clock in shift. A view
   written with both clocks would leave the same pins unclocked. Both rows were tried again with signoff 1.6d
-  and are unchanged (run r028). Flat timing in shift stands in, and it fails. Hold misses by 52.9 ps at SS
+  and are unchanged (runs r028 and r029). Flat timing in shift stands in, and it fails. Hold misses by 52.9 ps at SS
   on 1,546 endpoints (``rx0_data`` into lane 0's receive buffer) and by 24.5 ps at FF on 455 (lane outputs
-  such as ``ev_data`` into the correction channel), in run r028.
+  such as ``ev_data`` into the correction channel), in runs r028 and r029.
 
 Known limitations
 -----------------
 
 - Neither level is signed off. The lane's run reads SIGNOFF OPEN. The top's run failed only on four stale
-  slew rows, which were removed, and its electrical and slack checks then read OPEN (run r028). The misses
+  slew rows, which were removed, and its electrical and slack checks then read OPEN (runs r028 and r029). The misses
   below each have a row in the pending list.
 - The lane misses shift hold by 7.6 ps at FF on 33 endpoints (the transmit buffer's entries into
-  ``tx_data``) and by 3.0 ps at SS on 11 (``rx_data`` into the receive buffer), in runs r025 and r028. In
+  ``tx_data``) and by 3.0 ps at SS on 11 (``rx_data`` into the receive buffer), in runs r025, r028 and r029. In
   shift ``scan_clk`` reaches the transmit clock multiplexer at the lane's north end last, so the transmit
   registers are clocked 82 ps after the core registers at FF (run r024). The top's level check carries this
   OPEN.
 - The top misses func setup by 27.6 ps at SS on one endpoint, the ring_up synchronizer's output in the west
-  strip into lane 3's counters 500 um east (run r028). The west column stands at 590.9 ps and lane 3's
+  strip into lane 3's counters 500 um east (runs r028 and r029). The west column stands at 590.9 ps and lane 3's
   correction column at 542.6 ps.
-- ``scan_out[12]`` of each lane misses its 800 ps bound at the top by 4.1 ps (run r028). The lane's chain 12
+- ``scan_out[12]`` of each lane misses its 800 ps bound at the top by 4.1 ps (runs r028 and r029). The lane's chain 12
   ends 240 um from its pin behind four repeaters, and the lane view's arc adds the lane's 392 ps of clock
   insertion. Chain tails close to their pins wait for the lane's next rebuild.
-- 2 pins of the top exceed the 320 ps slew limit at SS in both modes, the worst at 348.6 ps (run r028), on
+- 2 pins of the top exceed the 320 ps slew limit at SS in both modes, the worst at 348.6 ps (runs r028 and r029), on
   nets that the post-route ECO's re-route lengthened. TT and FF pass.
 - Flat timing through the hierarchy fails in func setup (-27.6 ps at SS, the same path), in func hold at FF
   (-3.9 ps on two h2c inputs of lane 0), in shift hold (-52.9 ps at SS, -24.5 ps at FF) and on the core
-  tree's skew (160.3 ps at SS), in run r028. It also finds 22 lane pin classes where view and netlist differ
+  tree's skew (160.3 ps at SS), in runs r028 and r029. It also finds 22 lane pin classes where view and netlist differ
   by more than 5 ps in some mode and corner. The largest are on the scan outputs, transmit data and receive
   data (196 to 416 ps), because the top counts their budgets from the port clock and the lane from its
   registers, and ``cd_`` setup differs by 48.8 ps at SS. The own check
-  of the lane's view against its netlist passes, with the two within 0.6 ps on every port class (run r028).
+  of the lane's view against its netlist passes, with the two within 0.6 ps on every port class (runs r028 and r029).
   The chip should not rely on the timing models alone for the lane-to-top paths.
-- DRC ran on a sample of windows only: 56 of 276 in the lane and 305 of 1,525 at the top (run r028).
+- DRC ran on a sample of windows only: 56 of 276 in the lane and 305 of 1,525 at the top (runs r028 and r029).
 - The timing models hold func only, at one corner each, and leave out the port drivers. Shift through the
   lanes is covered by flat timing alone.
 - The register file's layout is not in the GDS (see "Views").

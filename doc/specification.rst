@@ -527,8 +527,8 @@ shift mode both run on ``scan_clk``, and with its natural 105 ps the ring-to-cor
 ps there.
 
 The insertion budget and what the routed trees give against it are below, at SS, through the hierarchy
-from the top's ports as flat timing measures it on the top and lane of run r028. The means built inside
-the lane are those of the lane's sign-off runs r025 and r028. Neither run signs its level off. A mean is
+from the top's ports as flat timing measures it on the top and lane of runs r028 and r029. The means built inside
+the lane are those of the lane's sign-off runs r025, r028 and r029. Neither run signs its level off. A mean is
 held within 5% of its target.
 
 .. list-table:: Clock insertion budget (ps, SS)
@@ -571,7 +571,7 @@ held within 5% of its target.
      - 776.9, 329.2
      - skew 29.2 over
 
-Through the hierarchy the core sinks arrive between 484.3 and 644.6 ps (run r028). The earliest are the
+Through the hierarchy the core sinks arrive between 484.3 and 644.6 ps (runs r028 and r029). The earliest are the
 delay-line macros' clock pins, which the top clocks early for their write-data hold, and the top's own
 registers lie within 554.8 to 644.6 ps. Inside the
 lane the receive and transmit trees now come out about 21 ps above their 340 ps target (run r025), where
@@ -591,7 +591,7 @@ sum stays under 3%. The top's analysis counts 3 mW for each delay-line macro and
 the sustained workload as a load on the lane's M6 supply pins, because the top mesh also carries the lanes'
 current. A top analysis in which a lane carries no load is invalid.
 
-.. list-table:: IR split (% of the 0.7 V supply, static, run r028 and its own checks, not signed off)
+.. list-table:: IR split (% of the 0.7 V supply, static, runs r028 and r029 and their own checks, not signed off)
    :header-rows: 1
 
    * - Rail
@@ -611,7 +611,7 @@ current. A top analysis in which a lane carries no load is invalid.
      - 1.580
 
 The top's drop rests on the register files' power, which their typical-only Liberty and the 3 mW load
-give, so it is an estimate. Its worst VDD point is a register file of lane 1 (run r028).
+give, so it is an estimate. Its worst VDD point is a register file of lane 1 (runs r028 and r029).
 
 Test
 ----

@@ -306,3 +306,23 @@ Each row is a run that decided something. Slack is setup at SS with ideal clocks
      - 0
      - 0 (kit deck; lane 56 of 276, top 305 of 1,525 windows)
      - 145,477 die; core clock 554.8 to 644.6 ps; slew 2 pins
+   * - r029
+     - e58f3ae
+     - lane, top
+     - release 1.0: ``make signoff`` and ``make handoff`` from a clean checkout, both levels rebuilt from synthesis (same final DEFs as runs r024 and r028); lane SIGNOFF OPEN, top SIGNOFF OPEN, hand-off PASS (40 files)
+     - lane +9.8; top -27.6 (SS, 1 endpoint); scan_out[12] -4.1
+     - top -27.6
+     - lane shift -7.6 (FF); top shift passes, func only the 512 receive bits ('tool:')
+     - 0
+     - 0 (kit deck; lane 56 of 276, top 305 of 1,525 windows)
+     - 145,477 die; core clock 554.8 to 644.6 ps; slew 2 pins
+   * - r030
+     - e58f3ae with trial changes (not kept)
+     - lane, top
+     - trials beside the release: top with the snapshot pulse registered (from synthesis) and with buffer-only shift repair (from the tree); lane ECO with the func round only (re-route), each checked by signoff --only or the flow's final stage
+     - top -71.2 (6, cfg_spacing into lane 3) and -51.4 (42, flow); lane +21.4
+     - 
+     - top shift -18.7 (FF, 41 h2c inputs); lane shift -12.6 (FF, 62) and -7.1 (SS, 42)
+     - 0
+     - not run
+     - top slew 154 pins and port skew 58.1 ps in the first trial
