@@ -171,7 +171,7 @@ the lane boundary.
      - transmitted bits (``tx_clk``)
    * - ``cw_valid``, ``cw_data``, ``cw_flags``
      - out
-     - 1, 160, 16
+     - 1, 160, 18
      - framed word for the delay line
    * - ``ev_valid``, ``ev_data``, ``ev_index``, ``ev_invert``
      - out
@@ -179,7 +179,7 @@ the lane boundary.
      - readout request with its error vector, word index and header inversion
    * - ``cd_valid``, ``cd_data``, ``cd_flags``
      - in
-     - 1, 160, 16
+     - 1, 160, 18
      - corrected word with the flags it was written with
    * - ``cfg_spacing``
      - in
@@ -204,6 +204,13 @@ the lane boundary.
    * - Bits
      - Field
      - Meaning
+   * - 17
+     - filler
+     - the word carries no stream bits (sent by the gearbox after a restart), and the transmit path drops
+       every transmit word that holds its bits
+   * - 16
+     - closing
+     - word 33 of a codeword framed under a lock that has ended, after which the transmit buffer pauses
    * - 15:8
      - lane map
      - FEC lane carried by bit position p at bits [2p+1:2p] (identity before lock)

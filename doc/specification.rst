@@ -249,11 +249,16 @@ at 2 words is not enough, because the transmit gearbox can deliver its words in 
 and the reader's view could then reach 0 while the buffer still holds words. Over 200 restarts at random
 phase the true level stayed between 3 and 6 in the unit bench.
 
-A restart for a lock change is raised D + 8 cycles after the event, when the break in the stream reaches the
-transmit side, so that the buffer refills once after the break and not before it. A lock loss takes effect
-at the end of the codeword that carried the third bad marker, so its restart counts from word 32 of that
-codeword. Two events closer than D + 8 cycles give one restart, at the later one. While a lane's transmit
-domain is in reset the core keeps reading the delay line and drops the words.
+A restart for a lock gain is raised D + 8 cycles after the event, when the break in the stream reaches the
+transmit side, so that the buffer refills once after the break and not before it. Two events closer than
+D + 8 cycles give one restart, at the later one. While a lane's transmit domain is in reset the core keeps
+reading the delay line and drops the words.
+
+A lock loss needs no timed restart. Word 33 of the loss codeword is framed with a closing flag, which travels
+with it through the delay line. The transmit path sends the rest of the transmit word that holds the
+codeword's last bit as zeros and marks that word as the last. The buffer then writes nothing until the reader
+has sent the marked word and paused, so the whole loss codeword leaves ahead of the refill pause and no
+underflow is reported.
 
 A receive reset needs more care, because its gap in the stream can be shorter than the pause of about 30
 core cycles in which the buffer accepts no word. We handle it as follows:
@@ -261,15 +266,16 @@ core cycles in which the buffer accepts no word. We handle it as follows:
 - At the restart the framing gearbox drops the words it holds and holds phase 0 for two input words, so the
   first framed word after the reset starts with bit 0 of the first word received after the release.
 - Right after the restart the gearbox sends up to three filler words, so that the number of framed words
-  is a multiple of 4. The transmit gearbox then holds no chunk from before the reset, and the first word
-  after the release starts a transmit word.
-- The transmit restart is raised D cycles after the receive restart, 8 earlier than for a lock change, so
-  that the filler words fall into the pause. It is also raised D - 30 cycles after the first framed word
-  after the reset, and the earlier of the two is kept. The pause then ends before that word reaches the
-  buffer, whatever the length of the reset.
+  is a multiple of 4. They carry a filler flag, and the transmit path drops every transmit word that holds
+  filler bits. The transmit gearbox then holds no chunk from before the reset, and the first word after the
+  release starts a transmit word.
+- The transmit restart is raised D cycles after the receive restart, 8 earlier than for a lock gain, so that
+  the reader pauses where the gap in the stream reaches it. It is also raised D - 30 cycles after the first
+  framed word after the reset, and the earlier of the two is kept. The pause then ends before that word
+  reaches the buffer, whatever the length of the reset.
 
-The last words received before the reset can therefore be dropped, but the first word after the release is
-always transmitted.
+The last words received before the reset can therefore be dropped, but every word from the first one after
+the release is transmitted.
 
 Latency budget
 --------------
@@ -528,8 +534,10 @@ ps there.
 
 The insertion budget and what the routed trees give against it are below, at SS, through the hierarchy
 from the top's ports as flat timing measures it on the top and lane of runs r028 and r029. The means built inside
-the lane are those of the lane's sign-off runs r025, r028 and r029. Neither run signs its level off. A mean is
-held within 5% of its target.
+the lane are those of the lane's sign-off runs r025, r028 and r029. Neither run signs its level off. The core
+clock's mean is held within 5% of its target. The lane clocks have no such band: flat timing counts the receive
+and transmit port budgets from 350 ps after the clock port, so a lane tree's distance from 350 ps is taken
+from the port slack.
 
 .. list-table:: Clock insertion budget (ps, SS)
    :header-rows: 1
@@ -662,7 +670,7 @@ bench covers it with 16 receive resets of 3 to 17 edges on all lanes (``test=rec
 rotated orders and skews up to 64 bits) and with receive and core resets ahead of markers on the four
 non-rotational orders, in episodes that put each position's marker at every bit offset (``test=offsets``).
 Open: the last receive words before the reset are lost, as the interface states, and a receive reset
-within D + 8 cycles of a lock change gives a single transmit restart, which drops the end of the lock
+within D + 8 cycles of a lock gain gives a single transmit restart, which drops the end of the lock
 codeword.
 
 **Chien root queue without an overflow flag.** The queue has 16 entries and takes one entry for each search

@@ -118,7 +118,7 @@ module rsfec_correct
   end
 
   // STORAGE
-  logic [175:0] stored_word;
+  logic [WORD_BITS+FLAG_BITS-1:0] stored_word;
 
   rsfec_delay_ram u_ram (
     .clk          (clk),

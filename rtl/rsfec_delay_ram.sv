@@ -1,25 +1,25 @@
-// Delay-line storage of one lane, 128 words of 176 bits in three register-file macros.
+// Delay-line storage of one lane, 128 words of 178 bits in three register-file macros.
 module rsfec_delay_ram (
   input  logic         clk,
   input  logic         write_enable,
   input  logic [6:0]   write_address,
-  input  logic [175:0] write_data,
+  input  logic [177:0] write_data,
   input  logic         read_enable,
   input  logic [6:0]   read_address,
-  output logic [175:0] read_data       // valid after the edge that samples read_enable
+  output logic [177:0] read_data       // valid after the edge that samples read_enable
 );
 
   localparam int BANKS = 3;
   localparam int BANK_BITS = 64;
-  localparam int USED_BITS = 176;
+  localparam int USED_BITS = 178;
 
   logic [BANKS*BANK_BITS-1:0] bank_write_data;
   logic [BANKS*BANK_BITS-1:0] bank_write_mask;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [BANKS*BANK_BITS-1:0] bank_read_data;   // top 16 bits never written
+  logic [BANKS*BANK_BITS-1:0] bank_read_data;   // top 14 bits never written
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // The top 16 bits of the last bank are never written, so their mask stays 0.
+  // The top 14 bits of the last bank are never written, so their mask stays 0.
   assign bank_write_data = {{(BANKS*BANK_BITS-USED_BITS){1'b0}}, write_data};
   assign bank_write_mask = {{(BANKS*BANK_BITS-USED_BITS){1'b0}}, {USED_BITS{1'b1}}};
 

@@ -141,8 +141,8 @@ module rsfec_deskew_gearbox
   // FILLER WORDS
   // The transmit gearbox keeps the chunks of an output word count that is not a multiple of 4, and they
   // would share a transmit word with the first word after a restart. Filler words are sent right after
-  // the restart to complete that transmit word. They reach the transmit buffer while it is paused and are
-  // dropped there. Phase 0 is held for at least four cycles after a restart, so they never meet a word.
+  // the restart to complete that transmit word, and the transmit path drops every transmit word that
+  // holds filler bits. Phase 0 is held for at least four cycles after a restart, so they never meet a word.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       emitted <= '0;
@@ -278,6 +278,8 @@ module rsfec_deskew_gearbox
 
   always_ff @(posedge word_clk) begin
     out_data           <= word;
+    out_flags.filler   <= !(in_valid && emit);
+    out_flags.closing  <= in_valid && last_word && framing && !locked;
     out_flags.lane_map <= current_map;
     out_flags.marker   <= framing && codeword == 13'd0;
     out_flags.locked   <= framing;

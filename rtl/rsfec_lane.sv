@@ -298,6 +298,7 @@ module rsfec_lane
   // TRANSMIT
   logic         tx_word_valid;
   logic [127:0] tx_word;
+  logic         tx_word_last;
   logic         tx_restart;
   logic         tx_overflow;
   logic         tx_underflow;
@@ -311,22 +312,22 @@ module rsfec_lane
     .in_data  (corrected_data),
     .in_flags (corrected_flags),
     .out_valid(tx_word_valid),
-    .out_data (tx_word)
+    .out_data (tx_word),
+    .out_last (tx_word_last)
   );
 
   // TRANSMIT RESTART
-  // A lock change and a receive restart move the word stream at the front end, and the jump reaches the
+  // A lock gain and a receive restart move the word stream at the front end, and the jump reaches the
   // transmit buffer about RESTART_DELAY cycles later. The request is delayed by that much so that the
   // buffer recentres on the jump itself. Raised at once, the jump would still arrive after the recentring
   // and empty the buffer. Two events closer than RESTART_DELAY give one request, at the later one.
-  // A lock loss is decided early in a codeword that is still framed to its end, so its jump is taken
-  // from word 32 of that codeword. The last locked words are then dropped with the pause rather than
-  // the deskewed residue that follows them being sent.
-  // A receive restart is raised 8 cycles earlier, so that the filler words sent by the gearbox at the
-  // restart are dropped with the pause. The buffer then accepts no word for about 30 cycles, longer
-  // than the gap that a short receive reset leaves. The request is therefore also timed from the first
-  // word framed after the reset, which reaches the buffer 139 cycles after it, and the earlier of the
-  // two requests is kept, so that the first words after the reset are sent.
+  // A lock loss needs no request here: the closing word of the loss codeword makes the buffer drain and
+  // pause after it.
+  // A receive restart is raised 8 cycles earlier, so that the reader pauses where the gap in the stream
+  // reaches it. The buffer then accepts no word for about 30 cycles, longer than the gap that a short
+  // receive reset leaves. The request is therefore also timed from the first word framed after the reset,
+  // which reaches the buffer 139 cycles after it, and the earlier of the two requests is kept, so that the
+  // first words after the reset are sent. The filler words between them are dropped by the transmit path.
   localparam int RESTART_DELAY = READOUT_DELAY + 8;
   localparam int RECEIVE_RESTART_DELAY = READOUT_DELAY;
   localparam int RESUME_RESTART_DELAY = READOUT_DELAY - 30;
@@ -334,12 +335,10 @@ module rsfec_lane
   logic [7:0] restart_countdown;
   logic       stream_jump;
   logic       lock_gained;
-  logic       locked_ending;   // near the end of the last codeword framed under a lost lock
   logic       resume_earlier;
 
   assign stream_jump    = restart_countdown == 8'd1;
   assign lock_gained    = fr_lock_change && fr_locked;
-  assign locked_ending  = fr_valid && fr_flags.locked && fr_flags.index == 6'd32 && !fr_locked;
   assign resume_earlier = fr_resume && restart_countdown > 8'(RESUME_RESTART_DELAY);
 
   always_ff @(posedge core_clock) begin
@@ -351,7 +350,7 @@ module rsfec_lane
       core_running <= 1'b1;
       if (fr_restart) begin
         restart_countdown <= 8'(RECEIVE_RESTART_DELAY);
-      end else if (lock_gained || locked_ending) begin
+      end else if (lock_gained) begin
         restart_countdown <= 8'(RESTART_DELAY);
       end else if (resume_earlier) begin
         restart_countdown <= 8'(RESUME_RESTART_DELAY);
@@ -368,6 +367,7 @@ module rsfec_lane
     .scan_en  (scan_en),
     .in_valid (tx_word_valid),
     .in_data  (tx_word),
+    .in_last  (tx_word_last),
     .restart  (tx_restart),
     .tx_clk   (tx_clock),
     .tx_rst_n (tx_reset_n),

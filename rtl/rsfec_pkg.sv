@@ -10,13 +10,15 @@ package rsfec_pkg;
   localparam int WORD_BITS = 160;
   localparam int CODEWORD_WORDS = 34;
   localparam int RX_BITS = 128;
-  localparam int FLAG_BITS = 16;
+  localparam int FLAG_BITS = 18;
   localparam logic [10:0] PRIMITIVE = 11'h409;  // x^10 + x^3 + 1
 
   typedef logic [SYMBOL_BITS-1:0] symbol_t;
 
   // FLAGS OF A FRAMED WORD
   typedef struct packed {
+    logic       filler;    // carries no stream bits, sent after a restart
+    logic       closing;   // last word of a codeword framed under a lock that has ended
     logic [7:0] lane_map;  // FEC lane on bit position p at [2p+1:2p]
     logic       marker;    // codeword carries the marker group
     logic       locked;    // word framed under alignment lock

@@ -1,5 +1,7 @@
 // Four-lane RS(544,514) correcting datapath with the delay lines, counters and management ring node.
-module rsfec_top (
+module rsfec_top
+  import rsfec_pkg::*;
+(
   input  logic         core_clk,
   input  logic         core_rst_n,
 
@@ -102,14 +104,14 @@ module rsfec_top (
   // LANES
   logic         cw_valid          [LANES];
   logic [159:0] cw_data           [LANES];
-  logic [15:0]  cw_flags          [LANES];
+  logic [FLAG_BITS-1:0] cw_flags  [LANES];
   logic         ev_valid          [LANES];
   logic [159:0] ev_data           [LANES];
   logic [5:0]   ev_index          [LANES];
   logic         ev_invert         [LANES];
   logic         cd_valid          [LANES];
   logic [159:0] cd_data           [LANES];
-  logic [15:0]  cd_flags          [LANES];
+  logic [FLAG_BITS-1:0] cd_flags  [LANES];
   logic         sts_locked        [LANES];
   logic         sts_event         [LANES];
   logic         sts_uncorrectable [LANES];

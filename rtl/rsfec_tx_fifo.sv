@@ -7,6 +7,7 @@ module rsfec_tx_fifo
   input  logic               scan_en,
   input  logic               in_valid,
   input  logic [RX_BITS-1:0] in_data,
+  input  logic               in_last,     // the reader pauses after this word
   input  logic               restart,     // core-side break: lock change or receive restart
   output logic               overflow,
   output logic               underflow,
@@ -91,8 +92,10 @@ module rsfec_tx_fifo
 
   // Write enable
   // write_on drops for HOLD_CYCLES on a core reset, a restart request or an overflow. The reader takes
-  // the low level as its own restart request.
+  // the low level as its own restart request. After a last word the writer drains: it writes nothing until
+  // the reader has sent that word and stopped, so that the word leaves before the refill pause.
   logic                             write_on;
+  logic                             draining;
   logic [$clog2(HOLD_CYCLES+1)-1:0] hold_count;
   pointer_t                         write_pointer;
   pointer_t                         write_gray;
@@ -102,7 +105,7 @@ module rsfec_tx_fifo
   logic                             overflow_event;
 
   assign write_level = write_pointer - read_pointer_seen;
-  assign accept = in_valid && write_on && reading_seen;
+  assign accept = in_valid && write_on && reading_seen && !draining;
   assign write = accept && !write_level[POINTER_BITS-1];
   assign overflow_event = accept && write_level[POINTER_BITS-1];
 
@@ -125,6 +128,14 @@ module rsfec_tx_fifo
   end
 
   always_ff @(posedge clk) begin
+    if (!rst_n || restart || overflow_event || !reading_seen) begin
+      draining <= 1'b0;
+    end else if (write && in_last) begin
+      draining <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (!write_reset_n) begin
       write_pointer <= '0;
       write_gray    <= '0;
@@ -138,10 +149,12 @@ module rsfec_tx_fifo
   // One clock gate per entry replaces the enable multiplexer of its 128 flops.
   logic [ENTRIES-1:0]              entry_clk;
   logic [ENTRIES-1:0][RX_BITS-1:0] entry;
+  logic [ENTRIES-1:0]              entry_last;
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     logic               enable;
     logic [RX_BITS-1:0] stored;
+    logic               stored_last;
 
     assign enable = write && (write_pointer[POINTER_BITS-2:0] == ($clog2(ENTRIES))'(e));
 
@@ -153,10 +166,12 @@ module rsfec_tx_fifo
     );
 
     always_ff @(posedge entry_clk[e]) begin
-      stored <= in_data;
+      stored      <= in_data;
+      stored_last <= in_last;
     end
 
     assign entry[e] = stored;
+    assign entry_last[e] = stored_last;
   end
 
   // READ SIDE (tx_clk)
@@ -208,6 +223,7 @@ module rsfec_tx_fifo
   pointer_t                            read_level;
   logic                                jump;
   logic                                read;
+  logic                                read_last;
   logic                                underflow_event;
   logic                                refill_event;
 
@@ -215,6 +231,7 @@ module rsfec_tx_fifo
   assign jump = (state == PAUSE) && write_on_seen && (wait_count == SETTLE_CYCLES[$bits(wait_count)-1:0]);
   assign read = write_on_seen && (((state == FILL) && (read_level >= RESUME_LEVEL))
                                   || ((state == READ) && (read_level != '0)));
+  assign read_last = read && entry_last[read_pointer[POINTER_BITS-2:0]];
   assign underflow_event = write_on_seen && (state == READ) && (read_level == '0);
   assign refill_event = write_on_seen && (state == FILL) && (read_level >= RESUME_LEVEL);
 
@@ -224,7 +241,7 @@ module rsfec_tx_fifo
       wait_count <= '0;
       reading    <= 1'b0;
       tx_alive   <= 1'b0;
-    end else if (!write_on_seen || underflow_event) begin
+    end else if (!write_on_seen || underflow_event || read_last) begin
       state      <= PAUSE;
       wait_count <= '0;
       reading    <= 1'b0;

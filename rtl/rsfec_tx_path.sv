@@ -7,10 +7,11 @@ module rsfec_tx_path
   input  logic                 in_valid,
   input  logic [WORD_BITS-1:0] in_data,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  word_flags_t          in_flags,   // only the lane map is used
+  input  word_flags_t          in_flags,   // lane map, filler and closing are used
   /* verilator lint_on UNUSEDSIGNAL */
   output logic                 out_valid,
-  output logic [RX_BITS-1:0]   out_data
+  output logic [RX_BITS-1:0]   out_data,
+  output logic                 out_last    // ends the stream before a refill pause
 );
 
   localparam int LANE_BITS = WORD_BITS / 4;
@@ -41,13 +42,19 @@ module rsfec_tx_path
   // and the output may take chunks of the word arriving in the same cycle. Sixteen slots absorb a run of up
   // to 16 words on consecutive cycles.
   logic [SLOTS-1:0][CHUNK_BITS-1:0]    slot;
+  logic [SLOTS-1:0]                    slot_filler;
+  logic [SLOTS-1:0]                    slot_end;
   logic [IN_CHUNKS-1:0][CHUNK_BITS-1:0] chunk;
+  logic [IN_CHUNKS-1:0]                chunk_filler;
+  logic [IN_CHUNKS-1:0]                chunk_end;     // last chunk of a closing word
   logic [1:0]                          read_quad;
   logic [4:0]                          count;       // chunks held, 0 to 16
   logic [3:0]                          write_slot;
   logic                                take;
 
   assign chunk = stream;
+  assign chunk_filler = {IN_CHUNKS{in_flags.filler}};
+  assign chunk_end = {in_flags.closing, {(IN_CHUNKS-1){1'b0}}};
   assign write_slot = {read_quad, 2'b00} + count[3:0];
   assign take = in_valid || (count >= 5'd4);
 
@@ -58,7 +65,9 @@ module rsfec_tx_path
 
     always_ff @(posedge clk) begin
       if (in_valid && (offset < 4'(IN_CHUNKS))) begin
-        slot[k] <= chunk[offset[2:0]];
+        slot[k]        <= chunk[offset[2:0]];
+        slot_filler[k] <= chunk_filler[offset[2:0]];
+        slot_end[k]    <= chunk_end[offset[2:0]];
       end
     end
   end
@@ -76,28 +85,47 @@ module rsfec_tx_path
   end
 
   // OUTPUT
+  // A transmit word that holds filler bits is dropped. The bits after the end of a closing word are sent
+  // as zeros, because the refill pause follows that word.
   logic [OUT_CHUNKS-1:0][CHUNK_BITS-1:0] head;
+  logic [OUT_CHUNKS-1:0]                 head_filler;
+  logic [OUT_CHUNKS-1:0]                 head_end;
+  logic [OUT_CHUNKS-1:0]                 head_kept;
 
   always_comb begin
     for (int q = 0; q < OUT_CHUNKS; q++) begin
       if (5'(q) < count) begin
-        head[q] = slot[{read_quad, 2'(q)}];
+        head[q]        = slot[{read_quad, 2'(q)}];
+        head_filler[q] = slot_filler[{read_quad, 2'(q)}];
+        head_end[q]    = slot_end[{read_quad, 2'(q)}];
       end else begin
-        head[q] = chunk[3'(q) - count[2:0]];
+        head[q]        = chunk[3'(q) - count[2:0]];
+        head_filler[q] = chunk_filler[3'(q) - count[2:0]];
+        head_end[q]    = chunk_end[3'(q) - count[2:0]];
       end
+    end
+  end
+
+  always_comb begin
+    for (int q = 0; q < OUT_CHUNKS; q++) begin
+      head_kept[q] = !(|(head_end & OUT_CHUNKS'((1 << q) - 1)));
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
+      out_last  <= 1'b0;
     end else begin
-      out_valid <= take;
+      out_valid <= take && !(|head_filler);
+      out_last  <= take && (|head_end);
     end
   end
 
   always_ff @(posedge clk) begin
-    out_data <= head;
+    for (int q = 0; q < OUT_CHUNKS; q++) begin
+      out_data[CHUNK_BITS*q +: CHUNK_BITS] <= head_kept[q] ? head[q] : '0;
+    end
   end
 
 endmodule

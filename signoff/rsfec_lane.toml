@@ -68,8 +68,8 @@ reason = "source-running levels of rsfec_pulse_sync, through their own rsfec_syn
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_frontend.u_rx_fifo.entry_word[*]_reg", "u_tx_fifo.entry[*]_reg"]
-reason = "elastic buffer words, read only at entries that the synchronized write pointer shows as written"
+from = ["u_frontend.u_rx_fifo.entry_word[*]_reg", "u_tx_fifo.entry[*]_reg", "u_tx_fifo.g_entry[*].stored_last_reg"]
+reason = "elastic buffer words and their last-word flags, read only at entries that the synchronized write pointer shows as written"
 
 [[allow]]
 what = "constant_output"
@@ -79,7 +79,7 @@ reason = "reserved bit of the lane fault pulses, 0 by the interface"
 [[allow]]
 what = "unread_input"
 names = ["cd_flags[0]", "cd_flags[1]", "cd_flags[2]", "cd_flags[3]", "cd_flags[4]", "cd_flags[5]", "cd_flags[6]", "cd_flags[7]"]
-reason = "the corrected words carry the whole flag word, and the transmit path reads only its lane map (bits 15:8)"
+reason = "the corrected words carry the whole flag word, and the transmit path reads only its filler and closing flags and its lane map (bits 17:8)"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -75,11 +75,11 @@ place_pin_row $transmit_pins north $pin_layer_vertical $receive_start $receive_p
 
 # EAST PINS
 # Word bit k of cw_, ev_ and cd_ faces row k of the delay line: bank k / 64 of the macro stack, at the
-# bank's own height. Flags are word bits 160 to 175.
+# bank's own height. Flags are word bits 160 to 177.
 set stack_base [$top eval [list macro_stack_base $die_height]]
 set bank_pitch [expr {[$top eval set macro_height] + [$top eval set macro_gap]}]
 set bit_pitch [expr {10 * $m4_pitch}]
-for {set bit 0} {$bit < 176} {incr bit} {
+for {set bit 0} {$bit < 178} {incr bit} {
   if {$bit < 160} {
     set triple [list "cw_data\[$bit\]" "ev_data\[$bit\]" "cd_data\[$bit\]"]
   } else {
@@ -91,7 +91,7 @@ for {set bit 0} {$bit < 176} {incr bit} {
   place_pin_row $triple east $pin_layer_horizontal $y [expr {3 * $m4_pitch}]
 }
 set control_pins [concat cw_valid ev_valid ev_invert [bus_bits ev_index 6] cd_valid]
-set control_start [expr {$stack_base + 2 * $bank_pitch + 0.5 + 48 * $bit_pitch + 0.012}]
+set control_start [expr {$stack_base + 2 * $bank_pitch + 0.5 + 52 * $bit_pitch + 0.012}]
 place_pin_row $control_pins east $pin_layer_horizontal $control_start [expr {4 * $m4_pitch}]
 
 # Configuration and status run to the ring node and counters in the top's west strip, over the south channel.

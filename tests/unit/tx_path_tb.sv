@@ -9,6 +9,8 @@ module tx_path_tb;
   localparam realtime RX_HALF = 602.25ps;
   localparam int TIMEOUT_CYCLES = 600000;
   localparam int RESTART_TRIALS = 200;
+  localparam int CLOSING_TRIALS = 100;
+  localparam int PAUSE_WORDS_MIN = 8;
   localparam real TX_OFFSETS [2] = '{100.0, -100.0};
 
   int  failures = 0;
@@ -69,11 +71,13 @@ module tx_path_tb;
   word_flags_t  stress_flags;
   logic         stress_out_valid;
   logic [127:0] stress_out_data;
+  logic         stress_out_last;
   logic         source_valid;
   logic [159:0] source_data;
   word_flags_t  source_flags;
   logic         path_valid;
   logic [127:0] path_data;
+  logic         path_last;
   logic [127:0] tx_data;
   logic         overflow;
   logic         underflow;
@@ -86,7 +90,8 @@ module tx_path_tb;
     .in_data  (stress_data),
     .in_flags (stress_flags),
     .out_valid(stress_out_valid),
-    .out_data (stress_out_data)
+    .out_data (stress_out_data),
+    .out_last (stress_out_last)
   );
 
   rsfec_tx_path u_path (
@@ -96,7 +101,8 @@ module tx_path_tb;
     .in_data  (source_data),
     .in_flags (source_flags),
     .out_valid(path_valid),
-    .out_data (path_data)
+    .out_data (path_data),
+    .out_last (path_last)
   );
 
   rsfec_tx_fifo u_fifo (
@@ -105,6 +111,7 @@ module tx_path_tb;
     .scan_en  (1'b0),
     .in_valid (path_valid),
     .in_data  (path_data),
+    .in_last  (path_last),
     .restart  (restart),
     .overflow (overflow),
     .underflow(underflow),
@@ -139,38 +146,75 @@ module tx_path_tb;
     return map;
   endfunction
 
-  // Bits of the expected 128-bit output stream of one gearbox, oldest first.
+  // Bits of the expected 128-bit output stream of one gearbox, oldest first. Each bit is tagged: the last
+  // bit of a closing word ends its output word, whose later bits are zero, and an output word that holds
+  // a filler bit is dropped.
+  typedef enum int {PLAIN, CLOSING_END, FILLER} bit_tag_t;
+
   class bit_stream;
-    bit     pending [$];
-    int     words = 0;
-    string  name;
+    bit       pending [$];
+    bit_tag_t tags [$];
+    int       words = 0;
+    int       dropped = 0;
+    int       closed = 0;
+    string    name;
 
     function new(input string stream_name);
       name = stream_name;
     endfunction
 
-    function void push(input logic [159:0] data, input logic [7:0] map);
+    function void clear();
+      pending.delete();
+      tags.delete();
+    endfunction
+
+    function void push(input logic [159:0] data, input logic [7:0] map, input bit closing, input bit filler);
       logic [159:0] stream;
       stream = reference_stream(data, map);
       for (int i = 0; i < 160; i++) begin
         pending.push_back(stream[i]);
+        tags.push_back(filler ? FILLER : (closing && i == 159) ? CLOSING_END : PLAIN);
       end
     endfunction
 
-    function void check(input logic [127:0] data);
+    function bit holds_filler();
+      for (int i = 0; i < 128; i++) begin
+        if (tags[i] == FILLER) return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
+    function void check(input logic [127:0] data, input logic last);
       int wrong = 0;
+      bit ended = 1'b0;
+      while (pending.size() >= 128 && holds_filler()) begin
+        for (int i = 0; i < 128; i++) begin
+          void'(pending.pop_front());
+          void'(tags.pop_front());
+        end
+        dropped++;
+      end
       if (pending.size() < 128) begin
         fail($sformatf("%s: output word with only %0d bits pending", name, pending.size()));
         return;
       end
       for (int i = 0; i < 128; i++) begin
-        if (data[i] !== pending.pop_front()) begin
+        bit expected;
+        bit_tag_t tag;
+        expected = pending.pop_front() && !ended;
+        tag = tags.pop_front();
+        if (data[i] !== expected) begin
           wrong++;
         end
+        ended |= (tag == CLOSING_END);
       end
       if (wrong != 0) begin
         fail($sformatf("%s: output word %0d has %0d wrong bits", name, words, wrong));
       end
+      if (last !== ended) begin
+        fail($sformatf("%s: output word %0d has last at %b, expected %b", name, words, last, ended));
+      end
+      closed += int'(ended);
       words++;
     endfunction
   endclass
@@ -191,7 +235,7 @@ module tx_path_tb;
       stress_valid <= 1'b0;
       stress_run = 0;
       stress_chunks = 0;
-      stress_reference.pending.delete();
+      stress_reference.clear();
     end else begin
       case (stress_mode)
         0: go = ($urandom_range(99) < 50);
@@ -213,15 +257,20 @@ module tx_path_tb;
       if (go) begin
         logic [159:0] data;
         logic [7:0] map;
+        bit closing;
+        bit filler;
         data = {5{$urandom()}};
         map = ($urandom_range(9) == 0) ? 8'($urandom()) : random_map();
+        closing = ($urandom_range(19) == 0);
+        filler = !closing && ($urandom_range(29) == 0);
         stress_data <= data;
-        stress_flags <= '{lane_map: map, marker: 1'b0, locked: 1'b1, index: 6'($urandom_range(33))};
-        stress_reference.push(data, map);
+        stress_flags <= '{filler: filler, closing: closing, lane_map: map, marker: 1'b0, locked: 1'b1,
+                          index: 6'($urandom_range(33))};
+        stress_reference.push(data, map, closing, filler);
       end
     end
     if (stress_out_valid && core_rst_n) begin
-      stress_reference.check(stress_out_data);
+      stress_reference.check(stress_out_data, stress_out_last);
     end
   end
 
@@ -234,6 +283,7 @@ module tx_path_tb;
   int rx_read = 0;
   int source_bits = 0;
   bit source_pause = 1'b0;
+  bit close_next = 1'b0;     // the next source word is a closing word
 
   always @(posedge rx_clk) begin
     rx_count <= rx_count + 1;
@@ -259,8 +309,9 @@ module tx_path_tb;
         map = random_map();
         source_valid <= 1'b1;
         source_data <= data;
-        source_flags <= '{lane_map: map, marker: 1'b0, locked: 1'b1, index: 6'd0};
-        path_reference.push(data, map);
+        source_flags <= '{filler: 1'b0, closing: close_next, lane_map: map, marker: 1'b0, locked: 1'b1, index: 6'd0};
+        path_reference.push(data, map, close_next, 1'b0);
+        close_next = 1'b0;
       end
     end
   end
@@ -274,13 +325,26 @@ module tx_path_tb;
   written_t written_words [$];
   int       chain_chunks_max = 0;
 
+  // A closing word that the buffer accepts must leave after every word written before it, and the reader
+  // must then pause.
+  bit           closing_pending = 1'b0;
+  logic [127:0] closing_data;
+  int           closings_sent = 0;
+  int           closing_zeros = 0;
+  int           closing_zeros_min = 99;
+  bit           closing_counting = 1'b0;
+
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
-      path_reference.pending.delete();
+      path_reference.clear();
     end else if (path_valid) begin
       chain_chunks_max = (int'(u_path.count) > chain_chunks_max) ? int'(u_path.count) : chain_chunks_max;
-      path_reference.check(path_data);
+      path_reference.check(path_data, path_last);
       written_words.push_back('{data: path_data, written: $realtime});
+      if (path_last && u_fifo.write) begin
+        closing_pending = 1'b1;
+        closing_data = path_data;
+      end
     end
   end
 
@@ -304,7 +368,15 @@ module tx_path_tb;
       if (steady) begin
         fail("zero word in steady state");
       end
+      if (closing_pending) begin
+        fail("zero word ahead of a closing word");
+      end
+      closing_zeros += int'(closing_counting);
     end else begin
+      if (closing_counting) begin
+        closing_zeros_min = (closing_zeros < closing_zeros_min) ? closing_zeros : closing_zeros_min;
+        closing_counting = 1'b0;
+      end
       position = -1;
       foreach (written_words[i]) begin
         if (written_words[i].data == tx_data) begin
@@ -319,6 +391,15 @@ module tx_path_tb;
         skipped += position;
         if (steady && position != 0) begin
           fail($sformatf("%0d words lost in steady state", position));
+        end
+        if (closing_pending && position != 0) begin
+          fail($sformatf("%0d words lost ahead of a closing word", position));
+        end
+        if (closing_pending && tx_data == closing_data) begin
+          closing_pending = 1'b0;
+          closings_sent++;
+          closing_counting = 1'b1;
+          closing_zeros = 0;
         end
         latency = $realtime - written_words[position].written;
         latency_min = (latency < latency_min) ? latency : latency_min;
@@ -471,6 +552,11 @@ module tx_path_tb;
     end
     $display("gearbox words checked: stress %0d, chain %0d (chain queue at most %0d chunks)",
              stress_reference.words, path_reference.words, chain_chunks_max);
+    $display("stress stream: %0d words ended by a closing word, %0d words with filler bits dropped",
+             stress_reference.closed, stress_reference.dropped);
+    if (stress_reference.closed < 100 || stress_reference.dropped < 100) begin
+      fail("too few closing or filler words in the stress stream");
+    end
     if (failures == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -538,6 +624,21 @@ module tx_path_tb;
     end
     $display("restarts     %0d trials, level %0d..%0d, reader view min %0d, writer view max %0d", RESTART_TRIALS,
              total_level_min, total_level_max, total_reader_min, total_writer_max);
+
+    // Closing words at random phases: the words up to the closing one leave, then a pause and a refill
+    // with no underflow
+    for (int trial = 0; trial < CLOSING_TRIALS; trial++) begin
+      repeat ($urandom_range(50, 400)) @(posedge core_clk);
+      close_next = 1'b1;
+      expect_refill("", 0, 0);
+      steady_run("", 600, 3, 6);
+    end
+    if (closings_sent != CLOSING_TRIALS || closing_zeros_min < PAUSE_WORDS_MIN) begin
+      fail($sformatf("closing words: %0d of %0d sent, at least %0d zero words after one", closings_sent, CLOSING_TRIALS,
+                     closing_zeros_min));
+    end
+    $display("closing      %0d trials, %0d closing words sent, at least %0d zero words after each", CLOSING_TRIALS,
+             closings_sent, closing_zeros_min);
 
     // Receive and transmit clocks together 100 ppm off the core clock
     rx_ppm = 100.0;
