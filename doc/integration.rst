@@ -101,7 +101,8 @@ Each clock has one port and one tree through the hierarchy. ``core_clk`` has a t
 from the top's port to every core register, within 100 ps of skew, of which 400 ps lie inside the lane. The
 lane clocks ``rxN_clk`` and ``txN_clk`` reach only their lane and are built to 340 ps inside it, 350 ps from
 the top's port, within 80 ps. The SerDes times its interface against that insertion, so 350 ps is a target
-and not a ceiling. ``ring_clk`` is padded to the core's 595 ps and has 300 ps of skew allowance, and
+and not a ceiling, and flat timing counts the receive and transmit port budgets from 350 ps after the port.
+A lane tree later than that loses the difference from receive hold and transmit setup. ``ring_clk`` is padded to the core's 595 ps and has 300 ps of skew allowance, and
 ``scan_clk`` has no insertion target. The first generated table gives each level's own trees from its clock
 pin, and the second the trees through the hierarchy, measured by ``scripts/checks/flat_timing.py`` with the
 lane's netlist linked under each instance.

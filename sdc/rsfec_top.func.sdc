@@ -31,13 +31,15 @@ set ring_edge [at_mean_arrival ring_clk]
 # LANE PORTS
 # The lane clocks reach only the lanes, whose views hold their own insertion delay, so these budgets count
 # from the clock ports.
+set receive_window {60 480}
+set transmit_window {0 480}
 foreach lane {0 1 2 3} {
     set rx_edge [at_mean_arrival rx${lane}_clk]
     set tx_edge [at_mean_arrival tx${lane}_clk]
-    set_input_delay {*}$rx_edge -max 480 [get_ports rx${lane}_data*]
-    set_input_delay {*}$rx_edge -min 60 [get_ports rx${lane}_data*]
-    set_output_delay {*}$tx_edge -max 480 [get_ports tx${lane}_data*]
-    set_output_delay {*}$tx_edge -min 0 [get_ports tx${lane}_data*]
+    set_input_delay {*}$rx_edge -max [lindex $receive_window 1] [get_ports rx${lane}_data*]
+    set_input_delay {*}$rx_edge -min [lindex $receive_window 0] [get_ports rx${lane}_data*]
+    set_output_delay {*}$tx_edge -max [lindex $transmit_window 1] [get_ports tx${lane}_data*]
+    set_output_delay {*}$tx_edge -min [lindex $transmit_window 0] [get_ports tx${lane}_data*]
 }
 
 # HOST-TO-CABLE BUS

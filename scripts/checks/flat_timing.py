@@ -16,9 +16,13 @@ SRAM = "fakeregfile_128x64"
 TIMEOUT_S = 3 * 3600
 
 # Clock targets through the hierarchy: mean arrival (ps) at the slow corner, where the trees are built to
-# it, and skew (ps) at every corner. Clocks not listed are reported only.
+# it, and skew (ps) at every corner. Clocks not listed are reported only. The core clock's mean is held
+# within MEAN_TOLERANCE of its target. The lane clocks have no band: the receive and transmit port budgets
+# count from LANE_CLOCK_PS after the clock port, so a lane tree's distance from it is taken as slack.
+LANE_CLOCK_PS = 350.0
 TARGETS = {"core_clk": (595.0, 100.0)}
-TARGETS.update({f"{side}{lane}_clk": (350.0, 80.0) for side in ("rx", "tx") for lane in range(LANES)})
+TARGETS.update({f"{side}{lane}_clk": (LANE_CLOCK_PS, 80.0) for side in ("rx", "tx") for lane in range(LANES)})
+BANDED = ("core_clk",)
 MEAN_TOLERANCE = 0.05
 MEAN_CORNER = "SS"
 
@@ -26,14 +30,16 @@ SLACK = re.compile(r"SLACK (setup|hold) \{([^}]*)\} (?:none|(-?[\d.]+) (-?[\d.]+
 CLOCK = re.compile(r"(CLOCK|MACRO) (\S+) (\d+) (\d+)(?: (-?[\d.]+) (-?[\d.]+) (-?[\d.]+))?$")
 OTHER = re.compile(r"OTHER_SINKS (\S+) (\d+) (\d+)$")
 LANE = re.compile(r"LANE (\S+)$")
+REFERENCE = re.compile(r"REFERENCE ([\d.]+)$")
 PATH_PIN = re.compile(r"UNANNOTATED (setup|hold) \{([^}]*)\} (\S+)$")
 UNANNOTATED = re.compile(r"Found (\d+) (unannotated|partially unannotated) drivers")
 
 
 def parse(output, log):
     result = {"lanes": [], "slack": [], "clocks": {}, "macros": {}, "other": {}, "unannotated": {}, "path_pins": [],
-              "done": False}
-    patterns = {"SLACK": SLACK, "CLOCK": CLOCK, "MACRO": CLOCK, "OTHER_SINKS": OTHER, "LANE": LANE, "UNANNOTATED": PATH_PIN}
+              "reference": None, "done": False}
+    patterns = {"SLACK": SLACK, "CLOCK": CLOCK, "MACRO": CLOCK, "OTHER_SINKS": OTHER, "LANE": LANE, "UNANNOTATED": PATH_PIN,
+                "REFERENCE": REFERENCE}
     for line in output.splitlines():
         tag = line.split(" ", 1)[0]
         if tag in patterns:
@@ -42,6 +48,8 @@ def parse(output, log):
                 raise CheckError(f"unparsed line in {log}: {line}")
             if tag == "LANE":
                 result["lanes"].append(match[1])
+            elif tag == "REFERENCE":
+                result["reference"] = float(match[1])
             elif tag == "UNANNOTATED":
                 result["path_pins"].append(f"{match[1]} {match[2]}: {match[3]}")
             elif tag == "SLACK":
@@ -156,7 +164,7 @@ def main():
                 "CHECK_SRAM": SRAM, "CHECK_TOP_NETLIST": files["top netlist"],
                 "CHECK_LANE_NETLIST": files["lane netlist"], "CHECK_TOP_SPEF": files[f"top SPEF {corner}"],
                 "CHECK_LANE_SPEF": files[f"lane SPEF {corner}"], "CHECK_SDC": sdc, "CHECK_MODE": mode,
-                "SIGNOFF_CORNER": corner,
+                "SIGNOFF_CORNER": corner, "CHECK_LANE_CLOCK_PS": f"{LANE_CLOCK_PS:.1f}",
             }
             # In a sign-off session the shift SDC holds scan_en at 1, and OpenSTA then passes no clock edge
             # through the clock gates, so the gated registers would go untimed. Shift is therefore timed as
@@ -177,6 +185,9 @@ def main():
             view_output, view_seconds, view_mb = run_session(
                 "openroad", ROOT / "scripts/checks/flat_timing.tcl", view_env, view_log, TIMEOUT_S)
             view_result = parse(view_output, view_log)
+            for label, session in (("flat", result), ("view", view_result)):
+                if mode == "func" and session["reference"] != LANE_CLOCK_PS:
+                    failures.append(f"{where}: the {label} run did not time the lane ports from {LANE_CLOCK_PS:.0f} ps")
             if len(view_result["lanes"]) != LANES:
                 failures.append(f"{where}: {len(view_result['lanes'])} lane views placed, not {LANES}")
             rows, misses = lane_view.compare(where, lane_view.parse_ports(view_output, view_log),
@@ -240,8 +251,10 @@ def main():
             notes.append(f"{falling} on the falling edge and {latches} latches left out")
         if target is not None and corner == MEAN_CORNER:
             target_text = f"{target:.0f}"
-            if abs(entry["mean"] - target) > MEAN_TOLERANCE * target:
+            if clock in BANDED and abs(entry["mean"] - target) > MEAN_TOLERANCE * target:
                 failures.append(f"{corner} {clock}: mean arrival {entry['mean']:.1f} ps against {target:.0f} ps +/- 5%")
+            if clock not in BANDED:
+                notes.append(f"{entry['mean'] - target:+.1f} ps against the port budgets' reference")
         else:
             target_text = "-"
         if limit is not None:
@@ -253,7 +266,9 @@ def main():
         lines.append(f"  {mode:5} {corner:6} {clock:9} {entry['sinks']:6d} {entry['mean']:7.1f} {entry['low']:7.1f} "
                      f"{entry['high']:7.1f} {skew:6.1f}  {target_text:>6} {limit_text:>5}  {', '.join(notes)}")
     lines.append("")
-    lines.append(f"The mean is held to its target within {MEAN_TOLERANCE:.0%} at {MEAN_CORNER}; the skew limit holds at every corner.")
+    lines.append(f"The core clock's mean is held to its target within {MEAN_TOLERANCE:.0%} at {MEAN_CORNER}. The lane clocks'"
+                 f" port budgets count from {LANE_CLOCK_PS:.0f} ps,")
+    lines.append("so their distance from it is in the slack above. The skew limit holds at every corner.")
 
     port_rows.sort(key=lane_view.order([f"{mode} {corner}" for mode in modes for corner in CORNERS]))
     lines += ["", "Lane pins timed through the lane's view against flat timing (ps)"]

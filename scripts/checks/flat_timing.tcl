@@ -53,6 +53,32 @@ if {$::env(CHECK_MODE) eq "func" && !$view_run} {
     }
   }
 }
+
+# LANE CLOCK REFERENCE
+# The SerDes times receive and transmit data at its pins against a fixed lane clock insertion, so the
+# port budgets count from that insertion after the clock port and not from the built tree's mean arrival.
+# A tree later than the reference loses the difference from receive hold and transmit setup.
+if {$::env(CHECK_MODE) eq "func"} {
+  set reference $::env(CHECK_LANE_CLOCK_PS)
+  foreach name {receive_window transmit_window} {
+    if {![info exists $name]} { error "the SDC left no $name" }
+  }
+  lassign $receive_window receive_min receive_max
+  lassign $transmit_window transmit_min transmit_max
+  foreach lane $lanes {
+    regexp {(\d+)$} $lane -> index
+    set rx_ports [get_ports rx${index}_data*]
+    set tx_ports [get_ports tx${index}_data*]
+    if {![llength $rx_ports] || ![llength $tx_ports]} { error "no data ports of lane $index" }
+    unset_input_delay $rx_ports
+    unset_output_delay $tx_ports
+    set_input_delay -clock rx${index}_clk -max [expr {$receive_max + $reference}] $rx_ports
+    set_input_delay -clock rx${index}_clk -min [expr {$receive_min + $reference}] $rx_ports
+    set_output_delay -clock tx${index}_clk -max [expr {$transmit_max - $reference}] $tx_ports
+    set_output_delay -clock tx${index}_clk -min [expr {$transmit_min - $reference}] $tx_ports
+  }
+  puts "REFERENCE $reference"
+}
 set_propagated_clock [all_clocks]
 read_parasitics $lanes
 
