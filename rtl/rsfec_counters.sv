@@ -107,6 +107,8 @@ module rsfec_counters (
   end
 
   // SNAPSHOT
+  // The ring reads these registers without a synchronizer, so they have no reset and change only in the
+  // core cycle of a snapshot. A core reset would otherwise clear them at any phase of a ring read.
   logic [31:0] snap_codewords;
   logic [31:0] snap_corrected;
   logic [31:0] snap_uncorrectable;
@@ -114,13 +116,7 @@ module rsfec_counters (
   logic [11:0] snap_status;            // locked, faults [8:1], overflow, underflow, index mismatch
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      snap_codewords     <= '0;
-      snap_corrected     <= '0;
-      snap_uncorrectable <= '0;
-      snap_symbols       <= '0;
-      snap_status        <= '0;
-    end else if (take_snapshot) begin
+    if (take_snapshot) begin
       snap_codewords     <= live_codewords;
       snap_corrected     <= live_corrected;
       snap_uncorrectable <= live_uncorrectable;

@@ -44,6 +44,7 @@ module rsfec_ring_node (
   // RING-SIDE HANDSHAKES
   logic        ring_up;
   logic        snap_request;
+  logic        snap_accepted;
   logic        cfg_request;
   logic [12:0] spacing;
   logic        snap_acknowledge_ring;
@@ -57,14 +58,16 @@ module rsfec_ring_node (
   // A command that arrives while its handshake is still busy is dropped. STATUS shows when to retry.
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
-      ring_up      <= 1'b0;
-      snap_request <= 1'b0;
-      cfg_request  <= 1'b0;
-      spacing      <= SPACING_RESET;
+      ring_up       <= 1'b0;
+      snap_request  <= 1'b0;
+      snap_accepted <= 1'b0;
+      cfg_request   <= 1'b0;
+      spacing       <= SPACING_RESET;
     end else begin
       ring_up <= 1'b1;
       if (serve_write && offset == ADDR_CONTROL && ring_in_data[0] && !snap_busy) begin
-        snap_request <= ~snap_request;
+        snap_request  <= ~snap_request;
+        snap_accepted <= 1'b1;
       end
       if (serve_write && offset == ADDR_SPACING && !cfg_busy) begin
         spacing     <= ring_in_data[12:0];
@@ -75,8 +78,9 @@ module rsfec_ring_node (
 
   // READ DATA
   // Each lane's counters return the snapshot register that lane_select names. Those are core-domain flops
-  // read without a synchronizer. They are sampled only while no snapshot is pending, so they have been
-  // stable since before the acknowledgement, and read as zero otherwise.
+  // read without a synchronizer. They have no reset and load only in the core cycle of a snapshot, so they
+  // are sampled only after a first snapshot since the ring reset and while none is pending. They have then
+  // been stable since before the acknowledgement, whatever the core reset does, and read as zero otherwise.
   logic [31:0] read_data;
   logic [7:0]  lane_offset;
   logic [1:0]  lane;
@@ -97,7 +101,7 @@ module rsfec_ring_node (
       read_data = {30'd0, cfg_busy, snap_busy};
     end else if (offset == ADDR_SPACING) begin
       read_data = {19'd0, spacing};
-    end else if (lane_space && !snap_busy) begin
+    end else if (lane_space && snap_accepted && !snap_busy) begin
       read_data = lane_words[lane];
     end
   end

@@ -64,7 +64,9 @@ background lane_function signoff run signoff/rsfec_lane.toml --only lock,design,
 background top_function signoff run signoff/rsfec_top.toml --only lock,design,bench --out "$CI_DIR/top_fn"
 background lane_mutants signoff run signoff/rsfec_lane.toml --only mutants --out "$CI_DIR/lane_mutants"
 background units bash -c "UNIT_THREADS=2 bash tests/unit/run.sh $CI_DIR/unit pulse_sync_tb rtl/rsfec_sync.sv rtl/rsfec_pulse_sync.sv && \
-  UNIT_THREADS=2 bash tests/unit/run.sh $CI_DIR/unit ring_node_tb rtl/rsfec_sync.sv rtl/rsfec_ring_node.sv"
+  UNIT_THREADS=2 bash tests/unit/run.sh $CI_DIR/unit ring_node_tb rtl/rsfec_sync.sv rtl/rsfec_ring_node.sv && \
+  UNIT_THREADS=2 bash tests/unit/run.sh $CI_DIR/unit ring_read_tb rtl/rsfec_sync.sv rtl/rsfec_reset_sync.sv \
+  rtl/rsfec_counters.sv rtl/rsfec_ring_node.sv"
 
 # FLOW
 # The kit's Liberty is unpacked first, because the two builds below would both unpack it.

@@ -78,7 +78,7 @@ reason = "SPACING is held in the ring domain and loaded into core_clk only after
 [[crossing]]
 scheme = "other"
 from = ["gen_lane*.u_counters.snap_*_reg"]
-reason = "snapshot registers change only in the core cycle of a snapshot, and the ring reads them only after the synchronized acknowledge has cleared the busy bit"
+reason = "snapshot registers without reset that load only in the core cycle of a snapshot, so a core reset leaves them unchanged. The ring node passes them on only after a snapshot command accepted since the ring reset, and only while the synchronized acknowledge shows no snapshot pending"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -1204,6 +1204,7 @@ module rsfec_top_tb;
   int snapshots;
   bit holes_checked;
   logic [31:0] lane_status [LANES];
+  logic [31:0] snapshot_words [LANES][5] = '{default: '{default: '0}};
 
   // A refill reaches the counters about 6 ns after the first word it releases. The snapshot itself is
   // taken between the command and the end of the busy poll, so a resume more than REFILL_MARGIN_NS before
@@ -1232,6 +1233,7 @@ module rsfec_top_tb;
       end
     end
     for (int lane = 0; lane < LANES; lane++) begin
+      for (int r = 0; r < 5; r++) snapshot_words[lane][r] = data[5 * lane + r];
       for (int r = 0; r < 4; r++) sums[lane][r] += longint'(data[5 * lane + r]);
       status = data[5 * lane + 4];
       lane_status[lane] = status;
@@ -1497,24 +1499,29 @@ module rsfec_top_tb;
     snap_enable = 1'b1;
   endtask
 
-  // No snapshot is requested between a core reset and this check, so every LANE_STATUS must read its reset
-  // value. With the request toggle odd, STATUS shows a snapshot in progress during the reset and a few core
-  // cycles after it, because the core's acknowledge toggle restarts at 0. The registers are read once it is clear.
+  // No snapshot is requested between a core reset and this check, and a core reset leaves the snapshot
+  // registers alone, so every lane register must still read the last snapshot before the reset. A snapshot
+  // taken by the reset would show the cleared counters instead. The registers are read once STATUS is clear.
   localparam real RESET_SETTLE_NS = 60.0;
 
   task automatic check_reset_status();
     frame_t frames [24];
     logic [31:0] data [24];
-    logic [31:0] status;
     #(RESET_SETTLE_NS);
     wait_not_busy(0, "snapshot after core reset");
 
-    // LANE_STATUS of every lane
-    for (int lane = 0; lane < LANES; lane++) frames[lane] = {1'b1, 1'b0, 1'b0, REG_LANE + 16'(8 * lane + 4), 32'h0};
-    ring_burst(LANES, frames, data);
+    // every lane register
     for (int lane = 0; lane < LANES; lane++) begin
-      status = data[lane];
-      if (status !== 32'h0) fail($sformatf("lane %0d status reads %h after a core reset, with no snapshot since", lane, status));
+      for (int r = 0; r < 5; r++) frames[5 * lane + r] = {1'b1, 1'b0, 1'b0, REG_LANE + 16'(8 * lane + r), 32'h0};
+    end
+    ring_burst(5 * LANES, frames, data);
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int r = 0; r < 5; r++) begin
+        if (data[5 * lane + r] !== snapshot_words[lane][r]) begin
+          fail($sformatf("lane %0d register %0d reads %h after a core reset, but %h in the last snapshot before it",
+                         lane, r, data[5 * lane + r], snapshot_words[lane][r]));
+        end
+      end
     end
   endtask
 
@@ -1539,6 +1546,12 @@ module rsfec_top_tb;
       if (ring_responses[i].data !== ID_VALUE) fail($sformatf("read %0d around ring reset answered %h", i, ring_responses[i]));
     end
     expect_read(REG_SPACING, 32'd4096, "SPACING after ring reset");
+
+    // lane registers read 0 until the first snapshot after a ring reset
+    for (int lane = 0; lane < LANES; lane++) begin
+      expect_read(REG_LANE + 16'(8 * lane), 32'h0, $sformatf("lane %0d CODEWORDS after a ring reset", lane));
+    end
+    snapshot_words = '{default: '{default: '0}};
   endtask
 
   // WIDE SPACING
