@@ -146,7 +146,7 @@ module rsfec_ring_node (
 
   rsfec_sync #(.WIDTH(2)) u_sync_request (
     .clk  (core_clk),
-    .rst_n(core_rst_n),
+    .rst_n(1'b1),
     .d    ({cfg_request, snap_request}),
     .q    (request_core)
   );
@@ -155,21 +155,24 @@ module rsfec_ring_node (
   assign snapshot = ring_ok && (request_late[0] != snap_seen);
   assign cfg_load = ring_ok && (request_late[1] != cfg_seen || !cfg_loaded);
 
+  // The request stages and the acknowledge toggles have no core reset and keep following the ring, while a
+  // core reset acts on the ring-running history. An acknowledge toggle cleared by a short core reset would
+  // reach the ring as a false acknowledge of a command accepted just then, ahead of its snapshot.
+  always_ff @(posedge core_clk) begin
+    request_late <= request_core;
+    snap_seen    <= request_late[0];
+    cfg_seen     <= request_late[1];
+  end
+
   // The spacing is loaded once after a core reset. A ring reset alone leaves the core value in place, so
   // traffic keeps its marker timing while the ring-side register shows 4096 until the next write.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       ring_up_history <= '0;
-      request_late    <= '0;
-      snap_seen       <= 1'b0;
-      cfg_seen        <= 1'b0;
       cfg_loaded      <= 1'b0;
       cfg_spacing     <= SPACING_RESET;
     end else begin
       ring_up_history <= {ring_up_history[0], ring_up_core};
-      request_late    <= request_core;
-      snap_seen       <= request_late[0];
-      cfg_seen        <= request_late[1];
       cfg_loaded      <= cfg_loaded || cfg_load;
       if (cfg_load) begin
         cfg_spacing <= spacing;
