@@ -16,7 +16,8 @@ module rsfec_top_tb;
   localparam int MAX_RANGES = 6;
   localparam logic [127:0] POISON = '1;
   localparam logic [31:0] ID_VALUE = 32'h5253_4643;
-  localparam real RX_PERIOD_NS = 1.2045;
+  // The SDC period of 1.2045 ns is the lane clock at +100 ppm, so each run's offset applies to 830.08 MHz.
+  localparam real LANE_NOMINAL_NS = 1.0 / 0.83008;
   localparam real RING_PERIOD_NS = 10.0;
   localparam real WATCHDOG_NS = 20000.0;
 
@@ -532,10 +533,12 @@ module rsfec_top_tb;
   real latency [LANES][MAX_CODEWORDS];
   int latency_epoch [LANES][MAX_CODEWORDS];
   longint bits_checked [LANES];
-  real rate_first [LANES];
-  real rate_last [LANES];
+  real stretch_first [LANES];
+  longint stretch_words [LANES];
+  longint stretch_number [LANES];
+  longint stretch_bit [LANES];
+  real rate_span [LANES];
   longint rate_words [LANES];
-  bit rate_done [LANES];
   int range_first [LANES][MAX_RANGES];
   int range_last [LANES][MAX_RANGES];
   int range_break [LANES][MAX_RANGES];
@@ -730,10 +733,26 @@ module rsfec_top_tb;
     check_ptr[lane] += 128;
     bits_checked[lane] += 128;
     if (check_ptr[lane] / CW_BITS != previous / CW_BITS) codeword_done(lane, int'(check_ptr[lane] / CW_BITS) - 1);
-    if (!armed(lane) && !rate_done[lane]) begin
-      if (rate_words[lane] == 0) rate_first[lane] = launched;
-      rate_last[lane] = launched;
-      rate_words[lane]++;
+    measure_rate(lane, previous, launched);
+  endtask
+
+  // RATE
+  // The rate is taken over the longest stretch of corrected words sent on successive tx cycles, each one
+  // the stream's next word. A pause or a skipped word starts a new stretch.
+  task automatic measure_rate(input int lane, input longint previous, input real launched);
+    longint number;
+    number = tx_total[lane] / 128 - 1;
+    if (stretch_words[lane] > 0 && number == stretch_number[lane] + 1 && previous == stretch_bit[lane]) begin
+      stretch_words[lane]++;
+    end else begin
+      stretch_words[lane] = 1;
+      stretch_first[lane] = launched;
+    end
+    stretch_number[lane] = number;
+    stretch_bit[lane] = previous + 128;
+    if (stretch_words[lane] > rate_words[lane]) begin
+      rate_words[lane] = stretch_words[lane];
+      rate_span[lane] = launched - stretch_first[lane];
     end
   endtask
 
@@ -754,7 +773,6 @@ module rsfec_top_tb;
                      bit_name(lane, check_ptr[lane] + longint'(wrong))));
       return;
     end
-    if (rate_words[lane] > 0) rate_done[lane] = 1'b1;
     mode[lane] = RECOVER;
     zeros_seen[lane] = (word === '0);
     $display("lane %0d leaves the corrected stream at %0.3f ns, %s", lane, launched,
@@ -1446,7 +1464,7 @@ module rsfec_top_tb;
       for (int c = 0; c < codewords; c += spacing) begin
         if (latency[lane][c] > worst_latency) worst_latency = latency[lane][c];
       end
-      rate = (rate_words[lane] > 1) ? 128.0 * real'(rate_words[lane] - 1) / (rate_last[lane] - rate_first[lane]) : 0.0;
+      rate = (rate_words[lane] > 1) ? 128.0 * real'(rate_words[lane] - 1) / rate_span[lane] : 0.0;
       if (rate < lowest_rate) lowest_rate = rate;
       $display("lane %0d: %0d bits checked after lock, %0d anchors, %0d bits checked before lock (%0d of them deskewed) in %0d regions with %0d jumps, %0.3f Gb/s",
                lane, bits_checked[lane], anchors[lane], raw_bits_checked[lane], deskewed_bits[lane], raw_regions[lane], raw_jumps[lane], rate);
@@ -2191,7 +2209,7 @@ module rsfec_top_tb;
   bit ppm_switched [LANES];
 
   function automatic real ppm_period(input real offset);
-    return RX_PERIOD_NS / (1.0 + offset * 1.0e-6);
+    return LANE_NOMINAL_NS / (1.0 + offset * 1.0e-6);
   endfunction
 
   for (genvar l = 0; l < LANES; l++) begin : g_ppm
@@ -2303,10 +2321,12 @@ module rsfec_top_tb;
       hunt_bound[lane] = 1 << 30;
       epoch[lane] = 0;
       bits_checked[lane] = 0;
-      rate_first[lane] = 0.0;
-      rate_last[lane] = 0.0;
+      stretch_first[lane] = 0.0;
+      stretch_words[lane] = 0;
+      stretch_number[lane] = -1;
+      stretch_bit[lane] = -1;
+      rate_span[lane] = 0.0;
       rate_words[lane] = 0;
-      rate_done[lane] = 1'b0;
       ranges[lane] = 0;
       range_open[lane] = 1'b0;
       ended[lane] = 1'b0;
@@ -2363,7 +2383,7 @@ module rsfec_top_tb;
       default: fail({"unknown test ", test_name});
     endcase
     $display("run %s: case set %s, core %0.4f ns, rx and tx %0.6f ns (%0.0f ppm)%s", test_name, case_set, core_period,
-             RX_PERIOD_NS / (1.0 + ppm * 1.0e-6), ppm, (test_name == "ppm") ? " on lanes 0 and 2, the other sign on lanes 1 and 3" : "");
+             ppm_period(ppm), ppm, (test_name == "ppm") ? " on lanes 0 and 2, the other sign on lanes 1 and 3" : "");
     load_cases();
     for (int lane = 0; lane < LANES; lane++) begin
       marker_header[lane] = tx_serial[lane][0];
