@@ -620,6 +620,7 @@ module rsfec_top_tb;
       last_zero_end[lane] = tx_total[lane];
       zeros_seen[lane] = 1'b1;
     end
+    if (pause_due[lane] > 0) check_pause(lane, word, launched);
     if (never_locks[lane]) begin
       follow_raw(lane, word, launched);
       return;
@@ -773,11 +774,60 @@ module rsfec_top_tb;
                      bit_name(lane, check_ptr[lane] + longint'(wrong))));
       return;
     end
+    if (arm_kind[lane] == ARM_BREAK && loss_open[lane]) begin
+      loss_end(lane, word, wrong, launched);
+      if (finished) return;
+    end
     mode[lane] = RECOVER;
     zeros_seen[lane] = (word === '0);
     $display("lane %0d leaves the corrected stream at %0.3f ns, %s", lane, launched,
              bit_name(lane, check_ptr[lane] + longint'(wrong)));
     recover_word(lane, word, launched);
+  endtask
+
+  // LOSS OF LOCK
+  // The codeword that carries the third bad marker leaves whole and corrected. Zeros follow its last bit to
+  // the end of that tx word and through at least PAUSE_WORDS words of the refill pause. Only the first
+  // departure is judged, because pieces of the uncorrected stream after the pause can match the corrected one.
+  bit loss_open [LANES];
+  int losses_planned [LANES];
+  int losses_judged [LANES];
+  int pause_due [LANES];
+  int pause_codeword [LANES];
+
+  task automatic loss_end(input int lane, input logic [127:0] word, input int wrong, input real launched);
+    longint end_bit;
+    longint tail;
+    loss_open[lane] = 1'b0;
+    end_bit = longint'(arm_codeword[lane] + 1) * CW_BITS;
+    if (check_ptr[lane] + longint'(wrong) < end_bit) begin
+      $display("lane %0d tx word %h", lane, word);
+      $display("lane %0d expected %h", lane, expected_word(lane, check_ptr[lane]));
+      fail($sformatf("lane %0d at %0.3f ns: loss codeword %0d is cut %0d bits before its end, the first wrong bit is %s",
+                     lane, launched, arm_codeword[lane], end_bit - check_ptr[lane] - longint'(wrong),
+                     bit_name(lane, check_ptr[lane] + longint'(wrong))));
+      return;
+    end
+    tail = end_bit - check_ptr[lane];
+    if (tail < 0 || (word >> tail) !== '0) begin
+      fail($sformatf("lane %0d at %0.3f ns: tx word %h goes on after loss codeword %0d with bits other than zeros",
+                     lane, launched, word, arm_codeword[lane]));
+      return;
+    end
+    $display("lane %0d sends loss codeword %0d whole, ending at bit %0d of the tx word at %0.3f ns", lane, arm_codeword[lane],
+             tail, launched);
+    losses_judged[lane]++;
+    pause_due[lane] = PAUSE_WORDS;
+    pause_codeword[lane] = arm_codeword[lane];
+  endtask
+
+  task automatic check_pause(input int lane, input logic [127:0] word, input real launched);
+    if (word !== '0) begin
+      fail($sformatf("lane %0d at %0.3f ns: tx word %h comes %0d zero words after loss codeword %0d, inside the refill pause of at least %0d",
+                     lane, launched, word, PAUSE_WORDS - pause_due[lane], pause_codeword[lane], PAUSE_WORDS));
+      return;
+    end
+    pause_due[lane]--;
   endtask
 
   // After a pause of zero words the stream may continue further on, with whole tx words skipped.
@@ -1080,6 +1130,8 @@ module rsfec_top_tb;
   task automatic break_event(input int lane, input int b3);
     disrupt(lane, ARM_BREAK, ALLOW_BREAK, b3 != end_break);
     arm_codeword[lane] = b3;
+    loss_open[lane] = 1'b1;
+    losses_planned[lane]++;
     if (b3 != end_break) hunt_bound[lane] = b3 + 2 * spacing + 2;
     if (range_open[lane]) range_break[lane][ranges[lane] - 1] = b3;
   endtask
@@ -1457,6 +1509,9 @@ module rsfec_top_tb;
         continue;
       end
       if (!ended[lane]) fail($sformatf("lane %0d did not lose lock at the closing marker break", lane));
+      if (losses_judged[lane] != losses_planned[lane]) begin
+        fail($sformatf("lane %0d left the corrected stream at %0d of its %0d marker breaks", lane, losses_judged[lane], losses_planned[lane]));
+      end
       if (!lock_lost_seen[lane]) fail($sformatf("lane %0d never reported lock lost", lane));
       if (count_exact[lane]) check_counts(lane);
       else $display("lane %0d counters: %0d codewords (not compared, rx reset)", lane, sums[lane][0]);
@@ -2344,6 +2399,11 @@ module rsfec_top_tb;
       raw_paused[lane] = 1'b0;
       raw_resumes[lane] = 0;
       zero_words[lane] = 0;
+      pause_due[lane] = 0;
+      pause_codeword[lane] = -1;
+      loss_open[lane] = 1'b0;
+      losses_planned[lane] = 0;
+      losses_judged[lane] = 0;
       resume_times[lane].delete();
       allow_now[lane] = ALLOW_START;
       allow_since[lane] = ALLOW_START;
