@@ -13,7 +13,8 @@ module rsfec_top_tb;
   localparam int HISTORY_BITS = HISTORY_WORDS * 128;
   localparam int RECOVER_WORDS = 96;       // below the 170 words between two marker groups
   localparam int RAW_SEARCH_WORDS = 1200;
-  localparam int MAX_RANGES = 6;
+  localparam int MAX_RANGES = 10;
+  localparam int MAX_RESTARTS = 8;
   localparam logic [127:0] POISON = '1;
   localparam logic [31:0] ID_VALUE = 32'h5253_4643;
   // The SDC period of 1.2045 ns is the lane clock at +100 ppm, so each run's offset applies to 830.08 MHz.
@@ -39,6 +40,7 @@ module rsfec_top_tb;
   localparam logic [7:0] ALLOW_START = 8'b0100_1101;
   localparam logic [7:0] ALLOW_CORE_RESET = 8'b0101_1101;
   localparam logic [7:0] ALLOW_LANE_RESET = 8'b0101_1100;
+  localparam logic [7:0] ALLOW_RECEIVE_RESET = 8'b0101_0100;
   localparam logic [7:0] ALLOW_BREAK = 8'b0101_1000;
 
   // REGISTER MAP
@@ -471,6 +473,9 @@ module rsfec_top_tb;
 
   // RECEIVE DRIVERS
   int rx_index [LANES];
+  bit release_seen [LANES];
+  int release_edges [LANES];
+  real release_time [LANES];
   real rx_time [LANES][MAX_RX_WORDS];
   int arm_word [LANES];
   int arm_word_codeword [LANES];
@@ -489,16 +494,21 @@ module rsfec_top_tb;
     always @(negedge rx_clk[l]) begin
       if (rx_reset_request[l] > 0 && rx_rst_n[l] && rx_index[l] == rx_reset_at_word[l]) begin
         rx_rst_n[l] = 1'b0;
-        reset_event(l, ARM_RESET, "rx reset");
+        reset_event(l, ARM_RESET, ALLOW_RECEIVE_RESET, "rx reset");
+        note_receive_reset(l);
       end else if (!rx_rst_n[l] && rx_fall_edges[l] >= rx_reset_request[l] + 2 && rx_reset_request[l] > 0) begin
         rx_rst_n[l] = 1'b1;
         rx_reset_request[l] = 0;
+        release_edges[l] = rx_fall_edges[l];
+        release_time[l] = $realtime;
+        release_seen[l] = 1'b1;
         hunt_from_now(l);
       end
 
       if (next_edge_in_reset(rx_rst_n[l], rx_fall_edges[l], rx_rise_edges[l])) begin
         rx_data[l] = POISON;
       end else begin
+        if (release_seen[l]) first_after_release(l, rx_index[l]);
         rx_data[l] = rx_words[l][rx_index[l]];
         rx_time[l][rx_index[l]] = rx_next_rise[l];
         if (rx_index[l] < MAX_RX_WORDS - 1) rx_index[l]++;
@@ -586,7 +596,8 @@ module rsfec_top_tb;
 
       if (tx_reset_request[l] > 0 && tx_rst_n[l]) begin
         tx_rst_n[l] = 1'b0;
-        reset_event(l, ARM_TX_RESET, "tx reset");
+        reset_event(l, ARM_TX_RESET, ALLOW_LANE_RESET, "tx reset");
+        follow_cancel(l);
       end else if (!tx_rst_n[l] && tx_fall_edges[l] >= tx_reset_request[l] + 2 && tx_reset_request[l] > 0) begin
         tx_rst_n[l] = 1'b1;
         tx_reset_request[l] = 0;
@@ -621,6 +632,7 @@ module rsfec_top_tb;
       zeros_seen[lane] = 1'b1;
     end
     if (pause_due[lane] > 0) check_pause(lane, word, launched);
+    follow_word(lane, word, launched);
     if (never_locks[lane]) begin
       follow_raw(lane, word, launched);
       return;
@@ -872,6 +884,7 @@ module rsfec_top_tb;
     longint number;
     longint base;
     logic [CW_BITS-1:0] block;
+    int latest;
     number = tx_total[lane] / 128 - 1;
     if (candidate[lane] < 0 && number >= 2) begin
       window = {history[lane][int'(number % HISTORY_WORDS)], history[lane][int'((number - 1) % HISTORY_WORDS)],
@@ -883,9 +896,12 @@ module rsfec_top_tb;
         end
       end
     end
+    // The receive run sends some codewords twice, so the latest one received is taken.
     if (candidate[lane] >= 0 && tx_total[lane] >= candidate[lane] + CW_BITS) begin
       block = history_slice(lane, candidate[lane]);
-      for (int c = 0; c < codewords; c += spacing) begin
+      latest = rx_index[lane] * 32 / LANE_BITS;
+      if (latest >= codewords) latest = codewords - 1;
+      for (int c = (latest / spacing) * spacing; c >= 0; c -= spacing) begin
         if (mode[lane] == SEARCH && block === tx_serial[lane][c]) anchor(lane, c);
       end
       candidate[lane] = -1;
@@ -911,6 +927,7 @@ module rsfec_top_tb;
     end
     anchors[lane]++;
     arm_kind[lane] = ARM_NONE;
+    relock_reach(lane, first);
     $display("lane %0d locked stream found at %0.3f ns: codewords %0d to %0d already exact, first marker check at codeword %0d",
              lane, history_launch(lane, start), first, c, c);
     if (first > hunt_bound[lane]) begin
@@ -1083,12 +1100,169 @@ module rsfec_top_tb;
         return;
       end
       $display("lane %0d sends the rx stream unlocked from %0.3f ns", lane, launched);
+      excuse_settled(lane);
     end else if (!raw_match(lane, tx_bit, raw_next[lane], 128)) begin
       fail($sformatf("lane %0d at %0.3f ns: tx word %h does not continue the rx stream of an unlocked lane", lane, launched, word));
       return;
     end
     raw_next[lane] += 128;
     raw_bits_checked[lane] += 128;
+  endtask
+
+  // STREAM AFTER A RECEIVE RESET
+  // From the first word presented after the release, the rx stream leaves unchanged, that word at bit 0 of
+  // a tx word and the rest on successive tx words, until the lock gained next changes it. That lock's
+  // codeword is named by the run (reset_lock) or else by the anchor after the relock, and every rx word that
+  // ends before it must have been sent. A lane that never locks keeps the stream to the end.
+  localparam int FIRST_LOOKAHEAD = 64;
+  localparam real FIRST_LIMIT_NS = 400.0;
+  localparam int NEED_UNKNOWN = -1;
+  localparam int NO_NEED = -2;
+  localparam int NEVER_ENDS = 1 << 30;
+
+  int reset_lock [LANES];
+  bit receive_open [LANES];
+  int pending_lock [LANES];
+  int pending_edges [LANES];
+  real pending_release [LANES];
+  bit first_pending [LANES];
+  int first_word [LANES];
+  bit follow_on [LANES];
+  bit follow_ended [LANES];
+  int follow_first [LANES];
+  int follow_next [LANES];
+  int follow_need [LANES];
+  int follow_edges [LANES];
+  int follow_reach [LANES];
+  real follow_stop [LANES];
+  logic [127:0] follow_stop_word [LANES];
+  int follows [LANES];
+
+  function automatic int words_before(input int c);
+    return int'(longint'(c) * CW_BITS / 128) - 1;
+  endfunction
+
+  task automatic note_receive_reset(input int lane);
+    receive_open[lane] = 1'b1;
+    if (follow_on[lane] && follow_need[lane] == NEED_UNKNOWN || follow_ended[lane]) begin
+      // no relock since the last rx reset, so its stream may end anywhere
+      follow_need[lane] = NO_NEED;
+      follow_ended[lane] = 1'b0;
+    end
+    first_pending[lane] = 1'b0;
+    pending_lock[lane] = reset_lock[lane];
+    reset_lock[lane] = -1;
+  endtask
+
+  task automatic first_after_release(input int lane, input int word);
+    release_seen[lane] = 1'b0;
+    first_pending[lane] = 1'b1;
+    first_word[lane] = word;
+    pending_edges[lane] = release_edges[lane];
+    pending_release[lane] = release_time[lane];
+  endtask
+
+  task automatic follow_cancel(input int lane);
+    follow_on[lane] = 1'b0;
+    follow_ended[lane] = 1'b0;
+    first_pending[lane] = 1'b0;
+    release_seen[lane] = 1'b0;
+  endtask
+
+  task automatic follow_word(input int lane, input logic [127:0] word, input real launched);
+    if (follow_on[lane]) begin
+      if (word === rx_words[lane][follow_next[lane]]) follow_next[lane]++;
+      else follow_end(lane, word, launched);
+    end
+    if (first_pending[lane] && !finished) look_for_first(lane, word, launched);
+  endtask
+
+  task automatic look_for_first(input int lane, input logic [127:0] word, input real launched);
+    logic [255:0] window;
+    longint number;
+    int w;
+    w = first_word[lane];
+    if (word === rx_words[lane][w]) begin
+      first_pending[lane] = 1'b0;
+      follow_on[lane] = 1'b1;
+      follow_ended[lane] = 1'b0;
+      follow_first[lane] = w;
+      follow_next[lane] = w + 1;
+      follow_edges[lane] = pending_edges[lane];
+      if (never_locks[lane]) follow_need[lane] = NEVER_ENDS;
+      else follow_need[lane] = (pending_lock[lane] >= 0) ? words_before(pending_lock[lane]) : NEED_UNKNOWN;
+      follows[lane]++;
+      $display("lane %0d sends rx word %0d, the first after its rx reset of %0d edges, at %0.3f ns", lane, w,
+               follow_edges[lane], launched);
+      return;
+    end
+
+    // shifted, late or lost
+    number = tx_total[lane] / 128 - 1;
+    if (number >= 1) begin
+      window = {word, history[lane][int'((number - 1) % HISTORY_WORDS)]};
+      for (int s = 1; s < 128; s++) begin
+        if (window[s +: 128] === rx_words[lane][w]) begin
+          fail($sformatf("lane %0d at %0.3f ns: rx word %0d, the first after the release of its rx reset of %0d edges, starts at bit %0d of a tx word, not at bit 0",
+                         lane, launched, w, pending_edges[lane], s));
+          return;
+        end
+      end
+    end
+    for (int k = 1; k <= FIRST_LOOKAHEAD; k++) begin
+      if (word === rx_words[lane][w + k]) begin
+        fail($sformatf("lane %0d at %0.3f ns: tx word %h is rx word %0d, so rx words %0d to %0d, the first %0d after the release of its rx reset of %0d edges at %0.3f ns, were never sent",
+                       lane, launched, word, w + k, w, w + k - 1, k, pending_edges[lane], pending_release[lane]));
+        return;
+      end
+    end
+    if (launched > pending_release[lane] + FIRST_LIMIT_NS) begin
+      fail($sformatf("lane %0d: rx word %0d, the first after the release of its rx reset of %0d edges at %0.3f ns, was not sent by %0.3f ns",
+                     lane, w, pending_edges[lane], pending_release[lane], launched));
+    end
+  endtask
+
+  task automatic follow_end(input int lane, input logic [127:0] word, input real launched);
+    follow_on[lane] = 1'b0;
+    follow_reach[lane] = follow_next[lane] - 1;
+    follow_stop[lane] = launched;
+    follow_stop_word[lane] = word;
+    if (follow_need[lane] == NO_NEED) return;
+    if (follow_need[lane] >= 0) begin
+      check_reach(lane, (follow_need[lane] == NEVER_ENDS) ? "the lane never locks" : "ahead of the lock codeword");
+      return;
+    end
+    follow_ended[lane] = 1'b1;
+  endtask
+
+  task automatic check_reach(input int lane, input string reason);
+    if (follow_reach[lane] < follow_need[lane]) begin
+      fail($sformatf("lane %0d at %0.3f ns: tx word %h breaks the rx stream after the rx reset of %0d edges at rx word %0d; rx words %0d to %0d were sent, and %s",
+                     lane, follow_stop[lane], follow_stop_word[lane], follow_edges[lane], follow_reach[lane] + 1,
+                     follow_first[lane], follow_reach[lane],
+                     (follow_need[lane] == NEVER_ENDS) ? reason : $sformatf("rx words up to %0d come %s", follow_need[lane], reason)));
+    end
+  endtask
+
+  // The relock's first corrected codeword follows its lock codeword, which starts no earlier than the
+  // marker codeword before it.
+  task automatic relock_reach(input int lane, input int first);
+    int lock;
+    if (!follow_on[lane] && !follow_ended[lane]) return;
+    if (follow_need[lane] == NO_NEED) begin
+      follow_on[lane] = 1'b0;
+      return;
+    end
+    if (follow_on[lane]) begin
+      follow_reach[lane] = follow_next[lane] - 1;
+      follow_stop[lane] = $realtime;
+      follow_stop_word[lane] = history[lane][int'((tx_total[lane] / 128 - 1) % HISTORY_WORDS)];
+    end
+    lock = ((first - 1) / spacing) * spacing;
+    follow_need[lane] = words_before(lock);
+    check_reach(lane, $sformatf("ahead of lock codeword %0d", lock));
+    follow_on[lane] = 1'b0;
+    follow_ended[lane] = 1'b0;
   endtask
 
   // DISRUPTIONS AND SNAPSHOT STATE
@@ -1101,19 +1275,29 @@ module rsfec_top_tb;
   bit count_exact [LANES];
   longint sums [LANES][4];
   int disruptions [LANES];
-  int disruption_epoch [LANES][4];
+  int disruption_epoch [LANES][MAX_RESTARTS];
+
+  // Allowances add up while events follow each other closely, so an underflow after an rx reset is judged
+  // on its own. Another event that may cause one excuses it until two snapshots after the lane has settled.
+  int underflow_excuse [LANES];
 
   task automatic lock_settled(input int lane);
     settle[lane] = 2;
+    excuse_settled(lane);
+  endtask
+
+  task automatic excuse_settled(input int lane);
+    if (underflow_excuse[lane] < 0) underflow_excuse[lane] = 2;
   endtask
 
   task automatic disrupt(input int lane, input int kind, input logic [7:0] allow, input bit restart);
-    if (restart && disruptions[lane] < 4) begin
+    if (restart && disruptions[lane] < MAX_RESTARTS) begin
       disruption_epoch[lane][disruptions[lane]] = epoch[lane];
       disruptions[lane]++;
     end
     epoch[lane]++;
     arm_kind[lane] = kind;
+    if (allow[3]) underflow_excuse[lane] = -1;
     allow_now[lane] |= allow;
     allow_since[lane] |= allow;
     lock_expected[lane] = 1'b0;
@@ -1121,9 +1305,9 @@ module rsfec_top_tb;
     settle[lane] = -1;
   endtask
 
-  task automatic reset_event(input int lane, input int kind, input string what);
-    $display("%s of lane %0d asserted at %0.3f ns, rx codeword %0d", what, lane, $realtime, rx_index[0] * 32 / LANE_BITS);
-    disrupt(lane, kind, ALLOW_LANE_RESET, 1'b1);
+  task automatic reset_event(input int lane, input int kind, input logic [7:0] allow, input string what);
+    $display("%s of lane %0d asserted at %0.3f ns, rx codeword %0d", what, lane, $realtime, rx_index[lane] * 32 / LANE_BITS);
+    disrupt(lane, kind, allow, 1'b1);
     if (never_locks[lane]) raw_gap[lane] = 1'b1;
   endtask
 
@@ -1308,6 +1492,10 @@ module rsfec_top_tb;
       if (status[31:12] !== '0 || status[11:9] !== 3'b000) begin
         fail($sformatf("lane %0d status register %h reports a delay-line fault", lane, status));
       end
+      if (status[4] === 1'b1 && receive_open[lane] && underflow_excuse[lane] == 0) begin
+        fail($sformatf("lane %0d status %h at %0.3f ns: transmit underflow reported after the rx reset of %0d edges released at %0.3f ns",
+                       lane, status, $realtime, release_edges[lane], release_time[lane]));
+      end
       if ((status[8:1] & ~allow_since[lane]) !== 8'h00) begin
         fail($sformatf("lane %0d status %h at %0.3f ns: fault bits %b not caused by this run", lane, status, $realtime,
                        status[8:1] & ~allow_since[lane]));
@@ -1322,10 +1510,12 @@ module rsfec_top_tb;
       if (lock_window[lane] && lock_expected[lane] && status[0] !== 1'b1) begin
         fail($sformatf("lane %0d status %h at %0.3f ns: locked bit clear in steady traffic", lane, status, $realtime));
       end
+      if (underflow_excuse[lane] > 0) underflow_excuse[lane]--;
       if (settle[lane] > 0) begin
         settle[lane]--;
         if (settle[lane] == 0) begin
           allow_now[lane] = 8'h00;
+          receive_open[lane] = 1'b0;
           lock_expected[lane] = 1'b1;
         end
       end
@@ -1453,7 +1643,7 @@ module rsfec_top_tb;
     real high;
     real value;
     int from;
-    for (int d = 0; d < disruptions[lane] && d < 4; d++) begin
+    for (int d = 0; d < disruptions[lane]; d++) begin
       from = disruption_epoch[lane][d];
       low = 1.0e9;
       high = -1.0e9;
@@ -1548,6 +1738,7 @@ module rsfec_top_tb;
     $display("core reset of %0d edges asserted at %0.3f ns", (length > 0) ? length + 2 : 1, $realtime);
     for (int lane = 0; lane < LANES; lane++) begin
       disrupt(lane, ARM_RESET, ALLOW_CORE_RESET, restart);
+      follow_cancel(lane);
       ranges[lane] = 0;
       range_open[lane] = 1'b0;
       count_exact[lane] = 1'b1;
@@ -1688,14 +1879,41 @@ module rsfec_top_tb;
   endtask
 
   // RECEIVE RESET RUN
-  // Four rounds of one receive reset per lane, at lengths from 3 to 17, so that the releases meet the core and
-  // transmit clocks at many phases. A length is the driver's request, and the port stays low for two rx edges
-  // more. The resets of a round are 30 rx words apart and end before the next marker, so the lanes relock
-  // from the two markers after it. The first round waits until the first lock has been checked.
-  localparam int RECEIVE_RESETS = 16;
+  // Eight rounds of one receive reset per lane, so that the releases meet the core and transmit clocks at many
+  // phases. A length is the driver's request, and the port stays low for two rx edges more. The first four
+  // rounds have lengths from 3 to 17. The last four hold the port low for only 3 to 5 edges, the resets whose
+  // gap in the stream is shorter than the transmit pause. The resets of a round are 30 rx words apart and end
+  // before the next marker, so the lanes relock from the two markers after it. The first round waits until
+  // the first lock has been checked.
+  localparam int RECEIVE_RESETS = 32;
   localparam int RECEIVE_FIRST = 17;
-  localparam int RECEIVE_LANE [RECEIVE_RESETS] = '{1, 2, 3, 0, 2, 3, 0, 1, 3, 0, 1, 2, 0, 1, 2, 3};
-  localparam int RECEIVE_LENGTH [RECEIVE_RESETS] = '{13, 15, 5, 15, 14, 16, 3, 12, 15, 13, 8, 17, 16, 15, 11, 12};
+  localparam int RECEIVE_LANE [RECEIVE_RESETS] = '{1, 2, 3, 0, 2, 3, 0, 1, 3, 0, 1, 2, 0, 1, 2, 3,
+                                                   1, 2, 3, 0, 2, 3, 0, 1, 3, 0, 1, 2, 0, 1, 2, 3};
+  localparam int RECEIVE_LENGTH [RECEIVE_RESETS] = '{13, 15, 5, 15, 14, 16, 3, 12, 15, 13, 8, 17, 16, 15, 11, 12,
+                                                     1, 2, 1, 2, 2, 1, 3, 1, 1, 3, 2, 2, 2, 1, 1, 3};
+
+  // Eight rounds need RECEIVE_EXTRA more codewords than the work set holds. The codewords from
+  // RECEIVE_COPY_FIRST on are sent again ahead of its closing break, and marker codewords keep their places.
+  localparam int RECEIVE_EXTRA = 64;
+  localparam int RECEIVE_COPY_FIRST = 16;
+
+  task automatic prepare_receive();
+    codewords += RECEIVE_EXTRA;
+    end_break += RECEIVE_EXTRA;
+    if (codewords > MAX_CODEWORDS) fail("receive run needs more codewords than MAX_CODEWORDS");
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int c = codewords - 1; c >= RECEIVE_COPY_FIRST + RECEIVE_EXTRA; c--) begin
+        rx_serial[lane][c] = rx_serial[lane][c - RECEIVE_EXTRA];
+        tx_serial[lane][c] = tx_serial[lane][c - RECEIVE_EXTRA];
+        info[lane][c] = info[lane][c - RECEIVE_EXTRA];
+      end
+    end
+    rx_word_count = codewords * LANE_BITS / 32 + 64;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int w = 0; w < MAX_RX_WORDS; w++) rx_words[lane][w] = (w < rx_word_count) ? receive_word(lane, w) : '0;
+      plan_break(lane, end_break);
+    end
+  endtask
 
   event receive_start;
   int receive_checked;
@@ -2006,6 +2224,7 @@ module rsfec_top_tb;
       end
       if (window[s +: 128] === target_bits[lane][t]) begin
         targets_seen[lane]++;
+        if (targets_seen[lane] == episode_targets[target_episode[t] + 1]) excuse_settled(lane);
         return;
       end
     end
@@ -2031,6 +2250,7 @@ module rsfec_top_tb;
         // The status check after a core reset takes longer than an episode, so the next rx resets are armed first.
         for (int lane = 0; lane < LANES; lane++) begin
           rx_reset_at_word[lane] = episode_word[e + 1];
+          reset_lock[lane] = episode_lock[e + 1];
           rx_reset_request[lane] = 3;
         end
         wait (rx_index[0] >= word || finished);
@@ -2041,6 +2261,7 @@ module rsfec_top_tb;
         // rx resets of all lanes
         for (int lane = 0; lane < LANES; lane++) begin
           rx_reset_at_word[lane] = word;
+          reset_lock[lane] = episode_lock[e];
           rx_reset_request[lane] = 3;
         end
       end
@@ -2402,6 +2623,18 @@ module rsfec_top_tb;
       pause_due[lane] = 0;
       pause_codeword[lane] = -1;
       loss_open[lane] = 1'b0;
+      release_seen[lane] = 1'b0;
+      release_edges[lane] = 0;
+      release_time[lane] = 0.0;
+      reset_lock[lane] = -1;
+      receive_open[lane] = 1'b0;
+      underflow_excuse[lane] = -1;
+      pending_lock[lane] = -1;
+      first_pending[lane] = 1'b0;
+      follow_on[lane] = 1'b0;
+      follow_ended[lane] = 1'b0;
+      follow_need[lane] = NEED_UNKNOWN;
+      follows[lane] = 0;
       losses_planned[lane] = 0;
       losses_judged[lane] = 0;
       resume_times[lane].delete();
@@ -2451,6 +2684,7 @@ module rsfec_top_tb;
     end
     if (test_name == "hunt") prepare_hunt();
     if (test_name == "offsets") prepare_offsets();
+    if (test_name == "receive") prepare_receive();
     for (int lane = 0; lane < LANES; lane++) begin
       first_exact[lane] = {lane_map[lane][3], lane_map[lane][2], lane_map[lane][1], lane_map[lane][0]} != IDENTITY_MAP;
       for (int p = 0; p < 4; p++) if (skew[lane][p] != 0) first_exact[lane] = 1'b1;
@@ -2555,6 +2789,9 @@ module rsfec_top_tb;
     if (tx_reset_codeword > 0 && !resumed[2]) fail("lane 2 did not resume after tx reset");
     if (test_name == "receive" && receive_checked != RECEIVE_RESETS) begin
       fail($sformatf("only %0d of %0d rx resets were followed by a relock", receive_checked, RECEIVE_RESETS));
+    end
+    if (test_name == "receive" && follows.sum() != RECEIVE_RESETS) begin
+      fail($sformatf("the rx stream was followed after %0d of %0d rx resets", follows.sum(), RECEIVE_RESETS));
     end
     finish_run();
   end
