@@ -219,7 +219,8 @@ clock must run while the reset is applied.
      - Clears
    * - ``core_rst_n``
      - ``core_clk``
-     - the top's, each correction channel's and each lane's
+     - 17: the top's, and for each lane the lane's, its correction channel's, its counters' and its
+       configuration stage's
      - every core register of the top and the lanes
    * - ``rxN_rst_n``
      - ``rxN_clk``
@@ -233,6 +234,12 @@ clock must run while the reset is applied.
      - ``ring_clk``
      - the top's
      - the ring node, its handshakes and SPACING
+
+Each reset port must be held low for at least three cycles of its domain's clock (2.8 ns for
+``core_rst_n``). The core reset reaches its 17 synchronizers up to 800 ps apart (the reset bound of "Port
+budgets"), and their clocks differ by up to the core tree's 160.3 ps of skew. Every synchronizer samples
+the pulse at least once when it lasts longer than one core period plus that spread, 1.9 ns, which two
+cycles do not guarantee and three do.
 
 Each reset may be applied alone at any time, and the interface document (section "Resets") gives its
 effect on traffic. At power-up the bench applies all of them while the clocks start, then releases them in

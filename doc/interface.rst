@@ -235,7 +235,7 @@ the lane boundary.
    * - 5
      - schedule fault: a codeword's readout started before its decision
    * - 6
-     - transmit buffer refilled to half full
+     - transmit buffer refilled to half full, after every restart (the one after a core reset included)
    * - 7
      - reserved, 0
 
@@ -246,7 +246,8 @@ The ring node passes every frame downstream one ``ring_clk`` cycle after it arri
 ``ring_in_valid`` = 1, ``ring_in_ack`` = 0 and ``ring_in_addr[15:8]`` = 0x40 is served by this node: it leaves with
 ``ack`` = 1 and, for a read (``write`` = 0), with the register's value in ``data``. A write changes the register
 and leaves the data unchanged. Frames for other nodes, and frames already acknowledged, pass unchanged.
-Addresses in the node's window that hold no register read 0 and ignore writes.
+In a cycle with ``valid`` at 0 the other ``ring_out`` fields are forwarded unchanged. Addresses in the node's
+window that hold no register read 0 and ignore writes.
 
 .. list-table:: Registers (``ring_in_addr[7:0]``)
    :header-rows: 1
@@ -266,7 +267,7 @@ Addresses in the node's window that hold no register read 0 and ignore writes.
      - WO
      - 0
      - bit 0: write 1 to take a snapshot of every lane's counters and status (dropped while one is in
-       progress)
+       progress). Reads 0.
    * - 0x02
      - STATUS
      - RO
@@ -277,7 +278,7 @@ Addresses in the node's window that hold no register read 0 and ignore writes.
      - RW
      - 4096
      - bits 12:0: marker spacing in codewords, even and at least 2; a write starts its transfer to the core
-       (dropped while a transfer is in progress)
+       (dropped while a transfer is in progress). Bits 31:13 read 0 and ignore writes.
    * - 0x10 + 8N
      - CODEWORDS
      - RO
@@ -305,14 +306,19 @@ Addresses in the node's window that hold no register read 0 and ignore writes.
      - bit 0: locked at the snapshot, bits 8:1: lane faults (``sts_fault``) seen in the interval, bit 9: delay-line
        overflow, bit 10: delay-line underflow, bit 11: word index mismatch at readout
 
-The counters are 32 bits wide and saturate at all ones. A snapshot register changes only while a snapshot is
-in progress, and the ring reads it only when STATUS bit 0 is 0, so a read never sees a value in transition.
+The counters are 32 bits wide and saturate at all ones. A snapshot register has no reset and changes only
+while a snapshot is in progress. The ring reads it only when STATUS bit 0 is 0 and a snapshot has completed
+since power-up or the last ring reset, and returns 0 otherwise, so a read never sees a value in transition.
 
 Resets
 ------
 
 A domain's reset ends at the second rising edge of the domain's clock after its port rises. Logic in reset
 accepts no transfer. The first transfer at the next edge is accepted.
+
+Each reset port is held low for at least three cycles of its domain's clock. A shorter pulse on
+``core_rst_n`` may reset a lane and not its correction channel, which then pairs every later readout with
+the wrong delay-line word until the next full core reset.
 
 .. list-table::
    :header-rows: 1
@@ -321,26 +327,32 @@ accepts no transfer. The first transfer at the next edge is accepted.
      - Effect
    * - ``core_rst_n``
      - Clears every core register of the top and the lanes: lock, framing, decoders, delay-line pointers,
-       counters and their snapshots, status bits and the core copy of SPACING (which returns to the ring value
-       by a new transfer after release). Receive words keep being written by the receive side and are
-       discarded; after release the core reads from the current write position. The transmit readers see the
-       core restart and pause, then refill to half full. ``h2c_out`` keeps following ``h2c_in`` (no reset).
+       live counters, status bits and the core copy of SPACING, which returns to the ring value by itself
+       after release, with no new write. The snapshot registers keep the last snapshot. Receive words keep
+       being written by the receive side and are discarded; after release the core reads from the current
+       write position. The transmit readers see the core restart and pause, then refill to half full.
+       ``h2c_out`` keeps following ``h2c_in`` (no reset). The only lane fault it reports is the refill (bit 6).
    * - ``rxN_rst_n``
      - Clears lane N's receive buffer write side. Words presented while in reset are not written. The core side
        restarts at the write pointer after release, lane N loses lock (a locked codeword in flight is aborted
-       and forwarded uncorrected), hunts, relocks, and its transmit buffer refills to half full. The last words
-       received before the reset may be dropped with the refill, but the first word after release is
-       transmitted, unchanged and starting a transmit word.
+       and forwarded uncorrected), hunts, relocks, and its transmit buffer refills to half full. Up to the
+       last 28 words received before the port falls may be dropped with the refill, and so is every word
+       received from then until the release. Every word from the first one after the release is transmitted
+       unchanged, the first starting a transmit word. The reset reports lock lost (bit 4) if the lane was
+       locked and the refill (bit 6), and no other lane fault.
    * - ``txN_rst_n``
      - Clears lane N's transmit buffer read side and drives ``txN_data`` to 0. The core keeps reading the delay
        line at the same pace and drops the words. After release the buffer refills to half full and the
        latency is that before the reset within one transmit word (1.2 ns), because the refill level is
-       quantized to whole words at a phase that differs from one refill to the next.
+       quantized to whole words at a phase that differs from one refill to the next. The reset reports the
+       refill (bit 6) and may report a transmit overflow (bit 2).
    * - ``ring_rst_n``
      - Clears the ring node, its handshakes and its SPACING register (to 4096). Frames presented while in reset
        are dropped. Traffic is not disturbed: the core keeps its counters and the marker spacing it last
-       received, and takes no snapshot. A SPACING write after the reset transfers the new value to the core.
-       Until then SPACING reads 4096 while the lanes keep the earlier value.
+       received. A snapshot in progress may or may not be taken, and the lane registers read 0 until the
+       first snapshot after the reset completes. A SPACING write after the reset transfers the new value to
+       the core. Until then SPACING reads 4096 while the lanes keep the earlier value. No lane fault is
+       reported.
 
 Meeting requests
 ----------------
@@ -359,8 +371,20 @@ Meeting requests
    * - SPACING write in mid-traffic
      - The core takes the new value a few core cycles later. A locked lane whose spacing changes misses its
        next markers, loses lock after three and relocks at the new spacing.
+   * - SPACING write while a lane hunts, from spacing A to spacing B
+     - The lane hunts again on B and locks within 2B + 1 codewords of the write. A lane that has just
+       confirmed a marker group on A may still lock on it. It then loses that lock after three missed markers
+       and locks on B within A + 4B + 1 codewords of the write.
    * - SPACING write while a transfer is in progress
      - The write is dropped and SPACING keeps its value. STATUS bit 1 tells when a new write is accepted.
+   * - Snapshot command or SPACING write during a core reset or in the first cycles after it
+     - From about two ring cycles after ``core_rst_n`` falls until at most three ring cycles after it rises,
+       STATUS bit 0 reads 1 if an odd number of snapshot commands have been accepted since the ring reset,
+       and a command is then dropped. STATUS bit 1 and SPACING writes behave in the same way. A snapshot
+       command accepted while ``core_rst_n`` is low is lost, and so may be one accepted just before it falls
+       or less than four core cycles after it rises. STATUS bit 0 then returns to 0 with no snapshot taken,
+       and the lane registers keep the last snapshot. An accepted SPACING write is never lost, because the
+       core loads SPACING after every core reset.
    * - Ring read of a snapshot register while a snapshot is in progress
      - Returns 0. The registers read their values again once STATUS bit 0 is 0.
    * - Delay-line write and read of the same entry
