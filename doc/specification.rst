@@ -145,8 +145,11 @@ The four lane codes differ pairwise in four bits.
 Lock is acquired per bit position. Each position's stream is searched at every bit offset for an exact match
 of the 48 bits C and ~C, with U_l and ~U_l forming a valid lane code. The next marker must then appear exactly
 1360 x SPACING position bits later at the same offset (SPACING is even, so the offset repeats). Two markers at
-that spacing lock the position. The lane is locked when all four positions are locked with four different lane
-numbers and their skew is 64 bits or less.
+that spacing lock the position. While a candidate waits for its confirmation, other markers are ignored. After
+a failed confirmation the search resumes in the 32-bit word where the marker was expected. The lane is locked
+when all four positions are locked with four different lane numbers and their skew is 64 bits or less. While
+the lane is not locked, a locked position whose next marker is not exact hunts again. The lane lock is decided
+after the four markers of the group, and a group that fails sends all four positions back to the hunt.
 
 Once locked, each expected marker is compared on all 64 bits with the marker of the FEC lane that the lane map
 gives for that position, and it is bad when more than four bits differ. Lock is lost after three bad markers
@@ -188,13 +191,16 @@ A lane carries its data north in this order.
    and without skew, geared from 160 to 128 bits, and written into the transmit elastic buffer (eight entries,
    ``core_clk`` to ``tx_clk``, Gray pointers).
 
-Until lock the lane forwards the received bits uncorrected through the same delay line at the same latency,
-framed with the identity lane map and all-zero error vectors. When lock is declared, the deskew and the lane
-map take effect at once, in the marker-bearing codeword that completed lock, so the transmitted stream has one
-discontinuity there and continues deskewed and uncorrected to the end of that codeword. Correction starts with
+Until lock the lane forwards the received bits uncorrected through the same delay line at the same latency
+within three transmit words (3.6 ns), framed with the identity lane map and all-zero error vectors. When lock
+is declared, the deskew and the lane map take effect at once, in the marker-bearing codeword that completed
+lock, so the transmitted stream has one discontinuity there and continues deskewed and uncorrected to the end
+of that codeword. The bits dropped at the discontinuity and in the refill pause after it all lie inside that
+codeword. Correction starts with
 the next codeword and stops at loss of lock. Lock is lost only at a marker, so a codeword is never cut by it. A
 receive reset in the middle of a locked codeword aborts that codeword: it is forwarded uncorrected, without
-header inversion, and is not counted.
+header inversion, and is not counted. A receive reset during the loss codeword aborts it like any locked
+codeword in flight.
 
 The key-equation unit and the Chien-Forney unit each hold one codeword, so that codeword n+1 is solved while
 codeword n is searched and codeword n-1 is read out.
@@ -302,6 +308,10 @@ Latency budget
 
 Each Chien position below 16 adds ceil(544/P) - 34 cycles to the pass, so P = 14 (39 cycles, 4.7 ns more) is the
 lowest setting that keeps margin.
+
+Latency is counted per bit, from the ``rxN_clk`` edge that samples it to the ``txN_clk`` edge that launches it.
+The limit holds for continuous traffic. A word that waits in the transmit buffer through a refill pause leaves
+at most 175 ns after it arrived.
 
 The bench measures the latency on the sustained workload at +100 ppm. It read 145.49 ns on average and
 145.52 ns at most in the bench runs of the sign-off runs r015 (top) and r016 (lane), which are not signed off.
