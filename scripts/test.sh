@@ -14,7 +14,7 @@ passed=0
 failed=0
 start_all=$(date +%s)
 
-for tool in yosys openroad signoff make /usr/bin/time; do
+for tool in yosys openroad signoff make python3 /usr/bin/time; do
   if ! command -v "$tool" > /dev/null; then
     echo "FAIL tool $tool is missing"
     failed=$((failed + 1))
@@ -56,13 +56,35 @@ collect() {
   fi
 }
 
+# Runs signoff on some checks of a configuration. Each of them must pass, since signoff exits with 0
+# when a row of the pending list holds a failed check open.
+run_checks() {
+  local config=$1 checks=$2 out=$3 cores=$4
+  signoff run "$config" --only "$checks" --out "$out" -j "$cores" || return 1
+  python3 - "$out/report.json" "$checks" << 'END'
+import json
+import sys
+
+results = json.load(open(sys.argv[1]))["checks"]
+for name in sys.argv[2].split(","):
+    status = results.get(name, {}).get("status", "not run")
+    if status not in ("pass", "n/a"):
+        sys.exit(f"check {name} is {status}, not passed")
+END
+}
+
 # LOCK
 step lock signoff lock
 
 # FUNCTION
-background lane_function signoff run signoff/rsfec_lane.toml --only lock,design,bench --out "$CI_DIR/lane_fn"
-background top_function signoff run signoff/rsfec_top.toml --only lock,design,bench --out "$CI_DIR/top_fn"
-background lane_mutants signoff run signoff/rsfec_lane.toml --only mutants --out "$CI_DIR/lane_mutants"
+# On the 15-core CI machine the lane flow takes 4 cores and these runs share the other 11. The top's
+# mutant run is the longest step, so it has 6 and the lane's 3, and the short runs take one each.
+background lane_function run_checks signoff/rsfec_lane.toml lock,design,bench "$CI_DIR/lane_fn" 1
+background top_function run_checks signoff/rsfec_top.toml lock,design,bench "$CI_DIR/top_fn" 1
+background lane_coverage run_checks signoff/rsfec_lane.toml coverage "$CI_DIR/lane_coverage" 1
+background top_coverage run_checks signoff/rsfec_top.toml coverage "$CI_DIR/top_coverage" 1
+background lane_mutants run_checks signoff/rsfec_lane.toml mutants "$CI_DIR/lane_mutants" 3
+background top_mutants run_checks signoff/rsfec_top.toml mutants "$CI_DIR/top_mutants" 6
 background units bash -c "UNIT_THREADS=2 bash tests/unit/run.sh $CI_DIR/unit pulse_sync_tb rtl/rsfec_sync.sv rtl/rsfec_pulse_sync.sv && \
   UNIT_THREADS=2 bash tests/unit/run.sh $CI_DIR/unit ring_node_tb rtl/rsfec_sync.sv rtl/rsfec_ring_node.sv"
 
@@ -73,18 +95,21 @@ step kit make kit
 # The lane runs from synthesis through placement in a build folder of its own, with the flow's checks
 # in each stage. The top is synthesized and held to its constraints beside it.
 background top_early bash -c "make BUILD=$FLOW_DIR $FLOW_DIR/rsfec_top/1_synth.v && \
-  signoff run signoff/rsfec_top.toml --early $FLOW_DIR/rsfec_top/1_synth.v --out $CI_DIR/top_early"
+  signoff run signoff/rsfec_top.toml --early $FLOW_DIR/rsfec_top/1_synth.v --out $CI_DIR/top_early -j 1"
 step lane_flow make BUILD="$FLOW_DIR" "$FLOW_DIR/rsfec_lane/5_place.odb"
 
 # EARLY SIGN-OFF AND FLOORPLAN CHECK
 background floorplan_check make BUILD="$FLOW_DIR" "$FLOW_DIR/rsfec_lane/reports/check_floorplan.txt"
-step lane_early signoff run signoff/rsfec_lane.toml --early "$FLOW_DIR/rsfec_lane/5_place.odb" --out "$CI_DIR/lane_early"
+step lane_early signoff run signoff/rsfec_lane.toml --early "$FLOW_DIR/rsfec_lane/5_place.odb" --out "$CI_DIR/lane_early" -j 4
 collect floorplan_check
 collect top_early
 
 collect lane_function
 collect top_function
+collect lane_coverage
+collect top_coverage
 collect lane_mutants
+collect top_mutants
 collect units
 
 echo "Tests took $(( $(date +%s) - start_all )) s"
