@@ -88,7 +88,9 @@ background top_mutants run_checks signoff/rsfec_top.toml mutants "$CI_DIR/top_mu
 background units bash -c "UNIT_THREADS=2 bash tests/unit/run.sh $CI_DIR/unit pulse_sync_tb rtl/rsfec_sync.sv rtl/rsfec_pulse_sync.sv && \
   UNIT_THREADS=2 bash tests/unit/run.sh $CI_DIR/unit ring_node_tb rtl/rsfec_sync.sv rtl/rsfec_ring_node.sv && \
   UNIT_THREADS=2 bash tests/unit/run.sh $CI_DIR/unit ring_read_tb rtl/rsfec_sync.sv rtl/rsfec_reset_sync.sv \
-  rtl/rsfec_counters.sv rtl/rsfec_ring_node.sv"
+  rtl/rsfec_counters.sv rtl/rsfec_ring_node.sv && \
+  UNIT_THREADS=2 bash tests/unit/run.sh $CI_DIR/unit tx_path_tb rtl/rsfec_pkg.sv tb/models/ICGx1_ASAP7_75t_R.v \
+  rtl/rsfec_sync.sv rtl/rsfec_clock_gate.sv rtl/rsfec_pulse_sync.sv rtl/rsfec_tx_path.sv rtl/rsfec_tx_fifo.sv"
 
 # FLOW
 # The kit's Liberty is unpacked first, because the two builds below would both unpack it.
