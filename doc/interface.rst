@@ -314,8 +314,8 @@ window that hold no register read 0 and ignore writes.
        overflow, bit 10: delay-line underflow, bit 11: word index mismatch at readout
 
 The counters are 32 bits wide and saturate at all ones. A snapshot register has no reset and changes only
-while a snapshot is in progress. The ring reads it only when STATUS bit 0 is 0 and a snapshot has completed
-since power-up or the last ring reset, and returns 0 otherwise, so a read never sees a value in transition.
+while a snapshot is in progress. The ring reads it only when STATUS bit 0 is 0 and a snapshot command has
+been accepted since the last ring reset, and returns 0 otherwise, so a read never sees a value in transition.
 
 Resets
 ------
@@ -333,12 +333,14 @@ the wrong delay-line word until the next full core reset.
    * - Reset alone
      - Effect
    * - ``core_rst_n``
-     - Clears every core register of the top and the lanes: lock, framing, decoders, delay-line pointers,
+     - Clears the core registers of the top and the lanes: lock, framing, decoders, delay-line pointers,
        live counters, status bits and the core copy of SPACING, which returns to the ring value by itself
-       after release, with no new write. The snapshot registers keep the last snapshot. Receive words keep
-       being written by the receive side and are discarded; after release the core reads from the current
-       write position. The transmit readers see the core restart and pause, then refill to half full.
-       ``h2c_out`` keeps following ``h2c_in`` (no reset). The only lane fault it reports is the refill (bit 6).
+       6 to 7 core cycles after release, with no new write. The snapshot registers and the ring node's
+       request and acknowledge stages have no core reset, so the lane registers keep reading the last
+       snapshot and STATUS reads as it would without the reset. Receive words keep being written by the
+       receive side and are discarded. After release the core reads from the current write position. The
+       transmit readers see the core restart and pause, then refill to half full. ``h2c_out`` keeps following
+       ``h2c_in`` (no reset). The only lane fault it reports is the refill (bit 6).
    * - ``rxN_rst_n``
      - Clears lane N's receive buffer write side. Words presented while in reset are not written. The core side
        restarts at the write pointer after release, lane N loses lock (a locked codeword in flight is aborted
@@ -346,7 +348,10 @@ the wrong delay-line word until the next full core reset.
        last 28 words received before the port falls may be dropped with the refill, and so is every word
        received from then until the release. Every word from the first one after the release is transmitted
        unchanged, the first starting a transmit word. The reset reports lock lost (bit 4) if the lane was
-       locked and the refill (bit 6), and no other lane fault.
+       locked and the refill (bit 6), and no other lane fault. A second receive reset whose port falls within
+       about 100 ns (83 receive words) of the release takes over the first one's transmit restart. The gap of
+       the first reset then reaches the transmit buffer while it reads, so the buffer underflows (bit 3) and
+       refills, and up to 41 of the words received between the two resets are dropped, not only the last 28.
    * - ``txN_rst_n``
      - Clears lane N's transmit buffer read side and drives ``txN_data`` to 0. The core keeps reading the delay
        line at the same pace and drops the words. After release the buffer refills to half full and the
@@ -356,10 +361,10 @@ the wrong delay-line word until the next full core reset.
    * - ``ring_rst_n``
      - Clears the ring node, its handshakes and its SPACING register (to 4096). Frames presented while in reset
        are dropped. Traffic is not disturbed: the core keeps its counters and the marker spacing it last
-       received. A snapshot in progress may or may not be taken, and the lane registers read 0 until the
-       first snapshot after the reset completes. A SPACING write after the reset transfers the new value to
-       the core. Until then SPACING reads 4096 while the lanes keep the earlier value. No lane fault is
-       reported.
+       received. A snapshot in progress may or may not be taken. The lane registers read 0 until a snapshot
+       command accepted after the reset has completed, and then the snapshot registers. A SPACING write after
+       the reset transfers the new value to the core. Until then SPACING reads 4096 while the lanes keep the
+       earlier value. No lane fault is reported.
 
 Meeting requests
 ----------------
@@ -385,13 +390,14 @@ Meeting requests
    * - SPACING write while a transfer is in progress
      - The write is dropped and SPACING keeps its value. STATUS bit 1 tells when a new write is accepted.
    * - Snapshot command or SPACING write during a core reset or in the first cycles after it
-     - From about two ring cycles after ``core_rst_n`` falls until at most three ring cycles after it rises,
-       STATUS bit 0 reads 1 if an odd number of snapshot commands have been accepted since the ring reset,
-       and a command is then dropped. STATUS bit 1 and SPACING writes behave in the same way. A snapshot
-       command accepted while ``core_rst_n`` is low is lost, and so may be one accepted just before it falls
-       or less than four core cycles after it rises. STATUS bit 0 then returns to 0 with no snapshot taken,
-       and the lane registers keep the last snapshot. An accepted SPACING write is never lost, because the
-       core loads SPACING after every core reset.
+     - STATUS is not changed by the reset. Each bit reads 1 for two ring cycles after its command or write
+       is accepted, however many were accepted before, and a command or write is dropped only then. A
+       snapshot command accepted less than about one core cycle before ``core_rst_n`` falls, while it is low,
+       or less than about three core cycles after it rises is acknowledged without a snapshot. STATUS bit 0
+       returns to 0 as usual and the lane registers keep the last snapshot. An accepted SPACING write is never
+       lost, because the core loads SPACING 6 to 7 core cycles after ``core_rst_n`` rises and again on the
+       write's own request. The specification ("Known limitations") gives the first command after a ring
+       reset and a write that meets that load.
    * - Ring read of a snapshot register while a snapshot is in progress
      - Returns 0. The registers read their values again once STATUS bit 0 is 0.
    * - Delay-line write and read of the same entry
