@@ -316,13 +316,29 @@ Each Chien position below 16 adds ceil(544/P) - 34 cycles to the pass, so P = 14
 lowest setting that keeps margin.
 
 Latency is counted per bit, from the ``rxN_clk`` edge that samples it to the ``txN_clk`` edge that launches it.
-The limit holds for continuous traffic. A word that waits in the transmit buffer through a refill pause leaves
-at most 175 ns after it arrived.
+The limit holds for continuous traffic. After a refill pause the reader resumes once two more words have
+followed the first one, so a word waits longer only when it reaches the buffer after the pause with a gap in
+the stream behind it. Only a short receive reset leaves such a gap:
 
-The bench measures the latency on the sustained workload at +100 ppm. It read 145.49 ns on average and
-145.52 ns at most in the bench runs of the sign-off runs r015 (top) and r016 (lane), which are not signed off.
-That is 2.2 ns over the plan, which was not broken down by step, and it leaves 4.5 ns of margin against
-150 ns, about five core cycles.
+- Its restart is timed from the first word after the release, which reaches the buffer 36 core cycles after
+  the restart. The buffer takes no word for the first 28 to 29 of them, so the last word received before the
+  reset is kept only when it arrives at most 8 cycles ahead of that word.
+- The core side's sampling shortens that spacing by less than a cycle, so the two words are at most 7
+  receive words (8.4 ns) apart at the receive port. A reset that holds the port low for 3 or 4 edges can
+  keep its last word, one of 5 edges cannot.
+- The kept word leaves one transmit word ahead of the first word after the release, so it is at most 7.2 ns
+  later than in continuous traffic and leaves at most 157 ns after it arrived.
+
+The bound holds when a second receive reset follows within about 100 ns. The two then give one restart, at
+the later one, the first gap empties the buffer while it reads, and a word can again wait only across the
+gap of the second reset. A lock change, a core reset and a transmit reset leave no gap behind the first words
+after their pause. In simulation of 640 receive resets of 3 to 6 edges, 600 pairs of resets 0 to 149
+receive words apart, 112 lock gains and 16 lock losses, the only words that waited were the last before a
+reset of 3 edges, 6.0 ns longer than their neighbours.
+
+The bench measures the latency on the first marker bit of each position. ``test=workload`` (+100 ppm) prints
+145.51 ns and ``test=slow`` (-100 ppm) 145.54 ns, the highest of each run. That is 2.2 ns over the plan, which
+was not broken down by step, and it leaves 4.5 ns of margin against 150 ns, about five core cycles.
 
 Top level
 ---------
@@ -676,12 +692,29 @@ transmit side takes the break as a word boundary:
 
 Skew does not enter the argument, because every deskew setting is back at identity before the first new word
 is framed, and until relock the lane forwards the raw stream, skew included, as it does before any lock. The
-bench covers it with 16 receive resets of 3 to 17 edges on all lanes (``test=receive``, lanes 1 to 3 with
-rotated orders and skews up to 64 bits) and with receive and core resets ahead of markers on the four
-non-rotational orders, in episodes that put each position's marker at every bit offset (``test=offsets``).
-Open: the last receive words before the reset are lost, as the interface states, and a receive reset
-within D + 8 cycles of a lock gain gives a single transmit restart, which drops the end of the lock
-codeword.
+bench covers it with 32 receive resets, eight on each lane (``test=receive``, lanes 1 to 3 with rotated
+orders and skews up to 64 bits), 16 of them holding the port low for 5 to 19 receive edges and 16 for 3 to
+5, and with receive and core resets ahead of markers on the four non-rotational orders, in episodes that put
+each position's marker at every bit offset (``test=offsets``). Open: the last receive words before the reset are
+lost, as the interface states, and a receive reset within D + 8 cycles of a lock gain gives a single
+transmit restart, which drops the end of the lock codeword. A second receive reset within about 100 ns of a
+release also takes over the pending restart, so the first reset's gap underflows the transmit buffer (fault
+bit 3) and the refill drops words received after its release. No bench run places two receive resets that
+close.
+
+**Ring requests across a core reset.** The ring node's request stages and acknowledge toggles have no core
+reset and keep following the ring, so a core reset never shows in STATUS. A core reset clears only the
+node's ring-running history, and the core acts on a request edge only once that history has filled again,
+6 to 7 core cycles after release. The snapshot registers have no reset and load only in a snapshot. Open:
+
+- A snapshot command accepted from about one core cycle before a core reset until about three core cycles
+  after its release is acknowledged without a snapshot. If it is the first command since the ring reset, the
+  lane registers then read the snapshot registers as they stand until the next snapshot: the last snapshot
+  before the ring reset, or after power-up values never loaded, undefined but stable.
+- After a core reset the core loads SPACING once without waiting for a request edge, 6 to 7 core cycles after
+  release. A SPACING write accepted at the ring edge just before that load can reach the core torn, and the
+  torn value stays for three or four core cycles, until the write's own request loads SPACING again. The
+  lanes' registered copies follow one cycle later.
 
 **Chien root queue without an overflow flag.** The queue has 16 entries and takes one entry for each search
 cycle that finds roots. A pass evaluates a locator of degree at most 15 with a nonzero Lambda_0 at 544
