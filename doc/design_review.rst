@@ -108,10 +108,11 @@ test or run that covers it. Runs named ``test=...`` are runs of the top-level te
        refills to half full. The interface document states what each reset does to both buffers.
      - ``test=resets`` (core reset, receive reset of lane 0) and ``test=lanes`` (relock): latency after
        re-centring within one transmit word of that before, every later bit exact, no overflow or underflow bit.
-       ``test=receive``: 16 receive resets of 3 to 17 edges on every lane. It found a false underflow after a
-       refill, a lost first word after short resets and a wrong lane map after the refill, all fixed in the
-       RTL. Open: the latency after a restart takes one of two values one transmit word apart, so both runs
-       miss the bench's one-word window by under 1 ps at some phases (``signoff/pending``).
+       ``test=receive``: 32 receive resets, eight on each lane, holding the port low for 3 to 19 edges. It
+       found a false underflow after a refill, a lost first word after short resets and a wrong lane map
+       after the refill, all fixed in the RTL. Open: the latency after a restart takes one of two values one
+       transmit word apart, so both runs miss the bench's one-word window by under 1 ps at some phases
+       (``signoff/pending``).
    * - R13
      - Markers checked before correction with no error tolerance lose lock on three successive markers with
        one wrong bit each, about every eight minutes per lane at a bit error ratio of 1e-4.
@@ -162,29 +163,27 @@ test or run that covers it. Runs named ``test=...`` are runs of the top-level te
        r015, where flat timing reads +33.5 ps.
    * - R17
      - As raised: after a core reset the core takes one snapshot that nobody requested if an odd number of
-       snapshots had been requested before. Simulation of the top finds no such snapshot. What the ring does
-       see with the request toggle odd is STATUS bit 0 set during the core reset and a few core cycles
-       after it, because the core's acknowledge toggle restarts at 0 until the core has taken up the request
-       again. A CONTROL write in that time is dropped. One accepted just before or during a core reset is
-       lost with either parity, and STATUS then shows it done (3 and 17 commands around resets in the two unit
-       benches below).
+       snapshots had been requested before.
      - minor
-     - No RTL change. After a core reset the ring node's request stage takes up the toggle one core cycle
-       before the ring-running history lets the node act, so the node follows it without a snapshot. The
-       counters hold nothing from before the reset, so a dropped or lost command loses no event, and a host
-       that finds STATUS busy retries.
-     - Both unit benches count the ring node's snapshot pulses against accepted commands. The ring node's
-       own bench ran 96 trials (21 quiet core resets with the toggle odd). The top's snapshot bench also
-       watches every lane's counters over 168 core resets of 1 to 24 edges, 91 with the toggle odd: port
-       resets, resets under ``test_mode``, the ring node's reset released one cycle before or after the
-       counters', a one-edge pulse taken by one side alone, and overlapping ring resets. Neither found a
-       snapshot without a command, on the RTL of ead05d9 or with the per-lane read multiplexer. STATUS read
-       busy without a command in 60 reads, all with the toggle odd, and in up to 4 of the 6 reads (20 ns
-       apart) that follow one reset. With a probe on the RTL of ead05d9, the top bench's runs held 7 core
-       resets with the toggle odd and no snapshot after any. A ring node that acts at the restart
-       (``ring_ok`` without its history) fails both unit benches (33 of 96 and 68 of 168 trials) but passes
-       every top bench run, because its snapshot copies counters still at their reset values.
-       ``test=resets`` and ``test=offsets`` now require every LANE_STATUS to read 0 after a core reset.
+     - The ring node's request stages and acknowledge toggles have no core reset and follow the ring through
+       it, so the core never sees a request edge from a reset and STATUS does not change with one. A core
+       reset clears the node's ring-running history, and the core acts on a request edge only once that
+       history has filled again. A command accepted from about one core cycle before a core reset until
+       about three core cycles after it is acknowledged without a snapshot, which loses no event, because
+       the reset clears the counters anyway. The snapshot registers have no reset and load only in a
+       snapshot, so they keep the last snapshot across a core reset. The ring reads them only after a
+       snapshot command accepted since the ring reset and while none is pending, and reads 0 otherwise.
+     - ``tests/unit/ring_read_tb.sv`` (ring node, four counters and both reset synchronizers as in the top)
+       reads a lane register in every ring cycle around 72 core resets of 1 to 24 edges, 36 with the toggle
+       odd, and 24 ring resets at phases stepped through the ring period. It fails when a captured word
+       changed within 2 ns before the capturing edge, when a snapshot register changes while STATUS bit 0
+       is 0, or when a read differs from the last snapshot, 0 before the first after a ring reset. The ring
+       node's bench (96 trials) and the top's snapshot bench (168 core resets of every kind, 95 with the
+       toggle odd) count snapshot pulses against accepted commands and find none without a command, and
+       STATUS set without a command in no read after a reset. In the top bench, ``check_reset_status``
+       requires every lane register to read the last snapshot before each core reset (``test=resets`` and
+       ``test=offsets``), and ``ring_reset_sequence`` requires CODEWORDS of every lane to read 0 after the
+       ring reset of ``test=resets``.
    * - R18
      - A receive reset or a core reset reports a receive-buffer overflow again when the overflow had toggled
        the lane's pulse synchronizer an odd number of times: the reset clears the set toggle and the core
