@@ -631,7 +631,11 @@ module rsfec_top_tb;
       last_zero_end[lane] = tx_total[lane];
       zeros_seen[lane] = 1'b1;
     end
-    if (pause_due[lane] > 0) check_pause(lane, word, launched);
+    if (pause_due[lane] > 0) begin
+      check_pause(lane, word, launched);
+    end else if (resume_due[lane] > 0) begin
+      check_resume(lane, word, launched);
+    end
     follow_word(lane, word, launched);
     if (never_locks[lane]) begin
       follow_raw(lane, word, launched);
@@ -649,6 +653,7 @@ module rsfec_top_tb;
   // A paused reader sends zeros, and it resumes only after refilling its buffer to half full, so every
   // resume after a pause must be reported by the refill fault bit of a later snapshot.
   localparam int PAUSE_WORDS = 8;
+  localparam int RESUME_WORDS = 48;
 
   task automatic note_resume(input int lane, input logic [127:0] word, input real launched);
     if (word === '0) begin
@@ -806,6 +811,7 @@ module rsfec_top_tb;
   int losses_judged [LANES];
   int pause_due [LANES];
   int pause_codeword [LANES];
+  int resume_due [LANES];
 
   task automatic loss_end(input int lane, input logic [127:0] word, input int wrong, input real launched);
     longint end_bit;
@@ -830,6 +836,7 @@ module rsfec_top_tb;
              tail, launched);
     losses_judged[lane]++;
     pause_due[lane] = PAUSE_WORDS;
+    resume_due[lane] = RESUME_WORDS - PAUSE_WORDS;
     pause_codeword[lane] = arm_codeword[lane];
   endtask
 
@@ -840,6 +847,19 @@ module rsfec_top_tb;
       return;
     end
     pause_due[lane]--;
+  endtask
+
+  // The refill pause ends and the uncorrected stream resumes within RESUME_WORDS words of the loss codeword.
+  task automatic check_resume(input int lane, input logic [127:0] word, input real launched);
+    if (word !== '0) begin
+      resume_due[lane] = 0;
+      return;
+    end
+    resume_due[lane]--;
+    if (resume_due[lane] == 0) begin
+      fail($sformatf("lane %0d at %0.3f ns: the stream does not resume within %0d words after loss codeword %0d",
+                     lane, launched, RESUME_WORDS, pause_codeword[lane]));
+    end
   endtask
 
   // After a pause of zero words the stream may continue further on, with whole tx words skipped.
@@ -2634,6 +2654,7 @@ module rsfec_top_tb;
       raw_resumes[lane] = 0;
       zero_words[lane] = 0;
       pause_due[lane] = 0;
+      resume_due[lane] = 0;
       pause_codeword[lane] = -1;
       loss_open[lane] = 1'b0;
       release_seen[lane] = 1'b0;
