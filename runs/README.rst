@@ -346,3 +346,13 @@ Each row is a run that decided something. Slack is setup at SS with ideal clocks
      - 0
      - 0 (kit deck, 56 windows)
      - 26,008 die; top not rebuilt on it
+   * - r033
+     - fd1cb27 (lane), 2e0ea1c (top)
+     - lane, top
+     - sign-off of both levels (working build, from synthesis) on the repaired RTL: loss codeword whole, receive-reset fillers dropped, ring reads of registers without reset
+     - lane +0.5; top -24.4 (5, snapshot path); tx_data output -144.8 (512, counted from the port)
+     - 
+     - lane shift -1.4 (FF, 1 chain head); top shift -6.6 (FF, 7 h2c), func FF -16.8 (223 cw_ of lane 0)
+     - 0
+     - 0 (both levels)
+     - lane 26,008 die, 2 slew pins; top 145,477 die, 65 slew pins
