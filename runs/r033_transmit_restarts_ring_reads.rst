@@ -174,10 +174,28 @@ carries those buffers too. The top's SDC counts the transmit budget from the por
 leaves the hardened lanes out, while the lane view's clock-to-output arc also holds the lane's 380 ps of
 transmit insertion, so 796 ps leave the lane against the 688 ps that the port budget allows. Counted from
 350 ps after the port, as the SerDes times it and as flat timing now counts it, the same arrival leaves about
-300 ps by hand (flat timing's figure is below). The repair belongs in the lane's shift repair, which should not delay outputs that the functional read
+300 ps by hand; flat timing reads +194.7 ps (below). The repair belongs in the lane's shift repair, which should not delay outputs that the functional read
 shares; the lane has to be rebuilt for it, and the top after it.
 
 The remaining top misses are of kinds the release had (the snapshot path, shift hold on h2c inputs) or come
 from the ECO's hold and slew repair: a hold cell of the func round in lane 0's ``cw_`` path that the FF view
 still finds 16.8 ps short, and long scan-enable nets of the h2c pipe that the slew repair does not buffer.
 Neither level was rebuilt again in this session.
+
+Own checks
+----------
+
+``scripts/checks/run_all.sh`` on this build (4 passed, 1 failed), with the scan flush, floorplan check and
+four-state reset check run by hand as ``make own-checks`` runs them (all pass)::
+
+    slvt_share PASS total 0.28% (lane 0.16%, top 1.73%)
+    ir_sum PASS worst sum 1.559% on VDD (VDD 1.559%, VSS 1.418%)
+    gray_bus PASS worst spread 24.9 ps (tx_read_gray lane SS), worst delay 497.0 ps, 20 buses at SS/TT/FF
+    lane_view PASS largest view less netlist -1.2 ps (tx_data[85])
+    flat_timing FAIL worst setup -24.4 ps (core_clk func SS), worst hold -17.2 ps (core_clk func FF),
+      16 lane pin classes off their view by more than 5 ps in some mode and corner, 13364 misses
+
+Flat timing with the 350 ps reference: transmit data setup +194.7 ps at SS on every lane, receive data hold
++42.0 ps at SS and +14.1 ps at FF; the lane clocks arrive 19.9 to 33.0 ps after the reference (rx 369.9 to
+370.9 ps, tx 382.2 to 383.0 ps). Shift hold fails at FF only (-13.6 ps on 29 endpoints, +15.5 ps at SS).
+The core clock spreads 151.7 ps at SS through the hierarchy (481.2 to 632.9 ps).
