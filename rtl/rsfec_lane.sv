@@ -320,7 +320,8 @@ module rsfec_lane
   // A lock gain and a receive restart move the word stream at the front end, and the jump reaches the
   // transmit buffer about RESTART_DELAY cycles later. The request is delayed by that much so that the
   // buffer recentres on the jump itself. Raised at once, the jump would still arrive after the recentring
-  // and empty the buffer. Two events closer than RESTART_DELAY give one request, at the later one.
+  // and empty the buffer. The countdown follows the latest event. When a new event reloads it early, the
+  // pending request moves into a one-bit delay line and is still raised at its own time.
   // A lock loss needs no request here: the closing word of the loss codeword makes the buffer drain and
   // pause after it.
   // A receive restart is raised 8 cycles earlier, so that the reader pauses where the gap in the stream
@@ -332,14 +333,31 @@ module rsfec_lane
   localparam int RECEIVE_RESTART_DELAY = READOUT_DELAY;
   localparam int RESUME_RESTART_DELAY = READOUT_DELAY - 30;
 
-  logic [7:0] restart_countdown;
-  logic       stream_jump;
-  logic       lock_gained;
-  logic       resume_earlier;
+  logic [7:0]               restart_countdown;
+  logic [RESTART_DELAY-1:1] restart_queue;
+  logic [RESTART_DELAY-1:1] restart_moved;
+  logic                     stream_jump;
+  logic                     lock_gained;
+  logic                     resume_earlier;
 
   assign stream_jump    = restart_countdown == 8'd1;
   assign lock_gained    = fr_lock_change && fr_locked;
   assign resume_earlier = fr_resume && restart_countdown > 8'(RESUME_RESTART_DELAY);
+
+  always_comb begin
+    restart_moved = '0;
+    for (int k = 1; k < RESTART_DELAY; k++) begin
+      restart_moved[k] = (fr_restart || lock_gained) && restart_countdown == 8'(k + 1);
+    end
+  end
+
+  always_ff @(posedge core_clock) begin
+    if (!core_reset_n) begin
+      restart_queue <= '0;
+    end else begin
+      restart_queue <= {1'b0, restart_queue[RESTART_DELAY-1:2]} | restart_moved;
+    end
+  end
 
   always_ff @(posedge core_clock) begin
     if (!core_reset_n) begin
@@ -357,7 +375,7 @@ module rsfec_lane
       end else if (restart_countdown != 8'd0) begin
         restart_countdown <= restart_countdown - 8'd1;
       end
-      tx_restart <= !core_running || stream_jump;
+      tx_restart <= !core_running || stream_jump || restart_queue[1];
     end
   end
 
