@@ -43,8 +43,13 @@ if {!$signoff_session} {
 set_input_delay {*}$scan_edge -max 4500 [get_ports {rx_data* cd_* cfg_*}]
 set_input_delay {*}$scan_edge -min 60 [get_ports rx_data*]
 set_input_delay {*}$scan_edge -min 0 [get_ports {cd_* cfg_*}]
-set_output_delay {*}$scan_edge -max 4500 [get_ports {tx_data* cw_* ev_* sts_*}]
-set_output_delay {*}$scan_edge -min 0 [get_ports {tx_data* cw_* ev_* sts_*}]
+set_output_delay {*}$scan_edge -max 4500 [get_ports {cw_* ev_* sts_*}]
+set_output_delay {*}$scan_edge -min 0 [get_ports {cw_* ev_* sts_*}]
+# The transmit registers take scan_clk without the padding that sits ahead of the transmit multiplexer
+# for func, about 200 ps before the mean scan edge. Their outputs are timed from the scan_clk port, as the
+# SerDes times them at its pin, so that shift hold puts no delay on a functional output.
+set_output_delay -clock scan_clk -max 4500 [get_ports tx_data*]
+set_output_delay -clock scan_clk -min 0 [get_ports tx_data*]
 
 # RESETS
 # The tester holds every reset port inactive while shifting, so a shifted value never resets a domain

@@ -35,6 +35,12 @@ modes = ["func"]
 input_ns = [0.0, 0.6117]
 
 [[timing.port]]
+name = ["tx_data*"]
+modes = ["shift"]
+output_ns = [0.0, 4.5]
+against = "pin"
+
+[[timing.port]]
 name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 4.5]

@@ -32,12 +32,16 @@ set shift_hold_margin_ps 0
 # above, routing left -3.0 ps on 11 of them (runs r025, r028, r029). The shift repair therefore reads
 # that minimum 20 ps lower. rx_clk has 521.8 ps of setup slack in func (run r029), so the delay costs
 # nothing there. Sign-off keeps the SDC's 60 ps.
+# The chain heads behind scan_in are repaired alike: with the SDC's -120 ps and the same margin, routing
+# left -1.4 ps at FF on scan_in[14] (run r033), so the repair reads -140 ps.
 proc shift_repair_exceptions {} {
   set edge [at_mean_arrival scan_clk]
   set_input_delay {*}$edge -min 40 [get_ports rx_data*]
-  puts "SHIFT REPAIR rx_data minimum read as 40 ps (SDC 60 ps)"
+  set_input_delay {*}$edge -min -140 [get_ports scan_in*]
+  puts "SHIFT REPAIR rx_data minimum read as 40 ps (SDC 60 ps), scan_in as -140 ps (SDC -120 ps)"
 }
 
-# Run r010 left 15 pins over the 320 ps slew limit after routing.
-set repair_slew_margin 20
+# Run r010 left 15 pins over the 320 ps slew limit after routing with no margin, and run r033 two
+# repeaters of the key-equation start broadcast at 322.4 ps with a 20% margin.
+set repair_slew_margin 30
 set repair_cap_margin 10
