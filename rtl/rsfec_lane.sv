@@ -320,8 +320,10 @@ module rsfec_lane
   // A lock gain and a receive restart move the word stream at the front end, and the jump reaches the
   // transmit buffer about RESTART_DELAY cycles later. The request is delayed by that much so that the
   // buffer recentres on the jump itself. Raised at once, the jump would still arrive after the recentring
-  // and empty the buffer. The countdown follows the latest event. When a new event reloads it early, the
-  // pending request moves into a one-bit delay line and is still raised at its own time.
+  // and empty the buffer. The countdown follows the latest event. When a new event reloads it while a
+  // receive restart's request is pending, that request moves into a one-bit delay line and is still raised
+  // at its own time, because the first reset's gap would otherwise underflow the buffer. A pending lock
+  // gain's request gives way to a later receive restart, whose own request recentres the buffer.
   // A lock loss needs no request here: the closing word of the loss codeword makes the buffer drain and
   // pause after it.
   // A receive restart is raised 8 cycles earlier, so that the reader pauses where the gap in the stream
@@ -333,12 +335,13 @@ module rsfec_lane
   localparam int RECEIVE_RESTART_DELAY = READOUT_DELAY;
   localparam int RESUME_RESTART_DELAY = READOUT_DELAY - 30;
 
-  logic [7:0]               restart_countdown;
-  logic [RESTART_DELAY-1:1] restart_queue;
-  logic [RESTART_DELAY-1:1] restart_moved;
-  logic                     stream_jump;
-  logic                     lock_gained;
-  logic                     resume_earlier;
+  logic [7:0]                       restart_countdown;
+  logic [RECEIVE_RESTART_DELAY-1:1] restart_queue;
+  logic [RECEIVE_RESTART_DELAY-1:1] restart_moved;
+  logic                             stream_jump;
+  logic                             lock_gained;
+  logic                             resume_earlier;
+  logic                             receive_pending;   // the countdown times a receive restart
 
   assign stream_jump    = restart_countdown == 8'd1;
   assign lock_gained    = fr_lock_change && fr_locked;
@@ -346,8 +349,8 @@ module rsfec_lane
 
   always_comb begin
     restart_moved = '0;
-    for (int k = 1; k < RESTART_DELAY; k++) begin
-      restart_moved[k] = (fr_restart || lock_gained) && restart_countdown == 8'(k + 1);
+    for (int k = 1; k < RECEIVE_RESTART_DELAY; k++) begin
+      restart_moved[k] = (fr_restart || lock_gained) && receive_pending && restart_countdown == 8'(k + 1);
     end
   end
 
@@ -355,7 +358,7 @@ module rsfec_lane
     if (!core_reset_n) begin
       restart_queue <= '0;
     end else begin
-      restart_queue <= {1'b0, restart_queue[RESTART_DELAY-1:2]} | restart_moved;
+      restart_queue <= {1'b0, restart_queue[RECEIVE_RESTART_DELAY-1:2]} | restart_moved;
     end
   end
 
@@ -363,13 +366,16 @@ module rsfec_lane
     if (!core_reset_n) begin
       core_running      <= 1'b0;
       restart_countdown <= '0;
+      receive_pending   <= 1'b0;
       tx_restart        <= 1'b0;
     end else begin
       core_running <= 1'b1;
       if (fr_restart) begin
         restart_countdown <= 8'(RECEIVE_RESTART_DELAY);
+        receive_pending   <= 1'b1;
       end else if (lock_gained) begin
         restart_countdown <= 8'(RESTART_DELAY);
+        receive_pending   <= 1'b0;
       end else if (resume_earlier) begin
         restart_countdown <= 8'(RESUME_RESTART_DELAY);
       end else if (restart_countdown != 8'd0) begin
