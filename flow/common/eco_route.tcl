@@ -119,6 +119,13 @@ proc summary {label} {
 }
 set before [summary "before ($mode)"]
 
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  return [regexp -all -line {\(VIOLATED\)} $text]
+}
+
 # FUNCTIONAL SETUP IN THE SHIFT ROUND
 # The shift round times shift alone, so its hold buffers may land on inputs that a functional path shares
 # (the lane's ECO of run r020 took tx_clk setup to -111.2 ps on the transmit data registers). A level that
@@ -234,7 +241,8 @@ if {[llength [info procs before_eco_repair]]} {
 if {$mode eq "func"} {
   repair_design {*}[repair_design_margins]
   set margin [expr {[info exists eco_setup_margin_ps] ? $eco_setup_margin_ps : $setup_margin_ps}]
-  repair_timing -setup -setup_margin $margin -hold -hold_margin [expr {$hold_margin_ps + $hold_margin_block_ps}]
+  set hold_margin [expr {[info exists eco_hold_margin_ps] ? $eco_hold_margin_ps : $hold_margin_ps}]
+  repair_timing -setup -setup_margin $margin -hold -hold_margin [expr {$hold_margin + $hold_margin_block_ps}]
 } else {
   # Shift-mode hold buffers land on functional paths that this session cannot time. A level's wrapper
   # that frees the delay cells is bypassed, so that each step is a buffer's delay and not a delay cell's
@@ -319,6 +327,20 @@ if {$mode eq "shift"} {
   sta::redirect_file_begin $reports/$stage.groute.txt
   global_route -congestion_iterations 50 -congestion_report_file $reports/$stage.congestion.rpt -verbose
   sta::redirect_file_end
+
+  # The func round repairs slew on placement estimates, and this re-route lengthened 73 of the nets past
+  # the limit in run r033 (h2c scan-enable nets up to 450 ps). Slew is repaired again on the new global
+  # route, before detailed routing.
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  set slew_before [slew_violators]
+  repair_design {*}[repair_design_margins]
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/$stage.slew.congestion.rpt
+  estimate_parasitics -global_routing
+  puts "ECO slew on the global route: [slew_violators] pins over the limit, $slew_before before repair"
+  global_connect
+  check_placement_strict $reports/${stage}_slew_check_placement.txt
   set_thread_count $::env(ROUTE_THREADS)
   detailed_route -output_drc $reports/$stage.drc.rpt -droute_end_iter $route_iterations -verbose 1
   set violations [detailed_route_num_drvs]

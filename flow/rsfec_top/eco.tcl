@@ -3,6 +3,10 @@
 # routing keeps 20.
 set setup_margin_ps 20
 set hold_margin_ps 10
+# The ECO's func round read +10.1 ps of hold at FF on its estimates in run r033, and after the shift
+# round's re-route sign-off read -16.8 ps on lane 0's cw_ inputs into its correction channel, so the ECO
+# repairs hold to 30.
+set eco_hold_margin_ps 30
 set repair_flavor SLVT
 set repair_flavor_max_share 0.35
 set hold_buffer BUFx2_ASAP7_75t_R
@@ -18,9 +22,10 @@ set macro_hold_buffers 5
 # ECO ROUTING
 set eco_reroute_limit 3
 
-# Shift-mode hold is repaired in a session of its own after the functional one. Run r015 lost up to 16 ps
-# of shift hold at FF on the h2c inputs between the repair and the routed sign-off, so shift keeps 20.
-set shift_hold_margin_ps 20
+# Shift-mode hold is repaired in a session of its own after the functional one. Runs r015 and r033 lost up
+# to 16 and 26.6 ps of shift hold at FF on the h2c inputs between the repair and the routed sign-off, so
+# shift keeps 30.
+set shift_hold_margin_ps 30
 
 # Run r015 left 105 pins over the 320 ps slew limit after routing.
 set repair_slew_margin 20
