@@ -348,10 +348,8 @@ the wrong delay-line word until the next full core reset.
        last 28 words received before the port falls may be dropped with the refill, and so is every word
        received from then until the release. Every word from the first one after the release is transmitted
        unchanged, the first starting a transmit word. The reset reports lock lost (bit 4) if the lane was
-       locked and the refill (bit 6), and no other lane fault. A second receive reset whose port falls within
-       about 100 ns (83 receive words) of the release takes over the first one's transmit restart. The gap of
-       the first reset then reaches the transmit buffer while it reads, so the buffer underflows (bit 3) and
-       refills, and up to 41 of the words received between the two resets are dropped, not only the last 28.
+       locked and the refill (bit 6), and no other lane fault. A second receive reset soon after the release
+       gets a transmit restart of its own, so all of this holds for each of the two.
    * - ``txN_rst_n``
      - Clears lane N's transmit buffer read side and drives ``txN_data`` to 0. The core keeps reading the delay
        line at the same pace and drops the words. After release the buffer refills to half full and the

@@ -256,9 +256,12 @@ and the reader's view could then reach 0 while the buffer still holds words. Ove
 phase the true level stayed between 3 and 6 in the unit bench.
 
 A restart for a lock gain is raised D + 8 cycles after the event, when the break in the stream reaches the
-transmit side, so that the buffer refills once after the break and not before it. Two events closer than
-D + 8 cycles give one restart, at the later one. While a lane's transmit domain is in reset the core keeps
-reading the delay line and drops the words.
+transmit side, so that the buffer refills once after the break and not before it. A receive restart's
+request is timed as described below. When a later event comes while a receive restart's request is pending,
+that request moves into a one-bit delay line of D - 1 stages and is still raised at its own time, so each
+receive reset recentres the buffer on its own gap. A lock gain's pending request gives way to a later
+receive restart, whose request recentres the buffer after the later break. While a lane's transmit domain is
+in reset the core keeps reading the delay line and drops the words.
 
 A lock loss needs no timed restart. Word 33 of the loss codeword is framed with a closing flag, which travels
 with it through the delay line. The transmit path sends the rest of the transmit word that holds the
@@ -329,12 +332,11 @@ the stream behind it. Only a short receive reset leaves such a gap:
 - The kept word leaves one transmit word ahead of the first word after the release, so it is at most 7.2 ns
   later than in continuous traffic and leaves at most 157 ns after it arrived.
 
-The bound holds when a second receive reset follows within about 100 ns. The two then give one restart, at
-the later one, the first gap empties the buffer while it reads, and a word can again wait only across the
-gap of the second reset. A lock change, a core reset and a transmit reset leave no gap behind the first words
-after their pause. In simulation of 640 receive resets of 3 to 6 edges, 600 pairs of resets 0 to 149
-receive words apart, 112 lock gains and 16 lock losses, the only words that waited were the last before a
-reset of 3 edges, 6.0 ns longer than their neighbours.
+The bound also holds when a second receive reset follows within about 100 ns, because each reset gets its
+own restart. A lock change, a core reset and a transmit reset leave no gap behind the first words after their
+pause. In simulation of the RTL before receive restarts were queued (fd1cb27), with 640 receive resets of 3
+to 6 edges, 112 lock gains and 16 lock losses, the only words that waited were the last before a reset of 3
+edges, 6.0 ns longer than their neighbours. That measurement has not been repeated on the present RTL.
 
 The bench measures the latency on the first marker bit of each position. ``test=workload`` (+100 ppm) prints
 145.51 ns and ``test=slow`` (-100 ppm) 145.54 ns, the highest of each run. That is 2.2 ns over the plan, which
