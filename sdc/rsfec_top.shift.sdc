@@ -38,12 +38,8 @@ if {!$signoff_session} {
 set_input_delay {*}$scan_edge -max 4000 [get_ports {rx*_data* h2c_in* ring_in*}]
 set_input_delay {*}$scan_edge -min 60 [get_ports rx*_data*]
 set_input_delay {*}$scan_edge -min 0 [get_ports {h2c_in* ring_in*}]
-set_output_delay {*}$scan_edge -max 4000 [get_ports {h2c_out* ring_out*}]
-set_output_delay {*}$scan_edge -min 0 [get_ports {h2c_out* ring_out*}]
-# The lanes' transmit registers take scan_clk without their functional padding, so the transmit data are
-# timed from the scan_clk port, as the lanes time them.
-set_output_delay -clock scan_clk -max 4000 [get_ports tx*_data*]
-set_output_delay -clock scan_clk -min 0 [get_ports tx*_data*]
+set_output_delay {*}$scan_edge -max 4000 [get_ports {tx*_data* h2c_out* ring_out*}]
+set_output_delay {*}$scan_edge -min 0 [get_ports {tx*_data* h2c_out* ring_out*}]
 
 # RESETS
 # The tester holds every reset port inactive while shifting, so a shifted value never resets a domain

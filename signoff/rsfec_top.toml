@@ -30,12 +30,6 @@ modes = ["shift"]
 input_ns = [0.060, 4.0]
 
 [[timing.port]]
-name = ["tx*_data*"]
-modes = ["shift"]
-output_ns = [0.0, 4.0]
-against = "pin"
-
-[[timing.port]]
 name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 4.0]

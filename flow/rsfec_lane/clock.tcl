@@ -39,3 +39,9 @@ set clock_padding_limit 40
 # misses shift hold. Functional mode sees the same chain either way. The receive tree stands with the core
 # tree in shift (455.4 and 453.4 ps at SS), so its padding stays after its multiplexer.
 set clock_padding_ahead {tx_clk 40}
+# With the padding ahead, the transmit registers take scan_clk about 250 ps before the core registers, and
+# tx_data then changes that much before the scan edge that the top's registers see. The transmit
+# multiplexer's scan input is padded in shift alone (flow/common/shift_trees.tcl) until its registers stand
+# 40 ps ahead of the core registers, which keeps the transmit buffer's entries into tx_data free of shift hold.
+set shift_tree_muxes {u_core_clock_mux u_tx_clock_mux}
+set shift_tree_lead_ps 40
