@@ -108,7 +108,8 @@ test or run that covers it. Runs named ``test=...`` are runs of the top-level te
        refills to half full. The interface document states what each reset does to both buffers.
      - ``test=resets`` (core reset, receive reset of lane 0) and ``test=lanes`` (relock): latency after
        re-centring within one transmit word of that before, every later bit exact, no overflow or underflow bit.
-       ``test=receive``: 32 receive resets, eight on each lane, holding the port low for 3 to 19 edges. It
+       ``test=receive``: 32 receive resets, eight on each lane, holding the port low for 3 to 19 edges, then
+       ten pairs of receive resets and six receive resets soon after a lock gain. It
        found a false underflow after a refill, a lost first word after short resets and a wrong lane map
        after the refill, all fixed in the RTL. Open: the latency after a restart takes one of two values one
        transmit word apart, so both runs miss the bench's one-word window by under 1 ps at some phases

@@ -699,8 +699,9 @@ each position's marker at every bit offset (``test=offsets``). Open: the last re
 lost, as the interface states, and a receive reset within D + 8 cycles of a lock gain gives a single
 transmit restart, which drops the end of the lock codeword. A second receive reset within about 100 ns of a
 release also takes over the pending restart, so the first reset's gap underflows the transmit buffer (fault
-bit 3) and the refill drops words received after its release. No bench run places two receive resets that
-close.
+bit 3) and the refill drops words received after its release. ``test=receive`` places ten such pairs and six
+receive resets 12 to 131 core cycles after a lock gain, judges them as if each event kept its own transmit
+restart, and fails on them.
 
 **Ring requests across a core reset.** The ring node's request stages and acknowledge toggles have no core
 reset and keep following the ring, so a core reset never shows in STATUS. A core reset clears only the

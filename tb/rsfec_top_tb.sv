@@ -13,7 +13,7 @@ module rsfec_top_tb;
   localparam int HISTORY_BITS = HISTORY_WORDS * 128;
   localparam int RECOVER_WORDS = 96;       // below the 170 words between two marker groups
   localparam int RAW_SEARCH_WORDS = 1200;
-  localparam int MAX_RANGES = 10;
+  localparam int MAX_RANGES = 16;
   localparam int MAX_RESTARTS = 8;
   localparam logic [127:0] POISON = '1;
   localparam logic [31:0] ID_VALUE = 32'h5253_4643;
@@ -1140,6 +1140,18 @@ module rsfec_top_tb;
   localparam int NO_NEED = -2;
   localparam int NEVER_ENDS = 1 << 30;
 
+  // The rx words that start a marker codeword can repeat those of the marker codeword before, which may still
+  // be on their way to tx. A later rx word is taken as proof of a loss only when none of the REPEAT_WORDS rx
+  // words ahead of the release is the same.
+  localparam int REPEAT_WORDS = 256;
+
+  function automatic bit repeated(input int lane, input int word, input int from);
+    for (int i = (from > REPEAT_WORDS) ? from - REPEAT_WORDS : 0; i < from; i++) begin
+      if (rx_words[lane][i] === rx_words[lane][word]) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   int reset_lock [LANES];
   bit receive_open [LANES];
   int pending_lock [LANES];
@@ -1158,12 +1170,47 @@ module rsfec_top_tb;
   logic [127:0] follow_stop_word [LANES];
   int follows [LANES];
 
+  // PAIRS OF RECEIVE RESETS
+  // For the first reset of a pair the words between its release and the second reset are followed as a
+  // prefix. They may be lost only as the last words before the second reset, so the words sent of them are
+  // the first ones, unchanged and on successive tx words, the first at bit 0. Words received more than
+  // LOSS_WORDS before the second port falls must all be sent. The words presented while that port is low and
+  // not yet in reset count as received before it.
+  localparam int LOSS_WORDS = 28;
+
+  bit prefix_armed [LANES];
+  bit prefix_on [LANES];
+  bit prefix_closed [LANES];
+  int prefix_first [LANES];
+  int prefix_next [LANES];
+  int prefix_fall [LANES];
+  int prefixes [LANES];
+
+  // RECEIVE RESET AFTER A LOCK
+  // The lock keeps its own transmit restart, which pauses the reader where the break reaches it. The words of
+  // the lock codeword framed after lock, from bit BREAK_FIRST_BIT on, therefore leave only after a refill pause
+  // of at least PAUSE_WORDS zero words, and then on successive tx words until the codeword ends or the reset's
+  // own pause cuts it. No word of it is sent after that. Where the rx reset falls more than LOSS_WORDS rx words
+  // after the last word of the lock codeword, its bits from LATE_TARGET_BIT must be among those sent.
+  int lock_watch [LANES];
+  int lock_fall [LANES];
+  int lock_first_bit [LANES];
+  int lock_next_bit [LANES];
+  bit lock_ended [LANES];
+  int lock_zeros [LANES];
+  int locks_judged [LANES];
+
   function automatic int words_before(input int c);
     return int'(longint'(c) * CW_BITS / 128) - 1;
   endfunction
 
   task automatic note_receive_reset(input int lane);
     receive_open[lane] = 1'b1;
+    if (prefix_on[lane] && prefix_fall[lane] < 0) prefix_fall[lane] = rx_index[lane];
+    if (follow_on[lane] && follow_need[lane] >= 0 && follow_need[lane] != NEVER_ENDS
+        && follow_need[lane] > rx_index[lane] - LOSS_WORDS - 1) begin
+      follow_need[lane] = rx_index[lane] - LOSS_WORDS - 1;
+    end
     if (follow_on[lane] && follow_need[lane] == NEED_UNKNOWN || follow_ended[lane]) begin
       // no relock since the last rx reset, so its stream may end anywhere
       follow_need[lane] = NO_NEED;
@@ -1176,6 +1223,15 @@ module rsfec_top_tb;
 
   task automatic first_after_release(input int lane, input int word);
     release_seen[lane] = 1'b0;
+    if (prefix_armed[lane]) begin
+      prefix_armed[lane] = 1'b0;
+      prefix_on[lane] = 1'b1;
+      prefix_closed[lane] = 1'b0;
+      prefix_first[lane] = word;
+      prefix_next[lane] = word;
+      prefix_fall[lane] = -1;
+      return;
+    end
     first_pending[lane] = 1'b1;
     first_word[lane] = word;
     pending_edges[lane] = release_edges[lane];
@@ -1183,6 +1239,9 @@ module rsfec_top_tb;
   endtask
 
   task automatic follow_cancel(input int lane);
+    prefix_armed[lane] = 1'b0;
+    prefix_on[lane] = 1'b0;
+    lock_watch[lane] = -1;
     follow_on[lane] = 1'b0;
     follow_ended[lane] = 1'b0;
     first_pending[lane] = 1'b0;
@@ -1190,6 +1249,8 @@ module rsfec_top_tb;
   endtask
 
   task automatic follow_word(input int lane, input logic [127:0] word, input real launched);
+    if (prefix_on[lane] && !finished) follow_prefix(lane, word, launched);
+    if (lock_watch[lane] >= 0 && !finished) follow_lock(lane, word, launched);
     if (follow_on[lane]) begin
       if (word === rx_words[lane][follow_next[lane]]) follow_next[lane]++;
       else follow_end(lane, word, launched);
@@ -1214,6 +1275,8 @@ module rsfec_top_tb;
       follows[lane]++;
       $display("lane %0d sends rx word %0d, the first after its rx reset of %0d edges, at %0.3f ns", lane, w,
                follow_edges[lane], launched);
+      if (prefix_on[lane]) judge_prefix(lane);
+      if (lock_watch[lane] >= 0 && lock_fall[lane] >= 0) judge_lock(lane);
       return;
     end
 
@@ -1230,7 +1293,7 @@ module rsfec_top_tb;
       end
     end
     for (int k = 1; k <= FIRST_LOOKAHEAD; k++) begin
-      if (word === rx_words[lane][w + k]) begin
+      if (word === rx_words[lane][w + k] && !repeated(lane, w + k, w)) begin
         fail($sformatf("lane %0d at %0.3f ns: tx word %h is rx word %0d, so rx words %0d to %0d, the first %0d after the release of its rx reset of %0d edges at %0.3f ns, were never sent",
                        lane, launched, word, w + k, w, w + k - 1, k, pending_edges[lane], pending_release[lane]));
         return;
@@ -1239,6 +1302,116 @@ module rsfec_top_tb;
     if (launched > pending_release[lane] + FIRST_LIMIT_NS) begin
       fail($sformatf("lane %0d: rx word %0d, the first after the release of its rx reset of %0d edges at %0.3f ns, was not sent by %0.3f ns",
                      lane, w, pending_edges[lane], pending_release[lane], launched));
+    end
+  endtask
+
+  task automatic follow_prefix(input int lane, input logic [127:0] word, input real launched);
+    logic [255:0] window;
+    longint number;
+    int last;
+    last = (prefix_fall[lane] >= 0) ? prefix_fall[lane] + 2 : rx_index[lane];
+    if (!prefix_closed[lane] && prefix_next[lane] < last && word === rx_words[lane][prefix_next[lane]]) begin
+      prefix_next[lane]++;
+      return;
+    end
+    if (prefix_next[lane] > prefix_first[lane]) prefix_closed[lane] = 1'b1;
+    if (word === '0) return;
+
+    // shifted first word
+    number = tx_total[lane] / 128 - 1;
+    if (prefix_next[lane] == prefix_first[lane] && number >= 1) begin
+      window = {word, history[lane][int'((number - 1) % HISTORY_WORDS)]};
+      for (int s = 1; s < 128; s++) begin
+        if (window[s +: 128] === rx_words[lane][prefix_first[lane]]) begin
+          fail($sformatf("lane %0d at %0.3f ns: rx word %0d, the first after the first rx reset of a pair, starts at bit %0d of a tx word, not at bit 0",
+                         lane, launched, prefix_first[lane], s));
+          return;
+        end
+      end
+    end
+
+    // later word of the prefix
+    for (int w = prefix_first[lane]; w < last; w++) begin
+      if (word === rx_words[lane][w] && !repeated(lane, w, prefix_first[lane])) begin
+        if (w >= prefix_next[lane]) begin
+          fail($sformatf("lane %0d at %0.3f ns: tx word %h is rx word %0d, but rx words %0d to %0d, received after the release of the first rx reset of a pair, were never sent",
+                         lane, launched, word, w, prefix_next[lane], w - 1));
+        end else begin
+          fail($sformatf("lane %0d at %0.3f ns: tx word %h is rx word %0d again, after rx words %0d to %0d between the rx resets of a pair were sent",
+                         lane, launched, word, w, prefix_first[lane], prefix_next[lane] - 1));
+        end
+        return;
+      end
+    end
+  endtask
+
+  function automatic int lock_slice(input int lane, input logic [127:0] word);
+    for (int b = BREAK_FIRST_BIT; b <= CW_BITS - 128; b++) begin
+      if (word === rx_serial[lane][lock_watch[lane]][b +: 128]) return b;
+    end
+    return -1;
+  endfunction
+
+  task automatic follow_lock(input int lane, input logic [127:0] word, input real launched);
+    int zeros;
+    int b;
+    if (word === '0) begin
+      lock_zeros[lane]++;
+      if (lock_next_bit[lane] >= 0) lock_ended[lane] = 1'b1;
+      return;
+    end
+    zeros = lock_zeros[lane];
+    lock_zeros[lane] = 0;
+    if (lock_next_bit[lane] >= 0 && !lock_ended[lane] && lock_next_bit[lane] <= CW_BITS - 128
+        && word === rx_serial[lane][lock_watch[lane]][lock_next_bit[lane] +: 128]) begin
+      lock_next_bit[lane] += 128;
+      return;
+    end
+    if (lock_next_bit[lane] >= 0) lock_ended[lane] = 1'b1;
+    b = lock_slice(lane, word);
+    if (b < 0) return;
+    if (lock_next_bit[lane] >= 0) begin
+      fail($sformatf("lane %0d at %0.3f ns: bits %0d to %0d of lock codeword %0d are sent after its bits %0d to %0d and a break",
+                     lane, launched, b, b + 127, lock_watch[lane], lock_first_bit[lane], lock_next_bit[lane] - 1));
+    end else if (zeros < PAUSE_WORDS) begin
+      fail($sformatf("lane %0d at %0.3f ns: bits %0d to %0d of lock codeword %0d follow %0d zero words, so the reader did not pause and refill at the lock",
+                     lane, launched, b, b + 127, lock_watch[lane], zeros));
+    end
+    lock_first_bit[lane] = b;
+    lock_next_bit[lane] = b + 128;
+  endtask
+
+  task automatic judge_lock(input int lane);
+    int lock;
+    int last_word;
+    lock = lock_watch[lane];
+    lock_watch[lane] = -1;
+    locks_judged[lane]++;
+    last_word = int'((longint'(lock) * LANE_BITS + LANE_BITS) / 32) + 2;
+    if (lock_next_bit[lane] < 0) begin
+      $display("lane %0d sent no bit of lock codeword %0d framed after lock", lane, lock);
+    end else begin
+      $display("lane %0d sent bits %0d to %0d of lock codeword %0d", lane, lock_first_bit[lane], lock_next_bit[lane] - 1, lock);
+    end
+    if (lock_fall[lane] > last_word + LOSS_WORDS
+        && (lock_next_bit[lane] < LATE_TARGET_BIT + 128 || lock_first_bit[lane] > LATE_TARGET_BIT)) begin
+      fail($sformatf("lane %0d: bits %0d to %0d of lock codeword %0d were not sent, though the rx reset after it fell at rx word %0d, more than %0d rx words after its last word %0d",
+                     lane, LATE_TARGET_BIT, LATE_TARGET_BIT + 127, lock, lock_fall[lane], LOSS_WORDS, last_word));
+    end
+  endtask
+
+  task automatic judge_prefix(input int lane);
+    int need;
+    prefix_on[lane] = 1'b0;
+    prefixes[lane]++;
+    need = prefix_fall[lane] - LOSS_WORDS;
+    $display("lane %0d sent rx words %0d to %0d of the %0d between the rx resets of a pair", lane, prefix_first[lane],
+             prefix_next[lane] - 1, prefix_fall[lane] + 2 - prefix_first[lane]);
+    if (prefix_fall[lane] < 0) begin
+      fail($sformatf("lane %0d: the second rx reset of a pair was not seen", lane));
+    end else if (prefix_next[lane] < need) begin
+      fail($sformatf("lane %0d: of the rx words %0d to %0d between the rx resets of a pair only those up to %0d were sent, and the second port fell at rx word %0d, so rx words up to %0d had to be",
+                     lane, prefix_first[lane], prefix_fall[lane] + 1, prefix_next[lane] - 1, prefix_fall[lane], need - 1));
     end
   endtask
 
@@ -1925,12 +2098,36 @@ module rsfec_top_tb;
   localparam int RECEIVE_LENGTH [RECEIVE_RESETS] = '{13, 15, 5, 15, 14, 16, 3, 12, 15, 13, 8, 17, 16, 15, 11, 12,
                                                      1, 2, 1, 2, 2, 1, 3, 1, 1, 3, 2, 2, 2, 1, 1, 3};
 
-  // Eight rounds need RECEIVE_EXTRA more codewords than the work set holds. The codewords from
-  // RECEIVE_COPY_FIRST on are sent again ahead of its closing break, and marker codewords keep their places.
-  localparam int RECEIVE_EXTRA = 64;
+  localparam int RECEIVE_ROUNDS = RECEIVE_RESETS / 4;
+
+  // Four more rounds put two events on a lane closer than one transmit restart, each lane taking one event a
+  // round. A pair is two rx resets, the second falling GAP rx words after the first is released (5 to 123
+  // core cycles). It starts START rx words after the start of the codeword ahead of the round's single
+  // resets, and its second release comes before the round's marker, so the lane relocks as after a single
+  // reset. An rx reset after a lock falls START rx words after the start of the lock codeword of the relock
+  // that follows the lane's event of the round before. Lock is gained about ten rx words into that codeword,
+  // so these resets fall about 10 to 130 core cycles after it. FIRST is the length of the first or only reset
+  // and SECOND that of the second one of a pair.
+  localparam int CLOSE_ROUNDS = 4;
+  localparam int CLOSE_EVENTS = 4 * CLOSE_ROUNDS;
+  localparam int CLOSE_PAIRS = 10;
+  localparam int CLOSE_LANE [CLOSE_EVENTS] = '{0, 2, 1, 3, 0, 1, 3, 2, 0, 2, 1, 3, 0, 1, 3, 2};
+  localparam bit CLOSE_AFTER_LOCK [CLOSE_EVENTS] = '{0, 0, 1, 1, 0, 0, 0, 1, 0, 0, 1, 1, 0, 0, 0, 1};
+  localparam int CLOSE_START [CLOSE_EVENTS] = '{5, 47, 18, 74, 20, 66, 11, 37, 38, 73, 56, 93, 29, 57, 3, 111};
+  localparam int CLOSE_FIRST [CLOSE_EVENTS] = '{1, 16, 2, 17, 3, 12, 17, 14, 2, 8, 5, 9, 15, 1, 5, 1};
+  localparam int CLOSE_GAP [CLOSE_EVENTS] = '{2, 94, 0, 0, 43, 24, 72, 0, 14, 62, 0, 0, 33, 83, 52, 0};
+  localparam int CLOSE_SECOND [CLOSE_EVENTS] = '{14, 1, 0, 0, 17, 2, 9, 0, 3, 16, 0, 0, 1, 11, 6, 0};
+
+  // The rounds need RECEIVE_EXTRA more codewords than the work set holds. The codewords from
+  // RECEIVE_COPY_FIRST on are sent again ahead of its closing break. Ahead of that copy the codewords from
+  // RECEIVE_COPY_FIRST + RECEIVE_REPEAT on repeat those RECEIVE_REPEAT earlier, which replaces the work set's
+  // own closing break. Marker codewords keep their places.
+  localparam int RECEIVE_EXTRA = 128;
   localparam int RECEIVE_COPY_FIRST = 16;
+  localparam int RECEIVE_REPEAT = 64;
 
   task automatic prepare_receive();
+    int from;
     codewords += RECEIVE_EXTRA;
     end_break += RECEIVE_EXTRA;
     if (codewords > MAX_CODEWORDS) fail("receive run needs more codewords than MAX_CODEWORDS");
@@ -1939,6 +2136,12 @@ module rsfec_top_tb;
         rx_serial[lane][c] = rx_serial[lane][c - RECEIVE_EXTRA];
         tx_serial[lane][c] = tx_serial[lane][c - RECEIVE_EXTRA];
         info[lane][c] = info[lane][c - RECEIVE_EXTRA];
+      end
+      for (int c = RECEIVE_COPY_FIRST + RECEIVE_REPEAT; c < RECEIVE_COPY_FIRST + RECEIVE_EXTRA; c++) begin
+        from = c - RECEIVE_REPEAT;
+        rx_serial[lane][c] = rx_serial[lane][from];
+        tx_serial[lane][c] = tx_serial[lane][from];
+        info[lane][c] = info[lane][from];
       end
     end
     rx_word_count = codewords * LANE_BITS / 32 + 64;
@@ -1955,9 +2158,16 @@ module rsfec_top_tb;
   int receive_length [LANES];
   real receive_asserted [LANES];
 
-  task automatic receive_reset(input int lane, input int length, input int word);
+  task automatic receive_reset(input int lane, input int length, input int word, input int lock);
     wait (!receive_pending[lane] && anchors[lane] > 0 || finished);
     if (rx_index[lane] >= word) fail($sformatf("lane %0d has not locked by rx word %0d, where its next rx reset is due", lane, word));
+    arm_receive_reset(lane, length, word, lock);
+  endtask
+
+  // LOCK is the codeword of the relock after the reset.
+  task automatic arm_receive_reset(input int lane, input int length, input int word, input int lock);
+    if (rx_index[lane] >= word) fail($sformatf("lane %0d is at rx word %0d, past rx word %0d, where its next rx reset is due", lane, rx_index[lane], word));
+    reset_lock[lane] = lock;
     rx_reset_at_word[lane] = word;
     watch_target[lane] = rx_words[lane][word + 2];
     watch_found[lane] = 1'b0;
@@ -1971,6 +2181,65 @@ module rsfec_top_tb;
     receive_pending[lane] = 1'b1;
     wait (rx_reset_request[lane] == 0 || finished);
   endtask
+
+  task automatic receive_pair(input int lane, input int first, input int gap, input int second, input int word, input int lock);
+    wait (!receive_pending[lane] && anchors[lane] > 0 || finished);
+    if (rx_index[lane] >= word) fail($sformatf("lane %0d has not locked by rx word %0d, where its next pair of rx resets is due", lane, word));
+    prefix_armed[lane] = 1'b1;
+    count_exact[lane] = 1'b0;
+    rx_reset_at_word[lane] = word;
+    rx_reset_request[lane] = first;
+    wait (!rx_rst_n[lane] || finished);
+    wait (rx_reset_request[lane] == 0 || finished);
+    arm_receive_reset(lane, second, rx_index[lane] + gap, lock);
+  endtask
+
+  // The lane gains lock on codeword LOCK and is reset before the relock is found in the tx stream, so the
+  // first word after the reset before is judged here.
+  localparam int LOCK_RESET_LEAD = 4;
+
+  task automatic receive_after_lock(input int lane, input int length, input int word, input int lock, input int relock);
+    wait (rx_index[lane] >= word - LOCK_RESET_LEAD || finished);
+    if (receive_pending[lane]) begin
+      if (!watch_found[lane]) begin
+        fail($sformatf("lane %0d gained lock on codeword %0d, but the first rx word after its rx reset of length %0d at %0.3f ns never reached tx",
+                       lane, lock, receive_length[lane], receive_asserted[lane]));
+      end
+      receive_checked++;
+      receive_pending[lane] = 1'b0;
+    end
+    lock_watch[lane] = lock;
+    lock_fall[lane] = word;
+    lock_first_bit[lane] = -1;
+    lock_next_bit[lane] = -1;
+    lock_ended[lane] = 1'b0;
+    lock_zeros[lane] = 0;
+    arm_receive_reset(lane, length, word, relock);
+  endtask
+
+  bit close_start;
+  bit close_done [LANES];
+
+  for (genvar l = 0; l < LANES; l++) begin : g_close
+    initial begin
+      int base;
+      int lock;
+      close_done[l] = 1'b0;
+      wait (close_start);
+      for (int e = 0; e < CLOSE_EVENTS && !finished; e++) begin
+        if (CLOSE_LANE[e] != l) continue;
+        base = RECEIVE_FIRST + 4 * spacing * (RECEIVE_ROUNDS + e / 4);
+        lock = base + 3 + spacing;
+        if (CLOSE_AFTER_LOCK[e]) begin
+          receive_after_lock(l, CLOSE_FIRST[e], (lock - 4 * spacing) * LANE_BITS / 32 + CLOSE_START[e], lock - 4 * spacing,
+                             lock - 2 * spacing);
+        end else begin
+          receive_pair(l, CLOSE_FIRST[e], CLOSE_GAP[e], CLOSE_SECOND[e], (base - 1) * LANE_BITS / 32 + CLOSE_START[e], lock);
+        end
+      end
+      close_done[l] = 1'b1;
+    end
+  end
 
   // the first word after the reset is due at tx long before the lane relocks
   for (genvar l = 0; l < LANES; l++) begin : g_first_word
@@ -2594,6 +2863,7 @@ module rsfec_top_tb;
     snapshots = 0;
     holes_checked = 1'b0;
     receive_checked = 0;
+    close_start = 1'b0;
     core_period = 0.0;
     rx_period = 0.0;
     for (int lane = 0; lane < LANES; lane++) begin
@@ -2669,6 +2939,20 @@ module rsfec_top_tb;
       follow_ended[lane] = 1'b0;
       follow_need[lane] = NEED_UNKNOWN;
       follows[lane] = 0;
+      prefix_armed[lane] = 1'b0;
+      prefix_on[lane] = 1'b0;
+      prefix_closed[lane] = 1'b0;
+      prefix_first[lane] = 0;
+      prefix_next[lane] = 0;
+      prefix_fall[lane] = -1;
+      prefixes[lane] = 0;
+      lock_watch[lane] = -1;
+      lock_fall[lane] = -1;
+      lock_first_bit[lane] = -1;
+      lock_next_bit[lane] = -1;
+      lock_ended[lane] = 1'b0;
+      lock_zeros[lane] = 0;
+      locks_judged[lane] = 0;
       losses_planned[lane] = 0;
       losses_judged[lane] = 0;
       resume_times[lane].delete();
@@ -2813,19 +3097,28 @@ module rsfec_top_tb;
     if (test_name == "receive") begin
       -> receive_start;
       for (int i = 0; i < RECEIVE_RESETS; i++) begin
-        receive_reset(RECEIVE_LANE[i], RECEIVE_LENGTH[i], (RECEIVE_FIRST + 4 * spacing * (i / 4)) * LANE_BITS / 32 + 30 * (i % 4));
+        receive_reset(RECEIVE_LANE[i], RECEIVE_LENGTH[i], (RECEIVE_FIRST + 4 * spacing * (i / 4)) * LANE_BITS / 32 + 30 * (i % 4),
+                      RECEIVE_FIRST + 4 * spacing * (i / 4) + 3 + spacing);
       end
+      close_start = 1'b1;
+      for (int lane = 0; lane < LANES; lane++) wait (close_done[lane] || finished);
     end
 
     if (test_name == "hunt") wait (rx_reset_request[1] == 0);
     for (int lane = 0; lane < LANES; lane++) wait (ended[lane] || never_locks[lane]);
     if (rx_reset_word > 0 && !watch_found[0]) fail("the first rx word accepted after rx reset never reached tx");
     if (tx_reset_codeword > 0 && !resumed[2]) fail("lane 2 did not resume after tx reset");
-    if (test_name == "receive" && receive_checked != RECEIVE_RESETS) begin
-      fail($sformatf("only %0d of %0d rx resets were followed by a relock", receive_checked, RECEIVE_RESETS));
+    if (test_name == "receive" && receive_checked != RECEIVE_RESETS + CLOSE_EVENTS) begin
+      fail($sformatf("only %0d of %0d rx resets were followed by a relock or a lock", receive_checked, RECEIVE_RESETS + CLOSE_EVENTS));
     end
-    if (test_name == "receive" && follows.sum() != RECEIVE_RESETS) begin
-      fail($sformatf("the rx stream was followed after %0d of %0d rx resets", follows.sum(), RECEIVE_RESETS));
+    if (test_name == "receive" && follows.sum() != RECEIVE_RESETS + CLOSE_EVENTS) begin
+      fail($sformatf("the rx stream was followed after %0d of %0d rx resets", follows.sum(), RECEIVE_RESETS + CLOSE_EVENTS));
+    end
+    if (test_name == "receive" && locks_judged.sum() != CLOSE_EVENTS - CLOSE_PAIRS) begin
+      fail($sformatf("the lock codeword was judged for %0d of %0d rx resets after a lock", locks_judged.sum(), CLOSE_EVENTS - CLOSE_PAIRS));
+    end
+    if (test_name == "receive" && prefixes.sum() != CLOSE_PAIRS) begin
+      fail($sformatf("the rx stream between two rx resets was judged for %0d of %0d pairs", prefixes.sum(), CLOSE_PAIRS));
     end
     finish_run();
   end
