@@ -697,13 +697,11 @@ is framed, and until relock the lane forwards the raw stream, skew included, as 
 bench covers it with 32 receive resets, eight on each lane (``test=receive``, lanes 1 to 3 with rotated
 orders and skews up to 64 bits), 16 of them holding the port low for 5 to 19 receive edges and 16 for 3 to
 5, and with receive and core resets ahead of markers on the four non-rotational orders, in episodes that put
-each position's marker at every bit offset (``test=offsets``). Open: the last receive words before the reset are
-lost, as the interface states, and a receive reset within D + 8 cycles of a lock gain gives a single
-transmit restart, which drops the end of the lock codeword. A second receive reset within about 100 ns of a
-release also takes over the pending restart, so the first reset's gap underflows the transmit buffer (fault
-bit 3) and the refill drops words received after its release. ``test=receive`` places ten such pairs and six
-receive resets 12 to 131 core cycles after a lock gain, judges them as if each event kept its own transmit
-restart, and fails on them.
+each position's marker at every bit offset (``test=offsets``). ``test=receive`` then places ten pairs of
+receive resets, the second falling 5 to 123 core cycles after the first release, and six receive resets 12
+to 131 core cycles after a lock gain. Open: the last receive words before the reset are lost, as the
+interface states, and a receive reset within D + 8 cycles of a lock gain gives a single transmit restart, at
+the reset, so the end of the lock codeword is lost with the words before the reset.
 
 **Ring requests across a core reset.** The ring node's request stages and acknowledge toggles have no core
 reset and keep following the ring, so a core reset never shows in STATUS. A core reset clears only the

@@ -1187,17 +1187,16 @@ module rsfec_top_tb;
   int prefixes [LANES];
 
   // RECEIVE RESET AFTER A LOCK
-  // The lock keeps its own transmit restart, which pauses the reader where the break reaches it. The words of
-  // the lock codeword framed after lock, from bit BREAK_FIRST_BIT on, therefore leave only after a refill pause
-  // of at least PAUSE_WORDS zero words, and then on successive tx words until the codeword ends or the reset's
-  // own pause cuts it. No word of it is sent after that. Where the rx reset falls more than LOSS_WORDS rx words
-  // after the last word of the lock codeword, its bits from LATE_TARGET_BIT must be among those sent.
+  // The lock's transmit request gives way to the reset's, so the reader need not pause at the lock. The words
+  // of the lock codeword framed after lock, from bit BREAK_FIRST_BIT on, leave on successive tx words until the
+  // codeword ends or the reset's own pause cuts it. No word of it is sent after that. Where the rx reset falls
+  // more than LOSS_WORDS rx words after the last word of the lock codeword, its bits from LATE_TARGET_BIT must
+  // be among those sent.
   int lock_watch [LANES];
   int lock_fall [LANES];
   int lock_first_bit [LANES];
   int lock_next_bit [LANES];
   bit lock_ended [LANES];
-  int lock_zeros [LANES];
   int locks_judged [LANES];
 
   function automatic int words_before(input int c);
@@ -1353,15 +1352,11 @@ module rsfec_top_tb;
   endfunction
 
   task automatic follow_lock(input int lane, input logic [127:0] word, input real launched);
-    int zeros;
     int b;
     if (word === '0) begin
-      lock_zeros[lane]++;
       if (lock_next_bit[lane] >= 0) lock_ended[lane] = 1'b1;
       return;
     end
-    zeros = lock_zeros[lane];
-    lock_zeros[lane] = 0;
     if (lock_next_bit[lane] >= 0 && !lock_ended[lane] && lock_next_bit[lane] <= CW_BITS - 128
         && word === rx_serial[lane][lock_watch[lane]][lock_next_bit[lane] +: 128]) begin
       lock_next_bit[lane] += 128;
@@ -1373,9 +1368,6 @@ module rsfec_top_tb;
     if (lock_next_bit[lane] >= 0) begin
       fail($sformatf("lane %0d at %0.3f ns: bits %0d to %0d of lock codeword %0d are sent after its bits %0d to %0d and a break",
                      lane, launched, b, b + 127, lock_watch[lane], lock_first_bit[lane], lock_next_bit[lane] - 1));
-    end else if (zeros < PAUSE_WORDS) begin
-      fail($sformatf("lane %0d at %0.3f ns: bits %0d to %0d of lock codeword %0d follow %0d zero words, so the reader did not pause and refill at the lock",
-                     lane, launched, b, b + 127, lock_watch[lane], zeros));
     end
     lock_first_bit[lane] = b;
     lock_next_bit[lane] = b + 128;
@@ -2213,7 +2205,6 @@ module rsfec_top_tb;
     lock_first_bit[lane] = -1;
     lock_next_bit[lane] = -1;
     lock_ended[lane] = 1'b0;
-    lock_zeros[lane] = 0;
     arm_receive_reset(lane, length, word, relock);
   endtask
 
@@ -2951,7 +2942,6 @@ module rsfec_top_tb;
       lock_first_bit[lane] = -1;
       lock_next_bit[lane] = -1;
       lock_ended[lane] = 1'b0;
-      lock_zeros[lane] = 0;
       locks_judged[lane] = 0;
       losses_planned[lane] = 0;
       losses_judged[lane] = 0;
