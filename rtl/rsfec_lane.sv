@@ -324,6 +324,9 @@ module rsfec_lane
   // receive restart's request is pending, that request moves into a one-bit delay line and is still raised
   // at its own time, because the first reset's gap would otherwise underflow the buffer. A pending lock
   // gain's request gives way to a later receive restart, whose own request recentres the buffer.
+  // The countdown's request is the newest. When it is raised, the requests still in the delay line are
+  // older and would restart the buffer after it, on the words that follow the newer break, so they are
+  // cleared. Their gaps lie ahead of the newer break in the stream and fall into the pause it starts.
   // A lock loss needs no request here: the closing word of the loss codeword makes the buffer drain and
   // pause after it.
   // A receive restart is raised 8 cycles earlier, so that the reader pauses where the gap in the stream
@@ -358,7 +361,7 @@ module rsfec_lane
     if (!core_reset_n) begin
       restart_queue <= '0;
     end else begin
-      restart_queue <= {1'b0, restart_queue[RECEIVE_RESTART_DELAY-1:2]} | restart_moved;
+      restart_queue <= stream_jump ? '0 : ({1'b0, restart_queue[RECEIVE_RESTART_DELAY-1:2]} | restart_moved);
     end
   end
 
