@@ -59,14 +59,13 @@ module rsfec_counters (
 
   // The ring node's snapshot pulse reaches every counter of four lanes, so each lane takes its own copy
   // one cycle later. The acknowledgement to the ring takes far longer than that cycle.
+  // This stage has no reset, because the node's reset synchronizer can release its pulse a cycle after
+  // this lane's synchronizer has entered reset. The pulse then still loads the snapshot registers, with
+  // the cleared live values, and the acknowledged command is never left without a snapshot.
   logic take_snapshot;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      take_snapshot <= 1'b0;
-    end else begin
-      take_snapshot <= snapshot;
-    end
+    take_snapshot <= snapshot;
   end
 
   // SATURATING ADD

@@ -127,7 +127,11 @@ module rsfec_ring_node (
   // The core acts on a request edge only while the ring domain has been seen running for three cycles.
   // A ring reset returns both requests to zero, and the core follows that edge without acting on it. The
   // extra request stage makes sure a request edge is never seen ahead of the ring-running level.
+  // During a core reset with the ring running, a request edge is held unacknowledged and acted on once the
+  // core has left reset, so STATUS shows the command in progress until its snapshot or load is done.
   logic       ring_up_core;
+  logic       ring_up_free;
+  logic       follow;
   logic [1:0] ring_up_history;
   logic       ring_ok;
   logic [1:0] request_core;
@@ -144,6 +148,13 @@ module rsfec_ring_node (
     .q    (ring_up_core)
   );
 
+  rsfec_sync u_sync_ring_up_free (
+    .clk  (core_clk),
+    .rst_n(1'b1),
+    .d    (ring_up),
+    .q    (ring_up_free)
+  );
+
   rsfec_sync #(.WIDTH(2)) u_sync_request (
     .clk  (core_clk),
     .rst_n(1'b1),
@@ -154,14 +165,17 @@ module rsfec_ring_node (
   assign ring_ok  = ring_up_core && (&ring_up_history);
   assign snapshot = ring_ok && (request_late[0] != snap_seen);
   assign cfg_load = ring_ok && (request_late[1] != cfg_seen || !cfg_loaded);
+  assign follow   = ring_ok || !ring_up_free;
 
-  // The request stages and the acknowledge toggles have no core reset and keep following the ring, while a
-  // core reset acts on the ring-running history. An acknowledge toggle cleared by a short core reset would
-  // reach the ring as a false acknowledge of a command accepted just then, ahead of its snapshot.
+  // The request stages and the acknowledge toggles have no core reset, while a core reset acts on the
+  // ring-running history. An acknowledge toggle cleared by a short core reset would reach the ring as a
+  // false acknowledge of a command accepted just then, ahead of its snapshot.
   always_ff @(posedge core_clk) begin
     request_late <= request_core;
-    snap_seen    <= request_late[0];
-    cfg_seen     <= request_late[1];
+    if (follow) begin
+      snap_seen <= request_late[0];
+      cfg_seen  <= request_late[1];
+    end
   end
 
   // The spacing is loaded once after a core reset. A ring reset alone leaves the core value in place, so
