@@ -169,9 +169,10 @@ test or run that covers it. Runs named ``test=...`` are runs of the top-level te
      - The ring node's request stages and acknowledge toggles have no core reset and follow the ring through
        it, so the core never sees a request edge from a reset and STATUS does not change with one. A core
        reset clears the node's ring-running history, and the core acts on a request edge only once that
-       history has filled again. A command accepted from about one core cycle before a core reset until
-       about three core cycles after it is acknowledged without a snapshot, which loses no event, because
-       the reset clears the counters anyway. The snapshot registers have no reset and load only in a
+       history has filled again, and holds a request edge unacknowledged until then, so a command accepted
+       during a core reset ends in a snapshot after it. The stage that carries the snapshot pulse into the
+       counters has no reset, so a pulse sent as the reset arrives still loads the snapshot registers, with
+       the cleared counts. The snapshot registers have no reset and load only in a
        snapshot, so they keep the last snapshot across a core reset. The ring reads them only after a
        snapshot command accepted since the ring reset and while none is pending, and reads 0 otherwise.
      - ``tests/unit/ring_read_tb.sv`` (ring node, four counters and both reset synchronizers as in the top)

@@ -337,7 +337,8 @@ the wrong delay-line word until the next full core reset.
        live counters, status bits and the core copy of SPACING, which returns to the ring value by itself
        6 to 7 core cycles after release, with no new write. The snapshot registers and the ring node's
        request and acknowledge stages have no core reset, so the lane registers keep reading the last
-       snapshot and STATUS reads as it would without the reset. Receive words keep being written by the
+       snapshot. A snapshot command or SPACING write accepted during the reset is carried out 6 to 7 core
+       cycles after release, and STATUS shows it in progress until then. Receive words keep being written by the
        receive side and are discarded. After release the core reads from the current write position. The
        transmit readers see the core restart and pause, then refill to half full. ``h2c_out`` keeps following
        ``h2c_in`` (no reset). The only lane fault it reports is the refill (bit 6).
@@ -349,7 +350,8 @@ the wrong delay-line word until the next full core reset.
        received from then until the release. Every word from the first one after the release is transmitted
        unchanged, the first starting a transmit word. The reset reports lock lost (bit 4) if the lane was
        locked and the refill (bit 6), and no other lane fault. A second receive reset soon after the release
-       gets a transmit restart of its own, so all of this holds for each of the two.
+       gets a transmit restart of its own, so all of this holds for each of the two, the words between them
+       counting as words received before the second reset.
    * - ``txN_rst_n``
      - Clears lane N's transmit buffer read side and drives ``txN_data`` to 0. The core keeps reading the delay
        line at the same pace and drops the words. After release the buffer refills to half full and the
@@ -388,14 +390,12 @@ Meeting requests
    * - SPACING write while a transfer is in progress
      - The write is dropped and SPACING keeps its value. STATUS bit 1 tells when a new write is accepted.
    * - Snapshot command or SPACING write during a core reset or in the first cycles after it
-     - STATUS is not changed by the reset. Each bit reads 1 for two ring cycles after its command or write
-       is accepted, however many were accepted before, and a command or write is dropped only then. A
-       snapshot command accepted less than about one core cycle before ``core_rst_n`` falls, while it is low,
-       or less than about three core cycles after it rises is acknowledged without a snapshot. STATUS bit 0
-       returns to 0 as usual and the lane registers keep the last snapshot. An accepted SPACING write is never
-       lost, because the core loads SPACING 6 to 7 core cycles after ``core_rst_n`` rises and again on the
-       write's own request. The specification ("Known limitations") gives the first command after a ring
-       reset and a write that meets that load.
+     - STATUS is not changed by the reset itself. A command or write accepted while ``core_rst_n`` is low,
+       or in the first 6 to 7 core cycles after it rises, is held until then: its STATUS bit reads 1 until
+       the core has taken the snapshot or loaded SPACING, and a new command or write is dropped until it
+       reads 0. Such a snapshot holds what was counted since the release. A snapshot whose request reaches
+       the core as the reset arrives is taken at the reset and reads the cleared counters. The
+       specification ("Known limitations") gives a write that meets the load of SPACING after the release.
    * - Ring read of a snapshot register while a snapshot is in progress
      - Returns 0. The registers read their values again once STATUS bit 0 is 0.
    * - Delay-line write and read of the same entry

@@ -260,7 +260,10 @@ transmit side, so that the buffer refills once after the break and not before it
 request is timed as described below. When a later event comes while a receive restart's request is pending,
 that request moves into a one-bit delay line of D - 1 stages and is still raised at its own time, so each
 receive reset recentres the buffer on its own gap. A lock gain's pending request gives way to a later
-receive restart, whose request recentres the buffer after the later break. While a lane's transmit domain is
+receive restart, whose request recentres the buffer after the later break. When the newest request is
+raised, the requests still in the delay line are cleared, because they would restart the buffer after it, on
+the words that follow the newer break. Their gaps lie ahead of that break in the stream and fall into the
+pause that it starts. While a lane's transmit domain is
 in reset the core keeps reading the delay line and drops the words.
 
 A lock loss needs no timed restart. Word 33 of the loss codeword is framed with a closing flag, which travels
@@ -704,18 +707,18 @@ interface states, and a receive reset within D + 8 cycles of a lock gain gives a
 the reset, so the end of the lock codeword is lost with the words before the reset.
 
 **Ring requests across a core reset.** The ring node's request stages and acknowledge toggles have no core
-reset and keep following the ring, so a core reset never shows in STATUS. A core reset clears only the
-node's ring-running history, and the core acts on a request edge only once that history has filled again,
-6 to 7 core cycles after release. The snapshot registers have no reset and load only in a snapshot. Open:
-
-- A snapshot command accepted from about one core cycle before a core reset until about three core cycles
-  after its release is acknowledged without a snapshot. If it is the first command since the ring reset, the
-  lane registers then read the snapshot registers as they stand until the next snapshot: the last snapshot
-  before the ring reset, or after power-up values never loaded, undefined but stable.
-- After a core reset the core loads SPACING once without waiting for a request edge, 6 to 7 core cycles after
-  release. A SPACING write accepted at the ring edge just before that load can reach the core torn, and the
-  torn value stays for three or four core cycles, until the write's own request loads SPACING again. The
-  lanes' registered copies follow one cycle later.
+reset, so a core reset alone never shows in STATUS. A core reset clears the node's ring-running history, and
+the core acts on a request edge only once that history has filled again, 6 to 7 core cycles after release.
+Until then a request edge is held unacknowledged, so a command accepted during the reset stays shown in
+STATUS until its snapshot or load is done. Only while the ring itself is in reset, which a second
+synchronizer of the ring-running level without a core reset tells, does the core follow the request edges
+without acting on them. The snapshot registers have no reset and load only in a snapshot. The stage that
+carries the snapshot pulse into each lane's counters has no reset either, because the node's reset
+synchronizer and the lane's own can enter reset a cycle apart, and a pulse that the node sent would otherwise
+be lost after its acknowledgement. Open: after a core reset the core loads SPACING once without waiting for a
+request edge, 6 to 7 core cycles after release. A SPACING write accepted at the ring edge just before that
+load can reach the core torn, and the torn value stays for three or four core cycles, until the write's own
+request loads SPACING again. The lanes' registered copies follow one cycle later.
 
 **Chien root queue without an overflow flag.** The queue has 16 entries and takes one entry for each search
 cycle that finds roots. A pass evaluates a locator of degree at most 15 with a nonzero Lambda_0 at 544
