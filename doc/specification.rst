@@ -195,9 +195,9 @@ Until lock the lane forwards the received bits uncorrected through the same dela
 within three transmit words (3.6 ns), framed with the identity lane map and all-zero error vectors. When lock
 is declared, the deskew and the lane map take effect at once, in the marker-bearing codeword that completed
 lock, so the transmitted stream has one discontinuity there and continues deskewed and uncorrected to the end
-of that codeword. The bits dropped at the discontinuity and in the refill pause after it all lie inside that
-codeword. Correction starts with
-the next codeword and stops at loss of lock. Lock is lost only at a marker, so a codeword is never cut by it. A
+of that codeword. The bits dropped at the discontinuity and in the refill pause after it lie inside that
+codeword and, on each FEC lane, in the last 55 bits before it. Correction starts with the next codeword and
+stops at loss of lock. Lock is lost only at a marker, so a codeword is never cut by it. A
 receive reset in the middle of a locked codeword aborts that codeword: it is forwarded uncorrected, without
 header inversion, and is not counted. A receive reset during the loss codeword aborts it like any locked
 codeword in flight.
