@@ -699,9 +699,11 @@ orders and skews up to 64 bits), 16 of them holding the port low for 5 to 19 rec
 5, and with receive and core resets ahead of markers on the four non-rotational orders, in episodes that put
 each position's marker at every bit offset (``test=offsets``). ``test=receive`` then places ten pairs of
 receive resets, the second falling 5 to 123 core cycles after the first release, and six receive resets 12
-to 131 core cycles after a lock gain. Open: the last receive words before the reset are lost, as the
-interface states, and a receive reset within D + 8 cycles of a lock gain gives a single transmit restart, at
-the reset, so the end of the lock codeword is lost with the words before the reset.
+to 131 core cycles after a lock gain. It ends with 24 pairs of short receive resets, six on each lane, whose
+port is low for 3 to 8 receive edges each time and high for 2 to 13 receive edges between them. Open: the
+last receive words before the reset are lost, as the interface states, and a receive reset within D + 8 cycles
+of a lock gain gives a single transmit restart, at the reset, so the end of the lock codeword is lost with the
+words before the reset.
 
 **Ring requests across a core reset.** The ring node's request stages and acknowledge toggles have no core
 reset and keep following the ring, so a core reset never shows in STATUS. A core reset clears only the

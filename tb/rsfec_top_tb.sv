@@ -13,7 +13,7 @@ module rsfec_top_tb;
   localparam int HISTORY_BITS = HISTORY_WORDS * 128;
   localparam int RECOVER_WORDS = 96;       // below the 170 words between two marker groups
   localparam int RAW_SEARCH_WORDS = 1200;
-  localparam int MAX_RANGES = 16;
+  localparam int MAX_RANGES = 32;
   localparam int MAX_RESTARTS = 8;
   localparam logic [127:0] POISON = '1;
   localparam logic [31:0] ID_VALUE = 32'h5253_4643;
@@ -426,6 +426,8 @@ module rsfec_top_tb;
   int rx_rise_edges [LANES];
   int rx_reset_request [LANES];
   int rx_reset_at_word [LANES];
+  int rx_reset_high [LANES];
+  int rx_high_edges [LANES];
   int tx_fall_edges [LANES];
   int tx_rise_edges [LANES];
   int tx_reset_request [LANES];
@@ -492,8 +494,10 @@ module rsfec_top_tb;
     end
 
     always @(negedge rx_clk[l]) begin
-      if (rx_reset_request[l] > 0 && rx_rst_n[l] && rx_index[l] == rx_reset_at_word[l]) begin
+      if (rx_reset_request[l] > 0 && rx_rst_n[l] && rx_index[l] == rx_reset_at_word[l] && rx_rise_edges[l] >= rx_reset_high[l]) begin
         rx_rst_n[l] = 1'b0;
+        rx_reset_high[l] = 0;
+        rx_high_edges[l] = rx_rise_edges[l];
         reset_event(l, ARM_RESET, ALLOW_RECEIVE_RESET, "rx reset");
         note_receive_reset(l);
       end else if (!rx_rst_n[l] && rx_fall_edges[l] >= rx_reset_request[l] + 2 && rx_reset_request[l] > 0) begin
@@ -1228,7 +1232,8 @@ module rsfec_top_tb;
       prefix_closed[lane] = 1'b0;
       prefix_first[lane] = word;
       prefix_next[lane] = word;
-      prefix_fall[lane] = -1;
+      // A port high for two edges falls again at the edge that presents this word.
+      prefix_fall[lane] = rx_rst_n[lane] ? -1 : word;
       return;
     end
     first_pending[lane] = 1'b1;
@@ -1919,8 +1924,9 @@ module rsfec_top_tb;
   // CORE RESET
   // A length of 0 holds the port low for a single core edge, so each domain is in reset for exactly one
   // edge and every core register must clear on it.
-  task automatic core_reset(input int length, input bit restart);
+  task automatic core_reset(input int length, input bit restart, input bit command = 1'b0);
     pause_snapshots();
+    if (command) check_counting();
     @(negedge core_clk);
     $display("core reset of %0d edges asserted at %0.3f ns", (length > 0) ? length + 2 : 1, $realtime);
     for (int lane = 0; lane < LANES; lane++) begin
@@ -1936,14 +1942,17 @@ module rsfec_top_tb;
     if (length > 0) begin
       core_reset_request = length;
       wait (core_rst_n == 1'b0);
+      if (command) command_in_reset();
       wait (core_rst_n == 1'b1);
+      core_release_time = $realtime;
     end else begin
       core_rst_n = 1'b0;
       @(negedge core_clk);
       core_rst_n = 1'b1;
     end
     forget_refills();
-    check_reset_status();
+    if (command) check_command_snapshot();
+    else check_reset_status();
     for (int lane = 0; lane < LANES; lane++) hunt_from_now(lane);
     snap_enable = 1'b1;
   endtask
@@ -1971,6 +1980,70 @@ module rsfec_top_tb;
                          lane, r, data[5 * lane + r], snapshot_words[lane][r]));
         end
       end
+    end
+  endtask
+
+  // SNAPSHOT COMMAND DURING A CORE RESET
+  // A command accepted while core_rst_n is low is held until the core has left reset, and its snapshot is
+  // taken after the release. STATUS bit 0 must read 1 at every read issued while the port is low, and the
+  // lane registers read after STATUS clears must show no lock and no more codewords than can be decoded
+  // since the release. The last snapshot before the reset, which starts after the relock from the first core
+  // reset, must show every lane locked and counting, or a stale read could not be told from a new one. The
+  // reset comes before the ring reset, which returns SPACING to 4096, so that the core reloads the case's
+  // spacing at the release.
+  localparam int COMMAND_RESET_LENGTH = 100;
+  localparam int COMMAND_RESET_LEAD = 16;     // codewords after the first core reset
+
+  real core_release_time;
+  int command_snapshots;
+
+  task automatic check_counting();
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (snapshot_words[lane][4][0] !== 1'b1 || snapshot_words[lane][0] == 0) begin
+        fail($sformatf("lane %0d shows no lock or no codewords in the last snapshot before the core reset (status %h, %0d codewords)",
+                       lane, snapshot_words[lane][4], snapshot_words[lane][0]));
+      end
+    end
+  endtask
+
+  task automatic command_in_reset();
+    logic [31:0] status;
+    int reads;
+    ring_write(REG_CONTROL, 32'h1);
+    if (core_rst_n !== 1'b0) fail("the snapshot command was not accepted while core_rst_n was low");
+    reads = 0;
+    while (core_rst_n === 1'b0 && !finished) begin
+      ring_read(REG_STATUS, status);
+      reads++;
+      if (status[0] !== 1'b1) begin
+        fail($sformatf("STATUS reads %h at %0.3f ns, during the core reset in which a snapshot command was accepted", status, $realtime));
+      end
+    end
+    if (reads == 0) fail("no STATUS read while core_rst_n was low");
+    if (!finished) $display("STATUS bit 0 read 1 in %0d reads while core_rst_n was low", reads);
+  endtask
+
+  task automatic check_command_snapshot();
+    frame_t frames [24];
+    logic [31:0] data [24];
+    real idle;
+    longint most;
+    wait_not_busy(0, "snapshot command during a core reset");
+    idle = $realtime;
+    most = longint'($floor((idle - core_release_time) / (rx_period * LANE_BITS / 32)));
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int r = 0; r < 5; r++) frames[5 * lane + r] = {1'b1, 1'b0, 1'b0, REG_LANE + 16'(8 * lane + r), 32'h0};
+    end
+    ring_burst(5 * LANES, frames, data);
+    $display("snapshot command during a core reset: STATUS clear %0.3f ns after the release, lane 0 status %h with %0d codewords, %h with %0d before the reset",
+             idle - core_release_time, data[4], data[0], snapshot_words[0][4], snapshot_words[0][0]);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (data[5 * lane + 4][0] !== 1'b0 || longint'(data[5 * lane]) > most) begin
+        fail($sformatf("lane %0d reads status %h and %0d codewords after a snapshot command accepted during a core reset, at most %0d codewords since the release and no lock, and the snapshot before the reset read status %h and %0d codewords",
+                       lane, data[5 * lane + 4], data[5 * lane], most, snapshot_words[lane][4], snapshot_words[lane][0]));
+      end
+      for (int r = 0; r < 5; r++) snapshot_words[lane][r] = data[5 * lane + r];
+      for (int r = 0; r < 4; r++) sums[lane][r] += longint'(data[5 * lane + r]);
     end
   endtask
 
@@ -2110,11 +2183,24 @@ module rsfec_top_tb;
   localparam int CLOSE_GAP [CLOSE_EVENTS] = '{2, 94, 0, 0, 43, 24, 72, 0, 14, 62, 0, 0, 33, 83, 52, 0};
   localparam int CLOSE_SECOND [CLOSE_EVENTS] = '{14, 1, 0, 0, 17, 2, 9, 0, 3, 16, 0, 0, 1, 11, 6, 0};
 
+  // Six more rounds place a pair of short rx resets on every lane, lane e % 4 taking pair e, in the codeword
+  // ahead of the round's single resets as above. Here FIRST and SECOND are the rx edges that each port stays
+  // low, 3 to 8, and GAP the rx edges that it stays high between them, 2 to 13. Over the 24 pairs each gap
+  // comes twice and each length four times in each place. The second reset then comes while the first one's
+  // transmit restart is still pending.
+  localparam int SHORT_ROUNDS = 6;
+  localparam int SHORT_PAIRS = 4 * SHORT_ROUNDS;
+  localparam int SHORT_START [SHORT_PAIRS] = '{9, 61, 34, 88, 47, 15, 102, 70, 83, 118, 21, 52, 26, 95, 64, 7,
+                                               113, 40, 77, 57, 66, 29, 12, 105};
+  localparam int SHORT_FIRST [SHORT_PAIRS] = '{4, 3, 7, 8, 8, 6, 3, 5, 3, 8, 5, 4, 6, 5, 4, 7, 5, 7, 8, 3, 7, 4, 6, 6};
+  localparam int SHORT_GAP [SHORT_PAIRS] = '{3, 10, 7, 5, 12, 2, 11, 9, 7, 13, 2, 3, 13, 6, 8, 10, 4, 11, 12, 6, 9, 5, 4, 8};
+  localparam int SHORT_SECOND [SHORT_PAIRS] = '{4, 8, 3, 6, 3, 5, 7, 4, 7, 3, 6, 8, 8, 6, 5, 3, 6, 4, 4, 7, 5, 7, 8, 5};
+
   // The rounds need RECEIVE_EXTRA more codewords than the work set holds. The codewords from
   // RECEIVE_COPY_FIRST on are sent again ahead of its closing break. Ahead of that copy the codewords from
   // RECEIVE_COPY_FIRST + RECEIVE_REPEAT on repeat those RECEIVE_REPEAT earlier, which replaces the work set's
   // own closing break. Marker codewords keep their places.
-  localparam int RECEIVE_EXTRA = 128;
+  localparam int RECEIVE_EXTRA = 224;
   localparam int RECEIVE_COPY_FIRST = 16;
   localparam int RECEIVE_REPEAT = 64;
 
@@ -2158,7 +2244,7 @@ module rsfec_top_tb;
 
   // LOCK is the codeword of the relock after the reset.
   task automatic arm_receive_reset(input int lane, input int length, input int word, input int lock);
-    if (rx_index[lane] >= word) fail($sformatf("lane %0d is at rx word %0d, past rx word %0d, where its next rx reset is due", lane, rx_index[lane], word));
+    if (rx_index[lane] > word) fail($sformatf("lane %0d is at rx word %0d, past rx word %0d, where its next rx reset is due", lane, rx_index[lane], word));
     reset_lock[lane] = lock;
     rx_reset_at_word[lane] = word;
     watch_target[lane] = rx_words[lane][word + 2];
@@ -2174,7 +2260,10 @@ module rsfec_top_tb;
     wait (rx_reset_request[lane] == 0 || finished);
   endtask
 
-  task automatic receive_pair(input int lane, input int first, input int gap, input int second, input int word, input int lock);
+  // The second port falls GAP rx words and no fewer than HIGH rx edges after the first release.
+  task automatic receive_pair(input int lane, input int first, input int gap, input int high, input int second, input int word,
+                              input int lock);
+    int low;
     wait (!receive_pending[lane] && anchors[lane] > 0 || finished);
     if (rx_index[lane] >= word) fail($sformatf("lane %0d has not locked by rx word %0d, where its next pair of rx resets is due", lane, word));
     prefix_armed[lane] = 1'b1;
@@ -2183,7 +2272,13 @@ module rsfec_top_tb;
     rx_reset_request[lane] = first;
     wait (!rx_rst_n[lane] || finished);
     wait (rx_reset_request[lane] == 0 || finished);
+    low = release_edges[lane];
+    rx_reset_high[lane] = high;
     arm_receive_reset(lane, second, rx_index[lane] + gap, lock);
+    if (!finished) begin
+      $display("lane %0d: pair of rx resets, port low %0d edges, high %0d, low %0d, released at %0.3f ns", lane, low,
+               rx_high_edges[lane], release_edges[lane], release_time[lane]);
+    end
   endtask
 
   // The lane gains lock on codeword LOCK and is reset before the relock is found in the tx stream, so the
@@ -2225,8 +2320,15 @@ module rsfec_top_tb;
           receive_after_lock(l, CLOSE_FIRST[e], (lock - 4 * spacing) * LANE_BITS / 32 + CLOSE_START[e], lock - 4 * spacing,
                              lock - 2 * spacing);
         end else begin
-          receive_pair(l, CLOSE_FIRST[e], CLOSE_GAP[e], CLOSE_SECOND[e], (base - 1) * LANE_BITS / 32 + CLOSE_START[e], lock);
+          receive_pair(l, CLOSE_FIRST[e], CLOSE_GAP[e], 0, CLOSE_SECOND[e], (base - 1) * LANE_BITS / 32 + CLOSE_START[e], lock);
         end
+      end
+
+      // short pairs, lengths and gap in edges
+      for (int e = l; e < SHORT_PAIRS && !finished; e += 4) begin
+        base = RECEIVE_FIRST + 4 * spacing * (RECEIVE_ROUNDS + CLOSE_ROUNDS + e / 4);
+        receive_pair(l, SHORT_FIRST[e] - 2, (SHORT_GAP[e] > 2) ? SHORT_GAP[e] - 2 : 0, SHORT_GAP[e], SHORT_SECOND[e] - 2,
+                     (base - 1) * LANE_BITS / 32 + SHORT_START[e], base + 3 + spacing);
       end
       close_done[l] = 1'b1;
     end
@@ -2867,6 +2969,7 @@ module rsfec_top_tb;
       tx_fall_edges[lane] = 100;
       rx_reset_request[lane] = 0;
       rx_reset_at_word[lane] = -1;
+      rx_reset_high[lane] = 0;
       receive_pending[lane] = 1'b0;
       tx_reset_request[lane] = 0;
       rx_index[lane] = 0;
@@ -3072,6 +3175,12 @@ module rsfec_top_tb;
       wait (rx_index[0] >= core_reset_codeword * LANE_BITS / 32);
       core_reset(24, 1'b1);
     end
+    if (test_name == "resets") begin
+      wait (rx_index[0] >= (core_reset_codeword + COMMAND_RESET_LEAD) * LANE_BITS / 32);
+      command_snapshots = snapshots;
+      wait (snapshots > command_snapshots || finished);
+      core_reset(COMMAND_RESET_LENGTH, 1'b1, 1'b1);
+    end
     if (ring_reset_codeword > 0) begin
       wait (rx_index[0] >= ring_reset_codeword * LANE_BITS / 32);
       pause_snapshots();
@@ -3098,17 +3207,18 @@ module rsfec_top_tb;
     for (int lane = 0; lane < LANES; lane++) wait (ended[lane] || never_locks[lane]);
     if (rx_reset_word > 0 && !watch_found[0]) fail("the first rx word accepted after rx reset never reached tx");
     if (tx_reset_codeword > 0 && !resumed[2]) fail("lane 2 did not resume after tx reset");
-    if (test_name == "receive" && receive_checked != RECEIVE_RESETS + CLOSE_EVENTS) begin
-      fail($sformatf("only %0d of %0d rx resets were followed by a relock or a lock", receive_checked, RECEIVE_RESETS + CLOSE_EVENTS));
+    if (test_name == "receive" && receive_checked != RECEIVE_RESETS + CLOSE_EVENTS + SHORT_PAIRS) begin
+      fail($sformatf("only %0d of %0d rx resets were followed by a relock or a lock", receive_checked,
+                     RECEIVE_RESETS + CLOSE_EVENTS + SHORT_PAIRS));
     end
-    if (test_name == "receive" && follows.sum() != RECEIVE_RESETS + CLOSE_EVENTS) begin
-      fail($sformatf("the rx stream was followed after %0d of %0d rx resets", follows.sum(), RECEIVE_RESETS + CLOSE_EVENTS));
+    if (test_name == "receive" && follows.sum() != RECEIVE_RESETS + CLOSE_EVENTS + SHORT_PAIRS) begin
+      fail($sformatf("the rx stream was followed after %0d of %0d rx resets", follows.sum(), RECEIVE_RESETS + CLOSE_EVENTS + SHORT_PAIRS));
     end
     if (test_name == "receive" && locks_judged.sum() != CLOSE_EVENTS - CLOSE_PAIRS) begin
       fail($sformatf("the lock codeword was judged for %0d of %0d rx resets after a lock", locks_judged.sum(), CLOSE_EVENTS - CLOSE_PAIRS));
     end
-    if (test_name == "receive" && prefixes.sum() != CLOSE_PAIRS) begin
-      fail($sformatf("the rx stream between two rx resets was judged for %0d of %0d pairs", prefixes.sum(), CLOSE_PAIRS));
+    if (test_name == "receive" && prefixes.sum() != CLOSE_PAIRS + SHORT_PAIRS) begin
+      fail($sformatf("the rx stream between two rx resets was judged for %0d of %0d pairs", prefixes.sum(), CLOSE_PAIRS + SHORT_PAIRS));
     end
     finish_run();
   end

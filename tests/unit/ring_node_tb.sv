@@ -12,6 +12,7 @@ module ring_node_tb;
   localparam logic [15:0] REG_LANE = 16'h4010;
   localparam int LANES = 4;
   localparam int TRIALS = 96;
+  localparam int HELD_TRIALS = 36;
   localparam int QUIET_CYCLES = 200;       // core cycles watched after a reset
   localparam int TIMEOUT_CYCLES = 2000000;
 
@@ -104,13 +105,17 @@ module ring_node_tb;
 
   // SNAPSHOT COUNT
   int taken = 0;
+  int since_release = 0;
+  int pulse_delay = -1;
 
   always @(posedge core_clk) begin
     if (core_rst_n && snapshot === 1'b1) begin
       taken++;
+      pulse_delay = since_release + 1;
     end else if (core_rst_n && snapshot !== 1'b0) begin
       fail($sformatf("snapshot is %b out of reset", snapshot));
     end
+    since_release = core_rst_n ? since_release + 1 : 0;
   end
 
   // RING FRAMES
@@ -284,6 +289,73 @@ module ring_node_tb;
     if (number % 16 == 0) read_lanes(what);
   endtask
 
+  // COMMANDS DURING A CORE RESET
+  // The core reset lasts 24 to 58 core edges and the command is presented 0 to 2 ring cycles after it starts,
+  // so that it is accepted while core_rst_n is low. STATUS must read 1 from then until the snapshot pulse,
+  // and the command must give exactly one pulse, after the release.
+  int held_delay_min = 1 << 30;
+  int held_delay_max = -1;
+
+  task automatic held_trial(input int number);
+    int earlier;
+    int edges;
+    int polls;
+    bit accepted;
+    bit in_reset;
+    logic [31:0] answer;
+    string what;
+
+    edges = 24 + 11 * (number % 3) + (7 * number) % 13;
+    what = $sformatf("held trial %0d, core reset of %0d edges", number, edges);
+    wait_idle(what);
+    earlier = taken;
+    pulse_delay = -1;
+    #($urandom_range(940) * 1ps);
+    @(negedge core_clk) core_rst_n = 1'b0;
+    fork
+      begin
+        repeat (edges) @(negedge core_clk);
+        core_rst_n = 1'b1;
+      end
+      begin
+        repeat (number % 3) @(negedge ring_clk);
+        @(negedge ring_clk);
+        in_valid = 1'b1;
+        in_write = 1'b1;
+        in_addr  = REG_CONTROL;
+        in_data  = 32'h1;
+        @(posedge ring_clk);
+        accepted = !busy_now();
+        in_reset = !core_rst_n;
+        @(negedge ring_clk);
+        in_valid = 1'b0;
+        in_write = 1'b0;
+      end
+    join
+    if (!accepted) fail($sformatf("%s: command dropped while STATUS was idle", what));
+    if (!in_reset) fail($sformatf("%s: command not accepted while core_rst_n was low", what));
+
+    // busy until the pulse
+    polls = 0;
+    do begin
+      frame(1'b0, REG_STATUS, '0, answer);
+      polls++;
+      if (answer[0] !== 1'b1 && taken == earlier) begin
+        fail($sformatf("%s: STATUS reads %h before the snapshot of a command accepted during the reset", what, answer));
+      end
+    end while (answer[0] === 1'b1 && polls < 50);
+    if (answer[0] !== 1'b0) fail($sformatf("%s: STATUS stays busy", what));
+    repeat (20) @(negedge core_clk);
+
+    if (taken != earlier + 1) begin
+      fail($sformatf("%s: %0d snapshots after the release for a command accepted during the reset", what, taken - earlier));
+    end
+    if (pulse_delay >= 0 && pulse_delay < held_delay_min) held_delay_min = pulse_delay;
+    if (pulse_delay > held_delay_max) held_delay_max = pulse_delay;
+    taken = earlier + 1;
+    snapshots({what, ", after the reset"}, 1);
+  endtask
+
   initial begin
     logic [31:0] answer;
     repeat (3) @(negedge ring_clk);
@@ -299,10 +371,15 @@ module ring_node_tb;
     for (int number = 0; number < TRIALS; number++) begin
       trial(number);
     end
+    for (int number = 0; number < HELD_TRIALS; number++) begin
+      held_trial(number);
+    end
 
     $display("%0d trials (%0d quiet core resets with the toggle odd), %0d snapshots, %0d taken without a command, %0d accepted commands lost around resets, busy up to %0d ring cycles after a reset",
              TRIALS, odd_core_resets, taken, unrequested, lost, busy_cycles_max);
     $display("%0d lane reads, %0d of them while busy", lane_reads, busy_reads);
+    $display("%0d commands accepted during a core reset, each with its snapshot pulse at core edge %0d to %0d after the release", HELD_TRIALS,
+             held_delay_min, held_delay_max);
     if (busy_reads == 0) fail("no lane read met a snapshot in progress");
     if (failures == 0) begin
       $display("BENCH PASS");
