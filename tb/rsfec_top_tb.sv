@@ -2039,8 +2039,8 @@ module rsfec_top_tb;
              idle - core_release_time, data[4], data[0], snapshot_words[0][4], snapshot_words[0][0]);
     for (int lane = 0; lane < LANES; lane++) begin
       if (data[5 * lane + 4][0] !== 1'b0 || longint'(data[5 * lane]) > most) begin
-        fail($sformatf("lane %0d reads status %h and %0d codewords after a snapshot command accepted during a core reset, at most %0d codewords since the release and no lock, and the snapshot before the reset read status %h and %0d codewords",
-                       lane, data[5 * lane + 4], data[5 * lane], most, snapshot_words[lane][4], snapshot_words[lane][0]));
+        fail($sformatf("lane %0d reads status %h and %0d codewords after a command during a core reset, %h and %0d before it, and %0d codewords fit since the release",
+                       lane, data[5 * lane + 4], data[5 * lane], snapshot_words[lane][4], snapshot_words[lane][0], most));
       end
       for (int r = 0; r < 5; r++) snapshot_words[lane][r] = data[5 * lane + r];
       for (int r = 0; r < 4; r++) sums[lane][r] += longint'(data[5 * lane + r]);

@@ -290,8 +290,8 @@ module ring_node_tb;
   endtask
 
   // COMMANDS DURING A CORE RESET
-  // The core reset lasts 24 to 58 core edges and the command is presented 0 to 2 ring cycles after it starts,
-  // so that it is accepted while core_rst_n is low. STATUS must read 1 from then until the snapshot pulse,
+  // The core reset lasts 24 to 58 core edges and the command is presented at the first to third falling ring
+  // edge after it starts, so that it is accepted while core_rst_n is low. STATUS must read 1 from then until the snapshot pulse,
   // and the command must give exactly one pulse, after the release.
   int held_delay_min = 1 << 30;
   int held_delay_max = -1;
