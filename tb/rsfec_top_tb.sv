@@ -14,7 +14,7 @@ module rsfec_top_tb;
   localparam int RECOVER_WORDS = 96;       // below the 170 words between two marker groups
   localparam int RAW_SEARCH_WORDS = 1200;
   localparam int MAX_RANGES = 32;
-  localparam int MAX_RESTARTS = 8;
+  localparam int MAX_RESTARTS = 48;
   localparam logic [127:0] POISON = '1;
   localparam logic [31:0] ID_VALUE = 32'h5253_4643;
   // The SDC period of 1.2045 ns is the lane clock at +100 ppm, so each run's offset applies to 830.08 MHz.
@@ -1481,7 +1481,9 @@ module rsfec_top_tb;
   endtask
 
   task automatic disrupt(input int lane, input int kind, input logic [7:0] allow, input bit restart);
-    if (restart && disruptions[lane] < MAX_RESTARTS) begin
+    if (restart && disruptions[lane] >= MAX_RESTARTS) begin
+      fail($sformatf("lane %0d has more than MAX_RESTARTS (%0d) restarts to judge", lane, MAX_RESTARTS));
+    end else if (restart) begin
       disruption_epoch[lane][disruptions[lane]] = epoch[lane];
       disruptions[lane]++;
     end
@@ -1831,16 +1833,26 @@ module rsfec_top_tb;
   endtask
 
   task automatic check_recentring(input int lane);
+    int last;
     real low;
     real high;
     real value;
     int from;
     for (int d = 0; d < disruptions[lane]; d++) begin
       from = disruption_epoch[lane][d];
+
+      // The first reset of a pair leaves no marker before the second, so a restart is judged against the
+      // last epoch before it that has markers.
+      last = -1;
+      for (int c = 0; c < codewords; c += spacing) begin
+        if (latency[lane][c] > 0.0 && latency_epoch[lane][c] <= from && latency_epoch[lane][c] > last) begin
+          last = latency_epoch[lane][c];
+        end
+      end
       low = 1.0e9;
       high = -1.0e9;
       for (int c = 0; c < codewords; c += spacing) begin
-        if (latency[lane][c] > 0.0 && latency_epoch[lane][c] == from) begin
+        if (latency[lane][c] > 0.0 && latency_epoch[lane][c] == last) begin
           if (latency[lane][c] < low) low = latency[lane][c];
           if (latency[lane][c] > high) high = latency[lane][c];
         end
@@ -1857,6 +1869,10 @@ module rsfec_top_tb;
                            lane, value, d, low, high));
           end
         end
+      end
+      if (value < 0.0 && d + 1 < disruptions[lane]) begin
+        $display("lane %0d restart %0d: no marker before restart %0d, which is judged against the same markers", lane, d, d + 1);
+        continue;
       end
       if (value < 0.0) fail($sformatf("lane %0d: no marker latency after restart %0d", lane, d));
       $display("lane %0d restart %0d: marker latency %0.3f..%0.3f ns before, %0.3f ns after", lane, d, low, high, value);
