@@ -282,12 +282,13 @@ core cycles in which the buffer accepts no word. We handle it as follows:
   filler bits. The transmit gearbox then holds no chunk from before the reset, and the first word after the
   release starts a transmit word.
 - The transmit restart is raised D cycles after the receive restart, 8 earlier than for a lock gain, so that
-  the reader pauses where the gap in the stream reaches it. It is also raised D - 30 cycles after the first
-  framed word after the reset, and the earlier of the two is kept. The pause then ends before that word
-  reaches the buffer, whatever the length of the reset.
+  the reader pauses where the gap in the stream reaches it. It is also raised D - 25 cycles after the first
+  framed word after the reset, and the earlier of the two is kept. The pause then ends 2 to 3 cycles before
+  that word reaches the buffer, whatever the length of the reset, and after the last word received before
+  the reset (see "Latency budget").
 
-The last words received before the reset can therefore be dropped, but every word from the first one after
-the release is transmitted.
+The last words received before the reset are therefore dropped, but every word from the first one after the
+release is transmitted.
 
 Latency budget
 --------------
@@ -324,22 +325,20 @@ lowest setting that keeps margin.
 Latency is counted per bit, from the ``rxN_clk`` edge that samples it to the ``txN_clk`` edge that launches it.
 The limit holds for continuous traffic. After a refill pause the reader resumes once two more words have
 followed the first one, so a word waits longer only when it reaches the buffer after the pause with a gap in
-the stream behind it. Only a short receive reset leaves such a gap:
+the stream behind it. A receive reset could leave such a gap, but its pause keeps every word from before the
+reset out:
 
-- Its restart is timed from the first word after the release, which reaches the buffer 36 core cycles after
-  the restart. The buffer takes no word for the first 28 to 29 of them, so the last word received before the
-  reset is kept only when it arrives at most 8 cycles ahead of that word.
-- The core side's sampling shortens that spacing by less than a cycle, so the two words are at most 7
-  receive words (8.4 ns) apart at the receive port. A reset that holds the port low for 3 or 4 edges can
-  keep its last word, one of 5 edges cannot.
-- The kept word leaves one transmit word ahead of the first word after the release, so it is at most 7.2 ns
-  later than in continuous traffic and leaves at most 157 ns after it arrived.
+- Its restart is timed from the first word after the release, which reaches the buffer 31 core cycles after
+  the restart. The buffer takes no word for the first 28 to 29 of them, so it accepts words again 2 to 3
+  cycles ahead of that word.
+- The last word received before a reset of 3 edges, the shortest, is 4 receive words (4.8 ns) ahead of the
+  first word after the release at the receive port. The core side's sampling shortens that spacing by less
+  than a cycle, so the word reaches the buffer more than 4 cycles ahead and is dropped in the pause.
 
-The bound also holds when a second receive reset follows within about 100 ns, because each reset gets its
-own restart. A lock change, a core reset and a transmit reset leave no gap behind the first words after their
-pause. In simulation of the RTL before receive restarts were queued (fd1cb27), with 640 receive resets of 3
-to 6 edges, 112 lock gains and 16 lock losses, the only words that waited were the last before a reset of 3
-edges, 6.0 ns longer than their neighbours. That measurement has not been repeated on the present RTL.
+The same holds when a second receive reset follows within about 100 ns, because the newest restart is the
+last. A lock change, a core reset and a transmit reset leave no gap behind the first words after their
+pause. The latency of the words around a receive reset has not been measured in simulation on the present
+RTL. The bench measures the marker latency below.
 
 The bench measures the latency on the first marker bit of each position. ``test=workload`` (+100 ppm) prints
 145.51 ns and ``test=slow`` (-100 ppm) 145.54 ns, the highest of each run. That is 2.2 ns over the plan, which
@@ -692,7 +691,7 @@ transmit side takes the break as a word boundary:
   therefore starts with bit 0 of the first word received after the release.
 - Up to three filler words bring the count of framed words to a multiple of four, so the transmit gearbox
   holds no chunk from before the reset when the first new word arrives. The transmit restart is raised D
-  cycles after the receive restart and D - 30 cycles after the first new framed word, whichever is earlier, so
+  cycles after the receive restart and D - 25 cycles after the first new framed word, whichever is earlier, so
   the fillers fall into the buffer's pause and the first new word does not.
 
 Skew does not enter the argument, because every deskew setting is back at identity before the first new word

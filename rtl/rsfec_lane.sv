@@ -334,9 +334,11 @@ module rsfec_lane
   // receive reset leaves. The request is therefore also timed from the first word framed after the reset,
   // which reaches the buffer 139 cycles after it, and the earlier of the two requests is kept, so that the
   // first words after the reset are sent. The filler words between them are dropped by the transmit path.
+  // The buffer then accepts words again 2 to 3 cycles before that word, after the last word received
+  // before the reset, which comes more than 4 cycles ahead of it.
   localparam int RESTART_DELAY = READOUT_DELAY + 8;
   localparam int RECEIVE_RESTART_DELAY = READOUT_DELAY;
-  localparam int RESUME_RESTART_DELAY = READOUT_DELAY - 30;
+  localparam int RESUME_RESTART_DELAY = READOUT_DELAY - 25;
 
   logic [7:0]                       restart_countdown;
   logic [RECEIVE_RESTART_DELAY-1:1] restart_queue;
