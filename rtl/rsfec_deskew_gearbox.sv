@@ -23,7 +23,9 @@ module rsfec_deskew_gearbox
   output logic [159:0]     out_data,
   output word_flags_t      out_flags,
   output logic             out_abort,
-  output logic             out_resume       // first word framed after a restart
+  output logic             out_resume,      // first word framed after a restart
+  input  logic             realign,         // the transmit path drops lock_offset chunks now
+  output logic [1:0]       lock_offset      // framed words past a group boundary since lock starts
 );
 
   logic tick_clk;
@@ -148,12 +150,26 @@ module rsfec_deskew_gearbox
       emitted <= '0;
       padding <= '0;
     end else begin
-      emitted <= emitted + {1'b0, out_valid};
+      emitted <= emitted + {1'b0, out_valid} - (realign ? lock_offset : 2'd0);
       if (restart) begin
         padding <= 2'd0 - emitted - {1'b0, out_valid};
       end else if (padding != 2'd0) begin
         padding <= padding - 2'd1;
       end
+    end
+  end
+
+  // Lock start offset
+  // A lock start sets phase 0 wherever the gearbox is, so the framed-word count no longer has its group
+  // boundary at phase 0, and the transmit gearbox then leaves two-cycle holes in its word stream. The
+  // offset is removed in the lock gain's refill pause, where the transmit path drops that many chunks.
+  always_ff @(posedge clk) begin
+    if (!rst_n || restart) begin
+      lock_offset <= '0;
+    end else if (in_valid && warm == 2'd2 && lock_start) begin
+      lock_offset <= lock_offset + emitted + {1'b0, out_valid} + {1'b0, emit} - (realign ? lock_offset : 2'd0);
+    end else if (realign) begin
+      lock_offset <= '0;
     end
   end
 

@@ -18,7 +18,9 @@ module rsfec_frontend
   output logic         rx_overflow,
   output logic         rx_underflow,
   output logic         fr_restart,
-  output logic         fr_resume
+  output logic         fr_resume,
+  input  logic         fr_realign,
+  output logic [1:0]   fr_lock_offset
 );
 
   logic             word_valid;
@@ -92,7 +94,9 @@ module rsfec_frontend
     .out_data      (fr_data),
     .out_flags     (fr_flags),
     .out_abort     (fr_abort),
-    .out_resume    (fr_resume)
+    .out_resume    (fr_resume),
+    .realign       (fr_realign),
+    .lock_offset   (fr_lock_offset)
   );
 
 endmodule

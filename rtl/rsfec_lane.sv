@@ -118,6 +118,8 @@ module rsfec_lane
   logic         rx_underflow;
   logic         fr_restart;
   logic         fr_resume;
+  logic         fr_realign;
+  logic [1:0]   fr_lock_offset;
 
   rsfec_frontend u_frontend (
     .rx_clk        (rx_clock),
@@ -136,7 +138,9 @@ module rsfec_lane
     .rx_overflow   (rx_overflow),
     .rx_underflow  (rx_underflow),
     .fr_restart    (fr_restart),
-    .fr_resume     (fr_resume)
+    .fr_resume     (fr_resume),
+    .fr_realign    (fr_realign),
+    .fr_lock_offset(fr_lock_offset)
   );
 
   // DELAY-LINE WRITE
@@ -311,6 +315,7 @@ module rsfec_lane
     .in_valid (corrected_valid),
     .in_data  (corrected_data),
     .in_flags (corrected_flags),
+    .drop     (fr_realign ? fr_lock_offset : 2'd0),
     .out_valid(tx_word_valid),
     .out_data (tx_word),
     .out_last (tx_word_last)
@@ -349,6 +354,7 @@ module rsfec_lane
   logic                             receive_pending;   // the countdown times a receive restart
 
   assign stream_jump    = restart_countdown == 8'd1;
+  assign fr_realign     = stream_jump && !receive_pending;
   assign lock_gained    = fr_lock_change && fr_locked;
   assign resume_earlier = fr_resume && restart_countdown > 8'(RESUME_RESTART_DELAY);
 

@@ -9,6 +9,7 @@ module rsfec_tx_path
   /* verilator lint_off UNUSEDSIGNAL */
   input  word_flags_t          in_flags,   // lane map, filler and closing are used
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [1:0]           drop,       // newest chunks to discard, in a refill pause only
   output logic                 out_valid,
   output logic [RX_BITS-1:0]   out_data,
   output logic                 out_last    // ends the stream before a refill pause
@@ -72,15 +73,26 @@ module rsfec_tx_path
     end
   end
 
+  // Chunk drop
+  // A drop waits until enough chunks are held, which takes a cycle or two in the refill pause.
+  logic [1:0] drop_pending;
+  logic [4:0] count_next;
+  logic       dropping;
+
+  assign count_next = count + (in_valid ? 5'd5 : 5'd0) - (take ? 5'd4 : 5'd0);
+  assign dropping = (drop_pending | drop) != 2'd0 && count_next >= {3'd0, drop_pending | drop};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_quad <= '0;
-      count     <= '0;
+      read_quad    <= '0;
+      count        <= '0;
+      drop_pending <= '0;
     end else begin
       if (take) begin
         read_quad <= read_quad + 2'd1;
       end
-      count <= count + (in_valid ? 5'd5 : 5'd0) - (take ? 5'd4 : 5'd0);
+      count        <= count_next - (dropping ? {3'd0, drop_pending | drop} : 5'd0);
+      drop_pending <= dropping ? 2'd0 : (drop_pending | drop);
     end
   end
 

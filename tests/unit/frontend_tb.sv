@@ -47,7 +47,10 @@ module frontend_tb;
     .fr_lock_change(fr_lock_change),
     .rx_overflow   (rx_overflow),
     .rx_underflow  (rx_underflow),
-    .fr_restart    (fr_restart)
+    .fr_restart    (fr_restart),
+    .fr_resume     (),
+    .fr_realign    (1'b0),
+    .fr_lock_offset()
   );
 
   initial begin

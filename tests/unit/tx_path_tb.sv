@@ -89,6 +89,7 @@ module tx_path_tb;
     .in_valid (stress_valid),
     .in_data  (stress_data),
     .in_flags (stress_flags),
+    .drop     (2'd0),
     .out_valid(stress_out_valid),
     .out_data (stress_out_data),
     .out_last (stress_out_last)
@@ -100,6 +101,7 @@ module tx_path_tb;
     .in_valid (source_valid),
     .in_data  (source_data),
     .in_flags (source_flags),
+    .drop     (2'd0),
     .out_valid(path_valid),
     .out_data (path_data),
     .out_last (path_last)
