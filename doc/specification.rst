@@ -256,7 +256,13 @@ and the reader's view could then reach 0 while the buffer still holds words. Ove
 phase the true level stayed between 3 and 6 in the unit bench.
 
 A restart for a lock gain is raised D + 8 cycles after the event, when the break in the stream reaches the
-transmit side, so that the buffer refills once after the break and not before it. A receive restart's
+transmit side, so that the buffer refills once after the break and not before it. A lock start sets the
+framing gearbox to phase 0 wherever its count of framed words stands, which can leave the transmit gearbox one
+to three words off its group of four, and its word stream would then have two-cycle holes. A refill that
+resumed just ahead of such a hole would leave the buffer about 3 of 8 full. The deskew gearbox therefore
+counts the framed words past a group boundary at each lock start, and at the lock gain's restart the transmit
+path drops that many of its newest chunks, which fall in the refill pause, so the buffer refills on an even
+stream. A receive restart's
 request is timed as described below. When a later event comes while a receive restart's request is pending,
 that request moves into a one-bit delay line of D - 1 stages and is still raised at its own time, so each
 receive reset recentres the buffer on its own gap. A lock gain's pending request gives way to a later
@@ -341,8 +347,10 @@ pause. The latency of the words around a receive reset has not been measured in 
 RTL. The bench measures the marker latency below.
 
 The bench measures the latency on the first marker bit of each position. ``test=workload`` (+100 ppm) prints
-145.51 ns and ``test=slow`` (-100 ppm) 145.54 ns, the highest of each run. That is 2.2 ns over the plan, which
-was not broken down by step, and it leaves 4.5 ns of margin against 150 ns, about five core cycles.
+146.72 ns and ``test=slow`` (-100 ppm) 146.75 ns, the highest of each run (top bench on ``acf977f``). That is
+3.4 ns over the plan, which was not broken down by step, and it leaves 3.3 ns of margin against 150 ns, about
+three core cycles. The figure rose by one transmit word when the lock gain's realignment came in, because the
+lower figure came from a lock that had left the transmit gearbox off its group.
 
 Top level
 ---------
