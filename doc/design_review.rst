@@ -109,11 +109,13 @@ test or run that covers it. Runs named ``test=...`` are runs of the top-level te
      - ``test=resets`` (core reset, receive reset of lane 0) and ``test=lanes`` (relock): latency after
        re-centring within one transmit word of that before, every later bit exact, no overflow or underflow bit.
        ``test=receive``: 32 receive resets, eight on each lane, holding the port low for 3 to 19 edges, then
-       ten pairs of receive resets and six receive resets soon after a lock gain. It
-       found a false underflow after a refill, a lost first word after short resets and a wrong lane map
-       after the refill, all fixed in the RTL. Open: the latency after a restart takes one of two values one
-       transmit word apart, so both runs miss the bench's one-word window by under 1 ps at some phases
-       (``signoff/pending``).
+       ten pairs of receive resets, 24 pairs of short resets (3 to 8 edges, 2 to 13 edges apart) and six
+       receive resets soon after a lock gain. It found a false underflow after a refill, a lost first word
+       after short resets, a wrong lane map after the refill, words lost after the second reset of a pair
+       and a refill on a stream with holes after a lock off the transmit gearbox's group, all fixed in the
+       RTL. The latency after a restart takes one of two values one transmit word apart, because the refill
+       level is quantized to whole words, and the bench judges each restart within one word of the last
+       markers before it.
    * - R13
      - Markers checked before correction with no error tolerance lose lock on three successive markers with
        one wrong bit each, about every eight minutes per lane at a bit error ratio of 1e-4.
