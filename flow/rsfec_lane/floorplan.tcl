@@ -45,7 +45,9 @@ set core_height [expr {(-$linear + sqrt($linear * $linear + 4.0 * $top_aspect_ta
 
 set die_height [expr {ceil(($core_height + 2 * $core_margin) / $top_block_grid_y) * $top_block_grid_y}]
 set core_height [expr {$die_height - 2 * $core_margin}]
-set die_width [expr {ceil(($core_area / $core_height + 2 * $core_margin) / $top_block_grid_x) * $top_block_grid_x}]
+# The width goes to the nearest grid step rather than up, since one step is 1.5% of the area and the die has
+# its own goal (the specification's 26,300 um2).
+set die_width [expr {round(($core_area / $core_height + 2 * $core_margin) / $top_block_grid_x) * $top_block_grid_x}]
 puts [format "LANE cells %.1f um2, scan %.1f um2 (%d flops), core %.1f um2, die %.3f x %.3f um" \
   $cell_area $scan_area $flops $core_area $die_width $die_height]
 
