@@ -427,28 +427,29 @@ The lane's outline follows from its cell area, and the top's from the lane. The 
 lane's mapped cell area as the flow reads it, adds the scan swap of every flop (an SDFH is 0.073 um2 larger
 than its DFFHQN), allows 8% for repair and the clock tree and 0.4% for tap cells, and divides by the
 utilization of 52% to get the core area A. The lane spans the die height, so its height h follows from the
-outline. With a fixed width of 149.65 um for the channels, macros and margins of the four columns and the
-west strip, and a fixed height of 19.44 um for the south channel and margins, the aspect of 2.5 gives
-2.5 (h + 19.44) = 4 A / h + 149.65. The height is rounded up to 2.16 um (rows and M4 tracks) and the width
-to 1.728 um (sites, M3 and M7 tracks), so that the lane's pins fall on the top's tracks.
+outline. With a fixed width of 141.66 um for the channels, macros and margins of the four columns and the
+west strip, and a fixed height of 18.36 um for the south channel and margins, the aspect of 2.5 gives
+2.5 (h + 18.36) = 4 A / h + 141.66. The height is rounded up to 2.16 um (rows and M4 tracks), so that the
+lane spans the top's rows. The width goes to the nearest 1.728 um (sites, M3 and M7 tracks), so that the
+lane's pins fall on the top's tracks. One width step is 1.5% of the area, and rounding up took the lane of
+``acf977f`` one step over the die goal of 26,300 um2. The nearest step holds its estimated placed area at
+52.4% of the core.
 
-The lane is being rebuilt from synthesis from commit ``ead05d9`` on, which keeps flops unmerged for the rtl
-check, and its floorplan stage gives the outline below. It is one 2.16 um step taller than that of runs r009
-and r010 (222.480 um), because the kept flops add about 190 um2 of cells.
-
-.. list-table:: Lane outline from the cell area (floorplan stage of the rebuild)
+.. list-table:: Lane outline from the cell area (floorplan stage on ``acf977f``, run r036)
    :header-rows: 1
 
    * - Quantity
      - Value
    * - Mapped cell area
-     - 11,288 um2
+     - 11,407 um2
    * - Scan swap
-     - 783 um2 (10,737 flops)
+     - 796 um2 (10,921 flops)
    * - Core area A
-     - 25,178 um2
+     - 25,454 um2
    * - Core height from the outline equation
      - 221.9 um
+   * - Die width at A over the rounded core height
+     - 116.571 um
    * - Lane die
      - 115.776 x 224.640 um (26,008 um2)
 

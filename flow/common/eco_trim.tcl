@@ -1,0 +1,447 @@
+# Surplus hold buffers come off the worst functional setup paths of the routed ECO database, and the
+# remaining slew violators get a buffer, with parasitics extracted from the final wires. TRIM_MODE shift
+# extracts, writes the parasitics and each register input's shift hold slack, and changes nothing. TRIM_MODE
+# func reads both, edits, and routes the changed nets again. The extraction stays out of the editing
+# session, because it drops the detailed router's patches from the wires that the database keeps.
+source flow/common/open.tcl
+source flow/$design/clock.tcl
+source flow/$design/eco.tcl
+source flow/$design/trim.tcl
+set mode $::env(TRIM_MODE)
+set reports [file dirname $::env(OUT)]/reports
+set stage [lindex [split [file rootname [file tail $::env(OUT)]] .] 0]
+set spef $reports/$stage.spef
+set shift_file [file dirname $::env(OUT)]/$stage.shift_hold.txt
+set block [ord::get_db_block]
+set_dont_use $synth_dont_use
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+set ::clock_tree_built 1
+
+proc read_spefs {spef} {
+  global timing_corners
+  foreach timing_corner $timing_corners {
+    read_spef -corner $timing_corner $spef
+  }
+}
+
+# Each endpoint's worst slack over the corners, for paths below the limit.
+proc endpoint_slacks {delay limit} {
+  set slacks {}
+  foreach path [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 \
+      -slack_max $limit] {
+    set name [get_full_name [get_property $path endpoint]]
+    set slack [get_property $path slack]
+    if {![dict exists $slacks $name] || $slack < [dict get $slacks $name]} {
+      dict set slacks $name $slack
+    }
+  }
+  return $slacks
+}
+
+# SHIFT SESSION
+if {$mode eq "shift"} {
+  read_sdc_strict sdc/$design.shift.sdc
+  set_propagated_clock [all_clocks]
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  write_spef $spef
+  read_spefs $spef
+  set slacks [endpoint_slacks min $trim_hold_limit_ps]
+  if {![dict size $slacks]} {
+    error "no shift hold path below $trim_hold_limit_ps ps"
+  }
+  set handle [open $shift_file w]
+  dict for {name slack} $slacks {
+    puts $handle [list $name [format %.2f $slack]]
+  }
+  close $handle
+  puts "TRIM shift hold slack of [dict size $slacks] endpoints written to $shift_file"
+  exit
+}
+if {$mode ne "func"} {
+  error "TRIM_MODE must be shift or func, not $mode"
+}
+
+# FUNCTIONAL SESSION
+read_sdc_strict $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+read_spefs $spef
+set shift_hold {}
+set handle [open $shift_file]
+while {[gets $handle line] >= 0} {
+  if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} {
+    error "unparsed line in $shift_file: $line"
+  }
+  dict set shift_hold {*}$line
+}
+close $handle
+
+proc summary {label} {
+  set line "TRIM $label:"
+  foreach scene [sta::scenes] {
+    append line " $scene"
+    foreach {check delay} {setup max hold min} {
+      set worst "-"
+      foreach path [find_timing_paths -scenes $scene -path_delay $delay -group_path_count 1 -sort_by_slack] {
+        set worst [format %.1f [get_property $path slack]]
+        break
+      }
+      append line " $check $worst"
+    }
+    append line " ps;"
+  }
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  append line " slew and capacitance violators [regexp -all -line {\(VIOLATED\)} $text]"
+  puts $line
+  return $line
+}
+set before [summary "before"]
+
+# Delay of each hold buffer on a path, from its input pin's arrival to its output's.
+proc hold_buffer_delays {path} {
+  set delays {}
+  set previous ""
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    set name [get_full_name $pin]
+    if {[regexp {^(hold\d+)/Y$} $name -> inst] && $previous ne ""} {
+      dict set delays $inst [expr {$arrival - $previous}]
+    }
+    set previous $arrival
+  }
+  return $delays
+}
+
+# HOLD BUFFERS OFF SETUP PATHS
+# An endpoint below the setup target loses hold buffers from its worst path, the slowest first, while the
+# lower of its functional hold (both corners) and its shift hold keeps the margin after each removal. A
+# buffer's hold cost is its delay on the fast corner's hold path into the same endpoint.
+set setup_slacks [endpoint_slacks max $trim_setup_target_ps]
+set removals {}
+set predicted {}
+set trimmed 0
+set short 0
+dict for {endpoint slack} $setup_slacks {
+  set pin [get_pins -quiet $endpoint]
+  if {![llength $pin]} continue
+  set hold [get_property $pin slack_min]
+  if {![string is double -strict $hold] || abs($hold) > 1e20} continue
+  if {[dict exists $shift_hold $endpoint]} {
+    set hold [expr {min($hold, [dict get $shift_hold $endpoint])}]
+  }
+  # A search frees the paths of the one before, so each path is read before the next search.
+  set setup_path [find_timing_paths -to $pin -path_delay max -corner SS]
+  if {![llength $setup_path]} continue
+  set gains [hold_buffer_delays [lindex $setup_path 0]]
+  if {![dict size $gains]} continue
+  set hold_path [find_timing_paths -to $pin -path_delay min -corner FF]
+  if {![llength $hold_path]} continue
+  set costs [hold_buffer_delays [lindex $hold_path 0]]
+  set need [expr {$trim_setup_target_ps - $slack}]
+  foreach inst [lsort -command [list apply {{gains a b} {
+      expr {[dict get $gains $a] < [dict get $gains $b] ? 1 : -1}}} $gains] [dict keys $gains]] {
+    if {$need <= 0} break
+    if {[dict exists $removals $inst] || ![dict exists $costs $inst]} continue
+    # A buffer that drives more than one input would change other endpoints' hold.
+    if {[[[[$block findInst $inst] findITerm Y] getNet] getITermCount] != 2} continue
+    set cost [dict get $costs $inst]
+    if {$hold - $cost < $trim_hold_margin_ps} continue
+    dict set removals $inst $endpoint
+    puts [format "TRIM %s off %s: setup %.1f ps gained, hold %.1f ps of %.1f ps spent" $inst $endpoint \
+      [dict get $gains $inst] $cost $hold]
+    set hold [expr {$hold - $cost}]
+    set need [expr {$need - [dict get $gains $inst]}]
+  }
+  incr trimmed
+  dict set predicted $endpoint [list [expr {$trim_setup_target_ps - $need}] $hold]
+  if {$need > 0} {
+    incr short
+    puts [format "TRIM %s keeps %.1f ps of setup to find after its removals (hold left %.1f ps)" \
+      $endpoint $need $hold]
+  }
+}
+puts "TRIM [dict size $removals] hold buffers to remove on $trimmed endpoints, $short of them short of the target"
+
+# The nets on both sides of each buffer lose their wires.
+set dirty_nets {}
+dict for {inst endpoint} $removals {
+  set db_inst [$block findInst $inst]
+  foreach iterm [$db_inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set dirty_nets [$net getName] 1
+    }
+  }
+}
+
+# USEFUL SKEW
+# An endpoint still below zero after the trim gets its register's clock later by a chain of buffers at its
+# clock pin, where the paths it launches keep the setup, and its inputs the hold, that the chain costs. A
+# stage costs the launched paths its delay at SS, and the hold its delay at FF, where hold binds. Slacks
+# are those predicted from the hold buffers' delays, because the timer is not asked again between the
+# removals and the next edits (a search right after remove_buffers stopped with ORD-2018 on a removed pin).
+set skewed 0
+set skews {}
+foreach endpoint [dict keys $setup_slacks] {
+  set pin [get_pins -quiet $endpoint]
+  if {![llength $pin]} continue
+  set slack [dict get $setup_slacks $endpoint]
+  if {[dict exists $predicted $endpoint]} {
+    set slack [lindex [dict get $predicted $endpoint] 0]
+  }
+  if {$slack >= 0} continue
+  set inst [get_cells -of_objects $pin]
+  set name [get_full_name $inst]
+  set clock_pin [get_pins -quiet $name/CLK]
+  if {![llength $clock_pin]} continue
+  set launched 1e6
+  foreach path [find_timing_paths -from $clock_pin -path_delay max -group_path_count 1] {
+    set launched [expr {min($launched, [get_property $path slack])}]
+  }
+  set held 1e6
+  foreach input [get_pins -of_objects $inst -filter "direction == input"] {
+    set input_name [get_full_name $input]
+    if {$input_name eq [get_full_name $clock_pin]} continue
+    set value [get_property $input slack_min]
+    if {[string is double -strict $value] && abs($value) < 1e20} {
+      set held [expr {min($held, $value)}]
+    }
+    if {[dict exists $shift_hold $input_name]} {
+      set held [expr {min($held, [dict get $shift_hold $input_name])}]
+    }
+    if {[dict exists $predicted $input_name]} {
+      set held [expr {min($held, [lindex [dict get $predicted $input_name] 1])}]
+    }
+  }
+  set stages [expr {int(ceil((5.0 - $slack) / $trim_skew_stage_ps))}]
+  set cost [expr {$stages * $trim_skew_stage_ps}]
+  set hold_cost [expr {$stages * $trim_skew_hold_stage_ps}]
+  if {$stages > $trim_skew_stages || $launched - $cost < $trim_skew_margin_ps || $held - $hold_cost < $trim_skew_margin_ps} {
+    puts [format "TRIM %s keeps %.1f ps: %d skew stages would leave %.1f ps launched and %.1f ps of hold" \
+      $endpoint $slack $stages [expr {$launched - $cost}] [expr {$held - $hold_cost}]]
+    continue
+  }
+  dict set skews $name [list $stages {*}[[sta::sta_to_db_inst $inst] getLocation]]
+  puts [format "TRIM %s %.1f ps: %d skew stages on %s/CLK (launched %.1f ps, hold %.1f ps before)" \
+    $endpoint $slack $stages $name $launched $held]
+  incr skewed
+}
+puts "TRIM $skewed registers to get useful skew"
+
+# EDITS
+set old {}
+foreach inst [$block getInsts] {
+  dict set old [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+# remove_buffers takes one name, and strips every buffer of the block when the name matches nothing, so each
+# name is looked up first and the instance count is checked after.
+set count_before [llength [$block getInsts]]
+foreach inst [dict keys $removals] {
+  if {[$block findInst $inst] eq "NULL"} {
+    error "hold buffer $inst is not in the design"
+  }
+  remove_buffers $inst
+  if {[$block findInst $inst] ne "NULL"} {
+    error "hold buffer $inst is still in the design after its removal"
+  }
+}
+if {$count_before - [llength [$block getInsts]] != [dict size $removals]} {
+  error "[expr {$count_before - [llength [$block getInsts]]}] instances removed for [dict size $removals] hold buffers"
+}
+
+set unit [$block getDbUnitsPerMicron]
+set index 0
+dict for {name place} $skews {
+  lassign $place stages x y
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    insert_buffer -load_pins [get_pins $name/CLK] -buffer_cell $trim_skew_buffer \
+      -location [list [expr {$x / double($unit)}] [expr {$y / double($unit)}]] \
+      -buffer_name trim_skew_${index}_$stage -net_name trim_skew_net_${index}_$stage
+  }
+  incr index
+}
+
+# SLEW
+# The functional SDC holds scan_en at 0, and repair skips a constant net, so the case is lifted here.
+unset_case_analysis [get_ports scan_en]
+proc slew_pins {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
+      dict set pins $pin 1
+    }
+  }
+  return [dict keys $pins]
+}
+
+# A far load is one further than the span from the driver. Far loads are taken in order of distance and
+# grouped while they lie within the span of the group's first, and each group gets a buffer at its centre,
+# or halfway to the driver for a load alone.
+proc split_far_loads {net_name index} {
+  global trim_split_span_um trim_split_buffer
+  set block [ord::get_db_block]
+  set unit [$block getDbUnitsPerMicron]
+  set span [expr {$trim_split_span_um * $unit}]
+  set net [$block findNet $net_name]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set far {}
+  foreach pin [get_pins -of_objects [get_nets $net_name]] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || ![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance > $span} {
+      lappend far [list $distance $x $y $pin]
+    }
+  }
+  set groups {}
+  set group {}
+  foreach load [lsort -real -index 0 $far] {
+    lassign $load distance x y pin
+    if {[llength $group] && abs($x - [lindex $group 0 1]) + abs($y - [lindex $group 0 2]) > $span} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $load
+  }
+  if {[llength $group]} {
+    lappend groups $group
+  }
+  set made 0
+  foreach group $groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    set pins {}
+    foreach load $group {
+      set sum_x [expr {$sum_x + [lindex $load 1]}]
+      set sum_y [expr {$sum_y + [lindex $load 2]}]
+      lappend pins [lindex $load 3]
+    }
+    set x [expr {$sum_x / [llength $group]}]
+    set y [expr {$sum_y / [llength $group]}]
+    if {[llength $group] == 1} {
+      set x [expr {($x + $driver_x) / 2.0}]
+      set y [expr {($y + $driver_y) / 2.0}]
+    }
+    insert_buffer -net $net_name -load_pins $pins -buffer_cell $trim_split_buffer \
+      -location [list [expr {$x / $unit}] [expr {$y / $unit}]] \
+      -buffer_name trim_split_${index}_$made -net_name trim_split_net_${index}_$made
+    incr made
+  }
+  return $made
+}
+
+set violators [slew_pins]
+set slew_before [llength $violators]
+set split_nets {}
+foreach pin $violators {
+  set found [get_pins -quiet $pin]
+  if {![llength $found]} continue
+  foreach net [get_nets -quiet -of_objects $found] {
+    dict set split_nets [get_full_name $net] 1
+  }
+}
+set splits 0
+set index 0
+foreach name [dict keys $split_nets] {
+  if {[[$block findNet $name] getSigType] in {POWER GROUND CLOCK}} continue
+  incr splits [split_far_loads $name $index]
+  incr index
+}
+puts "TRIM $slew_before slew pins on [dict size $split_nets] nets, $splits buffers for far loads"
+# Repair resizes hold buffers for their own slew (run r035's trial: an HB4xp67 became a BUFx2 next to a
+# removed one, and shift hold at FF read -25.5 ps), so each one gets its master back afterwards. A
+# dont_touch on them stopped repair with RSZ-3006 on the nets that they load.
+set hold_masters {}
+foreach inst [$block getInsts] {
+  if {[string match hold* [$inst getName]]} {
+    dict set hold_masters [$inst getName] [[$inst getMaster] getName]
+  }
+}
+repair_design -slew_margin $trim_slew_margin -cap_margin $repair_cap_margin
+set restored 0
+dict for {name master} $hold_masters {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [[$inst getMaster] getName] ne $master} {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    incr restored
+  }
+}
+puts "TRIM $restored hold buffers resized by repair given their masters back"
+puts "TRIM slew on the extracted wires after repair: [llength [slew_pins]] pins over the limit"
+set_case_analysis 0 [get_ports scan_en]
+
+# LEGALISATION
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $old $name] && [dict get $old $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set dirty_nets [$net getName] 1
+    }
+  }
+}
+set unrouted [dict size $dirty_nets]
+puts "TRIM [llength $changed] new or resized instances, $unrouted nets changed, slew violators $slew_before before repair"
+global_connect
+check_placement_strict $reports/${stage}_check_placement.txt
+check_supply_pins
+
+# ROUTE
+# The incremental global router stopped with GRT-0703 (a pin without a routed segment) on the first removal,
+# so the block is routed again from a new global route, as in the ECO's shift round. Slew is not repaired
+# on it, because that repair's estimates read the long h2c column nets at half their slew.
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+sta::redirect_file_begin $reports/$stage.groute.txt
+global_route -congestion_iterations 50 -congestion_report_file $reports/$stage.congestion.rpt -verbose
+sta::redirect_file_end
+global_connect
+set_thread_count $::env(ROUTE_THREADS)
+detailed_route -output_drc $reports/$stage.drc.rpt -droute_end_iter $route_iterations -verbose 1
+set violations [detailed_route_num_drvs]
+puts "TRIM route violations $violations"
+if {$violations > 0} {
+  error "$violations routing violations after the trim, see $reports/$stage.drc.rpt"
+}
+set_thread_count $::env(NUM_THREADS)
+write_db $::env(OUT)
+
+# REPORT
+# Timed on the global route's estimates. The final stage extracts the whole block.
+estimate_parasitics -global_routing
+set after [summary "after (global route estimates)"]
+set handle [open $reports/$stage.txt w]
+puts $handle $before
+puts $handle $after
+puts $handle "[dict size $removals] hold buffers removed, [llength $changed] new or resized instances, $unrouted nets changed"
+close $handle
