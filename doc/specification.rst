@@ -561,6 +561,11 @@ the levels as follows:
   routing, the ECO stage measures the mean on extracted wires and takes padding buffers off at the root
   until it lies within 10 ps of 595 ps. It also gives a leaf buffer of its own to registers that lie more
   than 40 um from their leaf buffer, which the tree builder left on a few leaves of the h2c output columns.
+- A trim stage follows the ECO. On the extracted wires it takes hold buffers off paths below 30 ps of setup
+  where func and shift hold keep 25 ps, and a register still short of setup gets up to three BUFx4 on its
+  clock pin where its launched paths and its inputs have the room (run r036: the snapshot register of lane
+  3's counters and one h2c stage register). It then routes the block again, clock nets included, which moved
+  the scan clock's mean 27 ps against the h2c column of lane 0 at FF in run r036.
 
 The lane clocks stay inside their partition. They are built to 340 ps inside the lane, so that with about 10
 ps of top wiring from the port they reach 350 ps of insertion from the top port. This is a target rather than

@@ -356,3 +356,33 @@ Each row is a run that decided something. Slack is setup at SS with ideal clocks
      - 0
      - 0 (both levels)
      - lane 26,008 die, 2 slew pins; top 145,477 die, 65 slew pins
+   * - r034
+     - 3d30e4e (lane), a40d7f5 (flow)
+     - lane
+     - lane from synthesis on the queued receive restart, to global route; the shift round's slew repair on a trial of run r033's top
+     - lane +26.1 at global route
+     - 
+     - 
+     - 0
+     - not run
+     - trial top: 0 slew pins after the shift round's re-route (73 before)
+   * - r035
+     - acf977f (RTL), 930ccc8 (flow)
+     - lane, top
+     - sign-off of both levels from synthesis: restart pairs, lock realignment, ring commands during a core reset
+     - lane +2.7; top -42.9 (73, h2c inputs)
+     - 
+     - lane +1.5 (FF); top passes beside the receive bits' 'tool:' rows
+     - 0
+     - 0 (both levels)
+     - lane 26,396 die (over the 26,300 goal); top 147,150 die, 74 slew pins
+   * - r036
+     - acf977f (RTL), 05739cd (lane flow), 62f9238 (top flow)
+     - lane, top
+     - sign-off of both levels: lane outline to the nearest grid step, top trim stage after the ECO
+     - lane +7.3 (SIGNOFF PASS); top -26.2 (3, lane 3's SPACING registers)
+     - 
+     - lane +6.9 (FF); top shift -25.4 (FF, 59 h2c inputs), func FF beside the receive bits -8.2 (10)
+     - 0
+     - 0 (both levels)
+     - lane 26,008 die; top 145,477 die, 2 slew pins
