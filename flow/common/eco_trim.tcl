@@ -256,10 +256,10 @@ set unit [$block getDbUnitsPerMicron]
 set index 0
 dict for {name place} $skews {
   lassign $place stages x y
-  for {set stage 0} {$stage < $stages} {incr stage} {
+  for {set step 0} {$step < $stages} {incr step} {
     insert_buffer -load_pins [get_pins $name/CLK] -buffer_cell $trim_skew_buffer \
       -location [list [expr {$x / double($unit)}] [expr {$y / double($unit)}]] \
-      -buffer_name trim_skew_${index}_$stage -net_name trim_skew_net_${index}_$stage
+      -buffer_name trim_skew_${index}_$step -net_name trim_skew_net_${index}_$step
   }
   incr index
 }
