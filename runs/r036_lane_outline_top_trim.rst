@@ -182,4 +182,6 @@ Not run
 -------
 
 - ``make handoff`` and the gate-level latency run (``scripts/gate_latency.sh``).
+- The trim of this run wrote its route and summary reports under the name 1 (the skew chain's loop variable
+  overwrote the stage name, mended in the next commit); they were renamed by hand in the build folder.
 - A trim whose re-route keeps the clock nets' wires or is followed by a column balance.
