@@ -564,8 +564,9 @@ the levels as follows:
 - A trim stage follows the ECO. On the extracted wires it takes hold buffers off paths below 30 ps of setup
   where func and shift hold keep 25 ps, and a register still short of setup gets up to three BUFx4 on its
   clock pin where its launched paths and its inputs have the room (run r036: the snapshot register of lane
-  3's counters and one h2c stage register). It then routes the block again, clock nets included, which moved
-  the scan clock's mean 27 ps against the h2c column of lane 0 at FF in run r036.
+  3's counters and one h2c stage register). It then routes the signal nets again and keeps the wires of
+  every clock net whose pins did not change, because routing them again moved the scan clock's mean 27 ps
+  against the h2c column of lane 0 at FF in run r036.
 
 The lane clocks stay inside their partition. They are built to 340 ps inside the lane, so that with about 10
 ps of top wiring from the port they reach 350 ps of insertion from the top port. This is a target rather than

@@ -174,8 +174,38 @@ budget's reference, the scan clock's mean arrival at FF, stood at 477.6 ps and t
 so the clock trees moved 33 ps against this input when every net, clock nets included, was routed again.
 The input's hold time also rose from -4.4 to +6.0 ps with the sharper data edge, which the trim does not
 count. A second trial with the trim's shift session in sign-off's SDC form (scan_en held at 1) wrote the
-same shift hold figures, so the SDC form is not the cause; it was stopped and not kept. A trim that keeps
-the clock nets' wires, or that rebalances the columns after its route, was not tried.
+same shift hold figures, so the SDC form is not the cause; it was stopped and not kept.
+
+**Trial: clock wires kept.** The trim was run again on this run's ECO database with the same parasitics and
+shift hold file, so with the same 302 removals, two skews and 16 splits, but with the 515 clock nets whose
+pins did not change keeping their wires through the re-route. Detailed routing ended with 0 violations. The
+flow's final stage read core setup +2.1 ps, and sign-off's slack and electrical checks (``--only``, not
+recorded) read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Run r036 (clock nets routed again)
+     - Trial (clock wires kept)
+   * - func setup, SS
+     - -26.2 ps on 3
+     - passes
+   * - func hold at FF beside the receive bits
+     - -8.2 ps on 10
+     - passes
+   * - shift hold, FF
+     - -25.4 ps on 59
+     - -14.4 ps on 29 (``h2c_in[393]``)
+   * - shift hold, TT
+     - -6.4 ps on 3
+     - -0.9 ps on 1
+   * - slew, SS
+     - 2 pins, 335.7 ps
+     - 9 pins, 337.1 ps
+
+The flow keeps the clock wires from ``KEEP_COMMIT`` on. No layout with it was signed off in full, and the
+remaining shift hold misses were not analysed.
 
 
 Not run
@@ -184,4 +214,4 @@ Not run
 - ``make handoff`` and the gate-level latency run (``scripts/gate_latency.sh``).
 - The trim of this run wrote its route and summary reports under the name 1 (the skew chain's loop variable
   overwrote the stage name, mended in the next commit); they were renamed by hand in the build folder.
-- A trim whose re-route keeps the clock nets' wires or is followed by a column balance.
+- A full sign-off of a top whose trim keeps the clock nets' wires.

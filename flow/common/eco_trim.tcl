@@ -415,13 +415,20 @@ check_supply_pins
 
 # ROUTE
 # The incremental global router stopped with GRT-0703 (a pin without a routed segment) on the first removal,
-# so the block is routed again from a new global route, as in the ECO's shift round. Slew is not repaired
-# on it, because that repair's estimates read the long h2c column nets at half their slew.
+# so the signal nets are routed again from a new global route, as in the ECO's shift round. Slew is not
+# repaired on it, because that repair's estimates read the long h2c column nets at half their slew.
+# Clock nets whose pins did not change keep their wires. Routed again in run r036, the trees moved 33 ps
+# against lane 0's h2c inputs at FF after the trim, and those inputs missed shift hold by 25.4 ps.
+set kept 0
 foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+  if {[$net getSigType] eq "CLOCK" && ![dict exists $dirty_nets [$net getName]]} {
+    incr kept
+    continue
   }
+  odb::dbWire_destroy [$net getWire]
 }
+puts "TRIM $kept clock nets keep their wires"
 sta::redirect_file_begin $reports/$stage.groute.txt
 global_route -congestion_iterations 50 -congestion_report_file $reports/$stage.congestion.rpt -verbose
 sta::redirect_file_end
