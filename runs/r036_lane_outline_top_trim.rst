@@ -204,7 +204,7 @@ recorded) read:
      - 2 pins, 335.7 ps
      - 9 pins, 337.1 ps
 
-The flow keeps the clock wires from ``KEEP_COMMIT`` on. No layout with it was signed off in full, and the
+The flow keeps the clock wires from ``deee88d`` on. No layout with it was signed off in full, and the
 remaining shift hold misses were not analysed.
 
 
