@@ -176,7 +176,8 @@ $$(B_$(1))/8_route.odb: $$(call hashes,$(1),$$(B_$(1))/7_grt.odb $(COMMON) flow/
 # A level with ECO_$(1) = 1 gets one functional and one shift-mode repair round on its routed database,
 # each timed on parasitics extracted from its own wires, and routed again where cells changed.
 # With TRIM_$(1) = 1 a third step takes surplus hold buffers off the worst setup paths and repairs the
-# remaining slew, timed on the extracted wires of the ECO's route (flow/common/eco_trim.tcl).
+# remaining slew, timed on the extracted wires of the ECO's route (flow/common/eco_trim.tcl). Its hold
+# figures come from sessions of one corner each, as sign-off's.
 ROUTED_$(1) := $$(if $$(filter 1,$$(ECO_$(1))),$$(if $$(filter 1,$$(TRIM_$(1))),$$(B_$(1))/8_trim.odb,$$(B_$(1))/8_eco.odb),$$(B_$(1))/8_route.odb)
 $$(B_$(1))/8_eco.odb: $$(call hashes,$(1),$$(B_$(1))/8_route.odb $$(TIMING_VIEWS_$(1)) $$(SDC_$(1)) $(COMMON) \
     flow/common/eco_route.tcl flow/common/clock_report.tcl $$(SHIFT_SDC_$(1)) flow/$(1)/setup.tcl flow/$(1)/clock.tcl \
@@ -188,7 +189,10 @@ $$(B_$(1))/8_trim.odb: $$(call hashes,$(1),$$(B_$(1))/8_eco.odb $$(TIMING_VIEWS_
     flow/common/eco_trim.tcl $$(SHIFT_SDC_$(1)) flow/$(1)/setup.tcl flow/$(1)/clock.tcl flow/$(1)/eco.tcl \
     $(wildcard flow/$(1)/trim.tcl)) \
     $$(B_$(1))/hash/route_settings.txt
-	$$(call run_openroad,$(1),eco_trim,$$(B_$(1))/8_eco.odb,$$(B_$(1))/8_trim.shift_hold.txt,SS FF,TRIM_MODE=shift)
+	$$(call run_openroad,$(1),eco_trim,$$(B_$(1))/8_eco.odb,$$(B_$(1))/8_trim.shift_FF.txt,FF,\
+	  TRIM_MODE=hold TRIM_SDC=$$(SHIFT_SDC_$(1)) TRIM_EXTRACT=1)
+	$$(call run_openroad,$(1),eco_trim,$$(B_$(1))/8_eco.odb,$$(B_$(1))/8_trim.func_FF.txt,FF,\
+	  TRIM_MODE=hold TRIM_SDC=$$(SDC_$(1)))
 	$$(call run_openroad,$(1),eco_trim,$$(B_$(1))/8_eco.odb,$$@,SS FF,TRIM_MODE=func)
 
 $$(B_$(1))/9_final.odb: $$(call hashes,$(1),$$(ROUTED_$(1)) $$(TIMING_VIEWS_$(1)) $$(SDC_$(1)) $(COMMON) flow/common/final.tcl \

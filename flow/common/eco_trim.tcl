@@ -1,8 +1,15 @@
 # Surplus hold buffers come off the worst functional setup paths of the routed ECO database, and the
-# remaining slew violators get a buffer, with parasitics extracted from the final wires. TRIM_MODE shift
-# extracts, writes the parasitics and each register input's shift hold slack, and changes nothing. TRIM_MODE
-# func reads both, edits, and routes the changed nets again. The extraction stays out of the editing
-# session, because it drops the detailed router's patches from the wires that the database keeps.
+# remaining slew violators get a buffer, with parasitics extracted from the final wires. TRIM_MODE hold
+# loads one corner and the SDC in TRIM_SDC, as sign-off does, and writes each endpoint's hold slack; with
+# TRIM_EXTRACT = 1 it first extracts the wires and writes the parasitics that the other sessions read.
+# TRIM_MODE func reads the hold files, edits, and routes the changed nets again. The extraction stays out
+# of the editing session, because it drops the detailed router's patches from the wires that the database
+# keeps. The SDC's port delays refer to the register nearest the clock's mean arrival, chosen when the SDC
+# is read, so each session reads the parasitics first and the SDC after them, and hold is read with one
+# corner loaded, as at sign-off. Read the other way round, on run r036's ECO database, the sessions chose
+# lane 0's cd_data[11] register for scan_clk, whose arrival on the extracted wires is 22 ps after the
+# mean (out_data[456] of the h2c pipe, which sign-off chose on the trial after it, is 0.3 ps from it), so
+# the trim read each h2c input's hold about 20 ps too well.
 source flow/common/open.tcl
 source flow/$design/clock.tcl
 source flow/$design/eco.tcl
@@ -11,7 +18,8 @@ set mode $::env(TRIM_MODE)
 set reports [file dirname $::env(OUT)]/reports
 set stage [lindex [split [file rootname [file tail $::env(OUT)]] .] 0]
 set spef $reports/$stage.spef
-set shift_file [file dirname $::env(OUT)]/$stage.shift_hold.txt
+set hold_file_shift [file dirname $::env(OUT)]/$stage.shift_FF.txt
+set hold_file_func [file dirname $::env(OUT)]/$stage.func_FF.txt
 set block [ord::get_db_block]
 set_dont_use $synth_dont_use
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
@@ -19,6 +27,10 @@ set ::clock_tree_built 1
 
 proc read_spefs {spef} {
   global timing_corners
+  if {[llength $timing_corners] == 1} {
+    read_spef $spef
+    return
+  }
   foreach timing_corner $timing_corners {
     read_spef -corner $timing_corner $spef
   }
@@ -38,43 +50,60 @@ proc endpoint_slacks {delay limit} {
   return $slacks
 }
 
-# SHIFT SESSION
-if {$mode eq "shift"} {
-  read_sdc_strict sdc/$design.shift.sdc
-  set_propagated_clock [all_clocks]
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-  write_spef $spef
+# HOLD SESSION
+if {$mode eq "hold"} {
+  if {[llength $timing_corners] != 1} {
+    error "a hold session loads one corner, not $timing_corners"
+  }
+  if {[info exists ::env(TRIM_EXTRACT)] && $::env(TRIM_EXTRACT) eq "1"} {
+    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+    write_spef $spef
+  } elseif {![file exists $spef]} {
+    error "no parasitics at $spef: the first hold session extracts them"
+  }
   read_spefs $spef
+  read_sdc_strict $::env(TRIM_SDC)
+  set_propagated_clock [all_clocks]
+  puts "TRIM port delay references: [lsort [array names ::clock_arrival::chosen]]"
   set slacks [endpoint_slacks min $trim_hold_limit_ps]
   if {![dict size $slacks]} {
-    error "no shift hold path below $trim_hold_limit_ps ps"
+    error "no hold path below $trim_hold_limit_ps ps with $::env(TRIM_SDC)"
   }
-  set handle [open $shift_file w]
+  set handle [open $::env(OUT) w]
   dict for {name slack} $slacks {
     puts $handle [list $name [format %.2f $slack]]
   }
   close $handle
-  puts "TRIM shift hold slack of [dict size $slacks] endpoints written to $shift_file"
+  puts "TRIM hold slack at $timing_corners of [dict size $slacks] endpoints with $::env(TRIM_SDC) written to $::env(OUT)"
   exit
 }
 if {$mode ne "func"} {
-  error "TRIM_MODE must be shift or func, not $mode"
+  error "TRIM_MODE must be hold or func, not $mode"
 }
 
 # FUNCTIONAL SESSION
-read_sdc_strict $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 read_spefs $spef
-set shift_hold {}
-set handle [open $shift_file]
-while {[gets $handle line] >= 0} {
-  if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} {
-    error "unparsed line in $shift_file: $line"
+read_sdc_strict $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+puts "TRIM port delay references: [lsort [array names ::clock_arrival::chosen]]"
+proc read_hold_file {file} {
+  set slacks {}
+  set handle [open $file]
+  while {[gets $handle line] >= 0} {
+    if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} {
+      error "unparsed line in $file: $line"
+    }
+    dict set slacks {*}$line
   }
-  dict set shift_hold {*}$line
+  close $handle
+  if {![dict size $slacks]} {
+    error "no endpoint in $file"
+  }
+  return $slacks
 }
-close $handle
+set shift_hold [read_hold_file $hold_file_shift]
+set func_hold [read_hold_file $hold_file_func]
 
 proc summary {label} {
   set line "TRIM $label:"
@@ -116,9 +145,42 @@ proc hold_buffer_delays {path} {
 }
 
 # HOLD BUFFERS OFF SETUP PATHS
-# An endpoint below the setup target loses hold buffers from its worst path, the slowest first, while the
-# lower of its functional hold (both corners) and its shift hold keeps the margin after each removal. A
-# buffer's hold cost is its delay on the fast corner's hold path into the same endpoint.
+# An endpoint below the setup target loses hold buffers from its worst path while its hold keeps the
+# margin after each removal. A buffer's hold cost is its delay on the hold path into the same endpoint, for
+# each corner and each transition at the endpoint, since on run r036's ECO database the trim read the rising
+# path alone and the falling one had 12 ps less hold. The hold left is the sign-off hold (the files of the
+# one-corner sessions at FF, functional and shift, and this session's figure at SS) less the cost that
+# the worst transition then shows. Each removal takes the buffer that gains the setup still missing with
+# the least delay, or the slowest where no single buffer gains it, so that little hold is spent beyond need.
+proc hold_paths {pin} {
+  set paths {}
+  foreach corner {SS FF} {
+    foreach transition {rise fall} {
+      set path [find_timing_paths -${transition}_to $pin -path_delay min -corner $corner]
+      if {![llength $path]} {
+        return {}
+      }
+      dict set paths $corner $transition [list [get_property [lindex $path 0] slack] \
+        [hold_buffer_delays [lindex $path 0]]]
+    }
+  }
+  return $paths
+}
+# The hold left at a corner with the buffers in removed taken off, from the base figure of that corner.
+proc hold_left {paths corner base removed} {
+  set before 1e30
+  set after 1e30
+  foreach transition {rise fall} {
+    lassign [dict get $paths $corner $transition] slack costs
+    set left $slack
+    foreach inst $removed {
+      set left [expr {$left - [dict get $costs $inst]}]
+    }
+    set before [expr {min($before, $slack)}]
+    set after [expr {min($after, $left)}]
+  }
+  return [expr {$base + $after - $before}]
+}
 set setup_slacks [endpoint_slacks max $trim_setup_target_ps]
 set removals {}
 set predicted {}
@@ -127,33 +189,66 @@ set short 0
 dict for {endpoint slack} $setup_slacks {
   set pin [get_pins -quiet $endpoint]
   if {![llength $pin]} continue
-  set hold [get_property $pin slack_min]
-  if {![string is double -strict $hold] || abs($hold) > 1e20} continue
-  if {[dict exists $shift_hold $endpoint]} {
-    set hold [expr {min($hold, [dict get $shift_hold $endpoint])}]
-  }
   # A search frees the paths of the one before, so each path is read before the next search.
   set setup_path [find_timing_paths -to $pin -path_delay max -corner SS]
   if {![llength $setup_path]} continue
   set gains [hold_buffer_delays [lindex $setup_path 0]]
   if {![dict size $gains]} continue
-  set hold_path [find_timing_paths -to $pin -path_delay min -corner FF]
-  if {![llength $hold_path]} continue
-  set costs [hold_buffer_delays [lindex $hold_path 0]]
-  set need [expr {$trim_setup_target_ps - $slack}]
-  foreach inst [lsort -command [list apply {{gains a b} {
-      expr {[dict get $gains $a] < [dict get $gains $b] ? 1 : -1}}} $gains] [dict keys $gains]] {
-    if {$need <= 0} break
-    if {[dict exists $removals $inst] || ![dict exists $costs $inst]} continue
+  set paths [hold_paths $pin]
+  if {![dict size $paths]} continue
+  set bases {}
+  set ss_base 1e30
+  set ff_base 1e30
+  foreach transition {rise fall} {
+    set ss_base [expr {min($ss_base, [lindex [dict get $paths SS $transition] 0])}]
+    set ff_base [expr {min($ff_base, [lindex [dict get $paths FF $transition] 0])}]
+  }
+  if {[dict exists $func_hold $endpoint]} {
+    set ff_base [dict get $func_hold $endpoint]
+  }
+  if {[dict exists $shift_hold $endpoint]} {
+    set ff_base [expr {min($ff_base, [dict get $shift_hold $endpoint])}]
+  }
+  if {abs($ss_base) > 1e20 || abs($ff_base) > 1e20} continue
+  set candidates {}
+  dict for {inst gain} $gains {
+    if {[dict exists $removals $inst]} continue
+    set in_all 1
+    foreach corner {SS FF} {
+      foreach transition {rise fall} {
+        if {![dict exists [lindex [dict get $paths $corner $transition] 1] $inst]} {
+          set in_all 0
+        }
+      }
+    }
+    if {!$in_all} continue
     # A buffer that drives more than one input would change other endpoints' hold.
     if {[[[[$block findInst $inst] findITerm Y] getNet] getITermCount] != 2} continue
-    set cost [dict get $costs $inst]
-    if {$hold - $cost < $trim_hold_margin_ps} continue
+    lappend candidates [list $gain $inst]
+  }
+  set candidates [lsort -real -index 0 $candidates]
+  set need [expr {$trim_setup_target_ps - $slack}]
+  set removed {}
+  set hold [expr {min($ss_base, $ff_base)}]
+  while {$need > 0 && [llength $candidates]} {
+    set pick [lindex $candidates end]
+    foreach candidate $candidates {
+      if {[lindex $candidate 0] >= $need} {
+        set pick $candidate
+        break
+      }
+    }
+    set candidates [lsearch -all -inline -not -exact $candidates $pick]
+    lassign $pick gain inst
+    set trial [concat $removed [list $inst]]
+    set left [expr {min([hold_left $paths SS $ss_base $trial], [hold_left $paths FF $ff_base $trial])}]
+    if {$left < $trim_hold_margin_ps} continue
     dict set removals $inst $endpoint
-    puts [format "TRIM %s off %s: setup %.1f ps gained, hold %.1f ps of %.1f ps spent" $inst $endpoint \
-      [dict get $gains $inst] $cost $hold]
-    set hold [expr {$hold - $cost}]
-    set need [expr {$need - [dict get $gains $inst]}]
+    puts [format "TRIM %s off %s: setup %.1f ps gained, hold %.1f ps left of %.1f ps" $inst $endpoint \
+      $gain $left $hold]
+    set removed $trial
+    set hold $left
+    set need [expr {$need - $gain}]
   }
   incr trimmed
   dict set predicted $endpoint [list [expr {$trim_setup_target_ps - $need}] $hold]
@@ -206,6 +301,9 @@ foreach endpoint [dict keys $setup_slacks] {
     set input_name [get_full_name $input]
     if {$input_name eq [get_full_name $clock_pin]} continue
     set value [get_property $input slack_min]
+    if {[dict exists $func_hold $input_name]} {
+      set value [dict get $func_hold $input_name]
+    }
     if {[string is double -strict $value] && abs($value) < 1e20} {
       set held [expr {min($held, $value)}]
     }
@@ -378,6 +476,42 @@ dict for {name master} $hold_masters {
   }
 }
 puts "TRIM $restored hold buffers resized by repair given their masters back"
+# A hold buffer is a weak driver, and the route that follows lengthens some of its nets: in the trial on
+# run r036's ECO database with the trim of deee88d, nine pins of scan-in nets driven by hold buffers read
+# up to 337 ps at sign-off, where this session had read none over the limit. So a net driven by a hold
+# buffer whose slew comes within the repair's margin of the limit gets a buffer beside the hold buffer,
+# which takes all of its loads and adds to the hold of the paths through it.
+set_max_transition [expr {$trim_slew_limit_ps * (1.0 - $trim_slew_margin / 100.0)}] [current_design]
+set near_nets {}
+foreach pin [slew_pins] {
+  set found [get_pins -quiet $pin]
+  if {![llength $found]} continue
+  foreach net [get_nets -quiet -of_objects $found] {
+    set db_net [$block findNet [get_full_name $net]]
+    if {$db_net eq "NULL" || [$db_net getSigType] in {POWER GROUND CLOCK}} continue
+    set driver [$db_net getFirstOutput]
+    if {$driver ne "NULL" && [string match hold* [[$driver getInst] getName]]} {
+      dict set near_nets [$db_net getName] [[$driver getInst] getName]
+    }
+  }
+}
+set index 0
+dict for {net_name driver} $near_nets {
+  set loads {}
+  foreach pin [get_pins -of_objects [get_nets $net_name]] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "NULL" && [$iterm isInputSignal]} {
+      lappend loads $pin
+    }
+  }
+  lassign [[$block findInst $driver] getLocation] x y
+  insert_buffer -net $net_name -load_pins $loads -buffer_cell $trim_split_buffer \
+    -location [list [expr {$x / double($unit)}] [expr {$y / double($unit)}]] \
+    -buffer_name trim_after_$index -net_name trim_after_net_$index
+  incr index
+}
+puts "TRIM $index nets of hold buffers within the margin of the slew limit given a buffer"
+set_max_transition $trim_slew_limit_ps [current_design]
 puts "TRIM slew on the extracted wires after repair: [llength [slew_pins]] pins over the limit"
 set_case_analysis 0 [get_ports scan_en]
 

@@ -13,6 +13,8 @@ set trim_hold_limit_ps 400
 # read such nets at half their extracted slew. Loads further than the span from their driver get a buffer
 # for each span, and repair follows on the extracted wires.
 set trim_slew_margin 20
+# The kit's max_transition, the same on every pin of its cells, which sign-off checks.
+set trim_slew_limit_ps 320
 set trim_split_span_um 30.0
 set trim_split_buffer BUFx4_ASAP7_75t_R
 
