@@ -145,13 +145,14 @@ proc hold_buffer_delays {path} {
 }
 
 # HOLD BUFFERS OFF SETUP PATHS
-# An endpoint below the setup target loses hold buffers from its worst path while its hold keeps the
-# margin after each removal. A buffer's hold cost is its delay on the hold path into the same endpoint, for
-# each corner and each transition at the endpoint, since on run r036's ECO database the trim read the rising
-# path alone and the falling one had 12 ps less hold. The hold left is the sign-off hold (the files of the
-# one-corner sessions at FF, functional and shift, and this session's figure at SS) less the cost that
-# the worst transition then shows. Each removal takes the buffer that gains the setup still missing with
-# the least delay, or the slowest where no single buffer gains it, so that little hold is spent beyond need.
+# An endpoint below the setup target loses hold buffers from its worst path while its hold keeps the margin
+# after each removal. A buffer's hold cost is its delay on the hold path into the same endpoint, for each
+# corner and each transition at the endpoint. Run r036's trim read the worst path alone, the rising one into
+# the h2c pipe's stage[393] register, where the hold buffer delayed a fall by 48.6 ps at FF and a rise by
+# 42.2 ps, so that the fall kept the less hold. The hold left is the sign-off hold (the files of the
+# one-corner sessions at FF, functional and shift, and this session's figure at SS) less the cost that the
+# worst transition then shows. Each removal takes the buffer that gains the setup still missing with the least
+# delay, or the slowest where no single buffer gains it, so that little hold is spent beyond need.
 proc hold_paths {pin} {
   set paths {}
   foreach corner {SS FF} {
@@ -273,11 +274,12 @@ dict for {inst endpoint} $removals {
 }
 
 # USEFUL SKEW
-# An endpoint still below zero after the trim gets its register's clock later by a chain of buffers at its
-# clock pin, where the paths it launches keep the setup, and its inputs the hold, that the chain costs. A
-# stage costs the launched paths its delay at SS, and the hold its delay at FF, where hold binds. Slacks
-# are those predicted from the hold buffers' delays, because the timer is not asked again between the
-# removals and the next edits (a search right after remove_buffers stopped with ORD-2018 on a removed pin).
+# An endpoint still below the skew target after the trim gets its register's clock later by a chain of
+# buffers at its clock pin, where the paths it launches keep the setup, and its inputs the hold, that the
+# chain costs. A stage costs the launched paths its delay at SS, and the hold its delay at FF, where hold
+# binds. Slacks are those predicted from the hold buffers' delays, because the timer is not asked again
+# between the removals and the next edits (a search right after remove_buffers stopped with ORD-2018 on a
+# removed pin).
 set skewed 0
 set skews {}
 foreach endpoint [dict keys $setup_slacks] {
@@ -287,7 +289,7 @@ foreach endpoint [dict keys $setup_slacks] {
   if {[dict exists $predicted $endpoint]} {
     set slack [lindex [dict get $predicted $endpoint] 0]
   }
-  if {$slack >= 0} continue
+  if {$slack >= $trim_skew_target_ps} continue
   set inst [get_cells -of_objects $pin]
   set name [get_full_name $inst]
   set clock_pin [get_pins -quiet $name/CLK]
@@ -314,7 +316,7 @@ foreach endpoint [dict keys $setup_slacks] {
       set held [expr {min($held, [lindex [dict get $predicted $input_name] 1])}]
     }
   }
-  set stages [expr {int(ceil((5.0 - $slack) / $trim_skew_stage_ps))}]
+  set stages [expr {int(ceil(($trim_skew_target_ps - $slack) / $trim_skew_stage_ps))}]
   set cost [expr {$stages * $trim_skew_stage_ps}]
   set hold_cost [expr {$stages * $trim_skew_hold_stage_ps}]
   if {$stages > $trim_skew_stages || $launched - $cost < $trim_skew_margin_ps || $held - $hold_cost < $trim_skew_margin_ps} {
@@ -480,19 +482,26 @@ puts "TRIM $restored hold buffers resized by repair given their masters back"
 # run r036's ECO database with the trim of deee88d, nine pins of scan-in nets driven by hold buffers read
 # up to 337 ps at sign-off, where this session had read none over the limit. So a net driven by a hold
 # buffer whose slew comes within the repair's margin of the limit gets a buffer beside the hold buffer,
-# which takes all of its loads and adds to the hold of the paths through it.
-set_max_transition [expr {$trim_slew_limit_ps * (1.0 - $trim_slew_margin / 100.0)}] [current_design]
+# which takes all of its loads and adds to the hold of the paths through it. (A set_max_transition on the
+# design below the kit's pin limit changed nothing here, so the slews are read pin by pin.)
+set near_limit [expr {$trim_slew_limit_ps * (1.0 - $trim_slew_margin / 100.0)}]
 set near_nets {}
-foreach pin [slew_pins] {
-  set found [get_pins -quiet $pin]
-  if {![llength $found]} continue
-  foreach net [get_nets -quiet -of_objects $found] {
-    set db_net [$block findNet [get_full_name $net]]
-    if {$db_net eq "NULL" || [$db_net getSigType] in {POWER GROUND CLOCK}} continue
-    set driver [$db_net getFirstOutput]
-    if {$driver ne "NULL" && [string match hold* [[$driver getInst] getName]]} {
-      dict set near_nets [$db_net getName] [[$driver getInst] getName]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match hold* $name]} continue
+  set output [get_pins -quiet $name/Y]
+  if {![llength $output]} continue
+  set net [get_nets -quiet -of_objects $output]
+  if {![llength $net]} continue
+  set worst 0.0
+  foreach pin [get_pins -of_objects $net] {
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew]} {
+      set worst [expr {max($worst, $slew)}]
     }
+  }
+  if {$worst > $near_limit} {
+    dict set near_nets [get_full_name $net] $name
   }
 }
 set index 0
@@ -510,8 +519,7 @@ dict for {net_name driver} $near_nets {
     -buffer_name trim_after_$index -net_name trim_after_net_$index
   incr index
 }
-puts "TRIM $index nets of hold buffers within the margin of the slew limit given a buffer"
-set_max_transition $trim_slew_limit_ps [current_design]
+puts "TRIM $index nets of hold buffers above $near_limit ps given a buffer"
 puts "TRIM slew on the extracted wires after repair: [llength [slew_pins]] pins over the limit"
 set_case_analysis 0 [get_ports scan_en]
 
