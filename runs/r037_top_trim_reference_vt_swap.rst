@@ -125,7 +125,84 @@ stage also reads the SDC before the parasitics (see Not changed). Core clock at 
    :width: 640
    :alt: Routed top, placed-cell density
 
-SIGNOFF_RESULTS
+Sign-off (``signoff run signoff/rsfec_top.toml --record``, 1.6d), SIGNOFF OPEN, 27 checks pass, every
+miss under a row of ``signoff/pending`` (the rows were set from a run of the slack and electrical checks
+alone on the same layout, which removed the rows of func setup, shift hold at FF and TT, and slew)::
+
+    OPEN  slack        hold/func/SS, TT, FF: the 512 receive data bits alone ('tool:' row), -289.3,
+                       -197.8 and -149.6 ps
+    OPEN  constrained  the two 'tool:' rows of shift
+    PASS  electrical   slew/func/SS: 0 pins over; worst u_h2c_pipe.out_data[197]_reg/SI 0.2882 ns
+    PASS  drc, lvs, routing, ir (1.195%), power (289.0 mW), clocks, crossings, bench 24 of 24, gatesim,
+          coverage (100% and 99.75%), mutants (93.3% and 85%), levels, goals (145,477 um2)
+    figures: setup_slack_func_SS 8.3 ps (u_h2c_pipe.stage[404]), hold_slack_shift_FF 3.7 ps
+             (u_h2c_pipe.stage[101]), hold_slack_shift_TT 21.1 ps, every func hold beside the receive bits
+             +17.2 ps at FF
+
+Against the rows on which run r033 was worse than release 1.0, and the rows that run r036 left worse:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Release 1.0 (runs r028 and r029)
+     - Run r036
+     - Run r037
+   * - transmit data output setup
+     - passes
+     - passes
+     - passes
+   * - func hold at FF beside the receive bits
+     - passes
+     - -8.2 ps on 10
+     - passes (+17.2 ps)
+   * - shift hold at FF
+     - passes
+     - -25.4 ps on 59
+     - passes (+3.7 ps)
+   * - slew at SS
+     - 2 pins, 348.6 ps
+     - 2 pins, 335.7 ps
+     - passes (288.2 ps)
+   * - func setup at SS
+     - -27.6 ps on 1
+     - -26.2 ps on 3
+     - passes (+8.3 ps)
+   * - receive bits' hold, 'tool:' row (SS, TT, FF)
+     - -288.4, -199.1, -151.1 ps
+     - -289.2, -197.9, -149.5 ps
+     - -289.3, -197.8, -149.6 ps
+
+The receive bits' row follows the lane's timing view, which run r036 wrote from the lane's new layout; at
+SS it reads 0.9 ps more than the release.
+
+Own checks, each script run by hand (the lane's from run r036 stand, its layout being unchanged): scan
+flush of the top (16 chains), floorplan check of the top, SLVT share (0.17% in total, top 0.13%), IR sum
+(1.541% on VDD, 1.450% on VSS) and the Gray-bus check (worst spread 27.7 ps, worst delay 467.2 ps) pass.
+Flat timing fails::
+
+    flat_timing FAIL worst setup 7.1 ps (core_clk func SS), worst hold -97.7 ps (tx0_clk func FF), 17 lane pin
+    classes off their view by more than 5 ps in some mode and corner, 13368 misses
+
+Func setup passes at SS (+7.1 ps) and the core's func hold at FF (+6.9 ps; run r036: -28.6 ps on 91). The
+transmit data of each lane miss hold at FF by 97.7 ps on 128 outputs: the budget counts from 350 ps after
+the lane clock port at every corner, and at FF the transmit tree reaches the lane's registers at 213.2 ps,
+136.8 ps before that reference. Until run r033 the lane padded these outputs with about 200 ps of hold
+buffers, which took their setup at the top to -144.8 ps; from run r034 on its shift repair no longer adds
+them. Shift hold misses by 73.0 ps at SS on 443 endpoints and 40.3 ps at FF on 461 (scan_en into lane 3's
+transmit buffer registers, and the lanes' transmit outputs), which the view-based shift run does not time;
+they were not analysed further. The core clock spreads 145.1 ps at SS through the hierarchy (487.4 to
+632.5 ps).
+
+The gate-level latency run (``scripts/gate_latency.sh``) on run r036's routed lane netlist, zero delay,
+passed: 143.80 to 146.75 ns over the four lanes at +100 and -100 ppm against 150 ns (build 849 s,
+simulation 28 s).
+
+``make handoff RUN_rsfec_lane=r036 RUN_rsfec_top=r037`` passed with 40 files, each level's LEF pins on its
+GDS labels (853 lane, 2,399 top), with the manifest naming commit ``aeec2ab`` as dirty (the run record and
+README were being written)::
+
+    handoff PASS 40 files in build/handoff, manifest build/handoff/MANIFEST (commit aeec2ab, dirty; 2 distinct SPEF)
 
 Not changed
 -----------
