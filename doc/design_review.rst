@@ -61,7 +61,10 @@ test or run that covers it. Runs named ``test=...`` are runs of the top-level te
      - Lane clock trees are built to 350 ps as a target, and the project's script checks the measured mean
        against 350 ps (595 ps for the core clock).
      - The flow's clock report on the routed lane (398.5, 350.9, 343.2 ps, run r004) and
-       ``scripts/checks/flat_timing.py`` through the hierarchy, which needs the routed top (not run yet).
+       ``scripts/checks/flat_timing.py`` through the hierarchy, which counts the port budgets from 350 ps
+       after the lane clock port. Run r037: at SS the lane clocks reach 365.5 to 366.9 ps and transmit setup
+       and receive hold pass; at FF the transmit trees reach 213.2 ps and transmit data hold reads -97.7 ps
+       on the 128 outputs of each lane, so the case stands at FF (open, in ``signoff/pending``).
    * - R7
      - A readout start above about 106 words makes a key-equation result wait past the next syndromes and
        pairs error vectors with the wrong data.
