@@ -145,14 +145,20 @@ module rsfec_deskew_gearbox
   // would share a transmit word with the first word after a restart. Filler words are sent right after
   // the restart to complete that transmit word, and the transmit path drops every transmit word that
   // holds filler bits. Phase 0 is held for at least four cycles after a restart, so they never meet a word.
+  // The count is the one that the transmit path holds: in a realign cycle it has dropped lock_offset
+  // chunks, so a restart in that cycle sends filler words for the realigned count.
+  logic [1:0] emitted_next;
+
+  assign emitted_next = emitted + {1'b0, out_valid} - (realign ? lock_offset : 2'd0);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       emitted <= '0;
       padding <= '0;
     end else begin
-      emitted <= emitted + {1'b0, out_valid} - (realign ? lock_offset : 2'd0);
+      emitted <= emitted_next;
       if (restart) begin
-        padding <= 2'd0 - emitted - {1'b0, out_valid};
+        padding <= 2'd0 - emitted_next;
       end else if (padding != 2'd0) begin
         padding <= padding - 2'd1;
       end
