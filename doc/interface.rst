@@ -385,8 +385,9 @@ Meeting requests
        next markers, loses lock after three and relocks at the new spacing.
    * - SPACING write while a lane hunts, from spacing A to spacing B
      - The lane hunts again on B and locks within 2B + 1 codewords of the write. A lane that has just
-       confirmed a marker group on A may still lock on it. It then loses that lock after three missed markers
-       and locks on B within A + 4B + 1 codewords of the write.
+       confirmed a marker group on A may still lock on it. The locked lane then expects its markers at
+       spacing B, loses that lock after three missed markers and locks on B within A + 5B + 1 codewords of
+       the write.
    * - SPACING write while a transfer is in progress
      - The write is dropped and SPACING keeps its value. STATUS bit 1 tells when a new write is accepted.
    * - Snapshot command or SPACING write during a core reset or in the first cycles after it

@@ -148,7 +148,8 @@ of the 48 bits C and ~C, with U_l and ~U_l forming a valid lane code. The next m
 that spacing lock the position. While a candidate waits for its confirmation, other markers are ignored. After
 a failed confirmation the search resumes in the 32-bit word where the marker was expected. The lane is locked
 when all four positions are locked with four different lane numbers and their skew is 64 bits or less. While
-the lane is not locked, a locked position whose next marker is not exact hunts again. The lane lock is decided
+the lane is not locked, a locked position whose next marker is not exact hunts again from the 32-bit word
+where that marker was expected. The lane lock is decided
 after the four markers of the group, and a group that fails sends all four positions back to the hunt.
 
 Once locked, each expected marker is compared on all 64 bits with the marker of the FEC lane that the lane map
@@ -284,7 +285,8 @@ core cycles in which the buffer accepts no word. We handle it as follows:
 - At the restart the framing gearbox drops the words it holds and holds phase 0 for two input words, so the
   first framed word after the reset starts with bit 0 of the first word received after the release.
 - Right after the restart the gearbox sends up to three filler words, so that the number of framed words
-  is a multiple of 4. They carry a filler flag, and the transmit path drops every transmit word that holds
+  is a multiple of 4. A restart in the cycle of a lock gain's restart counts the framed words after that
+  restart's drop of chunks. The filler words carry a filler flag, and the transmit path drops every transmit word that holds
   filler bits. The transmit gearbox then holds no chunk from before the reset, and the first word after the
   release starts a transmit word.
 - The transmit restart is raised D cycles after the receive restart, 8 earlier than for a lock gain, so that
