@@ -189,3 +189,29 @@ puts "CHANNELS [llength $loose] buffers removed, $spanned nets span columns, $co
 # High-fanout nets among them, such as the counters' snapshot enable, would get chains for slew. With a
 # fanout limit, repair_design rebuilds them as trees of clustered loads.
 set_max_fanout $channel_max_fanout [current_design]
+
+# TRANSMIT OUTPUT PADDING
+# In shift the lanes' transmit registers take scan_clk about 190 ps (SS) and 65 ps (FF) before the
+# registers at the mean arrival of the whole die, the reference of the transmit ports' shift budgets,
+# because the lane keeps them 40 ps or more ahead of its core registers for the transmit buffer's reads.
+# Flat timing of run r037 read shift hold -73.0 ps (SS) and -40.3 ps (FF) on the transmit outputs, which
+# the lane's view does not time in shift. Each transmit output therefore gets two delay cells beside its
+# port, about 120 ps (SS) and 60 ps (FF) of hold, against 417 ps of func setup at SS in that run.
+set transmit_padding_cell HB4xp67_ASAP7_75t_R
+set transmit_padding_stages 2
+set padding_row_height 0.27
+set padded 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^tx[0-9]+_data\[[0-9]+\]$} [$bterm getName]]} continue
+  lassign [term_location $bterm] port_x port_y
+  for {set stage 0} {$stage < $transmit_padding_stages} {incr stage} {
+    set y [expr {$port_y / double($dbu) - (3 + 2 * ($transmit_padding_stages - $stage)) * $padding_row_height}]
+    insert_buffer -net [[$bterm getNet] getName] -buffer_cell $transmit_padding_cell \
+      -buffer_name transmit_padding -net_name transmit_padded -location [list [expr {$port_x / double($dbu)}] $y]
+  }
+  incr padded
+}
+if {$padded != 128 * $lanes} {
+  error "transmit output padding: $padded ports padded, [expr {128 * $lanes}] expected"
+}
+puts "TRANSMIT PADDING $padded outputs, $transmit_padding_stages x $transmit_padding_cell"
