@@ -158,7 +158,8 @@
       "+test=scan",
       "+test=offsets",
       "+test=events",
-      "+test=ppm"
+      "+test=ppm",
+      "+test=restart"
     ],
     "timescale": "1ns/1ps"
   },

@@ -717,10 +717,12 @@ orders and skews up to 64 bits), 16 of them holding the port low for 5 to 19 rec
 each position's marker at every bit offset (``test=offsets``). ``test=receive`` then places ten pairs of
 receive resets, the second falling 5 to 123 core cycles after the first release, and six receive resets 12
 to 131 core cycles after a lock gain. It ends with 24 pairs of short receive resets, six on each lane, whose
-port is low for 3 to 8 receive edges each time and high for 2 to 13 receive edges between them. Open: the
-last receive words before the reset are lost, as the interface states, and a receive reset within D + 8 cycles
-of a lock gain gives a single transmit restart, at the reset, so the end of the lock codeword is lost with the
-words before the reset.
+port is low for 3 to 8 receive edges each time and high for 2 to 13 receive edges between them.
+``test=restart`` places a second receive reset at each receive word from 72 to 157 of a lock codeword, in 104
+trials whose first reset fixes the lock offset at 1 to 3, so that the second restart meets the lock gain's
+realign cycle on two lanes. Open: the last receive words before the reset are lost, as the interface states,
+and a receive reset within D + 8 cycles of a lock gain gives a single transmit restart, at the reset, so the
+end of the lock codeword is lost with the words before the reset.
 
 **Ring requests across a core reset.** The ring node's request stages and acknowledge toggles have no core
 reset, so a core reset alone never shows in STATUS. A core reset clears the node's ring-running history, and

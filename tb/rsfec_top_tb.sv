@@ -4,8 +4,8 @@ module rsfec_top_tb;
   localparam int LANES = 4;
   localparam int CW_BITS = 5440;
   localparam int LANE_BITS = 1360;
-  localparam int MAX_CODEWORDS = 320;
-  localparam int MAX_RX_WORDS = 13700;
+  localparam int MAX_CODEWORDS = 448;
+  localparam int MAX_RX_WORDS = 19200;
   localparam int MAX_PATCHES = 8192;
   localparam int PARAM_WORDS = 48;
   localparam int CHECK_WORDS = 64;
@@ -13,8 +13,8 @@ module rsfec_top_tb;
   localparam int HISTORY_BITS = HISTORY_WORDS * 128;
   localparam int RECOVER_WORDS = 96;       // below the 170 words between two marker groups
   localparam int RAW_SEARCH_WORDS = 1200;
-  localparam int MAX_RANGES = 32;
-  localparam int MAX_RESTARTS = 48;
+  localparam int MAX_RANGES = 64;
+  localparam int MAX_RESTARTS = 64;
   localparam logic [127:0] POISON = '1;
   localparam logic [31:0] ID_VALUE = 32'h5253_4643;
   // The SDC period of 1.2045 ns is the lane clock at +100 ppm, so each run's offset applies to 830.08 MHz.
@@ -542,6 +542,7 @@ module rsfec_top_tb;
   bit watch_found [LANES];
   logic [127:0] watch_target [LANES];
   int anchors [LANES];
+  int relocks [LANES];   // anchors with no rx reset ahead of them in the stream
   int hunt_bound [LANES];
   int epoch [LANES];
   real latency [LANES][MAX_CODEWORDS];
@@ -573,6 +574,7 @@ module rsfec_top_tb;
   bit raw_paused [LANES];
   int raw_resumes [LANES];
   int zero_words [LANES];
+  int pauses [LANES];
   real resume_times [LANES][$];
   bit first_exact [LANES];
 
@@ -664,7 +666,10 @@ module rsfec_top_tb;
       zero_words[lane]++;
       return;
     end
-    if (zero_words[lane] >= PAUSE_WORDS) resume_times[lane].push_back(launched);
+    if (zero_words[lane] >= PAUSE_WORDS) begin
+      resume_times[lane].push_back(launched);
+      pauses[lane]++;
+    end
     zero_words[lane] = 0;
   endtask
 
@@ -939,6 +944,7 @@ module rsfec_top_tb;
     int first;
     logic [127:0] expected;
     logic [127:0] seen;
+    bit reset_ahead;
 
     if (ended[lane]) fail($sformatf("lane %0d locks again after the closing marker break", lane));
     start = candidate[lane];
@@ -950,7 +956,15 @@ module rsfec_top_tb;
       first--;
     end
     anchors[lane]++;
-    arm_kind[lane] = ARM_NONE;
+
+    // A relock found after a later rx reset has fallen keeps the lane armed for that reset, whose break is
+    // still to come in the stream. Its markers came before the reset, so they give no latency after it, and
+    // the lane does not settle.
+    reset_ahead = arm_kind[lane] == ARM_RESET && longint'(receive_fall[lane]) * 32 > longint'(c) * LANE_BITS;
+    if (!reset_ahead) begin
+      arm_kind[lane] = ARM_NONE;
+      relocks[lane]++;
+    end
     relock_reach(lane, first);
     $display("lane %0d locked stream found at %0.3f ns: codewords %0d to %0d already exact, first marker check at codeword %0d",
              lane, history_launch(lane, start), first, c, c);
@@ -970,7 +984,7 @@ module rsfec_top_tb;
     end
 
     // latency of markers already passed
-    for (int k = first; k <= c; k++) begin
+    for (int k = first; k <= c && !reset_ahead; k++) begin
       if (k % spacing == 0) begin
         for (int p = 0; p < 4; p++) record_latency(lane, k, p, history_launch(lane, start + longint'(k - first) * CW_BITS + p));
       end
@@ -987,7 +1001,7 @@ module rsfec_top_tb;
     check_raw(lane, start);
 
     mode[lane] = LOCKED;
-    lock_settled(lane);
+    if (!reset_ahead) lock_settled(lane);
     check_ptr[lane] = longint'(c + 1) * CW_BITS;
     leftover = tx_total[lane] - (candidate[lane] + CW_BITS);
     if (leftover > 0) begin
@@ -1017,21 +1031,31 @@ module rsfec_top_tb;
     longint offset;
     longint sent;
     bit found;
+    bit deskewed;
+    int deskew_codeword;
+    int deskew_bit;
     begin_bit = from;
     if (begin_bit < tx_total[lane] - HISTORY_BITS + 256) begin_bit = ((tx_total[lane] - HISTORY_BITS + 383) / 128) * 128;
     if (begin_bit < search_floor[lane]) begin_bit = ((search_floor[lane] + 127) / 128) * 128;
     sent = longint'(rx_index[lane]) * 128;
     guess = -1;
+    deskew_codeword = -1;
     for (piece = begin_bit; piece < stop; piece += width) begin
       width = (stop - piece < 128) ? stop - piece : 128;
       if (width < 32) break;
       found = 1'b0;
+      deskewed = 1'b0;
       if (guess >= 0 && guess <= sent - width && raw_match(lane, piece, guess, width)) begin
         found = 1'b1;
         offset = guess;
       end
+      if (!found && after_lock && deskew_codeword >= 0 && deskew_bit + width <= CW_BITS
+          && deskewed_at(lane, piece, width, deskew_codeword, deskew_bit)) begin
+        found = 1'b1;
+        deskewed = 1'b1;
+      end
 
-      // the search is slow, so it runs only when the word does not follow the previous one
+      // the searches are slow, so they run only when the word does not follow the previous one
       if (!found) begin
         for (offset = sent - width; offset >= 0 && offset > sent - 128 * RAW_SEARCH_WORDS; offset--) begin
           if (raw_match(lane, piece, offset, width)) begin
@@ -1041,8 +1065,14 @@ module rsfec_top_tb;
         end
       end
       if (!found && after_lock) begin
-        found = deskewed_match(lane, piece, width);
-        if (found) deskewed_bits[lane] += int'(width);
+        found = deskewed_match(lane, piece, width, deskew_codeword, deskew_bit);
+        deskewed = found;
+      end
+      if (deskewed) begin
+        deskewed_bits[lane] += int'(width);
+        deskew_bit += int'(width);
+        raw_bits_checked[lane] += int'(width);
+        continue;
       end
       if (!found) begin
         $display("lane %0d tx word %h", lane, history[lane][int'((piece / 128) % HISTORY_WORDS)]);
@@ -1061,20 +1091,29 @@ module rsfec_top_tb;
   endtask
 
   // the received codewords with the lane map and without skew, near the codewords being received
-  function automatic bit deskewed_match(input int lane, input longint tx_bit, input longint width);
+  function automatic bit deskewed_match(input int lane, input longint tx_bit, input longint width, output int codeword,
+                                        output int first);
     int last;
-    bit same;
     last = rx_index[lane] * 32 / LANE_BITS;
     for (int c = (last > 10) ? last - 10 : 0; c <= last && c < codewords; c++) begin
       for (int t = 0; t + width <= CW_BITS; t++) begin
-        same = 1'b1;
-        for (int j = 0; j < width && same; j++) begin
-          if (history_bit(lane, tx_bit + j) !== rx_serial[lane][c][t + j]) same = 1'b0;
+        if (deskewed_at(lane, tx_bit, width, c, t)) begin
+          codeword = c;
+          first = t;
+          return 1'b1;
         end
-        if (same) return 1'b1;
       end
     end
+    codeword = -1;
+    first = 0;
     return 1'b0;
+  endfunction
+
+  function automatic bit deskewed_at(input int lane, input longint tx_bit, input longint width, input int c, input int t);
+    for (int j = 0; j < width; j++) begin
+      if (history_bit(lane, tx_bit + j) !== rx_serial[lane][c][t + j]) return 1'b0;
+    end
+    return 1'b1;
   endfunction
 
   function automatic bit raw_match(input int lane, input longint tx_bit, input longint rx_bit, input longint width);
@@ -1140,6 +1179,7 @@ module rsfec_top_tb;
   // ends before it must have been sent. A lane that never locks keeps the stream to the end.
   localparam int FIRST_LOOKAHEAD = 64;
   localparam real FIRST_LIMIT_NS = 400.0;
+  localparam real FIRST_EARLIEST_NS = 100.0;   // every word spends D + 1 core cycles (125 ns) in the delay line
   localparam int NEED_UNKNOWN = -1;
   localparam int NO_NEED = -2;
   localparam int NEVER_ENDS = 1 << 30;
@@ -1173,6 +1213,8 @@ module rsfec_top_tb;
   real follow_stop [LANES];
   logic [127:0] follow_stop_word [LANES];
   int follows [LANES];
+  int reaches [LANES];
+  int receive_fall [LANES];
 
   // PAIRS OF RECEIVE RESETS
   // For the first reset of a pair the words between its release and the second reset are followed as a
@@ -1209,6 +1251,7 @@ module rsfec_top_tb;
 
   task automatic note_receive_reset(input int lane);
     receive_open[lane] = 1'b1;
+    receive_fall[lane] = rx_index[lane];
     if (prefix_on[lane] && prefix_fall[lane] < 0) prefix_fall[lane] = rx_index[lane];
     if (follow_on[lane] && follow_need[lane] >= 0 && follow_need[lane] != NEVER_ENDS
         && follow_need[lane] > rx_index[lane] - LOSS_WORDS - 1) begin
@@ -1267,6 +1310,10 @@ module rsfec_top_tb;
     longint number;
     int w;
     w = first_word[lane];
+
+    // A word that starts a marker codeword can equal one of the marker codeword before, still on its way to
+    // tx, so words launched too soon after the first word was presented are not taken for it.
+    if (launched < rx_time[lane][w] + FIRST_EARLIEST_NS) return;
     if (word === rx_words[lane][w]) begin
       first_pending[lane] = 1'b0;
       follow_on[lane] = 1'b1;
@@ -1349,9 +1396,13 @@ module rsfec_top_tb;
     end
   endtask
 
+  // The marker group and its padding open every marker codeword alike, so a slice that the next marker
+  // codeword carries at the same place does not show the lock codeword.
   function automatic int lock_slice(input int lane, input logic [127:0] word);
+    int next;
+    next = lock_watch[lane] + spacing;
     for (int b = BREAK_FIRST_BIT; b <= CW_BITS - 128; b++) begin
-      if (word === rx_serial[lane][lock_watch[lane]][b +: 128]) return b;
+      if (word === rx_serial[lane][lock_watch[lane]][b +: 128] && (next >= codewords || word !== tx_serial[lane][next][b +: 128])) return b;
     end
     return -1;
   endfunction
@@ -1426,6 +1477,7 @@ module rsfec_top_tb;
   endtask
 
   task automatic check_reach(input int lane, input string reason);
+    reaches[lane]++;
     if (follow_reach[lane] < follow_need[lane]) begin
       fail($sformatf("lane %0d at %0.3f ns: tx word %h breaks the rx stream after the rx reset of %0d edges at rx word %0d; rx words %0d to %0d were sent, and %s",
                      lane, follow_stop[lane], follow_stop_word[lane], follow_edges[lane], follow_reach[lane] + 1,
@@ -2271,7 +2323,7 @@ module rsfec_top_tb;
     rx_reset_request[lane] = length;
     wait (!rx_rst_n[lane] || finished);
     receive_asserted[lane] = $realtime;
-    receive_relocks[lane] = anchors[lane];
+    receive_relocks[lane] = relocks[lane];
     receive_pending[lane] = 1'b1;
     wait (rx_reset_request[lane] == 0 || finished);
   endtask
@@ -2355,7 +2407,7 @@ module rsfec_top_tb;
     initial begin
       @(receive_start);
       forever begin
-        wait (receive_pending[l] && anchors[l] > receive_relocks[l]);
+        wait (receive_pending[l] && relocks[l] > receive_relocks[l]);
         if (!watch_found[l]) begin
           fail($sformatf("lane %0d relocked at %0.3f ns, but the first rx word after its rx reset of length %0d at %0.3f ns never reached tx",
                          l, $realtime, receive_length[l], receive_asserted[l]));
@@ -2722,6 +2774,185 @@ module rsfec_top_tb;
     $finish;
   endtask
 
+  // RESTART RUN
+  // A receive restart in the core cycle of a lock gain's realignment, where the transmit path drops
+  // lock_offset chunks, must send its filler words for the count after the drop. Each trial resets a locked
+  // lane RESTART_LEAD rx words ahead of a marker codeword, so that the lane relocks on the marker after it at
+  // the same place and with the same lock offset every time, and then resets it again at an rx word of that
+  // lock codeword one later than in the trial before. Five rx words make four framed words, so the offset
+  // follows the lead modulo 5, and the leads give offsets 1, 3, 2 and 1. The relock after the second reset
+  // is found in the tx stream before the next trial, so every word from the first one after its release is
+  // checked up to the next reset.
+  localparam int RESTART_SPACING = 2;
+  localparam int RESTART_FIRST = 14;          // marker codeword of the first trial
+  localparam int RESTART_PERIOD = 16;         // codewords
+  localparam int RESTART_LEAD [LANES] = '{27, 29, 28, 32};
+  localparam int RESTART_FIRST_LENGTH = 2;
+  localparam int RESTART_SECOND_LENGTH = 3;
+  localparam real RESTART_WATCHDOG_NS = 30000.0;
+
+  // The second resets of lane l fall from rx word RESTART_SWEEP_FIRST + RESTART_STRIDE * l of the lock
+  // codeword on, and together they span more than a marker period, so they cross the realign cycle wherever
+  // the lock gain falls. An rx word is 1.28 core cycles, so one pass can step over that cycle. Neighbouring
+  // lanes overlap by six rx words, and the realign cycle lies in the overlap of lanes 1 and 2 (rx word 115),
+  // where two lanes at different clock phases meet it. The lock gain's refill pause shows between the first
+  // words after the two releases only when the second restart comes in or after the realign cycle, which
+  // tells on which side of it each trial fell.
+  localparam int RESTART_TRIALS = 26;         // on each lane
+  localparam int RESTART_STRIDE = 20;
+  localparam int RESTART_SWEEP_FIRST = 72;
+  localparam int RESTART_SWEEP = (LANES - 1) * RESTART_STRIDE + RESTART_TRIALS;
+
+  bit restart_start;
+  bit restart_done [LANES];
+  int restart_trials [LANES];
+  int restart_realigned [LANES];     // trials whose second restart came in or after the realign cycle
+  int restart_crossing [LANES];      // first such rx word
+  bit restart_covered [RESTART_SWEEP];
+
+  // Marker codewords take the even places and the others the odd ones. The set's closing break follows the
+  // last trial at the new spacing.
+  task automatic prepare_restart();
+    int markers [$];
+    int others [$];
+    int original;
+    int closing;
+    int from;
+    bit exact;
+
+    // exact marker codewords
+    for (int c = 0; c < codewords; c++) begin
+      if (c % spacing != 0) begin
+        others.push_back(c);
+      end else begin
+        exact = 1'b1;
+        for (int lane = 0; lane < LANES; lane++) if (!marker_exact(lane, c)) exact = 1'b0;
+        if (exact) markers.push_back(c);
+      end
+    end
+
+    // new places
+    original = codewords;
+    closing = end_break;
+    end_break = RESTART_FIRST + RESTART_PERIOD * RESTART_TRIALS;
+    codewords = end_break + original - closing;
+    if (codewords > MAX_CODEWORDS) fail("restart run needs more codewords than MAX_CODEWORDS");
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int c = 0; c < original; c++) begin
+        source_rx[c] = rx_serial[lane][c];
+        source_tx[c] = tx_serial[lane][c];
+        source_info[c] = info[lane][c];
+      end
+      for (int c = 0; c < codewords; c++) begin
+        if (c > end_break) from = closing + c - end_break;
+        else if (c % 2 == 1) from = others[(c / 2) % others.size()];
+        else if (c >= end_break - 2 * RESTART_SPACING) from = closing - (end_break - c) / RESTART_SPACING * spacing;
+        else from = markers[(c / 2) % markers.size()];
+        rx_serial[lane][c] = source_rx[from];
+        tx_serial[lane][c] = source_tx[from];
+        info[lane][c] = source_info[from];
+      end
+    end
+    spacing = RESTART_SPACING;
+    mid_break = 0;
+    rx_word_count = codewords * LANE_BITS / 32 + 64;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int w = 0; w < MAX_RX_WORDS; w++) rx_words[lane][w] = (w < rx_word_count) ? receive_word(lane, w) : '0;
+      plan_break(lane, end_break);
+    end
+  endtask
+
+  // A trial is complete when the relock after its second reset is found, with the first words after both
+  // releases sent and their streams judged up to their locks.
+  task automatic restart_trial(input int lane, input int trial);
+    int marker;
+    int lock;
+    int word;
+    int relocked;
+    int follows_before;
+    int reaches_before;
+    int paused;
+    marker = RESTART_FIRST + RESTART_PERIOD * trial;
+    lock = marker + RESTART_SPACING;
+    word = lock * LANE_BITS / 32 + RESTART_SWEEP_FIRST + RESTART_STRIDE * lane + trial;
+    follows_before = follows[lane];
+    reaches_before = reaches[lane];
+    fork
+      begin
+        wait (follows[lane] > follows_before || finished);
+        paused = pauses[lane];
+        wait (follows[lane] > follows_before + 1 || finished);
+        paused = pauses[lane] - paused;
+      end
+      begin
+        receive_reset(lane, RESTART_FIRST_LENGTH, marker * LANE_BITS / 32 - RESTART_LEAD[lane], lock);
+        receive_after_lock(lane, RESTART_SECOND_LENGTH, word, lock, -1);
+        relocked = relocks[lane];
+        wait (relocks[lane] > relocked || finished);
+      end
+    join
+    if (finished) return;
+    if (follows[lane] != follows_before + 2 || reaches[lane] != reaches_before + 2) begin
+      fail($sformatf("lane %0d trial %0d: %0d first words after its two rx resets were sent and %0d streams judged up to their locks",
+                     lane, trial, follows[lane] - follows_before, reaches[lane] - reaches_before));
+    end
+
+    // side of the realign cycle
+    word = receive_fall[lane] - lock * LANE_BITS / 32;
+    if (paused < 1 || paused > 2) begin
+      fail($sformatf("lane %0d trial %0d: %0d refill pauses between the first words after its two rx resets", lane, trial, paused));
+    end else if (paused == 2) begin
+      if (restart_realigned[lane] == 0) restart_crossing[lane] = word;
+      restart_realigned[lane]++;
+    end else if (restart_realigned[lane] > 0) begin
+      fail($sformatf("lane %0d trial %0d: a second rx reset at rx word %0d of the lock codeword came before the realign cycle, and one at rx word %0d after it",
+                     lane, trial, word, restart_crossing[lane]));
+    end
+    if (word >= RESTART_SWEEP_FIRST && word < RESTART_SWEEP_FIRST + RESTART_SWEEP) restart_covered[word - RESTART_SWEEP_FIRST] = 1'b1;
+    restart_trials[lane]++;
+  endtask
+
+  for (genvar l = 0; l < LANES; l++) begin : g_restart
+    initial begin
+      restart_done[l] = 1'b0;
+      restart_trials[l] = 0;
+      restart_realigned[l] = 0;
+      restart_crossing[l] = -1;
+      wait (restart_start);
+      for (int trial = 0; trial < RESTART_TRIALS && !finished; trial++) restart_trial(l, trial);
+      restart_done[l] = 1'b1;
+    end
+  end
+
+  task automatic check_restarts();
+    int missing;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (restart_trials[lane] != RESTART_TRIALS) fail($sformatf("lane %0d completed %0d of %0d trials", lane, restart_trials[lane], RESTART_TRIALS));
+      $display("lane %0d: %0d of %0d second rx resets came in or after the realign cycle%s", lane, restart_realigned[lane],
+               restart_trials[lane], (restart_crossing[lane] < 0) ? "" : $sformatf(", from rx word %0d of the lock codeword on", restart_crossing[lane]));
+    end
+    missing = 0;
+    for (int i = 0; i < RESTART_SWEEP; i++) if (!restart_covered[i]) missing++;
+    if (missing > 0) begin
+      fail($sformatf("no second rx reset of a completed trial fell at %0d of the rx words %0d to %0d of the lock codeword",
+                     missing, RESTART_SWEEP_FIRST, RESTART_SWEEP_FIRST + RESTART_SWEEP - 1));
+    end
+    if (restart_realigned.sum() == 0 || restart_realigned.sum() == LANES * RESTART_TRIALS) begin
+      fail($sformatf("the second rx resets did not cross the realign cycle: %0d of %0d came in or after it",
+                     restart_realigned.sum(), LANES * RESTART_TRIALS));
+    end
+    if (receive_checked != 2 * LANES * RESTART_TRIALS) begin
+      fail($sformatf("the first rx word after %0d of %0d rx resets was watched for", receive_checked, 2 * LANES * RESTART_TRIALS));
+    end
+    if (locks_judged.sum() != LANES * RESTART_TRIALS) begin
+      fail($sformatf("the lock codeword was judged for %0d of %0d second rx resets", locks_judged.sum(), LANES * RESTART_TRIALS));
+    end
+    if (!finished) begin
+      $display("restart sweep: %0d trials, second rx resets at rx words %0d to %0d of the lock codeword",
+               LANES * RESTART_TRIALS, RESTART_SWEEP_FIRST, RESTART_SWEEP_FIRST + RESTART_SWEEP - 1);
+    end
+  endtask
+
   // SCAN RUN
   // scan_clk has no functional period and is never toggled, so this run holds it high and raises test_mode
   // while one lane's tx_clk is low. The transmit clock root of that lane then rises once, from scan_clk, and
@@ -2973,6 +3204,7 @@ module rsfec_top_tb;
     holes_checked = 1'b0;
     receive_checked = 0;
     close_start = 1'b0;
+    restart_start = 1'b0;
     core_period = 0.0;
     rx_period = 0.0;
     for (int lane = 0; lane < LANES; lane++) begin
@@ -3007,6 +3239,7 @@ module rsfec_top_tb;
       watch_found[lane] = 1'b0;
       watch_target[lane] = '0;
       anchors[lane] = 0;
+      relocks[lane] = 0;
       hunt_bound[lane] = 1 << 30;
       epoch[lane] = 0;
       bits_checked[lane] = 0;
@@ -3033,6 +3266,7 @@ module rsfec_top_tb;
       raw_paused[lane] = 1'b0;
       raw_resumes[lane] = 0;
       zero_words[lane] = 0;
+      pauses[lane] = 0;
       pause_due[lane] = 0;
       resume_due[lane] = 0;
       pause_codeword[lane] = -1;
@@ -3049,6 +3283,8 @@ module rsfec_top_tb;
       follow_ended[lane] = 1'b0;
       follow_need[lane] = NEED_UNKNOWN;
       follows[lane] = 0;
+      reaches[lane] = 0;
+      receive_fall[lane] = -1;
       prefix_armed[lane] = 1'b0;
       prefix_on[lane] = 1'b0;
       prefix_closed[lane] = 1'b0;
@@ -3090,6 +3326,7 @@ module rsfec_top_tb;
     scan_clk = (test_name == "scan");
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 0.9411;
     ppm = (test_name == "slow") ? -100.0 : 100.0;
+    watchdog_ns = (test_name == "restart") ? RESTART_WATCHDOG_NS : WATCHDOG_NS;
     case (test_name)
       "workload": case_set = "work";
       "slow": case_set = "brief";
@@ -3100,6 +3337,7 @@ module rsfec_top_tb;
       "receive": case_set = "work";
       "events": case_set = "brief";
       "ppm": case_set = "work";
+      "restart": case_set = "lanes";
       default: fail({"unknown test ", test_name});
     endcase
     $display("run %s: case set %s, core %0.4f ns, rx and tx %0.6f ns (%0.0f ppm)%s", test_name, case_set, core_period,
@@ -3112,6 +3350,7 @@ module rsfec_top_tb;
     if (test_name == "hunt") prepare_hunt();
     if (test_name == "offsets") prepare_offsets();
     if (test_name == "receive") prepare_receive();
+    if (test_name == "restart") prepare_restart();
     for (int lane = 0; lane < LANES; lane++) begin
       first_exact[lane] = {lane_map[lane][3], lane_map[lane][2], lane_map[lane][1], lane_map[lane][0]} != IDENTITY_MAP;
       for (int p = 0; p < 4; p++) if (skew[lane][p] != 0) first_exact[lane] = 1'b1;
@@ -3219,6 +3458,12 @@ module rsfec_top_tb;
       for (int lane = 0; lane < LANES; lane++) wait (close_done[lane] || finished);
     end
 
+    if (test_name == "restart") begin
+      -> receive_start;
+      restart_start = 1'b1;
+      for (int lane = 0; lane < LANES; lane++) wait (restart_done[lane] || finished);
+    end
+
     if (test_name == "hunt") wait (rx_reset_request[1] == 0);
     for (int lane = 0; lane < LANES; lane++) wait (ended[lane] || never_locks[lane]);
     if (rx_reset_word > 0 && !watch_found[0]) fail("the first rx word accepted after rx reset never reached tx");
@@ -3236,17 +3481,21 @@ module rsfec_top_tb;
     if (test_name == "receive" && prefixes.sum() != CLOSE_PAIRS + SHORT_PAIRS) begin
       fail($sformatf("the rx stream between two rx resets was judged for %0d of %0d pairs", prefixes.sum(), CLOSE_PAIRS + SHORT_PAIRS));
     end
+    if (test_name == "restart") check_restarts();
     finish_run();
   end
 
   // WATCHDOG
+  real watchdog_ns;
+
   initial begin
-    #(WATCHDOG_NS);
+    wait (watchdog_ns > 0.0);
+    #(watchdog_ns);
     for (int lane = 0; lane < LANES; lane++) begin
       $display("lane %0d: mode %0d, %0d anchors, rx word %0d, %0d bits checked", lane, mode[lane], anchors[lane],
                rx_index[lane], bits_checked[lane]);
     end
-    fail($sformatf("watchdog at %0.0f ns", WATCHDOG_NS));
+    fail($sformatf("watchdog at %0.0f ns", watchdog_ns));
   end
 
 endmodule
