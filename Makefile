@@ -15,6 +15,10 @@ TRIM_rsfec_lane ?= 0
 TRIM_rsfec_top ?= 1
 VT_rsfec_lane ?= 0
 VT_rsfec_top ?= 1
+# The lane's routed test_mode net into its core clock multiplexer read 332.3 ps of slew at SS in run r038,
+# against 320, and only its driver's flavour is changed (flow/common/eco_slew.tcl).
+SLEW_rsfec_lane ?= 1
+SLEW_rsfec_top ?= 0
 
 # Results repeat exactly only at a fixed thread count, so each block has its own.
 THREADS_rsfec_lane ?= 4
@@ -112,7 +116,7 @@ $(BUILD)/$(1)/hash/$(2).md5: $(2)
 	@md5sum $$< | cmp -s - $$@ || md5sum $$< > $$@
 endef
 PRODUCTS := 1_synth.v 2_floorplan.odb 3_pdn.odb 4_global_place.odb 5_place.odb 6_cts.odb 7_grt.odb 8_route.odb \
-  8_eco.odb 8_trim.odb 8_vt.odb 9_final.odb
+  8_eco.odb 8_trim.odb 8_vt.odb 8_slew.odb 9_final.odb
 $(foreach b,rsfec_lane rsfec_top,$(foreach p,$(PRODUCTS),$(eval $(call product_hash,$(b),$(BUILD)/$(b)/$(p)))))
 LANE_VIEWS := $(addprefix $(BUILD)/rsfec_lane/abstract/,rsfec_lane.lef rsfec_lane_SS.lib rsfec_lane_TT.lib rsfec_lane_FF.lib)
 $(foreach v,$(LANE_VIEWS),$(eval $(call product_hash,rsfec_top,$(v))))
@@ -183,7 +187,8 @@ $$(B_$(1))/8_route.odb: $$(call hashes,$(1),$$(B_$(1))/7_grt.odb $(COMMON) flow/
 # With VT_$(1) = 1 as well, a last step mends the remaining shift hold misses by threshold flavour alone,
 # with no routing (flow/common/eco_vt.tcl).
 TRIMMED_$(1) := $$(if $$(filter 1,$$(TRIM_$(1))),$$(B_$(1))/8_trim.odb,$$(B_$(1))/8_eco.odb)
-ROUTED_$(1) := $$(if $$(filter 1,$$(ECO_$(1))),$$(if $$(filter 1,$$(VT_$(1))),$$(B_$(1))/8_vt.odb,$$(TRIMMED_$(1))),$$(B_$(1))/8_route.odb)
+REPAIRED_$(1) := $$(if $$(filter 1,$$(ECO_$(1))),$$(if $$(filter 1,$$(VT_$(1))),$$(B_$(1))/8_vt.odb,$$(TRIMMED_$(1))),$$(B_$(1))/8_route.odb)
+ROUTED_$(1) := $$(if $$(filter 1,$$(SLEW_$(1))),$$(B_$(1))/8_slew.odb,$$(REPAIRED_$(1)))
 $$(B_$(1))/8_eco.odb: $$(call hashes,$(1),$$(B_$(1))/8_route.odb $$(TIMING_VIEWS_$(1)) $$(SDC_$(1)) $(COMMON) \
     flow/common/eco_route.tcl flow/common/clock_report.tcl $$(SHIFT_SDC_$(1)) flow/$(1)/setup.tcl flow/$(1)/clock.tcl \
     flow/$(1)/eco.tcl $(wildcard flow/$(1)/post_route.tcl)) $$(B_$(1))/hash/route_settings.txt
@@ -207,6 +212,14 @@ $$(B_$(1))/8_vt.odb: $$(call hashes,$(1),$$(TRIMMED_$(1)) $$(TIMING_VIEWS_$(1)) 
 	  VT_MODE=hold VT_SDC=$$(SHIFT_SDC_$(1)) VT_SPEF=$$(B_$(1))/reports/8_vt.extract.spef)
 	$$(call run_openroad,$(1),eco_vt,$$(TRIMMED_$(1)),$$@,SS,\
 	  VT_MODE=setup VT_SPEF=$$(B_$(1))/reports/8_vt.extract.spef VT_SWAPS=$$(B_$(1))/8_vt.shift_FF.txt)
+
+# With SLEW_$(1) = 1 the drivers of nets still near the slew limit take a faster threshold flavour, with no
+# routing (flow/common/eco_slew.tcl).
+$$(B_$(1))/8_slew.odb: $$(call hashes,$(1),$$(REPAIRED_$(1)) $$(TIMING_VIEWS_$(1)) $$(SDC_$(1)) $(COMMON) \
+    flow/common/eco_slew.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl)
+	$$(call run_openroad,$(1),eco_slew,$$(REPAIRED_$(1)),$$(B_$(1))/reports/8_slew.extract.spef,SS,SLEW_MODE=extract)
+	$$(call run_openroad,$(1),eco_slew,$$(REPAIRED_$(1)),$$@,SS,\
+	  SLEW_MODE=swap SLEW_SPEF=$$(B_$(1))/reports/8_slew.extract.spef)
 
 $$(B_$(1))/9_final.odb: $$(call hashes,$(1),$$(ROUTED_$(1)) $$(TIMING_VIEWS_$(1)) $$(SDC_$(1)) $(COMMON) flow/common/final.tcl \
     flow/common/report.tcl flow/common/clock_report.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl) \
