@@ -117,3 +117,11 @@ The transmit padding costs more setup than the cells' delays at a light load sug
 ``tx0_data[17]`` runs through the lane's view arc (481.9 ps from the clock port), the first ``HB4xp67``
 (103.5 ps) and the second stage, which a repair had resized to ``BUFx4`` SLVT (30.5 ps). The lane's core clock
 now reaches its registers 36 ps later than in run r036 (428.5 ps).
+
+Flat timing on the trial (``scripts/checks/flat_timing.py`` on the trial's slack run and the lane's recorded
+sign-off), FAIL: the transmit outputs now pass shift hold, +33.0 ps at SS and +16.2 ps at FF at worst (run
+r037: -73.0 and -40.3 ps). Shift hold passes at SS (+30.0 ps) and misses at FF by 26.7 ps on 61 endpoints,
+the h2c inputs into the first stage (``h2c_in[1]``), which sign-off also reads short (-8.6 ps). Func setup
+-48.2 ps at SS as sign-off; func hold at FF -15.0 ps on 24 h2c inputs and -73.8 ps on the 128 transmit
+outputs of each lane (run r037: -97.7 ps); core clock spread 142.9 ps at SS. These figures are of the trial
+and are not carried into the README's targets.
