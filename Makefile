@@ -184,8 +184,9 @@ $$(B_$(1))/8_route.odb: $$(call hashes,$(1),$$(B_$(1))/7_grt.odb $(COMMON) flow/
 # With TRIM_$(1) = 1 a third step takes surplus hold buffers off the worst setup paths and repairs the
 # remaining slew, timed on the extracted wires of the ECO's route (flow/common/eco_trim.tcl). Its hold
 # figures come from sessions of one corner each, as sign-off's.
-# With VT_$(1) = 1 as well, a last step mends the remaining shift hold misses by threshold flavour alone,
-# with no routing (flow/common/eco_vt.tcl).
+# With VT_$(1) = 1 as well, a last step mends the remaining shift hold misses, and then the remaining setup
+# misses, by threshold flavour alone, with no routing (flow/common/eco_vt.tcl); a faster swap through which
+# hold at FF would fall below its margin, functional or shift, is given back.
 TRIMMED_$(1) := $$(if $$(filter 1,$$(TRIM_$(1))),$$(B_$(1))/8_trim.odb,$$(B_$(1))/8_eco.odb)
 REPAIRED_$(1) := $$(if $$(filter 1,$$(ECO_$(1))),$$(if $$(filter 1,$$(VT_$(1))),$$(B_$(1))/8_vt.odb,$$(TRIMMED_$(1))),$$(B_$(1))/8_route.odb)
 ROUTED_$(1) := $$(if $$(filter 1,$$(SLEW_$(1))),$$(B_$(1))/8_slew.odb,$$(REPAIRED_$(1)))
@@ -210,8 +211,13 @@ $$(B_$(1))/8_vt.odb: $$(call hashes,$(1),$$(TRIMMED_$(1)) $$(TIMING_VIEWS_$(1)) 
 	$$(call run_openroad,$(1),eco_vt,$$(TRIMMED_$(1)),$$(B_$(1))/reports/8_vt.extract.spef,FF,VT_MODE=extract)
 	$$(call run_openroad,$(1),eco_vt,$$(TRIMMED_$(1)),$$(B_$(1))/8_vt.shift_FF.txt,FF,\
 	  VT_MODE=hold VT_SDC=$$(SHIFT_SDC_$(1)) VT_SPEF=$$(B_$(1))/reports/8_vt.extract.spef)
-	$$(call run_openroad,$(1),eco_vt,$$(TRIMMED_$(1)),$$@,SS,\
-	  VT_MODE=setup VT_SPEF=$$(B_$(1))/reports/8_vt.extract.spef VT_SWAPS=$$(B_$(1))/8_vt.shift_FF.txt)
+	$$(call run_openroad,$(1),eco_vt,$$(TRIMMED_$(1)),$$(B_$(1))/8_vt.setup.odb,SS,\
+	  VT_MODE=setup VT_SPEF=$$(B_$(1))/reports/8_vt.extract.spef VT_SWAPS=$$(B_$(1))/8_vt.shift_FF.txt \
+	  VT_FAST=$$(B_$(1))/8_vt.fast_SS.txt)
+	$$(call run_openroad,$(1),eco_vt,$$(B_$(1))/8_vt.setup.odb,$$(B_$(1))/8_vt.func.odb,FF,\
+	  VT_MODE=check VT_SDC=$$(SDC_$(1)) VT_SPEF=$$(B_$(1))/reports/8_vt.extract.spef VT_FAST=$$(B_$(1))/8_vt.fast_SS.txt)
+	$$(call run_openroad,$(1),eco_vt,$$(B_$(1))/8_vt.func.odb,$$@,FF,\
+	  VT_MODE=check VT_SDC=$$(SHIFT_SDC_$(1)) VT_SPEF=$$(B_$(1))/reports/8_vt.extract.spef VT_FAST=$$(B_$(1))/8_vt.fast_SS.txt)
 
 # With SLEW_$(1) = 1 the drivers of nets still near the slew limit take a faster threshold flavour, with no
 # routing (flow/common/eco_slew.tcl).

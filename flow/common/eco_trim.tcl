@@ -316,20 +316,81 @@ foreach endpoint [dict keys $setup_slacks] {
       set held [expr {min($held, [lindex [dict get $predicted $input_name] 1])}]
     }
   }
-  set stages [expr {int(ceil(($trim_skew_target_ps - $slack) / $trim_skew_stage_ps))}]
-  set cost [expr {$stages * $trim_skew_stage_ps}]
-  set hold_cost [expr {$stages * $trim_skew_hold_stage_ps}]
-  if {$stages > $trim_skew_stages || $launched - $cost < $trim_skew_margin_ps || $held - $hold_cost < $trim_skew_margin_ps} {
-    puts [format "TRIM %s keeps %.1f ps: %d skew stages would leave %.1f ps launched and %.1f ps of hold" \
-      $endpoint $slack $stages [expr {$launched - $cost}] [expr {$held - $hold_cost}]]
+  # A register that cannot take every stage that the target asks for takes as many as its launched paths and
+  # its hold allow. The trial top on run r038's lane kept lane 3's snapshot register at -41.2 ps, since the
+  # three stages of the target would have left 13.1 ps of hold, where two would have left 28.1.
+  set wanted [expr {int(ceil(($trim_skew_target_ps - $slack) / $trim_skew_stage_ps))}]
+  set by_launched [expr {int(floor(($launched - $trim_skew_margin_ps) / $trim_skew_stage_ps))}]
+  set by_hold [expr {int(floor(($held - $trim_skew_margin_ps) / $trim_skew_hold_stage_ps))}]
+  set stages [expr {min($wanted, $trim_skew_stages, $by_launched, $by_hold)}]
+  if {$stages < 1} {
+    puts [format "TRIM %s keeps %.1f ps: a skew stage would leave %.1f ps launched and %.1f ps of hold" \
+      $endpoint $slack [expr {$launched - $trim_skew_stage_ps}] [expr {$held - $trim_skew_hold_stage_ps}]]
     continue
   }
   dict set skews $name [list $stages {*}[[sta::sta_to_db_inst $inst] getLocation]]
-  puts [format "TRIM %s %.1f ps: %d skew stages on %s/CLK (launched %.1f ps, hold %.1f ps before)" \
-    $endpoint $slack $stages $name $launched $held]
+  puts [format "TRIM %s %.1f ps: %d of %d skew stages on %s/CLK (launched %.1f ps, hold %.1f ps before)" \
+    $endpoint $slack $stages $wanted $name $launched $held]
   incr skewed
 }
 puts "TRIM $skewed registers to get useful skew"
+
+# HOLD PADDING
+# A register input whose hold at FF is below the floor of either one-corner file (shift or functional) gets
+# one hold buffer beside its register: the smallest of the padding cells whose delay at FF brings both holds
+# to their targets, or, where its setup at SS has no room for that one, the largest that keeps the setup
+# target. The ECO rounds read hold with the SDC before the parasitics, so their port delays refer to another
+# register than sign-off's, and on the trial top on run r038's lane they left lane 0's h2c inputs 0 to 16 at
+# -13.0 to -1.3 ps of shift hold at FF, which the flavour stage's swaps could mend by 3 ps at most. Inputs
+# of the lanes and of the macros are left alone: their hold at the top is read through a timing view (the
+# receive bits' 'tool:' row of sign-off's pending list).
+set hold_need {}
+foreach {slacks floor target} [list $shift_hold $trim_pad_shift_floor_ps $trim_pad_shift_target_ps \
+    $func_hold $trim_pad_func_floor_ps $trim_pad_func_target_ps] {
+  dict for {endpoint slack} $slacks {
+    if {$slack >= $floor} continue
+    set need [expr {$target - $slack}]
+    if {![dict exists $hold_need $endpoint] || $need > [lindex [dict get $hold_need $endpoint] 0]} {
+      dict set hold_need $endpoint [list $need $slack]
+    }
+  }
+}
+set pads {}
+dict for {endpoint needed} $hold_need {
+  lassign $needed need slack
+  set pin [get_pins -quiet $endpoint]
+  if {![llength $pin]} continue
+  set inst [get_cells -of_objects $pin]
+  set name [get_full_name $inst]
+  if {![string match *_ASAP7_75t_* [get_property $inst ref_name]] || ![llength [get_pins -quiet $name/CLK]]} continue
+  if {[dict exists $skews $name]} {
+    puts [format "TRIM %s keeps %.1f ps of hold: its register takes useful skew" $endpoint $slack]
+    continue
+  }
+  set setup 1e6
+  foreach path [find_timing_paths -to $pin -path_delay max -corner SS] {
+    set setup [expr {min($setup, [get_property $path slack])}]
+  }
+  if {[dict exists $predicted $endpoint]} {
+    set setup [expr {min($setup, [lindex [dict get $predicted $endpoint] 0])}]
+  }
+  set pick ""
+  foreach {cell ff ss} $trim_pad_cells {
+    if {$setup - $ss < $trim_setup_target_ps} break
+    set pick [list $cell $ff $ss]
+    if {$ff >= $need} break
+  }
+  if {$pick eq ""} {
+    puts [format "TRIM %s keeps %.1f ps of hold: setup %.1f ps leaves no room for a padding cell" \
+      $endpoint $slack $setup]
+    continue
+  }
+  lassign $pick cell ff ss
+  dict set pads $endpoint [list $cell {*}[[sta::sta_to_db_inst $inst] getLocation]]
+  puts [format "TRIM %s %.1f ps of hold, %.1f ps to find: %s, %.1f ps at FF, setup %.1f ps less %.1f at SS" \
+    $endpoint $slack $need $cell $ff $setup $ss]
+}
+puts "TRIM [dict size $pads] of [dict size $hold_need] register inputs below the floors of hold to get a padding cell"
 
 # EDITS
 set old {}
@@ -361,6 +422,14 @@ dict for {name place} $skews {
       -location [list [expr {$x / double($unit)}] [expr {$y / double($unit)}]] \
       -buffer_name trim_skew_${index}_$step -net_name trim_skew_net_${index}_$step
   }
+  incr index
+}
+set index 0
+dict for {endpoint place} $pads {
+  lassign $place cell x y
+  insert_buffer -load_pins [get_pins $endpoint] -buffer_cell $cell \
+    -location [list [expr {$x / double($unit)}] [expr {$y / double($unit)}]] \
+    -buffer_name trim_pad_$index -net_name trim_pad_net_$index
   incr index
 }
 
@@ -460,11 +529,12 @@ foreach name [dict keys $split_nets] {
 }
 puts "TRIM $slew_before slew pins on [dict size $split_nets] nets, $splits buffers for far loads"
 # Repair resizes hold buffers for their own slew (run r035's trial: an HB4xp67 became a BUFx2 next to a
-# removed one, and shift hold at FF read -25.5 ps), so each one gets its master back afterwards. A
+# removed one, and shift hold at FF read -25.5 ps), so each one, and each padding cell, gets its master back
+# afterwards. A
 # dont_touch on them stopped repair with RSZ-3006 on the nets that they load.
 set hold_masters {}
 foreach inst [$block getInsts] {
-  if {[string match hold* [$inst getName]]} {
+  if {[string match hold* [$inst getName]] || [string match trim_pad_* [$inst getName]]} {
     dict set hold_masters [$inst getName] [[$inst getMaster] getName]
   }
 }
@@ -488,7 +558,7 @@ set near_limit [expr {$trim_slew_limit_ps * (1.0 - $trim_slew_margin / 100.0)}]
 set near_nets {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![string match hold* $name]} continue
+  if {![string match hold* $name] && ![string match trim_pad_* $name]} continue
   set output [get_pins -quiet $name/Y]
   if {![llength $output]} continue
   set net [get_nets -quiet -of_objects $output]

@@ -8,12 +8,20 @@
 # because at the top the receive bits miss it by about 150 ps at FF through the lane's timing view (the
 # 'tool:' row of sign-off's pending list), which no flavour swap must pad.
 #
+# The last setup misses are mended the other way: a cell on the worst setup path takes the next faster
+# flavour, the slowest cell first. In the trial top on run r038's lane the paths from the ring node to lane
+# 3's SPACING and snapshot registers (about 500 um through ten repeaters, most of them RVT) read 34 to 50 ps
+# worse at sign-off than in the trim that had last timed them, on the trim's own re-route.
+#
 # VT_MODE extract writes the parasitics of the routed database (OUT names the file). VT_MODE hold loads
 # one corner and the SDC in VT_SDC, as sign-off does, with the parasitics read before the SDC (its port
 # delays refer to the register nearest the clock's mean arrival on these wires), and swaps flavours on the
 # worst hold paths until each endpoint keeps the margin; it writes the swaps (OUT). VT_MODE setup loads the
 # slow corner and the functional SDC, applies the swaps of VT_SWAPS, gives back those whose paths would
-# fall below the setup margin, and writes the database (OUT).
+# fall below the setup margin, then swaps cells of the paths still below the setup target to faster
+# flavours, writes those swaps (VT_FAST) and the database (OUT). VT_MODE check loads the fast corner and the
+# SDC in VT_SDC, gives back each faster swap of VT_FAST through whose cell a hold path falls below the hold
+# margin, and writes the database (OUT); the flow runs it with the functional and the shift SDC.
 source flow/common/open.tcl
 source flow/$design/clock.tcl
 source flow/$design/eco.tcl
@@ -29,20 +37,137 @@ set vt_setup_margin_ps 10.0
 set vt_hold_limit_ps 0.0
 set vt_slower {SL L L R}
 set vt_rounds 6
+# The setup target covers the slack that sign-off and this session still differ by.
+set vt_setup_target_ps 10.0
+set vt_faster {R L L SL}
+set vt_fast_rounds 24
 
-proc slower_master {master} {
-  global vt_slower
+# The next flavour of a master in the order given (a dict from flavour to flavour), or "" at its end.
+proc next_master {order master} {
   if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem flavour]} {
     return ""
   }
-  if {![dict exists $vt_slower $flavour]} {
+  if {![dict exists $order $flavour]} {
     return ""
   }
-  set name $stem[dict get $vt_slower $flavour]
+  set name $stem[dict get $order $flavour]
   if {[[ord::get_db] findMaster $name] eq "NULL"} {
     return ""
   }
   return $name
+}
+
+# The combinational standard cells of a path, slowest first by their delay on it (from their input pin's
+# arrival to their output's). Registers, macros and the lanes keep their masters.
+proc slowest_cells {path} {
+  set cells {}
+  set previous ""
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {$previous ne "" && [get_property $pin direction] eq "output"} {
+      set inst [get_cells -of_objects $pin]
+      set name [get_full_name $inst]
+      if {[string match *_ASAP7_75t_* [get_property $inst ref_name]] && ![llength [get_pins -quiet $name/CLK]]} {
+        lappend cells [list $name [expr {$arrival - $previous}]]
+      }
+    }
+    set previous $arrival
+  }
+  return [lmap cell [lsort -real -decreasing -index 1 $cells] { lindex $cell 0 }]
+}
+
+# A swap file has a line for each swapped cell: its name, its master before, its master after and the first
+# endpoint that it was swapped for.
+proc read_swaps {file} {
+  set swaps {}
+  set handle [open $file]
+  while {[gets $handle line] >= 0} {
+    if {[llength $line] != 4} {
+      error "unparsed line in $file: $line"
+    }
+    lassign $line name original swapped endpoint
+    dict set swaps $name [list $original $swapped $endpoint]
+  }
+  close $handle
+  return $swaps
+}
+proc write_swaps {file swaps} {
+  set handle [open $file w]
+  dict for {name swap} $swaps {
+    puts $handle [list $name {*}$swap]
+  }
+  close $handle
+}
+
+# The worst slack (DELAY max or min) of the paths through a cell's outputs.
+proc worst_through {inst delay} {
+  set worst 1e30
+  foreach path [find_timing_paths -through [get_pins -of_objects $inst -filter "direction == output"] \
+      -path_delay $delay -group_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
+# A cell of a swap file, which must be in the design with one of the masters given.
+proc swapped_cell {name masters source} {
+  set inst [get_cells -quiet $name]
+  if {![llength $inst]} {
+    error "swapped cell $name is not in the design"
+  }
+  if {[get_property $inst ref_name] ni $masters} {
+    error "$name is [get_property $inst ref_name], not [join $masters { or }] as $source left it"
+  }
+  return $inst
+}
+
+# Swaps flavours on the worst path (DELAY max or min) into each endpoint until it keeps the target: each round
+# takes the first cell that the proc CELLS lists for the path, leaves out the cells in KEEP, and gives it the
+# next flavour in ORDER. Returns the swaps as a swap file holds them.
+proc swap_paths {endpoints delay target rounds cells order keep} {
+  set swaps {}
+  set fixed 0
+  set left 0
+  foreach endpoint $endpoints {
+    set pin [get_pins -quiet $endpoint]
+    if {![llength $pin]} {
+      set pin [get_ports $endpoint]
+    }
+    for {set round 0} {$round < $rounds} {incr round} {
+      set path [lindex [find_timing_paths -to $pin -path_delay $delay] 0]
+      set slack [get_property $path slack]
+      if {$slack >= $target} break
+      set swapped 0
+      foreach name [$cells $path] {
+        if {[dict exists $keep $name]} continue
+        set inst [get_cells $name]
+        set master [get_property $inst ref_name]
+        set next [next_master $order $master]
+        if {$next eq ""} continue
+        replace_cell $inst [get_lib_cells */$next]
+        set original $master
+        set first $endpoint
+        if {[dict exists $swaps $name]} {
+          lassign [dict get $swaps $name] original _ first
+        }
+        dict set swaps $name [list $original $next $first]
+        puts [format "VT %s %s -> %s for %s (%.1f ps before)" $name $master $next $endpoint $slack]
+        set swapped 1
+        break
+      }
+      if {!$swapped} break
+    }
+    set slack [get_property [lindex [find_timing_paths -to $pin -path_delay $delay] 0] slack]
+    if {$slack >= $target} {
+      incr fixed
+    } else {
+      incr left
+      puts [format "VT %s keeps %.1f ps: no cell left to swap on its path" $endpoint $slack]
+    }
+  }
+  puts "VT [dict size $swaps] cells swapped, $fixed endpoints at $target ps or more, $left below"
+  return $swaps
 }
 
 # A data-path cell with one input and one output (buffer, inverter or delay cell) on the path.
@@ -74,61 +199,45 @@ if {$mode eq "hold"} {
   set_propagated_clock [all_clocks]
   puts "VT port delay references: [lsort [array names ::clock_arrival::chosen]]"
   set target [expr {$vt_hold_limit_ps + $vt_hold_margin_ps}]
-  set swaps {}
-  set fixed 0
-  set left 0
   set misses [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $target]
   set endpoints [lmap path $misses { get_full_name [get_property $path endpoint] }]
   puts "VT [llength $endpoints] endpoints below $target ps of hold at $timing_corners with $::env(VT_SDC)"
-  foreach endpoint $endpoints {
-    set pin [get_pins $endpoint]
-    set done 0
-    for {set round 0} {$round < $vt_rounds} {incr round} {
-      set path [lindex [find_timing_paths -to $pin -path_delay min] 0]
-      set slack [get_property $path slack]
-      if {$slack >= $target} {
-        set done 1
-        break
-      }
-      set swapped 0
-      foreach name [path_cells $path] {
-        set inst [get_cells $name]
-        set master [get_property $inst ref_name]
-        set slower [slower_master $master]
-        if {$slower eq ""} continue
-        replace_cell $inst [get_lib_cells */$slower]
-        set original $master
-        set first $endpoint
-        if {[dict exists $swaps $name]} {
-          lassign [dict get $swaps $name] original first
-        }
-        dict set swaps $name [list $original $first $slower]
-        puts [format "VT %s %s -> %s for %s (%.1f ps before)" $name $master $slower $endpoint $slack]
-        set swapped 1
-        break
-      }
-      if {!$swapped} break
-    }
-    set slack [get_property [lindex [find_timing_paths -to $pin -path_delay min] 0] slack]
-    if {$slack >= $target} {
-      incr fixed
-    } else {
-      incr left
-      puts [format "VT %s keeps %.1f ps: no slower flavour left on its path" $endpoint $slack]
-    }
-  }
-  set handle [open $::env(OUT) w]
-  dict for {name swap} $swaps {
-    lassign $swap original first slower
-    puts $handle [list $name $original $slower $first]
-  }
-  close $handle
-  puts "VT [dict size $swaps] cells swapped, $fixed endpoints at $target ps or more, $left below"
+  write_swaps $::env(OUT) [swap_paths $endpoints min $target $vt_rounds path_cells $vt_slower {}]
   exit
 }
 
+if {$mode eq "check"} {
+  if {$timing_corners ne "FF"} {
+    error "a check session loads the fast corner alone, not $timing_corners"
+  }
+  read_sdc_strict $::env(VT_SDC)
+  set_propagated_clock [all_clocks]
+  puts "VT port delay references: [lsort [array names ::clock_arrival::chosen]]"
+  set fast [read_swaps $::env(VT_FAST)]
+  set kept 0
+  set returned 0
+  dict for {name swap} $fast {
+    lassign $swap original faster endpoint
+    set inst [swapped_cell $name [list $original $faster] "its setup session"]
+    if {[get_property $inst ref_name] eq $original} {
+      continue
+    }
+    set worst [worst_through $inst min]
+    if {$worst < $vt_hold_margin_ps} {
+      replace_cell $inst [get_lib_cells */$original]
+      incr returned
+      puts [format "VT %s back to %s: hold through it %.1f ps at FF with %s" $name $original $worst $::env(VT_SDC)]
+    } else {
+      incr kept
+      puts [format "VT %s %s kept for %s, hold through it %.1f ps at FF" $name $faster $endpoint $worst]
+    }
+  }
+  puts "VT $kept faster swaps kept, $returned given back for hold with $::env(VT_SDC)"
+  write_db $::env(OUT)
+  exit
+}
 if {$mode ne "setup"} {
-  error "VT_MODE must be extract, hold or setup, not $mode"
+  error "VT_MODE must be extract, hold, setup or check, not $mode"
 }
 if {[llength $timing_corners] != 1} {
   error "a setup session loads one corner, not $timing_corners"
@@ -136,33 +245,14 @@ if {[llength $timing_corners] != 1} {
 read_sdc_strict $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 puts "VT port delay references: [lsort [array names ::clock_arrival::chosen]]"
-set swaps {}
-set handle [open $::env(VT_SWAPS)]
-while {[gets $handle line] >= 0} {
-  if {[llength $line] != 4} {
-    error "unparsed line in $::env(VT_SWAPS): $line"
-  }
-  lassign $line name master slower endpoint
-  dict set swaps $name [list $master $slower $endpoint]
-}
-close $handle
+set swaps [read_swaps $::env(VT_SWAPS)]
 set applied 0
 set returned 0
 dict for {name swap} $swaps {
   lassign $swap master slower endpoint
-  set inst [get_cells -quiet $name]
-  if {![llength $inst]} {
-    error "swapped cell $name is not in the design"
-  }
-  if {[get_property $inst ref_name] ne $master} {
-    error "$name is [get_property $inst ref_name], not $master as its hold session read it"
-  }
+  set inst [swapped_cell $name [list $master] "its hold session"]
   replace_cell $inst [get_lib_cells */$slower]
-  set worst 1e30
-  foreach path [find_timing_paths -through [get_pins -of_objects $inst -filter "direction == output"] \
-      -path_delay max -group_path_count 1] {
-    set worst [expr {min($worst, [get_property $path slack])}]
-  }
+  set worst [worst_through $inst max]
   if {$worst < $vt_setup_margin_ps} {
     replace_cell $inst [get_lib_cells */$master]
     incr returned
@@ -173,4 +263,13 @@ dict for {name swap} $swaps {
   }
 }
 puts "VT $applied swaps kept, $returned given back for setup"
+
+# SETUP BY FASTER FLAVOURS
+# Cells that a hold swap took keep their flavour.
+set misses [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+  -slack_max $vt_setup_target_ps]
+set endpoints [lmap path $misses { get_full_name [get_property $path endpoint] }]
+puts "VT [llength $endpoints] endpoints below $vt_setup_target_ps ps of setup at SS"
+write_swaps $::env(VT_FAST) [swap_paths $endpoints max $vt_setup_target_ps $vt_fast_rounds slowest_cells $vt_faster \
+  $swaps]
 write_db $::env(OUT)

@@ -32,3 +32,22 @@ set trim_skew_stage_ps 27.0
 set trim_skew_hold_stage_ps 15.0
 set trim_skew_stages 3
 set trim_skew_margin_ps 15.0
+
+# HOLD PADDING
+# Register inputs below a floor of hold at FF get one padding cell that brings them to the target. The targets
+# cover the trim's own re-route of their nets (h2c_in[1] of the trial top on run r038's lane: -13.0 ps in the
+# trim's figures, -11.4 ps after its re-route). The shift floor and target are 20 ps higher, because flat
+# timing, which times scan shift through the lanes' netlists, reads the h2c inputs' shift hold 18.1 ps below
+# sign-off (trial top, h2c_in[1] at FF: -26.7 against -8.6 ps), its clock mean taking in the lanes' registers.
+set trim_pad_shift_floor_ps 25.0
+set trim_pad_shift_target_ps 40.0
+set trim_pad_func_floor_ps 5.0
+set trim_pad_func_target_ps 20.0
+# Cell, its delay at FF (the lesser of rise and fall) and at SS (the greater), smallest first, as printed by
+# scripts/pad_cell_delays.sh (OpenSTA on the kit's liberty: a BUFx4 LVT driver, 20 ps input slew, 2 fF load).
+set trim_pad_cells {
+  HB1xp67_ASAP7_75t_R 21.2 46.3
+  HB2xp67_ASAP7_75t_R 29.0 68.0
+  HB3xp67_ASAP7_75t_R 37.6 93.6
+  HB4xp67_ASAP7_75t_R 47.0 121.2
+}
