@@ -77,11 +77,17 @@ proc slowest_cells {path} {
   return [lmap cell [lsort -real -decreasing -index 1 $cells] { lindex $cell 0 }]
 }
 
-# A swap file has a line for each swapped cell: its name, its master before, its master after and the first
-# endpoint that it was swapped for.
+# A swap file has a heading line and then a line for each swapped cell: its name, its master before, its
+# master after and the first endpoint that it was swapped for. The heading keeps a file without swaps from
+# being empty, which the flow takes for a failed stage.
+set swap_heading "# cell, master before, master after, first endpoint"
 proc read_swaps {file} {
+  global swap_heading
   set swaps {}
   set handle [open $file]
+  if {[gets $handle line] < 0 || $line ne $swap_heading} {
+    error "$file does not start with the swap file heading"
+  }
   while {[gets $handle line] >= 0} {
     if {[llength $line] != 4} {
       error "unparsed line in $file: $line"
@@ -93,7 +99,9 @@ proc read_swaps {file} {
   return $swaps
 }
 proc write_swaps {file swaps} {
+  global swap_heading
   set handle [open $file w]
+  puts $handle $swap_heading
   dict for {name swap} $swaps {
     puts $handle [list $name {*}$swap]
   }
