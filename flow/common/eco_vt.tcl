@@ -13,15 +13,23 @@
 # 3's SPACING and snapshot registers (about 500 um through ten repeaters, most of them RVT) read 34 to 50 ps
 # worse at sign-off than in the trim that had last timed them, on the trim's own re-route.
 #
+# Sign-off holds the registers at a clock's ports within 5% of its period of the clock's mean arrival
+# (its port skew). In the top of the run after r038 the 136 registers of lane 0's h2c input column arrived
+# 40 to 52 ps after the core clock's mean at SS, where the ECO's column balance, on its own route, had read
+# the column 22 ps after the mean. So before the setup swaps, the clock buffers above the latest port
+# registers take faster flavours, leaf first, where no port register below them would come near the early
+# end of the band.
+#
 # VT_MODE extract writes the parasitics of the routed database (OUT names the file). VT_MODE hold loads
 # one corner and the SDC in VT_SDC, as sign-off does, with the parasitics read before the SDC (its port
 # delays refer to the register nearest the clock's mean arrival on these wires), and swaps flavours on the
 # worst hold paths until each endpoint keeps the margin; it writes the swaps (OUT). VT_MODE setup loads the
 # slow corner and the functional SDC, applies the swaps of VT_SWAPS, gives back those whose paths would
-# fall below the setup margin, then swaps cells of the paths still below the setup target to faster
-# flavours, writes those swaps (VT_FAST) and the database (OUT). VT_MODE check loads the fast corner and the
-# SDC in VT_SDC, gives back each faster swap of VT_FAST through whose cell a hold path falls below the hold
-# margin, and writes the database (OUT); the flow runs it with the functional and the shift SDC.
+# fall below the setup margin, then swaps clock buffers for port skew and cells of the paths still below
+# the setup target to faster flavours, writes those swaps (VT_FAST) and the database (OUT). VT_MODE check
+# loads the fast corner and the SDC in VT_SDC, gives back each faster swap of VT_FAST through whose cell, or
+# from whose registers, a hold path falls below the hold margin, and writes the database (OUT); the flow
+# runs it with the functional and the shift SDC.
 source flow/common/open.tcl
 source flow/$design/clock.tcl
 source flow/$design/eco.tcl
@@ -41,6 +49,14 @@ set vt_rounds 6
 set vt_setup_target_ps 10.0
 set vt_faster {R L L SL}
 set vt_fast_rounds 24
+# Sign-off's port skew limit, a share of the clock's period, less a margin for the typical corner, which
+# this session does not load.
+set vt_port_skew_share 0.05
+set vt_port_skew_margin_ps 5.0
+set vt_port_skew_rounds 12
+# A clock buffer's swap is taken only where every port register below it stays this far inside the band's
+# early end, which covers the most that one swap moves them.
+set vt_port_skew_room_ps 10.0
 
 # The next flavour of a master in the order given (a dict from flavour to flavour), or "" at its end.
 proc next_master {order master} {
@@ -116,6 +132,70 @@ proc worst_through {inst delay} {
     set worst [expr {min($worst, [get_property $path slack])}]
   }
   return $worst
+}
+
+# The register clock pins below a cell's output, through buffers and inverters.
+proc registers_below {inst} {
+  set found {}
+  set nets [get_nets -quiet -of_objects [get_pins -of_objects $inst -filter "direction == output"]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set load [get_cells -of_objects $pin]
+      if {[regexp {^(BUF|INV|HB)} [get_property $load ref_name]]} {
+        lappend nets {*}[get_nets -quiet -of_objects [get_pins -of_objects $load -filter "direction == output"]]
+      } elseif {[get_property $pin lib_pin_name] eq "CLK"} {
+        lappend found $pin
+      }
+    }
+  }
+  return $found
+}
+
+# The worst hold through a cell's outputs and of the paths launched by the registers below it.
+proc worst_hold {inst} {
+  set worst [worst_through $inst min]
+  set clocked [registers_below $inst]
+  if {[llength $clocked]} {
+    foreach path [find_timing_paths -from $clocked -path_delay min -group_path_count 1] {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+  }
+  return $worst
+}
+
+# Each clock's register clock pins with their arrival in ps (the latest over the corners loaded), as the
+# SDC's port delays read them.
+proc clock_arrivals {} {
+  set arrivals {}
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    dict for {pin corners} $pins {
+      dict set arrivals $clock [get_full_name $pin] [expr {[tcl::mathfunc::max {*}[dict values $corners]] * 1e12}]
+    }
+  }
+  return $arrivals
+}
+
+# The clock pins of the registers at ports: those that capture from an input and those that launch to an
+# output, the clocks' own ports left out.
+proc port_registers {} {
+  set registers {}
+  set inputs {}
+  foreach port [all_inputs] {
+    if {![sta::is_clock_src [sta::get_port_pin $port]]} {
+      lappend inputs $port
+    }
+  }
+  foreach {side objects} [list endpoint [list -from $inputs] startpoint [list -to [all_outputs]]] {
+    foreach path [find_timing_paths {*}$objects -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+      set inst [get_cells -quiet -of_objects [get_property $path $side]]
+      if {[llength $inst] && [llength [get_pins -quiet [get_full_name $inst]/CLK]]} {
+        dict set registers [get_full_name $inst]/CLK 1
+      }
+    }
+  }
+  return [dict keys $registers]
 }
 
 # A cell of a swap file, which must be in the design with one of the masters given.
@@ -230,7 +310,7 @@ if {$mode eq "check"} {
     if {[get_property $inst ref_name] eq $original} {
       continue
     }
-    set worst [worst_through $inst min]
+    set worst [worst_hold $inst]
     if {$worst < $vt_hold_margin_ps} {
       replace_cell $inst [get_lib_cells */$original]
       incr returned
@@ -272,12 +352,78 @@ dict for {name swap} $swaps {
 }
 puts "VT $applied swaps kept, $returned given back for setup"
 
+# PORT SKEW
+set ports [port_registers]
+set clock_swaps {}
+for {set round 0} {$round < $vt_port_skew_rounds} {incr round} {
+  set arrivals [clock_arrivals]
+  # The latest port register beyond its band, with its clock's mean and limit.
+  set latest ""
+  set beyond 0.0
+  dict for {clock pins} $arrivals {
+    set times [dict values $pins]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set limit [expr {$vt_port_skew_share * [get_property [get_clocks $clock] period]}]
+    foreach pin $ports {
+      if {![dict exists $pins $pin]} continue
+      set over [expr {[dict get $pins $pin] - ($mean + $limit - $vt_port_skew_margin_ps)}]
+      if {$over > $beyond} {
+        set latest [list $clock $pin $mean $limit]
+        set beyond $over
+      }
+    }
+  }
+  if {$latest eq ""} break
+  lassign $latest clock pin mean limit
+  puts [format "VT port register %s %.1f ps after %s's mean, %.1f ps beyond the band" $pin \
+    [expr {[dict get $arrivals $clock $pin] - $mean}] $clock $beyond]
+  set early_end [expr {$mean - $limit + $vt_port_skew_margin_ps + $vt_port_skew_room_ps}]
+  set swapped 0
+  set net [get_nets -of_objects [get_pins $pin]]
+  while {!$swapped} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {![llength $driver]} break
+    set inst [get_cells -of_objects $driver]
+    set master [get_property $inst ref_name]
+    if {![regexp {^(BUF|INV)} $master]} break
+    set faster [next_master $vt_faster $master]
+    if {$faster ne ""} {
+      set early 1e30
+      foreach below [registers_below $inst] {
+        set name [get_full_name $below]
+        if {[dict exists $arrivals $clock $name] && $name in $ports} {
+          set early [expr {min($early, [dict get $arrivals $clock $name])}]
+        }
+      }
+      if {$early < $early_end} break
+      set name [get_full_name $inst]
+      replace_cell $inst [get_lib_cells */$faster]
+      set original $master
+      if {[dict exists $clock_swaps $name]} {
+        set original [lindex [dict get $clock_swaps $name] 0]
+      }
+      dict set clock_swaps $name [list $original $faster $pin]
+      puts [format "VT %s %s -> %s for %s (port registers below it from %.1f ps)" $name $master $faster $pin $early]
+      set swapped 1
+      break
+    }
+    set input [get_pins -of_objects $inst -filter "direction == input"]
+    if {[llength $input] != 1} break
+    set net [get_nets -of_objects $input]
+  }
+  if {!$swapped} {
+    puts "VT $pin keeps its arrival: no clock buffer above it to swap"
+    break
+  }
+}
+puts "VT [dict size $clock_swaps] clock buffers swapped faster for port skew"
+
 # SETUP BY FASTER FLAVOURS
 # Cells that a hold swap took keep their flavour.
 set misses [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
   -slack_max $vt_setup_target_ps]
 set endpoints [lmap path $misses { get_full_name [get_property $path endpoint] }]
 puts "VT [llength $endpoints] endpoints below $vt_setup_target_ps ps of setup at SS"
-write_swaps $::env(VT_FAST) [swap_paths $endpoints max $vt_setup_target_ps $vt_fast_rounds slowest_cells $vt_faster \
-  $swaps]
+set fast [swap_paths $endpoints max $vt_setup_target_ps $vt_fast_rounds slowest_cells $vt_faster $swaps]
+write_swaps $::env(VT_FAST) [dict merge $clock_swaps $fast]
 write_db $::env(OUT)
