@@ -386,3 +386,33 @@ Each row is a run that decided something. Slack is setup at SS with ideal clocks
      - 0
      - 0 (both levels)
      - lane 26,008 die; top 145,477 die, 2 slew pins
+   * - r037
+     - acf977f (RTL), f2f40f1 (top flow)
+     - top
+     - sign-off of the top from run r036's ECO database: trim timed as sign-off times it, flavour stage
+     - top +8.3
+     - 
+     - top shift +3.7 (FF), func FF beside the receive bits +17.2
+     - 0
+     - 0
+     - top 145,477 die, 0 slew pins
+   * - r038
+     - fc83b7d (RTL), 712f1b4 (lane flow), 3783899 (top trial)
+     - lane, top trial
+     - sign-off of the lane: filler count in the realign cycle, lane slew stage; a top trial on the lane before it
+     - lane +10.9 (SIGNOFF PASS); trial top -48.2 (5, ring node into lane 3)
+     - 
+     - lane +8.4, shift +3.8 (FF); trial top shift -8.6 (FF, 12 h2c inputs)
+     - 0
+     - 0 (lane)
+     - lane 26,008 die
+   * - r039
+     - fc83b7d (RTL), 3d3e5e9 (top flow)
+     - top
+     - sign-off of the top on run r038's final lane: hold padding and partial skew in the trim, setup and port-skew swaps
+     - top +10.5
+     - 
+     - top shift +15.1 (FF), func FF beside the receive bits +2.7
+     - 0
+     - 0
+     - top 145,477 die, 0 slew pins
