@@ -211,9 +211,14 @@ carried on. The lane pin classes are comparisons between the lane's view and its
 Not changed
 -----------
 
-- The ECO stage and the final stage still read the SDC before the parasitics. The ECO's column balance,
-  which reads clock means, misread lane 0's h2c input column by 22 ps on this layout; the flavour stage's
-  port-skew swaps make up for it after the route.
+- The ECO stage and the final stage still read the SDC before the parasitics. The ECO's column balance
+  read lane 0's h2c input column 22.4 ps after the core clock's mean in its functional round, under one
+  balance buffer, and took nothing off. Read after the ECO (its final database and the trim's extracted
+  wires, the parasitics before the SDC, SS) the column's mean stands 55.1 ps after the mean (657.8 against
+  602.7 ps), and after the trim's route 44.9 ps (647.5 against 602.6 ps). A balance step after the ECO's
+  last route, in the trim, would take two balance buffers off it; that was not tried. The flavour stage's
+  port-skew swaps make up for it at the ports after the route, but not for the spread at FF through the
+  hierarchy.
 - The transmit data hold at FF through the hierarchy (-73.8 ps) stays listed.
 - ``faster`` and ``slower`` flavour steps are one proc in ``flow/common/eco_vt.tcl``, but
   ``flow/common/eco_slew.tcl`` keeps its own ``faster_master``, since changing it would lay the lane's last
