@@ -130,8 +130,9 @@ module rsfec_align_lock
     period_high_less <= period_less_one[18:5] - 14'd1;
   end
 
-  // A spacing written while the lane hunts leaves the countdowns of its candidates at the old period.
-  // The positions hunt again once the new period has reached the last stage.
+  // A new spacing leaves the countdowns at the old period and the deskew gearbox's codeword count on the
+  // old markers. Once it has reached the last stage every position hunts again and a locked lane loses
+  // lock, and no lock is gained in that word.
   logic [13:0] period_high_last;
   logic        respace;
 
@@ -299,9 +300,9 @@ module rsfec_align_lock
         end
       end
     end
-    gain   = !locked && grouped && distinct && skew_ok;
+    gain   = !locked && grouped && distinct && skew_ok && !respace;
     reject = !locked && ((grouped && !(distinct && skew_ok)) || wait_count == 3'd6);
-    lose   = 1'b0;
+    lose   = locked && respace;
     for (int l = 0; l < 4; l++) begin
       lose = lose || (locked && check_valid && check_bad[l] && bad_count[l] == 2'd2);
     end

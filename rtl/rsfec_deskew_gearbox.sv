@@ -181,8 +181,12 @@ module rsfec_deskew_gearbox
 
   logic [12:0] spacing_less_one;
 
+  // The codeword count keeps the spacing of its lock. A new spacing ends the lock a few cycles after it
+  // arrives, and until then the count stays on the markers that the lock checks.
   always_ff @(posedge clk) begin
-    spacing_less_one <= cfg_spacing - 13'd1;
+    if (!active || lock_start) begin
+      spacing_less_one <= cfg_spacing - 13'd1;
+    end
   end
 
   assign emit      = phase != 3'd0;
