@@ -184,7 +184,7 @@ the lane boundary.
    * - ``cfg_spacing``
      - in
      - 13
-     - marker spacing in codewords, static while locked
+     - marker spacing in codewords. A locked lane loses lock when a new value reaches its lock
    * - ``sts_locked``
      - out
      - 1
@@ -381,13 +381,13 @@ Meeting requests
    * - A snapshot command while a snapshot is in progress
      - The command is dropped. STATUS bit 0 tells when a new one is accepted.
    * - SPACING write in mid-traffic
-     - The core takes the new value a few core cycles later. A locked lane whose spacing changes misses its
-       next markers, loses lock after three and relocks at the new spacing.
+     - The core takes the new value a few core cycles later. A locked lane whose spacing changes, from A
+       to B, loses lock when the new value reaches its lock. The codeword in progress is still framed and
+       decoded at spacing A, and the lane locks on B within 2B + 1 codewords of the write.
    * - SPACING write while a lane hunts, from spacing A to spacing B
-     - The lane hunts again on B and locks within 2B + 1 codewords of the write. A lane that has just
-       confirmed a marker group on A may still lock on it. The locked lane then expects its markers at
-       spacing B, loses that lock after three missed markers and locks on B within A + 5B + 1 codewords of
-       the write.
+     - The lane hunts again on B and locks within 2B + 1 codewords of the write. A lane that confirms a
+       marker group on A before the new value reaches its lock may still lock on it, and loses that lock
+       when the value arrives.
    * - SPACING write while a transfer is in progress
      - The write is dropped and SPACING keeps its value. STATUS bit 1 tells when a new write is accepted.
    * - Snapshot command or SPACING write during a core reset or in the first cycles after it

@@ -159,6 +159,11 @@ codeword that carries the third bad marker. That codeword is still decoded, and 
 correctable codeword therefore never costs lock. At a bit error ratio of 1e-4 a marker is bad with a
 probability of about 8e-14, against 5e-3 for an exact compare of 48 bits.
 
+A new SPACING value ends the lock in the word in which it reaches the lock's last register stage, and no
+lock is gained in that word. Until then the markers are checked and flagged at the old spacing. The codeword
+in progress is decoded at the old spacing, correction stops at its end, and all positions hunt on the new
+spacing.
+
 Datapath
 --------
 
@@ -198,7 +203,8 @@ is declared, the deskew and the lane map take effect at once, in the marker-bear
 lock, so the transmitted stream has one discontinuity there and continues deskewed and uncorrected to the end
 of that codeword. The bits dropped at the discontinuity and in the refill pause after it lie inside that
 codeword and, on each FEC lane, in the last 55 bits before it. Correction starts with the next codeword and
-stops at loss of lock. Lock is lost only at a marker, so a codeword is never cut by it. A
+stops at loss of lock. The codeword in which lock is lost is framed to its end, so a codeword is never cut
+by it. A
 receive reset in the middle of a locked codeword aborts that codeword: it is forwarded uncorrected, without
 header inversion, and is not counted. A receive reset during the loss codeword aborts it like any locked
 codeword in flight.
