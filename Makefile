@@ -23,7 +23,8 @@ SLEW_rsfec_top ?= 0
 # Results repeat exactly only at a fixed thread count, so each block has its own.
 THREADS_rsfec_lane ?= 4
 THREADS_rsfec_top ?= 8
-ROUTE_THREADS ?= 8
+# The lane's detailed route took 10,740 s on 8 threads in run r038, and 11 leave 4 cores for other work.
+ROUTE_THREADS ?= 11
 NUM_THREADS ?= 4                  # sessions outside the stages
 CONGESTION ?= 1
 YOSYS ?= yosys
@@ -181,9 +182,10 @@ $$(B_$(1))/8_route.odb: $$(call hashes,$(1),$$(B_$(1))/7_grt.odb $(COMMON) flow/
 # POST-ROUTE ECO
 # A level with ECO_$(1) = 1 gets one functional and one shift-mode repair round on its routed database,
 # each timed on parasitics extracted from its own wires, and routed again where cells changed.
-# With TRIM_$(1) = 1 a third step takes surplus hold buffers off the worst setup paths and repairs the
-# remaining slew, timed on the extracted wires of the ECO's route (flow/common/eco_trim.tcl). Its hold
-# figures come from sessions of one corner each, as sign-off's.
+# With TRIM_$(1) = 1 a third step takes balance buffers off the clock columns that the ECO's route left
+# late, then surplus hold buffers off the worst setup paths, and repairs the remaining slew, timed on the
+# extracted wires of the routes before it (flow/common/eco_trim.tcl). Its hold figures come from sessions
+# of one corner each, as sign-off's.
 # With VT_$(1) = 1 as well, a last step mends the remaining shift hold misses, and then the remaining setup
 # misses, by threshold flavour alone, with no routing (flow/common/eco_vt.tcl); a faster swap through which
 # hold at FF would fall below its margin, functional or shift, is given back.
@@ -198,13 +200,16 @@ $$(B_$(1))/8_eco.odb: $$(call hashes,$(1),$$(B_$(1))/8_route.odb $$(TIMING_VIEWS
 
 $$(B_$(1))/8_trim.odb: $$(call hashes,$(1),$$(B_$(1))/8_eco.odb $$(TIMING_VIEWS_$(1)) $$(SDC_$(1)) $(COMMON) \
     flow/common/eco_trim.tcl $$(SHIFT_SDC_$(1)) flow/$(1)/setup.tcl flow/$(1)/clock.tcl flow/$(1)/eco.tcl \
-    $(wildcard flow/$(1)/trim.tcl)) \
+    $(wildcard flow/$(1)/trim.tcl) $(wildcard flow/$(1)/post_route.tcl) flow/common/clock_report.tcl) \
     $$(B_$(1))/hash/route_settings.txt
-	$$(call run_openroad,$(1),eco_trim,$$(B_$(1))/8_eco.odb,$$(B_$(1))/8_trim.shift_FF.txt,FF,\
+	$$(call run_openroad,$(1),eco_trim,$$(B_$(1))/8_eco.odb,$$(B_$(1))/reports/8_trim.eco.spef,SS,TRIM_MODE=extract)
+	$$(call run_openroad,$(1),eco_trim,$$(B_$(1))/8_eco.odb,$$(B_$(1))/8_trim.balance.odb,SS,\
+	  TRIM_MODE=balance TRIM_SPEF=$$(B_$(1))/reports/8_trim.eco.spef)
+	$$(call run_openroad,$(1),eco_trim,$$(B_$(1))/8_trim.balance.odb,$$(B_$(1))/8_trim.shift_FF.txt,FF,\
 	  TRIM_MODE=hold TRIM_SDC=$$(SHIFT_SDC_$(1)) TRIM_EXTRACT=1)
-	$$(call run_openroad,$(1),eco_trim,$$(B_$(1))/8_eco.odb,$$(B_$(1))/8_trim.func_FF.txt,FF,\
+	$$(call run_openroad,$(1),eco_trim,$$(B_$(1))/8_trim.balance.odb,$$(B_$(1))/8_trim.func_FF.txt,FF,\
 	  TRIM_MODE=hold TRIM_SDC=$$(SDC_$(1)))
-	$$(call run_openroad,$(1),eco_trim,$$(B_$(1))/8_eco.odb,$$@,SS FF,TRIM_MODE=func)
+	$$(call run_openroad,$(1),eco_trim,$$(B_$(1))/8_trim.balance.odb,$$@,SS FF,TRIM_MODE=func)
 
 $$(B_$(1))/8_vt.odb: $$(call hashes,$(1),$$(TRIMMED_$(1)) $$(TIMING_VIEWS_$(1)) $$(SDC_$(1)) $(COMMON) \
     flow/common/eco_vt.tcl $$(SHIFT_SDC_$(1)) flow/$(1)/setup.tcl flow/$(1)/clock.tcl flow/$(1)/eco.tcl)

@@ -50,6 +50,77 @@ proc endpoint_slacks {delay limit} {
   return $slacks
 }
 
+# COLUMN BALANCE SESSIONS
+# The ECO's column balance reads its clock columns before its own re-route, and in run r039 it read lane 0's
+# h2c input column 22.4 ps after the core clock's mean and took nothing off, where the ECO's routed wires put
+# it 55.1 ps after. TRIM_MODE extract writes the parasitics of the ECO's wires to OUT. TRIM_MODE balance
+# reads them (TRIM_SPEF) before the SDC, takes balance buffers off the late columns by the ECO's rule, and
+# routes the changed clock nets again, so that the hold sessions and the trim time the balanced trees. No
+# timer search follows a removal, because one stopped with ORD-2018.
+if {$mode eq "extract"} {
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  write_spef $::env(OUT)
+  exit
+}
+if {$mode eq "balance"} {
+  if {![file exists flow/$design/post_route.tcl]} {
+    error "no column balance for $design: flow/$design/post_route.tcl is missing"
+  }
+  source flow/$design/post_route.tcl
+  source flow/common/clock_report.tcl
+  read_spefs $::env(TRIM_SPEF)
+  read_sdc_strict $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  find_column_feet
+  set target [lindex [dict get [mean_latencies] core_clk] 0]
+  set means [column_means]
+  set lines {}
+  set feet {}
+  dict for {name mean} $means {
+    set foot [lindex [dict get $::column_feet $name] 0]
+    set delta [expr {$mean - $target}]
+    set count [expr {$delta < $eco_balance_stage_ps ? 0 : int(floor($delta / $eco_balance_stage_ps))}]
+    set taken 0
+    while {$taken < $count} {
+      set buffer [foot_balance_buffer $name $foot]
+      if {$buffer eq ""} break
+      remove_buffers $buffer
+      incr taken
+    }
+    if {$taken > 0} {
+      lappend feet $foot
+    }
+    lappend lines [format "TRIM column %-12s mean %.1f ps, all registers %.1f ps, %d balance buffers taken off" \
+      $name $mean $target $taken]
+    puts [lindex $lines end]
+  }
+
+  # Only the nets into the changed feet lose their wires.
+  foreach foot $feet {
+    set net [[$foot findITerm A] getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  if {[llength $feet]} {
+    sta::redirect_file_begin $reports/$stage.balance.groute.txt
+    global_route -congestion_iterations 50 -verbose
+    sta::redirect_file_end
+    global_connect
+    set_thread_count $::env(ROUTE_THREADS)
+    detailed_route -output_drc $reports/$stage.balance.drc.rpt -droute_end_iter $route_iterations -verbose 1
+    set violations [detailed_route_num_drvs]
+    if {$violations > 0} {
+      error "$violations routing violations after the column balance, see $reports/$stage.balance.drc.rpt"
+    }
+  }
+  write_db $::env(OUT)
+  set handle [open $reports/$stage.balance.txt w]
+  puts $handle [join $lines \n]
+  close $handle
+  exit
+}
+
 # HOLD SESSION
 if {$mode eq "hold"} {
   if {[llength $timing_corners] != 1} {
@@ -78,7 +149,7 @@ if {$mode eq "hold"} {
   exit
 }
 if {$mode ne "func"} {
-  error "TRIM_MODE must be hold or func, not $mode"
+  error "TRIM_MODE must be extract, balance, hold or func, not $mode"
 }
 
 # FUNCTIONAL SESSION
