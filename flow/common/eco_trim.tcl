@@ -54,9 +54,13 @@ proc endpoint_slacks {delay limit} {
 # The ECO's column balance reads its clock columns before its own re-route, and in run r039 it read lane 0's
 # h2c input column 22.4 ps after the core clock's mean and took nothing off, where the ECO's routed wires put
 # it 55.1 ps after. TRIM_MODE extract writes the parasitics of the ECO's wires to OUT. TRIM_MODE balance
-# reads them (TRIM_SPEF) before the SDC, takes balance buffers off the late columns by the ECO's rule, and
-# routes the changed clock nets again, so that the hold sessions and the trim time the balanced trees. No
-# timer search follows a removal, because one stopped with ORD-2018.
+# reads them (TRIM_SPEF) before the SDC and takes balance buffers off the late columns by the ECO's rule, so
+# that the hold sessions and the trim time the balanced trees. No timer search follows a removal, because
+# one stopped with ORD-2018. The net into each changed foot is left without wires, and the trim's route
+# routes it with the signal nets. It runs a few microns from the balance buffer beside the foot, so the
+# hold sessions, which read it without wire, are off by less than a picosecond. Routed on its own, with
+# every other net keeping its wires, a net stopped the detailed router with DRT-1231 in a trial on the lane
+# (a pin elsewhere without an access point).
 if {$mode eq "extract"} {
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
   write_spef $::env(OUT)
@@ -95,24 +99,17 @@ if {$mode eq "balance"} {
     puts [lindex $lines end]
   }
 
-  # Only the nets into the changed feet lose their wires.
+  set unit [$block getDbUnitsPerMicron]
   foreach foot $feet {
     set net [[$foot findITerm A] getNet]
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-  }
-  if {[llength $feet]} {
-    sta::redirect_file_begin $reports/$stage.balance.groute.txt
-    global_route -congestion_iterations 50 -verbose
-    sta::redirect_file_end
-    global_connect
-    set_thread_count $::env(ROUTE_THREADS)
-    detailed_route -output_drc $reports/$stage.balance.drc.rpt -droute_end_iter $route_iterations -verbose 1
-    set violations [detailed_route_num_drvs]
-    if {$violations > 0} {
-      error "$violations routing violations after the column balance, see $reports/$stage.balance.drc.rpt"
-    }
+    lassign [$foot getLocation] foot_x foot_y
+    lassign [[[$net getFirstOutput] getInst] getLocation] x y
+    lappend lines [format "TRIM %s driven from %.1f um away, without wires until the trim's route" \
+      [$foot getName] [expr {(abs($x - $foot_x) + abs($y - $foot_y)) / double($unit)}]]
+    puts [lindex $lines end]
   }
   write_db $::env(OUT)
   set handle [open $reports/$stage.balance.txt w]
