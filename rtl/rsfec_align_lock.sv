@@ -132,7 +132,7 @@ module rsfec_align_lock
 
   // A new spacing leaves the countdowns at the old period and the deskew gearbox's codeword count on the
   // old markers. Once it has reached the last stage every position hunts again and a locked lane loses
-  // lock, and no lock is gained in that word.
+  // lock. No lock is gained in that word, nor in the next, in which the positions go back to the hunt.
   logic [13:0] period_high_last;
   logic        respace;
 
@@ -300,7 +300,7 @@ module rsfec_align_lock
         end
       end
     end
-    gain   = !locked && grouped && distinct && skew_ok && !respace;
+    gain   = !locked && grouped && distinct && skew_ok && !respace && !drop_all;
     reject = !locked && ((grouped && !(distinct && skew_ok)) || wait_count == 3'd6);
     lose   = locked && respace;
     for (int l = 0; l < 4; l++) begin
