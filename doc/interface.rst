@@ -387,7 +387,8 @@ Meeting requests
    * - SPACING write while a lane hunts, from spacing A to spacing B
      - The lane hunts again on B and locks within 2B + 1 codewords of the write. A lane that confirms a
        marker group on A before the new value reaches its lock may still lock on it, and loses that lock
-       when the value arrives.
+       when the value arrives. Its lock codeword then leaves deskewed and uncorrected, and up to two
+       transmit words after it match neither that codeword nor the received bits.
    * - SPACING write while a transfer is in progress
      - The write is dropped and SPACING keeps its value. STATUS bit 1 tells when a new write is accepted.
    * - Snapshot command or SPACING write during a core reset or in the first cycles after it

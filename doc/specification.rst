@@ -160,9 +160,11 @@ correctable codeword therefore never costs lock. At a bit error ratio of 1e-4 a 
 probability of about 8e-14, against 5e-3 for an exact compare of 48 bits.
 
 A new SPACING value ends the lock in the word in which it reaches the lock's last register stage, and no
-lock is gained in that word. Until then the markers are checked and flagged at the old spacing. The codeword
-in progress is decoded at the old spacing, correction stops at its end, and all positions hunt on the new
-spacing.
+lock is gained in that word or in the next, in which the positions go back to the hunt. Until then the
+markers are checked and flagged at the old spacing. The codeword in progress is decoded at the old spacing,
+correction stops at its end, and all positions hunt on the new spacing. A lock that ends this way within its
+own lock codeword leaves that codeword deskewed and uncorrected, and the transmitted stream returns to the
+received bits within two transmit words after it, with no refill pause.
 
 Datapath
 --------
@@ -692,7 +694,10 @@ every transmitted bit. Its runs include a sustained workload at +100 ppm that re
 latency, a run at -100 ppm, each reset alone in mid-traffic with an access right after release, non-rotational
 lane orders with bit skew, lock loss and relock, every error class (up to 15 symbols, 16 and more, bursts,
 first and last symbol, parity only, marker-bearing codewords), counter snapshots that meet increments, and the
-host-to-cable bus.
+host-to-cable bus. After its closing break the run with every error class relocks and writes SPACING in
+mid-traffic, lowered and raised on locked lanes in mid-codeword and at the start of a codeword, and at moments
+swept across a lock gain on hunting lanes, among uncorrectable codewords whose header bits must follow the
+markers.
 
 Known limitations
 -----------------

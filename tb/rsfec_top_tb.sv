@@ -4,8 +4,8 @@ module rsfec_top_tb;
   localparam int LANES = 4;
   localparam int CW_BITS = 5440;
   localparam int LANE_BITS = 1360;
-  localparam int MAX_CODEWORDS = 448;
-  localparam int MAX_RX_WORDS = 19200;
+  localparam int MAX_CODEWORDS = 512;
+  localparam int MAX_RX_WORDS = 21824;
   localparam int MAX_PATCHES = 8192;
   localparam int PARAM_WORDS = 48;
   localparam int CHECK_WORDS = 64;
@@ -749,7 +749,7 @@ module rsfec_top_tb;
   task automatic codeword_done(input int lane, input int c);
     if (range_open[lane]) range_last[lane][ranges[lane] - 1] = c;
     if (arm_kind[lane] == ARM_BREAK && c == arm_codeword[lane] + 1) begin
-      fail($sformatf("lane %0d still sends corrected codeword %0d after the third bad marker (codeword %0d)", lane, c, arm_codeword[lane]));
+      fail($sformatf("lane %0d still sends corrected codeword %0d after %s", lane, c, loss_reason[lane]));
     end
   endtask
 
@@ -816,6 +816,9 @@ module rsfec_top_tb;
   // the end of that tx word and through at least PAUSE_WORDS words of the refill pause. Only the first
   // departure is judged, because pieces of the uncorrected stream after the pause can match the corrected one.
   bit loss_open [LANES];
+  bit loss_early [LANES];      // the lock may also end with the codeword before
+  bit ended_early [LANES];
+  string loss_reason [LANES];
   int losses_planned [LANES];
   int losses_judged [LANES];
   int pause_due [LANES];
@@ -827,6 +830,14 @@ module rsfec_top_tb;
     longint tail;
     loss_open[lane] = 1'b0;
     end_bit = longint'(arm_codeword[lane] + 1) * CW_BITS;
+    ended_early[lane] = 1'b0;
+    if (loss_early[lane] && check_ptr[lane] + longint'(wrong) < end_bit && check_ptr[lane] + longint'(wrong) >= end_bit - CW_BITS
+        && check_ptr[lane] <= end_bit - CW_BITS && (word >> (end_bit - CW_BITS - check_ptr[lane])) === '0) begin
+      arm_codeword[lane]--;
+      end_bit -= CW_BITS;
+      ended_early[lane] = 1'b1;
+    end
+    loss_early[lane] = 1'b0;
     if (check_ptr[lane] + longint'(wrong) < end_bit) begin
       $display("lane %0d tx word %h", lane, word);
       $display("lane %0d expected %h", lane, expected_word(lane, check_ptr[lane]));
@@ -1016,9 +1027,19 @@ module rsfec_top_tb;
   // between the pause before that one and the lock pause must be a piece of the rx stream. After the
   // lock pause and ahead of the first corrected codeword, words framed after lock was declared may
   // also be the deskewed, uncorrected stream. A restart may drop whole words, so each word is looked
-  // up on its own, first right after the previous one.
+  // up on its own, first right after the previous one. A lock gained and lost again within its lock codeword
+  // (short_lock) shares one pause with the loss, so the words before the next lock pause may then start with
+  // that codeword deskewed. No closing pause follows it, and up to SHORT_TAIL_WORDS tx words after its end,
+  // which carry 32 bits of neither stream after the first framed word of the next codeword, are left out.
+  localparam int SHORT_TAIL_WORDS = 2;
+
+  int short_lock [LANES];
+  int short_tails [LANES];
+
   task automatic check_raw(input int lane, input longint stop);
-    if (last_zero_start[lane] > earlier_zero_end[lane]) check_pieces(lane, earlier_zero_end[lane], last_zero_start[lane], 1'b0);
+    if (last_zero_start[lane] > earlier_zero_end[lane]) begin
+      check_pieces(lane, earlier_zero_end[lane], last_zero_start[lane], short_lock[lane] >= 0);
+    end
     check_pieces(lane, last_zero_end[lane], stop, 1'b1);
     raw_regions[lane]++;
   endtask
@@ -1034,12 +1055,14 @@ module rsfec_top_tb;
     bit deskewed;
     int deskew_codeword;
     int deskew_bit;
+    int tail;
     begin_bit = from;
     if (begin_bit < tx_total[lane] - HISTORY_BITS + 256) begin_bit = ((tx_total[lane] - HISTORY_BITS + 383) / 128) * 128;
     if (begin_bit < search_floor[lane]) begin_bit = ((search_floor[lane] + 127) / 128) * 128;
     sent = longint'(rx_index[lane]) * 128;
     guess = -1;
     deskew_codeword = -1;
+    tail = 0;
     for (piece = begin_bit; piece < stop; piece += width) begin
       width = (stop - piece < 128) ? stop - piece : 128;
       if (width < 32) break;
@@ -1063,6 +1086,13 @@ module rsfec_top_tb;
             break;
           end
         end
+      end
+      if (!found && after_lock && short_lock[lane] >= 0 && tail < SHORT_TAIL_WORDS
+          && (deskew_codeword == short_lock[lane] && deskew_bit > CW_BITS - 128
+              || guess > longint'(short_lock[lane] + 1) * CW_BITS - 128 && guess < longint'(short_lock[lane] + 1) * CW_BITS + 512)) begin
+        tail++;
+        short_tails[lane]++;
+        continue;
       end
       if (!found && after_lock) begin
         found = deskewed_match(lane, piece, width, deskew_codeword, deskew_bit);
@@ -1094,8 +1124,11 @@ module rsfec_top_tb;
   function automatic bit deskewed_match(input int lane, input longint tx_bit, input longint width, output int codeword,
                                         output int first);
     int last;
+    int lowest;
     last = rx_index[lane] * 32 / LANE_BITS;
-    for (int c = (last > 10) ? last - 10 : 0; c <= last && c < codewords; c++) begin
+    lowest = (last > 10) ? last - 10 : 0;
+    if (short_lock[lane] >= 0 && short_lock[lane] < lowest) lowest = short_lock[lane];
+    for (int c = lowest; c <= last && c < codewords; c++) begin
       for (int t = 0; t + width <= CW_BITS; t++) begin
         if (deskewed_at(lane, tx_bit, width, c, t)) begin
           codeword = c;
@@ -1559,6 +1592,7 @@ module rsfec_top_tb;
     disrupt(lane, ARM_BREAK, ALLOW_BREAK, b3 != end_break);
     arm_codeword[lane] = b3;
     loss_open[lane] = 1'b1;
+    loss_reason[lane] = $sformatf("the third bad marker (codeword %0d)", b3);
     losses_planned[lane]++;
     if (b3 != end_break) hunt_bound[lane] = b3 + 2 * spacing + 2;
     if (range_open[lane]) range_break[lane][ranges[lane] - 1] = b3;
@@ -2953,6 +2987,419 @@ module rsfec_top_tb;
     end
   endtask
 
+  // RESPACE SEQUENCE
+  // The errors run goes on after its own stream. Its closing break becomes a break in mid-run, the lanes
+  // relock on the case's spacing, and SPACING is then written through the ring in mid-traffic. The far end
+  // moves its markers to the new spacing B from its next marker on, where a lock that kept its countdowns
+  // would check them. A locked lane must send the codeword in progress whole and corrected, and lock on B
+  // within 2B + 1 codewords of the ring edge that accepted the write. Uncorrectable codewords of the errors
+  // set take every other marker place and three in ten of the others, so the header bits of marker codewords
+  // and of their neighbours are compared throughout. With A the old spacing and M a marker, a raised write
+  // comes in codeword M and a lowered one in codeword M + A - B. Both put the first new marker at M + A, so a
+  // lowered B divides A. Loss codewords are even, so that the raw stream after a loss never lines up with the
+  // expected one.
+  localparam int RESPACE_WRITE_WORD = 12;      // rx words into the loss codeword
+  localparam int RESPACE_CLEAR = 5;            // codewords from an anchor marker to the next write or reset
+  localparam real RESPACE_WATCHDOG_NS = 30000.0;
+
+  localparam int RESPACE_MIDDLE [2] = '{2, 4}; // mid-codeword writes, from the case's spacing of 4
+
+  // WRITES AT A CODEWORD BOUNDARY
+  // The gearbox has a new value a few core cycles before the lock loses, and a codeword that starts in those
+  // cycles is still framed, so it must be counted at the spacing of its lock. Each edge write is aimed at the
+  // first rx word of an uncorrectable loss codeword, whose header bits a count at the new spacing would
+  // change. The lock then ends with that codeword or with the one before, and every lane must show both. The
+  // window is about four core cycles and each of the two clock crossings can move a write by one, so the
+  // earliest write that kept the loss codeword must come within two core cycles of the latest that did not.
+  // A raised write's loss codeword is the first new marker, which the old lock may still check, so its
+  // relock can take one new marker more.
+  localparam int RESPACE_EDGE_WRITES = 6;      // lowered and raised in turn
+  localparam real RESPACE_EDGE_NS = -9.0;      // aim from the first rx word of the loss codeword
+  localparam int RESPACE_EDGE_LEAD = 24;       // rx words from the plan to the write
+
+  // Extra marker steps ahead of each edge write place the writes about 1.7 ns apart against their loss
+  // codewords, over -9 to -1 ns, at the clock phases of this run.
+  localparam int RESPACE_EDGE_STEPS [RESPACE_EDGE_WRITES] = '{0, 1, 0, 0, 0, 1};
+
+  int respace_values [$];                      // every write on a locked lane
+  bit respace_edge [$];
+  bit respace_bad [MAX_CODEWORDS];             // loss codewords of edge writes
+  int respace_edges [LANES];
+  int respace_kept [LANES];                    // edge writes whose lock ended with the loss codeword
+  real respace_edge_late [LANES][2];           // write offsets of those, lowest and highest
+  real respace_edge_early [LANES][2];          // and of the others
+
+  // SWEEP
+  // Each trial resets every lane in the codeword ahead of a marker pair RESPACE_HUNT apart, writes
+  // RESPACE_HUNT, and writes RESPACE_SWEPT at the first ring edge from RESPACE_LEAD_NS after the first rx word
+  // of the pair's second codeword, about when the pair gains lock. The new grid starts with that codeword.
+  // Ring edges are 10 ns apart, and a trial with its rx reset lasts 833.6 ns, so the write moves by 3.57 ns
+  // against the gain from one trial to the next, and the 14 trials fall 0.71 ns apart over the ring period,
+  // less than a core cycle, on each lane at its own phase. A lane that gained lock on the pair before the new
+  // value arrived breaks the raw stream inside the pair's second codeword, and every lane must show trials
+  // on both sides.
+  localparam int RESPACE_HUNT = 4;
+  localparam int RESPACE_SWEPT = 2;
+  localparam int RESPACE_TRIALS = 14;
+  localparam int RESPACE_PERIOD = 16;          // codewords
+  localparam int RESPACE_RESET_WORD = 3;
+  localparam int RESPACE_RESET_LENGTH = 10;    // port low for 12 rx edges
+  localparam real RESPACE_LEAD_NS = -5.0;      // puts the gain inside the ring period swept
+
+  bit respace_marker [MAX_CODEWORDS];
+  int respace_write [$];                       // loss codeword of each write on a locked lane
+  int respace_lock [$];                        // first lock codeword on the new spacing
+  int respace_base [$];                        // first marker of each sweep pair
+  int respace_trials [LANES];
+  int respace_gained [LANES];                  // trials with a lock on the pair before the new value
+  real respace_early [LANES][2];               // write offsets without that lock, lowest and highest
+  real respace_late [LANES][2];                // and with it
+
+  function automatic void mark_grid(input int first, input int step, input int last);
+    for (int c = first; c <= last; c += step) respace_marker[c] = 1'b1;
+  endfunction
+
+  // The case's codewords stay in place, and the sequence is appended after them. The plan keeps the grid in
+  // use, its first marker and the earliest codeword for the next event.
+  task automatic prepare_respace();
+    int markers [LANES][$];
+    int bad_markers [LANES][$];
+    int others [LANES][$];
+    int bad_others [LANES][$];
+    int original;
+    int closing;
+    int grid;
+    int grid_first;
+    int earliest;
+    int first;
+    int value;
+    bit raised;
+    int loss;
+    int from;
+    int count;
+
+    // exact marker codewords and the others, correctable or not
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int c = 0; c < end_break - 2 * spacing; c++) begin
+        if (c % spacing != 0) begin
+          if (info[lane][c][1]) bad_others[lane].push_back(c);
+          else others[lane].push_back(c);
+        end else if (marker_exact(lane, c)) begin
+          if (info[lane][c][1]) bad_markers[lane].push_back(c);
+          else markers[lane].push_back(c);
+        end
+      end
+      if (bad_markers[lane].size() < 2 || markers[lane].size() < 4 || bad_others[lane].size() < 8) begin
+        fail($sformatf("case set %s gives lane %0d %0d uncorrectable and %0d correctable exact marker codewords, %0d uncorrectable others",
+                       case_set, lane, bad_markers[lane].size(), markers[lane].size(), bad_others[lane].size()));
+      end
+    end
+
+    // relock after the case's closing break
+    for (int c = 0; c < MAX_CODEWORDS; c++) respace_marker[c] = 1'b0;
+    original = codewords;
+    closing = end_break;
+    grid = spacing;
+    grid_first = closing + spacing;
+    if (grid_first < original) fail($sformatf("case set %s has codewords after its next marker place %0d", case_set, grid_first));
+    earliest = grid_first + 2 * grid + RESPACE_CLEAR;
+
+    // writes on a locked lane
+    foreach (RESPACE_MIDDLE[i]) begin
+      respace_values.push_back(RESPACE_MIDDLE[i]);
+      respace_edge.push_back(1'b0);
+    end
+    for (int i = 0; i < RESPACE_EDGE_WRITES; i++) begin
+      respace_values.push_back(RESPACE_MIDDLE[i % 2]);
+      respace_edge.push_back(1'b1);
+    end
+    for (int c = 0; c < MAX_CODEWORDS; c++) respace_bad[c] = 1'b0;
+    foreach (respace_values[i]) begin
+      value = respace_values[i];
+      raised = value > grid;
+      if (!raised && grid % value != 0) fail("a lowered SPACING must divide the one before");
+      first = grid_first;
+      loss = raised ? first : first + grid - value;
+      if (respace_edge[i] && raised) loss += grid;
+      while (loss - respace_edge[i] < earliest) begin
+        first += grid;
+        loss += grid;
+      end
+      if (respace_edge[i]) begin
+        first += RESPACE_EDGE_STEPS[i - $size(RESPACE_MIDDLE)] * grid;
+        loss += RESPACE_EDGE_STEPS[i - $size(RESPACE_MIDDLE)] * grid;
+        respace_bad[loss] = 1'b1;
+      end
+      respace_write.push_back(loss);
+      mark_grid(grid_first, grid, first);
+      grid_first = first + grid;
+      grid = value;
+      respace_lock.push_back(grid_first + grid);
+      earliest = grid_first + ((respace_edge[i] && raised) ? 3 : 2) * grid + RESPACE_CLEAR;
+    end
+
+    // sweep pairs
+    first = earliest + 2 - earliest % 2;
+    if (RESPACE_PERIOD < RESPACE_HUNT + 3 * RESPACE_SWEPT + RESPACE_CLEAR + 1) fail("respace trials overlap");
+    for (int t = 0; t < RESPACE_TRIALS; t++) begin
+      respace_base.push_back(first + RESPACE_PERIOD * t);
+      mark_grid(grid_first, grid, respace_base[t] - 1);
+      mark_grid(respace_base[t], RESPACE_HUNT, respace_base[t] + RESPACE_HUNT);
+      grid_first = respace_base[t] + RESPACE_HUNT;
+      grid = RESPACE_SWEPT;
+      earliest = grid_first + 3 * grid + RESPACE_CLEAR;
+    end
+
+    // closing break on the last grid
+    end_break = grid_first;
+    while (end_break < earliest + 2 * grid) end_break += grid;
+    codewords = end_break + original - closing;
+    if (codewords > MAX_CODEWORDS) fail("the errors run with its SPACING writes needs more codewords than MAX_CODEWORDS");
+    mark_grid(grid_first, grid, end_break);
+
+    // appended places, each filled from one of the case's own codewords
+    for (int lane = 0; lane < LANES; lane++) begin
+      count = 0;
+      for (int c = original; c < codewords; c++) begin
+        if (c > end_break) begin
+          from = closing + c - end_break;
+        end else if (respace_marker[c] && c > end_break - 3 * grid) begin
+          from = closing - (end_break - c) / grid * spacing;
+        end else if (respace_marker[c] && respace_bad[c]) begin
+          from = bad_markers[lane][c % bad_markers[lane].size()];
+        end else if (respace_marker[c]) begin
+          from = (count % 2 == 1) ? bad_markers[lane][(count / 2) % bad_markers[lane].size()]
+                                  : markers[lane][(count / 2) % markers[lane].size()];
+          count++;
+        end else if (respace_bad[c] || c % 10 == 2 || c % 10 == 5 || c % 10 == 8) begin
+          from = bad_others[lane][c % bad_others[lane].size()];
+        end else begin
+          from = others[lane][c % others[lane].size()];
+        end
+        rx_serial[lane][c] = rx_serial[lane][from];
+        tx_serial[lane][c] = tx_serial[lane][from];
+        info[lane][c] = info[lane][from];
+      end
+    end
+    mid_break = closing;
+    rx_word_count = codewords * LANE_BITS / 32 + 64;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int w = 0; w < MAX_RX_WORDS; w++) rx_words[lane][w] = (w < rx_word_count) ? receive_word(lane, w) : '0;
+    end
+  endtask
+
+  // The node takes a frame at the ring edge after the falling edge that presents it, so the frame goes into the
+  // empty queue one period ahead of the edge wanted.
+  task automatic write_at(input real target, input int value, output real accepted);
+    accepted = 3.3 + RING_PERIOD_NS * $ceil((target - 3.3) / RING_PERIOD_NS);
+    if (ring_queue.size() > 0 || accepted - RING_PERIOD_NS < $realtime) fail($sformatf("SPACING write for %0.3f ns cannot be placed", target));
+    #(accepted - RING_PERIOD_NS - $realtime);
+    ring_write(REG_SPACING, 32'(value));
+    wait_not_busy(1, "configuration");
+  endtask
+
+  function automatic real predicted_rx_time(input int lane, input int word);
+    if (word < rx_index[lane]) return rx_time[lane][word];
+    return rx_next_rise[lane] + real'(word - rx_index[lane] + 1) * lane_period[lane];
+  endfunction
+
+  // position bits of every bit position received by a time
+  function automatic longint position_at(input int lane, input real moment);
+    int w;
+    w = rx_index[lane];
+    while (w > 0 && rx_time[lane][w - 1] > moment) w--;
+    return 32 * longint'(w);
+  endfunction
+
+  // The relock is the first anchor after the write, and lock is taken at the end of the latest position's
+  // marker in the lock codeword.
+  task automatic respace_relock(input int lane, input int value, input int lock, input real accepted, input int anchored,
+                                input int give_up);
+    longint position;
+    int latest;
+    int found;
+    real taken;
+    wait (anchors[lane] > anchored || rx_index[lane] >= give_up * LANE_BITS / 32 || finished);
+    if (finished) return;
+    position = position_at(lane, accepted);
+    latest = skew[lane][0];
+    for (int p = 1; p < 4; p++) if (skew[lane][p] > latest) latest = skew[lane][p];
+    if (anchors[lane] == anchored) begin
+      taken = real'(longint'(give_up) * LANE_BITS - position) / LANE_BITS;
+      fail($sformatf("lane %0d has no lock on spacing %0d %0.1f codewords after the SPACING write accepted at %0.3f ns, and 2B + 1 = %0d",
+                     lane, value, taken, accepted, 2 * value + 1));
+      return;
+    end
+    found = range_first[lane][ranges[lane] - 1] - 1;
+    taken = real'(longint'(found) * LANE_BITS + latest + 64 - position) / LANE_BITS;
+    $display("lane %0d locks on spacing %0d with codeword %0d, %0.1f codewords after the SPACING write accepted at %0.3f ns",
+             lane, value, found, taken, accepted);
+    if (found < lock) begin
+      fail($sformatf("lane %0d locks with codeword %0d after SPACING %0d was accepted at %0.3f ns, before the first two markers %0d and %0d of the new spacing",
+                     lane, found, value, accepted, lock - value, lock));
+    end else if (taken > real'(2 * value + 1)) begin
+      fail($sformatf("lane %0d locks on spacing %0d %0.1f codewords after the SPACING write accepted at %0.3f ns, more than 2B + 1 = %0d",
+                     lane, value, taken, accepted, 2 * value + 1));
+    end
+  endtask
+
+  task automatic respace_locked(input int write, inout int setting);
+    int value;
+    int word;
+    int anchored [LANES];
+    int give_up;
+    real accepted;
+    real offset;
+    value = respace_values[write];
+    word = respace_write[write] * LANE_BITS / 32 + (respace_edge[write] ? -RESPACE_EDGE_LEAD : RESPACE_WRITE_WORD);
+    wait (rx_index[0] >= word || finished);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (mode[lane] != LOCKED) fail($sformatf("lane %0d carries no corrected stream at rx word %0d, where SPACING %0d is due", lane, word, value));
+      anchored[lane] = anchors[lane];
+      break_event(lane, respace_write[write]);
+      loss_reason[lane] = $sformatf("the SPACING write of %0d in codeword %0d", value, respace_write[write]);
+      loss_early[lane] = respace_edge[write];
+      hunt_bound[lane] = NEVER_ENDS;
+    end
+    if (respace_edge[write]) begin
+      word = respace_write[write] * LANE_BITS / 32;
+      write_at(predicted_rx_time(0, word) + RESPACE_EDGE_NS, value, accepted);
+    end else begin
+      write_at($realtime + RING_PERIOD_NS, value, accepted);
+    end
+    $display("SPACING %0d to %0d accepted at %0.3f ns, in codeword %0d", setting, value, accepted, respace_write[write]);
+    setting = value;
+    snapshot();
+    give_up = respace_lock[write] + value + RESPACE_CLEAR;
+    if (respace_edge[write]) give_up += value;
+    for (int lane = 0; lane < LANES; lane++) begin
+      respace_relock(lane, value, respace_lock[write], accepted, anchored[lane], give_up);
+      if (finished || !respace_edge[write]) continue;
+      offset = accepted - rx_time[lane][word];
+      $display("lane %0d: lock ended with codeword %0d after the write %0.3f ns from the first rx word of codeword %0d", lane,
+               respace_write[write] - ended_early[lane], offset, respace_write[write]);
+      if (ended_early[lane]) begin
+        if (respace_edges[lane] == respace_kept[lane] || offset < respace_edge_early[lane][0]) respace_edge_early[lane][0] = offset;
+        if (respace_edges[lane] == respace_kept[lane] || offset > respace_edge_early[lane][1]) respace_edge_early[lane][1] = offset;
+      end else begin
+        if (respace_kept[lane] == 0 || offset < respace_edge_late[lane][0]) respace_edge_late[lane][0] = offset;
+        if (respace_kept[lane] == 0 || offset > respace_edge_late[lane][1]) respace_edge_late[lane][1] = offset;
+        respace_kept[lane]++;
+      end
+      respace_edges[lane]++;
+    end
+  endtask
+
+  task automatic respace_trial(input int trial, inout int setting);
+    int base;
+    int word;
+    int anchored [LANES];
+    int followed [LANES];
+    real accepted;
+    real offset;
+    base = respace_base[trial];
+
+    // receive reset ahead of the pair
+    word = (base - 1) * LANE_BITS / 32 + RESPACE_RESET_WORD;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (rx_index[lane] >= word) fail($sformatf("lane %0d is at rx word %0d, past rx word %0d, where sweep trial %0d starts", lane, rx_index[lane], word, trial));
+      followed[lane] = follows[lane];
+      rx_reset_at_word[lane] = word;
+      reset_lock[lane] = base + RESPACE_HUNT;
+      rx_reset_request[lane] = RESPACE_RESET_LENGTH;
+    end
+    wait (!rx_rst_n[0] || finished);
+    if (setting != RESPACE_HUNT) begin
+      write_at($realtime + RING_PERIOD_NS, RESPACE_HUNT, accepted);
+      setting = RESPACE_HUNT;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      wait (rx_reset_request[lane] == 0 || finished);
+      hunt_bound[lane] = NEVER_ENDS;
+    end
+
+    // write near the gain, where a lock on the pair can also report a loss and an underflow
+    word = (base + RESPACE_HUNT) * LANE_BITS / 32;
+    for (int lane = 0; lane < LANES; lane++) begin
+      anchored[lane] = anchors[lane];
+      short_lock[lane] = base + RESPACE_HUNT;
+      disrupt(lane, arm_kind[lane], ALLOW_BREAK, 1'b0);
+    end
+    write_at(predicted_rx_time(0, word) + RESPACE_LEAD_NS, RESPACE_SWEPT, accepted);
+    setting = RESPACE_SWEPT;
+    snapshot();
+
+    // relock and the side of the gain
+    for (int lane = 0; lane < LANES; lane++) begin
+      respace_relock(lane, RESPACE_SWEPT, base + RESPACE_HUNT + RESPACE_SWEPT, accepted, anchored[lane],
+                     base + RESPACE_HUNT + 3 * RESPACE_SWEPT + RESPACE_CLEAR);
+      if (finished) return;
+      short_lock[lane] = -1;
+      if (follows[lane] != followed[lane] + 1) fail($sformatf("lane %0d trial %0d: the rx stream after the reset was not followed", lane, trial));
+      offset = accepted - rx_time[lane][word];
+      if (follow_reach[lane] < words_before(base + RESPACE_HUNT + 1)) begin
+        if (respace_gained[lane] == 0 || offset < respace_late[lane][0]) respace_late[lane][0] = offset;
+        if (respace_gained[lane] == 0 || offset > respace_late[lane][1]) respace_late[lane][1] = offset;
+        respace_gained[lane]++;
+      end else begin
+        if (respace_trials[lane] == respace_gained[lane] || offset < respace_early[lane][0]) respace_early[lane][0] = offset;
+        if (respace_trials[lane] == respace_gained[lane] || offset > respace_early[lane][1]) respace_early[lane][1] = offset;
+      end
+      respace_trials[lane]++;
+    end
+  endtask
+
+  // The counters of the case's own stream are compared as at the end of a run, from a snapshot taken after
+  // every lane has sent its loss codeword and before the relock. The sweep's rx resets leave the later counts
+  // open. Every spacing is even and every marker sits on an even codeword, so the bench then takes the
+  // spacing 2 to find and time markers.
+  task automatic respace_sequence();
+    int setting;
+    pause_snapshots();
+
+    // counters of the case's stream
+    for (int lane = 0; lane < LANES; lane++) wait (losses_judged[lane] == losses_planned[lane] || finished);
+    snapshot();
+    for (int lane = 0; lane < LANES; lane++) begin
+      check_counts(lane);
+      ranges[lane] = 0;
+      range_open[lane] = 1'b0;
+      count_exact[lane] = 1'b0;
+      for (int r = 0; r < 4; r++) sums[lane][r] = 0;
+    end
+
+    setting = spacing;
+    spacing = 2;
+    foreach (respace_values[write]) if (!finished) respace_locked(write, setting);
+    for (int trial = 0; trial < RESPACE_TRIALS && !finished; trial++) respace_trial(trial, setting);
+  endtask
+
+  task automatic check_respace();
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (respace_edges[lane] != RESPACE_EDGE_WRITES) fail($sformatf("lane %0d completed %0d of %0d edge writes", lane, respace_edges[lane], RESPACE_EDGE_WRITES));
+      if (respace_kept[lane] == 0 || respace_kept[lane] == respace_edges[lane]) begin
+        fail($sformatf("lane %0d: the edge writes did not cross the start of the loss codeword, %0d of %0d ended the lock with it",
+                       lane, respace_kept[lane], respace_edges[lane]));
+      end else if (respace_edge_late[lane][0] - respace_edge_early[lane][1] > 2.0 * core_period) begin
+        fail($sformatf("lane %0d: the earliest edge write that ended the lock with its loss codeword came %0.3f ns after the latest that ended it one codeword before, more than two core cycles",
+                       lane, respace_edge_late[lane][0] - respace_edge_early[lane][1]));
+      end
+      $display("lane %0d: %0d of %0d edge writes ended the lock with the loss codeword, with writes %0.3f to %0.3f ns from its first rx word, and the others with writes %0.3f to %0.3f ns",
+               lane, respace_kept[lane], respace_edges[lane], respace_edge_late[lane][0], respace_edge_late[lane][1],
+               respace_edge_early[lane][0], respace_edge_early[lane][1]);
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (respace_trials[lane] != RESPACE_TRIALS) fail($sformatf("lane %0d completed %0d of %0d sweep trials", lane, respace_trials[lane], RESPACE_TRIALS));
+      if (RESPACE_TRIALS > 0 && (respace_gained[lane] == 0 || respace_gained[lane] == respace_trials[lane])) begin
+        fail($sformatf("lane %0d: the sweep did not cross the lock gain, %0d of %0d trials locked on spacing %0d before SPACING %0d arrived",
+                       lane, respace_gained[lane], respace_trials[lane], RESPACE_HUNT, RESPACE_SWEPT));
+      end
+      $display("lane %0d: %0d of %0d sweep trials locked on spacing %0d before SPACING %0d arrived, with writes %0.3f to %0.3f ns after the pair's second codeword, and the others with writes %0.3f to %0.3f ns; %0d tx words left out after those locks",
+               lane, respace_gained[lane], respace_trials[lane], RESPACE_HUNT, RESPACE_SWEPT, respace_late[lane][0], respace_late[lane][1],
+               respace_early[lane][0], respace_early[lane][1], short_tails[lane]);
+    end
+  endtask
+
   // SCAN RUN
   // scan_clk has no functional period and is never toggled, so this run holds it high and raises test_mode
   // while one lane's tx_clk is low. The transmit clock root of that lane then rises once, from scan_clk, and
@@ -3271,6 +3718,8 @@ module rsfec_top_tb;
       resume_due[lane] = 0;
       pause_codeword[lane] = -1;
       loss_open[lane] = 1'b0;
+      loss_early[lane] = 1'b0;
+      ended_early[lane] = 1'b0;
       release_seen[lane] = 1'b0;
       release_edges[lane] = 0;
       release_time[lane] = 0.0;
@@ -3294,6 +3743,12 @@ module rsfec_top_tb;
       prefixes[lane] = 0;
       lock_watch[lane] = -1;
       lock_fall[lane] = -1;
+      short_lock[lane] = -1;
+      short_tails[lane] = 0;
+      respace_trials[lane] = 0;
+      respace_gained[lane] = 0;
+      respace_edges[lane] = 0;
+      respace_kept[lane] = 0;
       lock_first_bit[lane] = -1;
       lock_next_bit[lane] = -1;
       lock_ended[lane] = 1'b0;
@@ -3326,7 +3781,9 @@ module rsfec_top_tb;
     scan_clk = (test_name == "scan");
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 0.9411;
     ppm = (test_name == "slow") ? -100.0 : 100.0;
-    watchdog_ns = (test_name == "restart") ? RESTART_WATCHDOG_NS : WATCHDOG_NS;
+    watchdog_ns = WATCHDOG_NS;
+    if (test_name == "restart") watchdog_ns = RESTART_WATCHDOG_NS;
+    if (test_name == "errors") watchdog_ns = RESPACE_WATCHDOG_NS;
     case (test_name)
       "workload": case_set = "work";
       "slow": case_set = "brief";
@@ -3351,6 +3808,7 @@ module rsfec_top_tb;
     if (test_name == "offsets") prepare_offsets();
     if (test_name == "receive") prepare_receive();
     if (test_name == "restart") prepare_restart();
+    if (test_name == "errors") prepare_respace();
     for (int lane = 0; lane < LANES; lane++) begin
       first_exact[lane] = {lane_map[lane][3], lane_map[lane][2], lane_map[lane][1], lane_map[lane][0]} != IDENTITY_MAP;
       for (int p = 0; p < 4; p++) if (skew[lane][p] != 0) first_exact[lane] = 1'b1;
@@ -3405,7 +3863,7 @@ module rsfec_top_tb;
     if (mid_break > 0) begin
       wait (rx_index[0] > (mid_break - 3 * spacing) * LANE_BITS / 32);
       for (int lane = 0; lane < LANES; lane++) plan_break(lane, mid_break);
-      if (test_name == "lanes") begin
+      if (test_name == "lanes" || test_name == "errors") begin
         wait (rx_index[0] > (mid_break - 2 * spacing) * LANE_BITS / 32);
         pause_snapshots();
       end
@@ -3464,6 +3922,8 @@ module rsfec_top_tb;
       for (int lane = 0; lane < LANES; lane++) wait (restart_done[lane] || finished);
     end
 
+    if (test_name == "errors") respace_sequence();
+
     if (test_name == "hunt") wait (rx_reset_request[1] == 0);
     for (int lane = 0; lane < LANES; lane++) wait (ended[lane] || never_locks[lane]);
     if (rx_reset_word > 0 && !watch_found[0]) fail("the first rx word accepted after rx reset never reached tx");
@@ -3482,6 +3942,7 @@ module rsfec_top_tb;
       fail($sformatf("the rx stream between two rx resets was judged for %0d of %0d pairs", prefixes.sum(), CLOSE_PAIRS + SHORT_PAIRS));
     end
     if (test_name == "restart") check_restarts();
+    if (test_name == "errors") check_respace();
     finish_run();
   end
 
