@@ -571,7 +571,10 @@ the levels as follows:
   routing, the ECO stage measures the mean on extracted wires and takes padding buffers off at the root
   until it lies within 10 ps of 595 ps. It also gives a leaf buffer of its own to registers that lie more
   than 40 um from their leaf buffer, which the tree builder left on a few leaves of the h2c output columns.
-- A trim stage follows the ECO. On the extracted wires it takes hold buffers off paths below 30 ps of setup
+- A trim stage follows the ECO. It first reads the columns' mean arrivals on the ECO's routed and extracted
+  wires and takes balance buffers off the late ones, because the ECO's own balance reads them before its
+  re-route (run r039: lane 0's h2c input column 22.4 ps after the mean there, 55.1 ps after on the routed
+  wires). On the extracted wires it then takes hold buffers off paths below 30 ps of setup
   where func and shift hold keep 25 ps, and a register still short of setup gets up to three BUFx4 on its
   clock pin where its launched paths and its inputs have the room (run r036: the snapshot register of lane
   3's counters and one h2c stage register). It then routes the signal nets again and keeps the wires of

@@ -416,3 +416,13 @@ Each row is a run that decided something. Slack is setup at SS with ideal clocks
      - 0
      - 0
      - top 145,477 die, 0 slew pins
+   * - r040
+     - e8ca7e4 (RTL), 1b4fd96 (flow)
+     - lane trial, top trial
+     - trials on a superseded RTL: a locked lane loses lock on a new spacing, slew stage with resizing, trim column balance
+     - lane +14.2; top +11.8
+     - 
+     - lane +9.5 (FF); top shift +14.8 (FF), func FF beside the receive bits +0.3
+     - 0
+     - 0 (both levels, router)
+     - lane 26,008 die; top 145,477 die, 0 slew pins
