@@ -13,10 +13,13 @@ ECO_rsfec_lane ?= 0
 ECO_rsfec_top ?= 1
 TRIM_rsfec_lane ?= 0
 TRIM_rsfec_top ?= 1
-VT_rsfec_lane ?= 0
+# The lane's slew stage routes its signal nets again when it resizes or buffers a driver, which moves
+# setup by a few ps: the lane built on commit 2f8aa56 missed setup at SS by 1.7 ps on one input path. So
+# the lane takes the flavour stage after its slew stage.
+VT_rsfec_lane ?= 1
 VT_rsfec_top ?= 1
 # The lane's routed test_mode net into its core clock multiplexer read 332.3 ps of slew at SS in run r038,
-# against 320, and only its driver's flavour is changed (flow/common/eco_slew.tcl).
+# against 320 (flow/common/eco_slew.tcl).
 SLEW_rsfec_lane ?= 1
 SLEW_rsfec_top ?= 0
 
@@ -186,12 +189,16 @@ $$(B_$(1))/8_route.odb: $$(call hashes,$(1),$$(B_$(1))/7_grt.odb $(COMMON) flow/
 # late, then surplus hold buffers off the worst setup paths, and repairs the remaining slew, timed on the
 # extracted wires of the routes before it (flow/common/eco_trim.tcl). Its hold figures come from sessions
 # of one corner each, as sign-off's.
-# With VT_$(1) = 1 as well, a last step mends the remaining shift hold misses, and then the remaining setup
+# With VT_$(1) = 1, a last step mends the remaining shift hold misses, and then the remaining setup
 # misses, by threshold flavour alone, with no routing (flow/common/eco_vt.tcl); a faster swap through which
-# hold at FF would fall below its margin, functional or shift, is given back.
+# hold at FF would fall below its margin, functional or shift, is given back, and so is a slower swap that
+# takes a net's slew at SS near the limit.
+# The stages run in this order: ECO and trim, slew, flavour (VT); each that a level leaves out passes its
+# input on.
 TRIMMED_$(1) := $$(if $$(filter 1,$$(TRIM_$(1))),$$(B_$(1))/8_trim.odb,$$(B_$(1))/8_eco.odb)
-REPAIRED_$(1) := $$(if $$(filter 1,$$(ECO_$(1))),$$(if $$(filter 1,$$(VT_$(1))),$$(B_$(1))/8_vt.odb,$$(TRIMMED_$(1))),$$(B_$(1))/8_route.odb)
-ROUTED_$(1) := $$(if $$(filter 1,$$(SLEW_$(1))),$$(B_$(1))/8_slew.odb,$$(REPAIRED_$(1)))
+REPAIRED_$(1) := $$(if $$(filter 1,$$(ECO_$(1))),$$(TRIMMED_$(1)),$$(B_$(1))/8_route.odb)
+SLEWED_$(1) := $$(if $$(filter 1,$$(SLEW_$(1))),$$(B_$(1))/8_slew.odb,$$(REPAIRED_$(1)))
+ROUTED_$(1) := $$(if $$(filter 1,$$(VT_$(1))),$$(B_$(1))/8_vt.odb,$$(SLEWED_$(1)))
 $$(B_$(1))/8_eco.odb: $$(call hashes,$(1),$$(B_$(1))/8_route.odb $$(TIMING_VIEWS_$(1)) $$(SDC_$(1)) $(COMMON) \
     flow/common/eco_route.tcl flow/common/clock_report.tcl $$(SHIFT_SDC_$(1)) flow/$(1)/setup.tcl flow/$(1)/clock.tcl \
     flow/$(1)/eco.tcl $(wildcard flow/$(1)/post_route.tcl)) $$(B_$(1))/hash/route_settings.txt
@@ -211,12 +218,14 @@ $$(B_$(1))/8_trim.odb: $$(call hashes,$(1),$$(B_$(1))/8_eco.odb $$(TIMING_VIEWS_
 	  TRIM_MODE=hold TRIM_SDC=$$(SDC_$(1)))
 	$$(call run_openroad,$(1),eco_trim,$$(B_$(1))/8_trim.balance.odb,$$@,SS FF,TRIM_MODE=func)
 
-$$(B_$(1))/8_vt.odb: $$(call hashes,$(1),$$(TRIMMED_$(1)) $$(TIMING_VIEWS_$(1)) $$(SDC_$(1)) $(COMMON) \
+$$(B_$(1))/8_vt.odb: $$(call hashes,$(1),$$(SLEWED_$(1)) $$(TIMING_VIEWS_$(1)) $$(SDC_$(1)) $(COMMON) \
     flow/common/eco_vt.tcl $$(SHIFT_SDC_$(1)) flow/$(1)/setup.tcl flow/$(1)/clock.tcl flow/$(1)/eco.tcl)
-	$$(call run_openroad,$(1),eco_vt,$$(TRIMMED_$(1)),$$(B_$(1))/reports/8_vt.extract.spef,FF,VT_MODE=extract)
-	$$(call run_openroad,$(1),eco_vt,$$(TRIMMED_$(1)),$$(B_$(1))/8_vt.shift_FF.txt,FF,\
-	  VT_MODE=hold VT_SDC=$$(SHIFT_SDC_$(1)) VT_SPEF=$$(B_$(1))/reports/8_vt.extract.spef)
-	$$(call run_openroad,$(1),eco_vt,$$(TRIMMED_$(1)),$$(B_$(1))/8_vt.setup.odb,SS,\
+	$$(call run_openroad,$(1),eco_vt,$$(SLEWED_$(1)),$$(B_$(1))/reports/8_vt.extract.spef,FF,VT_MODE=extract)
+	$$(call run_openroad,$(1),eco_vt,$$(SLEWED_$(1)),$$(B_$(1))/8_vt.slew_SS.txt,SS,\
+	  VT_MODE=slew VT_SPEF=$$(B_$(1))/reports/8_vt.extract.spef)
+	$$(call run_openroad,$(1),eco_vt,$$(SLEWED_$(1)),$$(B_$(1))/8_vt.shift_FF.txt,FF,\
+	  VT_MODE=hold VT_SDC=$$(SHIFT_SDC_$(1)) VT_SPEF=$$(B_$(1))/reports/8_vt.extract.spef VT_SLEW=$$(B_$(1))/8_vt.slew_SS.txt)
+	$$(call run_openroad,$(1),eco_vt,$$(SLEWED_$(1)),$$(B_$(1))/8_vt.setup.odb,SS,\
 	  VT_MODE=setup VT_SPEF=$$(B_$(1))/reports/8_vt.extract.spef VT_SWAPS=$$(B_$(1))/8_vt.shift_FF.txt \
 	  VT_FAST=$$(B_$(1))/8_vt.fast_SS.txt)
 	$$(call run_openroad,$(1),eco_vt,$$(B_$(1))/8_vt.setup.odb,$$(B_$(1))/8_vt.func.odb,FF,\
@@ -224,8 +233,9 @@ $$(B_$(1))/8_vt.odb: $$(call hashes,$(1),$$(TRIMMED_$(1)) $$(TIMING_VIEWS_$(1)) 
 	$$(call run_openroad,$(1),eco_vt,$$(B_$(1))/8_vt.func.odb,$$@,FF,\
 	  VT_MODE=check VT_SDC=$$(SHIFT_SDC_$(1)) VT_SPEF=$$(B_$(1))/reports/8_vt.extract.spef VT_FAST=$$(B_$(1))/8_vt.fast_SS.txt)
 
-# With SLEW_$(1) = 1 the drivers of nets still near the slew limit take a faster threshold flavour, with no
-# routing (flow/common/eco_slew.tcl).
+# With SLEW_$(1) = 1 the drivers of nets still near the slew limit take a faster threshold flavour, then
+# the next drive strength, and a net still near it gets a buffer; the signal nets are routed again when a
+# cell was resized or added (flow/common/eco_slew.tcl).
 $$(B_$(1))/8_slew.odb: $$(call hashes,$(1),$$(REPAIRED_$(1)) $$(TIMING_VIEWS_$(1)) $$(SDC_$(1)) $(COMMON) \
     flow/common/eco_slew.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl)
 	$$(call run_openroad,$(1),eco_slew,$$(REPAIRED_$(1)),$$(B_$(1))/reports/8_slew.extract.spef,SS,SLEW_MODE=extract)

@@ -107,3 +107,17 @@ proc repair_design_margins {} {
   }
   return $options
 }
+
+# A port that every mode holds by case analysis is a constant to repair_design, which leaves the nets
+# behind it as placement and the tree left them. A level names such ports in constant_ports, with the
+# value that the functional SDC gives them, and repair_design runs once more with their cases lifted.
+proc repair_constant_nets {args} {
+  if {![info exists ::constant_ports]} return
+  dict for {port value} $::constant_ports {
+    unset_case_analysis [get_ports $port]
+  }
+  repair_design {*}$args
+  dict for {port value} $::constant_ports {
+    set_case_analysis $value [get_ports $port]
+  }
+}

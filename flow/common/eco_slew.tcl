@@ -1,6 +1,9 @@
 # The last slew misses of a routed block are mended first by threshold flavour: the driver of a net whose
 # slew comes within the margin of the limit takes the next faster flavour of its master (RVT, LVT, SLVT),
-# which has the same footprint and pins, so the wires stay as they are.
+# which has the same footprint and pins, so the wires stay as they are. A driver still near the limit takes
+# the next drive strength, and a net still near it, or driven by a port or a register, gets a buffer (DRIVE
+# STRENGTH and BUFFERS below). Registers keep their masters, since a faster one takes hold from every path
+# that it launches.
 #
 # SLEW_MODE extract writes the parasitics of the routed database (OUT names the file). SLEW_MODE swap loads
 # the slow corner, the parasitics and then the functional SDC, as sign-off does, reads the slew at every
@@ -84,11 +87,21 @@ foreach name [dict keys $nets] {
     continue
   }
   set inst [get_cells -of_objects $driver]
+  if {[llength [get_pins -quiet [get_full_name $inst]/CLK]]} {
+    puts [format "SLEW %s keeps %.1f ps: its driver is a register" $name $before]
+    incr left
+    continue
+  }
   for {set round 0} {$round < $slew_rounds && [worst_slew_ps $net] > $near} {incr round} {
     set master [get_property $inst ref_name]
     set faster [faster_master $master]
     if {$faster eq ""} break
+    set slew [worst_slew_ps $net]
     replace_cell $inst [get_lib_cells */$faster]
+    if {[worst_slew_ps $net] >= $slew} {
+      replace_cell $inst [get_lib_cells */$master]
+      break
+    }
     puts [format "SLEW %s %s -> %s on %s" [get_full_name $inst] $master $faster $name]
     incr swapped
   }
@@ -130,7 +143,9 @@ proc stronger_master {master} {
   return $best
 }
 
+# Resized and new cells by their database names, and as the timer's cells for their padding.
 set resized {}
+set padded {}
 foreach name [dict keys $nets] {
   set net [get_nets $name]
   set before [worst_slew_ps $net]
@@ -138,17 +153,91 @@ foreach name [dict keys $nets] {
   set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
   if {[llength $driver] != 1} continue
   set inst [get_cells -of_objects $driver]
+  if {[llength [get_pins -quiet [get_full_name $inst]/CLK]]} continue
   for {set round 0} {$round < $slew_rounds && [worst_slew_ps $net] > $near} {incr round} {
     set master [get_property $inst ref_name]
     set stronger [stronger_master $master]
     if {$stronger eq ""} break
+    set slew [worst_slew_ps $net]
     replace_cell $inst [get_lib_cells */$stronger]
-    dict set resized [get_full_name $inst] 1
+    if {[worst_slew_ps $net] >= $slew} {
+      replace_cell $inst [get_lib_cells */$master]
+      break
+    }
+    dict set resized [[sta::sta_to_db_inst $inst] getName] 1
+    lappend padded $inst
     puts [format "SLEW %s %s -> %s on %s" [get_full_name $inst] $master $stronger $name]
   }
   puts [format "SLEW %s %.1f ps before, %.1f ps after on the old wires" $name $before [worst_slew_ps $net]]
 }
 puts "SLEW [dict size $resized] drivers resized"
+
+# BUFFERS
+# A net that is still near the limit on its old wires with the driver at its fastest flavour and next
+# strength, or that a port or a register drives, gets a buffer halfway between its driver and the centre
+# of its loads, which takes every load. The new buffer is legalized and its nets routed with the resized
+# drivers'.
+set slew_buffer BUFx4_ASAP7_75t_L
+# A net with more loads, such as a clock tree's leaf, would move their arrivals together and wants a tree.
+set slew_buffer_loads 16
+set unit [$block getDbUnitsPerMicron]
+set buffers {}
+set buffered 0
+foreach name [dict keys $nets] {
+  set net [get_nets $name]
+  set before [worst_slew_ps $net]
+  if {$before <= $near} continue
+  set db_net [sta::sta_to_db_net $net]
+  set driver [$db_net getFirstOutput]
+  if {$driver ne "NULL"} {
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+  } elseif {[llength [$db_net getBTerms]] == 1} {
+    set box [[lindex [[lindex [$db_net getBTerms] 0] getBPins] 0] getBBox]
+    set driver_x [$box xMin]
+    set driver_y [$box yMin]
+  } else {
+    puts [format "SLEW %s keeps %.1f ps: no driver found to buffer it from" $name $before]
+    continue
+  }
+  set loads {}
+  set sum_x 0.0
+  set sum_y 0.0
+  if {[llength [get_pins -of_objects $net]] > $slew_buffer_loads + 1} {
+    puts [format "SLEW %s keeps %.1f ps: it has more loads than one buffer takes here" $name $before]
+    continue
+  }
+  foreach pin [get_pins -of_objects $net] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || ![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    lappend loads $pin
+  }
+  if {![llength $loads]} continue
+  set x [expr {($driver_x + $sum_x / [llength $loads]) / 2.0 / $unit}]
+  set y [expr {($driver_y + $sum_y / [llength $loads]) / 2.0 / $unit}]
+  lappend buffers [list $name $loads $x $y]
+  puts [format "SLEW %s %.1f ps: a buffer at (%.1f, %.1f) um takes its %d loads" $name $before $x $y [llength $loads]]
+}
+# The swaps above leave the estimator's parasitics invalid, which stops insert_buffer (EST-0104), and no
+# slew is read after this point, so the estimates are made afresh first.
+if {[llength $buffers]} {
+  estimate_parasitics -placement
+}
+foreach buffer $buffers {
+  lassign $buffer name loads x y
+  insert_buffer -net $name -load_pins $loads -buffer_cell $slew_buffer -location [list $x $y] \
+    -buffer_name slew_buffer_$buffered -net_name slew_net_$buffered
+  foreach inst [$block getInsts] {
+    if {[string match slew_buffer_$buffered* [$inst getName]]} {
+      dict set resized [$inst getName] 1
+      lappend padded [get_cells [$inst getName]]
+    }
+  }
+  incr buffered
+}
+puts "SLEW $buffered nets buffered"
 
 if {[dict size $resized]} {
   set reports [file dirname $::env(OUT)]/reports
@@ -161,7 +250,7 @@ if {[dict size $resized]} {
     }
   }
   # A site free on each side keeps the wider cell's pins clear of its neighbours' pin access.
-  set_placement_padding -instances [get_cells [dict keys $resized]] -left 1 -right 1
+  set_placement_padding -instances $padded -left 1 -right 1
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED

@@ -38,9 +38,9 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 
 # The hold margin covers what the one-corner session and sign-off still differ by (the port delays'
-# reference register may change with a swap), and the setup margin the flavour's slower delay on the
-# paths that the swapped cell also drives.
-set vt_hold_margin_ps 3.0
+# reference register may change with a swap), with the level's block margin on top (flow/$design/eco.tcl),
+# and the setup margin the flavour's slower delay on the paths that the swapped cell also drives.
+set vt_hold_margin_ps [expr {3.0 + $hold_margin_block_ps}]
 set vt_setup_margin_ps 10.0
 set vt_hold_limit_ps 0.0
 set vt_slower {SL L L R}
@@ -57,6 +57,13 @@ set vt_port_skew_rounds 12
 # A clock buffer's swap is taken only where every port register below it stays this far inside the band's
 # early end, which covers the most that one swap moves them.
 set vt_port_skew_room_ps 10.0
+# Sign-off's slew limit at SS, and the share below it that a slower swap must leave on every pin of the nets
+# that the cell drives. A hold buffer is a weak driver: in the top built on commit 2f8aa56, sign-off read
+# 346.3 ps at a hold buffer's output and 352.2 ps at the h2c register's scan input that it drives.
+set vt_slew_limit_ps 320.0
+set vt_slew_margin 0.05
+# A cell is tried slower for slew only where its nets already read this share of the limit.
+set vt_slew_floor 0.5
 
 # The next flavour of a master in the order given (a dict from flavour to flavour), or "" at its end.
 proc next_master {order master} {
@@ -272,6 +279,40 @@ proc path_cells {path} {
   return $cells
 }
 
+# The worst slew at SS in ps on the pins of the nets that a cell drives.
+proc output_slew_ps {inst} {
+  set worst 0.0
+  foreach net [get_nets -quiet -of_objects [get_pins -of_objects $inst -filter "direction == output"]] {
+    foreach pin [get_pins -of_objects $net] {
+      set slew [get_property $pin slew_max]
+      if {[string is double -strict $slew]} {
+        set worst [expr {max($worst, $slew)}]
+      }
+    }
+  }
+  return $worst
+}
+
+# A slew file lists, under its heading, the cells that must keep their flavour for slew: name, master and
+# the slew in ps that the next slower master would give.
+set slew_heading "# cell, master, slew at SS with the next slower master (ps)"
+proc read_slew_keep {file} {
+  global slew_heading
+  set keep {}
+  set handle [open $file]
+  if {[gets $handle line] < 0 || $line ne $slew_heading} {
+    error "$file does not start with the slew file heading"
+  }
+  while {[gets $handle line] >= 0} {
+    if {[llength $line] != 3} {
+      error "unparsed line in $file: $line"
+    }
+    dict set keep [lindex $line 0] 1
+  }
+  close $handle
+  return $keep
+}
+
 if {$mode eq "extract"} {
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
   write_spef $::env(OUT)
@@ -279,6 +320,39 @@ if {$mode eq "extract"} {
 }
 
 read_spef $::env(VT_SPEF)
+# VT_MODE slew loads the slow corner and the functional SDC, tries the next slower flavour of each buffer,
+# inverter and delay cell whose nets already read the floor share of the limit, and lists (OUT) those with
+# which a pin would come within the margin of the limit. The hold session leaves them alone.
+if {$mode eq "slew"} {
+  if {$timing_corners ne "SS"} {
+    error "a slew session loads the slow corner alone, not $timing_corners"
+  }
+  read_sdc_strict $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  set near [expr {$vt_slew_limit_ps * (1.0 - $vt_slew_margin)}]
+  set floor [expr {$vt_slew_limit_ps * $vt_slew_floor}]
+  set handle [open $::env(OUT) w]
+  puts $handle $slew_heading
+  set tried 0
+  set kept 0
+  foreach inst [get_cells *] {
+    set master [get_property $inst ref_name]
+    if {![regexp {^(BUF|INV|HB)} $master]} continue
+    set slower [next_master $vt_slower $master]
+    if {$slower eq "" || [output_slew_ps $inst] < $floor} continue
+    replace_cell $inst [get_lib_cells */$slower]
+    set slew [output_slew_ps $inst]
+    replace_cell $inst [get_lib_cells */$master]
+    incr tried
+    if {$slew > $near} {
+      puts $handle [list [get_full_name $inst] $master [format %.1f $slew]]
+      incr kept
+    }
+  }
+  close $handle
+  puts "VT $tried cells tried slower at SS, $kept of them would come above [format %.1f $near] ps of slew"
+  exit
+}
 if {$mode eq "hold"} {
   if {[llength $timing_corners] != 1} {
     error "a hold session loads one corner, not $timing_corners"
@@ -290,7 +364,9 @@ if {$mode eq "hold"} {
   set misses [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $target]
   set endpoints [lmap path $misses { get_full_name [get_property $path endpoint] }]
   puts "VT [llength $endpoints] endpoints below $target ps of hold at $timing_corners with $::env(VT_SDC)"
-  write_swaps $::env(OUT) [swap_paths $endpoints min $target $vt_rounds path_cells $vt_slower {}]
+  set keep [read_slew_keep $::env(VT_SLEW)]
+  puts "VT [dict size $keep] cells keep their flavour for slew"
+  write_swaps $::env(OUT) [swap_paths $endpoints min $target $vt_rounds path_cells $vt_slower $keep]
   exit
 }
 
@@ -341,16 +417,21 @@ dict for {name swap} $swaps {
   set inst [swapped_cell $name [list $master] "its hold session"]
   replace_cell $inst [get_lib_cells */$slower]
   set worst [worst_through $inst max]
+  set slew [output_slew_ps $inst]
   if {$worst < $vt_setup_margin_ps} {
     replace_cell $inst [get_lib_cells */$master]
     incr returned
     puts [format "VT %s back to %s: setup through it would be %.1f ps" $name $master $worst]
+  } elseif {$slew > $vt_slew_limit_ps * (1.0 - $vt_slew_margin)} {
+    replace_cell $inst [get_lib_cells */$master]
+    incr returned
+    puts [format "VT %s back to %s: its nets would read %.1f ps of slew" $name $master $slew]
   } else {
     incr applied
     puts [format "VT %s %s -> %s for %s, setup through it %.1f ps" $name $master $slower $endpoint $worst]
   }
 }
-puts "VT $applied swaps kept, $returned given back for setup"
+puts "VT $applied swaps kept, $returned given back for setup or slew"
 
 # PORT SKEW
 set ports [port_registers]
@@ -426,4 +507,48 @@ set endpoints [lmap path $misses { get_full_name [get_property $path endpoint] }
 puts "VT [llength $endpoints] endpoints below $vt_setup_target_ps ps of setup at SS"
 set fast [swap_paths $endpoints max $vt_setup_target_ps $vt_fast_rounds slowest_cells $vt_faster $swaps]
 write_swaps $::env(VT_FAST) [dict merge $clock_swaps $fast]
+
+# SLEW
+# The driver of a net that still reads near the limit gives back its hold swap, or else takes the next
+# faster flavour, until the net is clear or no flavour is left; registers keep theirs. These swaps stay out of the check sessions'
+# list, so no hold check gives them back.
+set near [expr {$vt_slew_limit_ps * (1.0 - $vt_slew_margin)}]
+set near_nets {}
+foreach pin [get_pins -hierarchical *] {
+  if {[get_property $pin direction] ne "input"} continue
+  set slew [get_property $pin slew_max]
+  if {![string is double -strict $slew] || $slew <= $near} continue
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net]} {
+    dict set near_nets [get_full_name $net] $slew
+  }
+}
+set slew_swaps 0
+dict for {name slew} $near_nets {
+  set driver [get_pins -quiet -of_objects [get_nets $name] -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    puts [format "VT %s keeps %.1f ps of slew: its driver is a port or not one pin" $name $slew]
+    continue
+  }
+  set inst [get_cells -of_objects $driver]
+  set cell [get_full_name $inst]
+  if {[llength [get_pins -quiet $cell/CLK]]} {
+    puts [format "VT %s keeps %.1f ps of slew: its driver is a register" $name $slew]
+    continue
+  }
+  while {[output_slew_ps $inst] > $near} {
+    set master [get_property $inst ref_name]
+    if {[dict exists $swaps $cell] && $master eq [lindex [dict get $swaps $cell] 1]} {
+      set next [lindex [dict get $swaps $cell] 0]
+    } else {
+      set next [next_master $vt_faster $master]
+    }
+    if {$next eq "" || [dict exists $fast $cell]} break
+    replace_cell $inst [get_lib_cells */$next]
+    incr slew_swaps
+    puts [format "VT %s %s -> %s for slew on %s" $cell $master $next $name]
+  }
+  puts [format "VT %s %.1f ps of slew before, %.1f ps after" $name $slew [output_slew_ps $inst]]
+}
+puts "VT [dict size $near_nets] nets above [format %.1f $near] ps of slew at SS, $slew_swaps swaps for them"
 write_db $::env(OUT)

@@ -36,16 +36,9 @@ repair_design {*}$repair_design_options
 
 # A port that every mode holds by case analysis is a constant to repair, which leaves its net behind the
 # port buffer (the top's test_mode: 1.85 ns of slew over 600 um in run r022). A level names such ports,
-# with the value that the functional SDC gives them, and their nets are repaired once with it lifted.
-if {[info exists constant_ports]} {
-  dict for {port value} $constant_ports {
-    unset_case_analysis [get_ports $port]
-  }
-  repair_design {*}$repair_design_options
-  dict for {port value} $constant_ports {
-    set_case_analysis $value [get_ports $port]
-  }
-}
+# with the value that the functional SDC gives them, and their nets are repaired once with it lifted
+# (flow/common/checks.tcl).
+repair_constant_nets {*}$repair_design_options
 global_connect
 
 # TIMING REPAIR
