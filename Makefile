@@ -219,7 +219,8 @@ $$(B_$(1))/8_trim.odb: $$(call hashes,$(1),$$(B_$(1))/8_eco.odb $$(TIMING_VIEWS_
 	$$(call run_openroad,$(1),eco_trim,$$(B_$(1))/8_trim.balance.odb,$$@,SS FF,TRIM_MODE=func)
 
 $$(B_$(1))/8_vt.odb: $$(call hashes,$(1),$$(SLEWED_$(1)) $$(TIMING_VIEWS_$(1)) $$(SDC_$(1)) $(COMMON) \
-    flow/common/eco_vt.tcl $$(SHIFT_SDC_$(1)) flow/$(1)/setup.tcl flow/$(1)/clock.tcl flow/$(1)/eco.tcl)
+    flow/common/eco_vt.tcl flow/common/slew.tcl $$(SHIFT_SDC_$(1)) flow/$(1)/setup.tcl flow/$(1)/clock.tcl \
+    flow/$(1)/eco.tcl)
 	$$(call run_openroad,$(1),eco_vt,$$(SLEWED_$(1)),$$(B_$(1))/reports/8_vt.extract.spef,FF,VT_MODE=extract)
 	$$(call run_openroad,$(1),eco_vt,$$(SLEWED_$(1)),$$(B_$(1))/8_vt.slew_SS.txt,SS,\
 	  VT_MODE=slew VT_SPEF=$$(B_$(1))/reports/8_vt.extract.spef)
@@ -237,7 +238,7 @@ $$(B_$(1))/8_vt.odb: $$(call hashes,$(1),$$(SLEWED_$(1)) $$(TIMING_VIEWS_$(1)) $
 # the next drive strength, and a net still near it gets a buffer; the signal nets are routed again when a
 # cell was resized or added (flow/common/eco_slew.tcl).
 $$(B_$(1))/8_slew.odb: $$(call hashes,$(1),$$(REPAIRED_$(1)) $$(TIMING_VIEWS_$(1)) $$(SDC_$(1)) $(COMMON) \
-    flow/common/eco_slew.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl)
+    flow/common/eco_slew.tcl flow/common/slew.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl)
 	$$(call run_openroad,$(1),eco_slew,$$(REPAIRED_$(1)),$$(B_$(1))/reports/8_slew.extract.spef,SS,SLEW_MODE=extract)
 	$$(call run_openroad,$(1),eco_slew,$$(REPAIRED_$(1)),$$@,SS,\
 	  SLEW_MODE=swap SLEW_SPEF=$$(B_$(1))/reports/8_slew.extract.spef)

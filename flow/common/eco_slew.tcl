@@ -10,6 +10,7 @@
 # pin, swaps the drivers of the nets near the limit and writes the database (OUT).
 source flow/common/open.tcl
 source flow/$design/clock.tcl
+source flow/common/slew.tcl
 set mode $::env(SLEW_MODE)
 set block [ord::get_db_block]
 
@@ -33,17 +34,6 @@ proc faster_master {master} {
   return $name
 }
 
-proc worst_slew_ps {net} {
-  set worst 0.0
-  foreach pin [get_pins -of_objects $net] {
-    set slew [get_property $pin slew_max]
-    if {[string is double -strict $slew]} {
-      set worst [expr {max($worst, $slew)}]
-    }
-  }
-  return $worst
-}
-
 if {$mode eq "extract"} {
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
   write_spef $::env(OUT)
@@ -62,16 +52,7 @@ read_spef $::env(SLEW_SPEF)
 read_sdc_strict $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 set near [expr {$slew_limit_ps * (1.0 - $slew_margin)}]
-set nets {}
-foreach pin [get_pins -hierarchical *] {
-  if {[get_property $pin direction] ne "input"} continue
-  set slew [get_property $pin slew_max]
-  if {![string is double -strict $slew] || $slew <= $near} continue
-  set net [get_nets -quiet -of_objects $pin]
-  if {[llength $net]} {
-    dict set nets [get_full_name $net] 1
-  }
-}
+set nets [nets_above_slew $near]
 puts [format "SLEW %d nets above %.1f ps at SS" [dict size $nets] $near]
 
 # FLAVOUR SWAPS

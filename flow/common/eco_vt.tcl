@@ -33,6 +33,7 @@
 source flow/common/open.tcl
 source flow/$design/clock.tcl
 source flow/$design/eco.tcl
+source flow/common/slew.tcl
 set mode $::env(VT_MODE)
 set block [ord::get_db_block]
 set ::clock_tree_built 1
@@ -279,16 +280,11 @@ proc path_cells {path} {
   return $cells
 }
 
-# The worst slew at SS in ps on the pins of the nets that a cell drives.
+# The worst slew in ps on the pins of the nets that a cell drives.
 proc output_slew_ps {inst} {
   set worst 0.0
   foreach net [get_nets -quiet -of_objects [get_pins -of_objects $inst -filter "direction == output"]] {
-    foreach pin [get_pins -of_objects $net] {
-      set slew [get_property $pin slew_max]
-      if {[string is double -strict $slew]} {
-        set worst [expr {max($worst, $slew)}]
-      }
-    }
+    set worst [expr {max($worst, [worst_slew_ps $net])}]
   }
   return $worst
 }
@@ -513,16 +509,7 @@ write_swaps $::env(VT_FAST) [dict merge $clock_swaps $fast]
 # faster flavour, until the net is clear or no flavour is left; registers keep theirs. These swaps stay out of the check sessions'
 # list, so no hold check gives them back.
 set near [expr {$vt_slew_limit_ps * (1.0 - $vt_slew_margin)}]
-set near_nets {}
-foreach pin [get_pins -hierarchical *] {
-  if {[get_property $pin direction] ne "input"} continue
-  set slew [get_property $pin slew_max]
-  if {![string is double -strict $slew] || $slew <= $near} continue
-  set net [get_nets -quiet -of_objects $pin]
-  if {[llength $net]} {
-    dict set near_nets [get_full_name $net] $slew
-  }
-}
+set near_nets [nets_above_slew $near]
 set slew_swaps 0
 dict for {name slew} $near_nets {
   set driver [get_pins -quiet -of_objects [get_nets $name] -filter "direction == output"]
