@@ -426,3 +426,13 @@ Each row is a run that decided something. Slack is setup at SS with ideal clocks
      - 0
      - 0 (both levels, router)
      - lane 26,008 die; top 145,477 die, 0 slew pins
+   * - r041
+     - dc9154e (RTL), 3e26ba6 (flow)
+     - lane
+     - detailed route, not ended (constant nets repaired on the global route, slew stage buffers, lane flavour stage; not reached)
+     - +25.7 (global route)
+     - 0.0
+     - +16.0 (FF, global route)
+     - 0
+     - 1,226 router markers after iteration 17
+     - 80,166 cells after synthesis
