@@ -434,5 +434,5 @@ Each row is a run that decided something. Slack is setup at SS with ideal clocks
      - 0.0
      - +16.0 (FF, global route)
      - 0
-     - 1,226 router markers after iteration 17
+     - 537 router markers after iteration 18
      - 80,166 cells after synthesis

@@ -77,8 +77,8 @@ the resources used). Core clock mean at the registers from the lane pin: 441.9 p
 buffers), 452.7 ps at the global route, against the 400 ps target (run r040's final: 399.0 ps).
 
 Detailed route (started 12:00): 50,311 violations after optimization iteration 0 (21 min), 15,500 after
-iteration 1, 1,355 after iteration 9, 180 after iteration 16 and 1,226 after iteration 17, with iteration 18
-running at 15:51, 3 h 51 min in. From about iteration 10 on the load was one to two cores: one window took 8
+iteration 1, 1,355 after iteration 9, 180 after iteration 16, 1,226 after iteration 17 and 537 after iteration
+18 (about 38 minutes), with iteration 19 running at 16:24, 4 h 24 min in. From about iteration 10 on the load was one to two cores: one window took 8
 to 9 minutes of each iteration. The placed-cell density of the global-routed database (``scripts/layout_picture.py``,
 ``doc/images/rsfec_lane_grt_r041.png``) is above 95% in bins along the north edge and in the south-west corner.
 
