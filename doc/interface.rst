@@ -383,12 +383,15 @@ Meeting requests
    * - SPACING write in mid-traffic
      - The core takes the new value a few core cycles later. A locked lane whose spacing changes, from A
        to B, loses lock when the new value reaches its lock. The codeword in progress is still framed and
-       decoded at spacing A, and the lane locks on B within 2B + 1 codewords of the write.
+       decoded at spacing A, and the lane locks on B within 3B + 1 codewords of the write. A marker group
+       of A still on its way to the lock when the new value arrives can take a candidate whose confirmation
+       fails B codewords later, while the first group of B is ignored, so the lock can come two periods of
+       B after that failure.
    * - SPACING write while a lane hunts, from spacing A to spacing B
-     - The lane hunts again on B and locks within 2B + 1 codewords of the write. A lane that confirms a
-       marker group on A before the new value reaches its lock may still lock on it, and loses that lock
-       when the value arrives. Its lock codeword then leaves deskewed and uncorrected, and up to two
-       transmit words after it match neither that codeword nor the received bits.
+     - The lane hunts again on B and locks within 3B + 1 codewords of the write, for the reason of the row
+       above. A lane that confirms a marker group on A before the new value reaches its lock may still lock
+       on it, and loses that lock when the value arrives. Its lock codeword then leaves deskewed and
+       uncorrected, and up to two transmit words after it match neither that codeword nor the received bits.
    * - SPACING write while a transfer is in progress
      - The write is dropped and SPACING keeps its value. STATUS bit 1 tells when a new write is accepted.
    * - Snapshot command or SPACING write during a core reset or in the first cycles after it

@@ -2992,8 +2992,11 @@ module rsfec_top_tb;
   // relock on the case's spacing, and SPACING is then written through the ring in mid-traffic. The far end
   // moves its markers to the new spacing B from its next marker on, where a lock that kept its countdowns
   // would check them. A locked lane must send the codeword in progress whole and corrected, and lock on B
-  // within 2B + 1 codewords of the ring edge that accepted the write. Uncorrectable codewords of the errors
-  // set take every other marker place and three in ten of the others, so the header bits of marker codewords
+  // within 2B + 1 codewords of the ring edge that accepted the write. That is this bench's bound, tighter
+  // than the specification's 3B + 1 (Interface, Meeting requests): here a marker group of A that reaches
+  // the lock after the new value is also a group of B, so its candidate is confirmed. A late group off
+  // the grid of B is not driven here. Uncorrectable codewords of the errors set take every other marker
+  // place and three in ten of the others, so the header bits of marker codewords
   // and of their neighbours are compared throughout. With A the old spacing and M a marker, a raised write
   // comes in codeword M and a lowered one in codeword M + A - B. Both put the first new marker at M + A, so a
   // lowered B divides A. Loss codewords are even, so that the raw stream after a loss never lines up with the
