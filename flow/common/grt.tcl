@@ -25,9 +25,6 @@ check_antennas
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design {*}[repair_design_margins]
-# The nets behind the constant ports are repaired again on the global route (flow/common/checks.tcl),
-# since the tree and the repairs after it move the cells that they join, and no later repair sees them.
-repair_constant_nets {*}[repair_design_margins]
 repair_timing -setup -setup_margin $setup_margin_ps -hold -hold_margin [expr {$hold_margin_ps + $hold_margin_block_ps}]
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/7_grt.incremental.rpt
