@@ -156,8 +156,10 @@ puts "SLEW [dict size $resized] drivers resized"
 # BUFFERS
 # A net that is still near the limit on its old wires with the driver at its fastest flavour and next
 # strength, or that a port or a register drives, gets a buffer halfway between its driver and the centre
-# of its loads, which takes every load. The new buffer is legalized and its nets routed with the resized
-# drivers'.
+# of its loads, which takes every load. So does a net that read above the limit itself before the swaps:
+# a stronger driver lowers only the driver's share of its slew, and the signal nets are routed again
+# below, so the wire's share can come back larger. The new buffer is legalized and its nets routed with
+# the resized drivers'.
 set slew_buffer BUFx4_ASAP7_75t_L
 # A net with more loads, such as a clock tree's leaf, would move their arrivals together and wants a tree.
 set slew_buffer_loads 16
@@ -167,7 +169,7 @@ set buffered 0
 foreach name [dict keys $nets] {
   set net [get_nets $name]
   set before [worst_slew_ps $net]
-  if {$before <= $near} continue
+  if {$before <= $near && [dict get $nets $name] <= $slew_limit_ps} continue
   set db_net [sta::sta_to_db_net $net]
   set driver [$db_net getFirstOutput]
   if {$driver ne "NULL"} {
