@@ -436,3 +436,13 @@ Each row is a run that decided something. Slack is setup at SS with ideal clocks
      - 0
      - 537 router markers after iteration 18
      - 80,166 cells after synthesis
+   * - r042
+     - dc9154e (RTL), 54a5077 (flow)
+     - lane
+     - views; recorded sign-off not ended (no second constant-net repair at global route; slew stage buffers a net that read above the limit)
+     - +12.1 (final)
+     - 0.0
+     - +15.9 (FF, global route); shift +8.5 (FF, flavour stage)
+     - 0
+     - 0 (router, after the route and the slew stage's re-route)
+     - 80,166 cells after synthesis
