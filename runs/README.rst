@@ -439,7 +439,7 @@ Each row is a run that decided something. Slack is setup at SS with ideal clocks
    * - r042
      - dc9154e (RTL), 54a5077 (flow)
      - lane
-     - views; recorded sign-off not ended (no second constant-net repair at global route; slew stage buffers a net that read above the limit)
+     - lane sign-off, SIGNOFF PASS on 8ff3ac4 (no second constant-net repair at global route; slew stage buffers a net that read above the limit)
      - +12.1 (final)
      - 0.0
      - +15.9 (FF, global route); shift +8.5 (FF, flavour stage)

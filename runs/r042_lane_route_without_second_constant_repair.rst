@@ -117,7 +117,13 @@ written (``make lane-views`` writes the views, not the GDS) and stopped after 16
 lvs had failed for want of the GDS, and electrical and slack had failed only on the three lane rows of
 ``signoff/pending``: nothing failed under ``slew/func/SS``, ``slew/shift/SS`` or ``setup/func/SS``, and
 sign-off asks for such rows to be removed. They are removed. coverage, grid, parasitics and corners had
-passed. A second recorded run, with the GDS, had not ended when this record was written.
+passed. The recorded run with the GDS, on ``8ff3ac4``
+(``signoff run signoff/rsfec_lane.toml --record -j 14``, 1.6d, 1,755 s)::
+
+    SIGNOFF PASS rsfec_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    figures: setup_slack_ns=0.010679 hold_slack_ns=0.008512 (func FF) hold_slack_shift_SS_ns=0.03096
+             synth_cells=80168 cell_area_um2=13820 router_violations=0 drc_violations=0 ir_drop_pct=0.41
+             clock_arrival_core_clk_func_SS_ns=0.4236 power_mw=39.32 bench_latency_ns=146.72
 
 The top was not started in this run. Its two slew rows stay in ``signoff/pending`` with their figures from
 ``2f8aa56``.

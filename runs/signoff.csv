@@ -1,19 +1,19 @@
 name,figure,value
 rsfec_lane,bench_lane_gbps,106.261
 rsfec_lane,bench_latency_ns,146.719
-rsfec_lane,cell_area_um2,13803.7
+rsfec_lane,cell_area_um2,13820.2
 rsfec_lane,core_area_um2,25277.3
 rsfec_lane,die_area_um2,26007.9
 rsfec_lane,excepted_endpoints,656
 rsfec_lane,exceptions,13
-rsfec_lane,hold_slack_ns,0.003815
+rsfec_lane,hold_slack_ns,0.008512
 rsfec_lane,max_delays_ns,0.8
 rsfec_lane,period_ns,0.9411
-rsfec_lane,power_mw,39.3952
-rsfec_lane,setup_slack_ns,0.010902
-rsfec_lane,synth_cells,80113
+rsfec_lane,power_mw,39.3211
+rsfec_lane,setup_slack_ns,0.010679
+rsfec_lane,synth_cells,80168
 rsfec_lane,timed_endpoints,44721
-rsfec_lane,wire_length_um,685147
+rsfec_lane,wire_length_um,676507
 rsfec_top,bench_lane_gbps,106.261
 rsfec_top,bench_latency_ns,146.719
 rsfec_top,cell_area_um2,4996.97
