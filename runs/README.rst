@@ -446,3 +446,13 @@ Each row is a run that decided something. Slack is setup at SS with ideal clocks
      - 0
      - 0 (router, after the route and the slew stage's re-route)
      - 80,166 cells after synthesis
+   * - r043
+     - dc9154e (RTL), 713bce1 (flow)
+     - top
+     - top on run r042's lane, SIGNOFF OPEN on bd5a0ee on the 'tool:' rows alone (flavour stage's slew mends laid out); flat timing's core spread at FF 97.5, shift hold through the hierarchy -31.8 (SS) and -24.6 (FF) on transmit outputs
+     - +11.5 (sign-off, SS)
+     - 0.0
+     - shift +4.0 (FF), func FF beside the receive bits +3.1
+     - 0
+     - 0 (router, after the route and both re-routes)
+     - top 145,477 die, 0 slew pins (304.2 worst)

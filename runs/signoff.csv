@@ -16,16 +16,16 @@ rsfec_lane,timed_endpoints,44721
 rsfec_lane,wire_length_um,676507
 rsfec_top,bench_lane_gbps,106.261
 rsfec_top,bench_latency_ns,146.719
-rsfec_top,cell_area_um2,4996.97
+rsfec_top,cell_area_um2,5009.16
 rsfec_top,core_area_um2,143660
 rsfec_top,die_area_um2,145477
 rsfec_top,excepted_endpoints,502
 rsfec_top,exceptions,13
-rsfec_top,hold_slack_ns,-0.280704
+rsfec_top,hold_slack_ns,-0.28545
 rsfec_top,max_delays_ns,0.8
 rsfec_top,period_ns,0.9411
-rsfec_top,power_mw,290.04
-rsfec_top,setup_slack_ns,0.010474
+rsfec_top,power_mw,290.402
+rsfec_top,setup_slack_ns,0.011497
 rsfec_top,synth_cells,14814
 rsfec_top,timed_endpoints,24757
-rsfec_top,wire_length_um,402819
+rsfec_top,wire_length_um,413891
