@@ -62,9 +62,10 @@ test or run that covers it. Runs named ``test=...`` are runs of the top-level te
        against 350 ps (595 ps for the core clock).
      - The flow's clock report on the routed lane (398.5, 350.9, 343.2 ps, run r004) and
        ``scripts/checks/flat_timing.py`` through the hierarchy, which counts the port budgets from 350 ps
-       after the lane clock port. Run r039: at SS the lane clocks reach 360.4 to 363.2 ps and transmit setup
-       and receive hold pass; at FF the transmit trees reach 210.2 to 210.7 ps and transmit data hold reads
-       -73.8 ps on the 128 outputs of each lane, so the case stands at FF (open, in ``signoff/pending``).
+       after the lane clock port. Run r043: at SS the lane clocks reach 356.2 to 365.2 ps (mean of each
+       clock) and transmit setup and receive hold pass; at FF the transmit trees reach 202.8 to 210.4 ps and
+       transmit data hold reads -73.2 ps on the 128 outputs of each lane, so the case stands at FF (open, in
+       ``signoff/pending``).
    * - R7
      - A readout start above about 106 words makes a key-equation result wait past the next syndromes and
        pairs error vectors with the wrong data.

@@ -15,8 +15,8 @@ runs r025, r028 and r029 again. Neither level is signed off: both sign-off runs 
 listed under "Known limitations". We keep two kinds of figures apart:
 
 - Tables included from ``doc/generated`` are written by ``make doc-tables`` from the final databases,
-  sign-off runs and own checks of the layouts after the release, the lane of run r038 (``712f1b4``) and
-  the top of run r039 (``3d3e5e9``), on the RTL of ``fc83b7d``, and name those runs. The text around them
+  sign-off runs and own checks of the layouts after the release, the lane of run r042 and the top of run
+  r043, both built from ``713bce1`` on the RTL of ``dc9154e``, and name those runs. The text around them
   describes release 1.0.
 - Figures in the text come from the release's layouts and name the run that measured them: runs r028 and r029
   where both did, r024 or r025 where only the lane's first runs did. Where a quantity was not measured
