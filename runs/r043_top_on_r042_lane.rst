@@ -1,5 +1,5 @@
 r043 Top on run r042's lane: the flavour stage's slew mends laid out, sign-off and flat timing
-=============================================================================================
+==============================================================================================
 
 This run lays the top out from floorplan on run r042's final lane (RTL of ``dc9154e``), in the working
 copy's build folder, with ``make layouts bump-sources`` on ``713bce1`` (8 threads, 11 for the detailed
