@@ -194,9 +194,9 @@ set_max_fanout $channel_max_fanout [current_design]
 # In shift the lanes' transmit registers take scan_clk about 190 ps (SS) and 65 ps (FF) before the
 # registers at the mean arrival of the whole die, the reference of the transmit ports' shift budgets,
 # because the lane keeps them 40 ps or more ahead of its core registers for the transmit buffer's reads.
-# Flat timing of run r037 read shift hold -73.0 ps (SS) and -40.3 ps (FF) on the transmit outputs, which
-# the lane's view does not time in shift. Each transmit output therefore gets two delay cells beside its
-# port, about 120 ps (SS) and 60 ps (FF) of hold, against 417 ps of func setup at SS in that run.
+# The lane's view does not time the transmit outputs in shift, so each gets two delay cells beside its
+# port. They go in as the slowest pair, and before each setup repair at the tree and the global route
+# each port keeps the slowest pair that its func setup allows (fit_transmit_padding, eco.tcl).
 set transmit_padding_cell HB4xp67_ASAP7_75t_R
 set transmit_padding_stages 2
 set padding_row_height 0.27

@@ -97,8 +97,165 @@ set max_buffer_percent 40
 if {![llength [info commands repair_timing_kit]]} {
   rename repair_timing repair_timing_kit
   proc repair_timing {args} {
+    if {"-setup" in $args} {
+      fit_transmit_padding $::transmit_padding_setup_ps
+      # The swaps leave the estimates stale, and the repair then stops with EST-0104.
+      estimate_parasitics [expr {$::env(STAGE) eq "grt" ? "-global_routing" : "-placement"}]
+    }
+    keep_transmit_paths 1
     unset_dont_use $::hold_delay_cells
     repair_timing_kit -max_buffer_percent $::max_buffer_percent -skip_buffer_removal {*}$args
     set_dont_use $::hold_delay_cells
+    keep_transmit_paths 0
+  }
+}
+
+# TRANSMIT PADDING
+# The placement gives each transmit output two delay cells beside its port (flow/rsfec_top/channel_nets.tcl)
+# for shift hold, which no stage of the flow can time: in shift the lane's view has no clock on its
+# transmit outputs. Func setup at the port is timed here, and it counts from the clock port, so the lane's
+# 578 ps clock-to-output at SS (tx3_data[66], run r043) leaves the port path little room. Left to the
+# repair, the tree stage's setup repair of run r043 made 666 of the 1,024 cells BUFx4 SLVT on every
+# failing port alike, and flat timing then read shift hold -31.8 ps at SS and -24.6 ps at FF on ports
+# with 98 to 112 ps of func setup left.
+#
+# So before each setup repair at the tree and the global route, each port takes the slowest pair of the
+# list below that keeps its func setup at the target, and the repairs leave the pair and the port's
+# driver alone. The list runs from the most delay at FF to the least. It is the set of pairs on which no
+# other pair gives more FF delay for less SS delay, measured on tx1_data[99] of run r043's routed top with
+# sign-off's parasitics: from two BUFx4 SLVT (0 ps) to two HB4xp67 RVT, at +176.1 ps at SS and +48.6 ps
+# at FF. An HB4xp67 SLVT gives the most FF delay for its SS delay (+40.8 and +14.8 ps against a BUFx4
+# SLVT). All are 0.378 um wide, so a swap moves no cell. With the pairs of this rule, those figures and
+# run r043's flat timing of each port, every port keeps shift hold above 0 ps at both corners when the
+# func setup target at sign-off is 12 ps or less; the worst port, tx1_data[127], keeps 0.5 ps at FF.
+# The target is set 2 ps under that, since sign-off read these ports 2.3 ps better than the global
+# route's estimate in run r043, and it stays under the flavour stage's 10 ps setup target at SS
+# (flow/common/eco_vt.tcl), so that stage does not take the delay back.
+set transmit_padding_setup_ps 9.0
+set transmit_padding_pairs {
+  {HB4xp67_ASAP7_75t_R  HB4xp67_ASAP7_75t_R}
+  {HB4xp67_ASAP7_75t_R  HB4xp67_ASAP7_75t_L}
+  {HB4xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_R}
+  {HB4xp67_ASAP7_75t_L  HB4xp67_ASAP7_75t_L}
+  {HB4xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_L}
+  {HB4xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL}
+  {BUFx4_ASAP7_75t_R    HB4xp67_ASAP7_75t_L}
+  {HB4xp67_ASAP7_75t_L  BUFx4_ASAP7_75t_L}
+  {BUFx4_ASAP7_75t_R    HB4xp67_ASAP7_75t_SL}
+  {HB4xp67_ASAP7_75t_SL BUFx4_ASAP7_75t_L}
+  {HB4xp67_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
+  {BUFx4_ASAP7_75t_R    BUFx4_ASAP7_75t_R}
+  {BUFx4_ASAP7_75t_L    BUFx4_ASAP7_75t_R}
+  {BUFx4_ASAP7_75t_SL   BUFx4_ASAP7_75t_R}
+  {BUFx4_ASAP7_75t_L    BUFx4_ASAP7_75t_L}
+  {BUFx4_ASAP7_75t_SL   BUFx4_ASAP7_75t_L}
+  {BUFx4_ASAP7_75t_SL   BUFx4_ASAP7_75t_SL}
+}
+
+# The instance that drives a net, or NULL.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# {port {first second driver}} for each transmit output: its two padding cells, lane side first, and the
+# buffer that drives the port.
+proc transmit_port_paths {} {
+  set block [ord::get_db_block]
+  set paths {}
+  foreach bterm [$block getBTerms] {
+    set port [$bterm getName]
+    if {![regexp {^tx[0-9]+_data\[[0-9]+\]$} $port]} continue
+    set driver [net_driver [$bterm getNet]]
+    set cells {}
+    set inst $driver
+    foreach stage {second first} {
+      set input [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm A]}]
+      set inst [expr {$input eq "NULL" || [$input getNet] eq "NULL" ? "NULL" : [net_driver [$input getNet]]}]
+      if {$inst eq "NULL" || ![string match transmit_padding* [$inst getName]]} {
+        error "transmit padding: the $stage padding cell before $port is missing"
+      }
+      set cells [linsert $cells 0 $inst]
+    }
+    dict set paths $port [concat $cells [list $driver]]
+  }
+  if {[dict size $paths] != 128 * $::lanes} {
+    error "transmit padding: [dict size $paths] transmit outputs found, [expr {128 * $::lanes}] expected"
+  }
+  return $paths
+}
+
+# Gives each port the first pair of transmit_padding_pairs that keeps its setup slack at the target (ps),
+# by bisection, since each later pair is faster. A port that misses it with the fastest pair keeps that.
+proc fit_transmit_padding {target} {
+  global transmit_padding_pairs
+  set db [ord::get_db]
+  set masters {}
+  foreach pair $transmit_padding_pairs {
+    foreach name $pair {
+      set master [$db findMaster $name]
+      if {$master eq "NULL"} { error "transmit padding: no master $name" }
+      dict set masters $name $master
+    }
+  }
+  set paths [transmit_port_paths]
+  set last [expr {[llength $transmit_padding_pairs] - 1}]
+  set chosen {}
+  set short 0
+  set worst ""
+  dict for {port cells} $paths {
+    lassign $cells first second
+    foreach inst [list $first $second] {
+      if {[[$inst getMaster] getWidth] != [[dict get $masters [lindex $transmit_padding_pairs 0 0]] getWidth]} {
+        error "transmit padding: [$inst getName] is [[$inst getMaster] getName], not as wide as the pairs"
+      }
+    }
+    set pin [get_ports $port]
+    set slack_of [list apply {{first second masters pair pin} {
+      $first swapMaster [dict get $masters [lindex $pair 0]]
+      $second swapMaster [dict get $masters [lindex $pair 1]]
+      expr {[get_property $pin slack_max] * 1.0}
+    }} $first $second $masters]
+    if {[{*}$slack_of [lindex $transmit_padding_pairs 0] $pin] >= $target} {
+      set pick 0
+    } elseif {[{*}$slack_of [lindex $transmit_padding_pairs $last] $pin] < $target} {
+      set pick $last
+      incr short
+    } else {
+      set low 0
+      set high $last
+      while {$high - $low > 1} {
+        set middle [expr {($low + $high) / 2}]
+        if {[{*}$slack_of [lindex $transmit_padding_pairs $middle] $pin] >= $target} {
+          set high $middle
+        } else {
+          set low $middle
+        }
+      }
+      set pick $high
+    }
+    set slack [{*}$slack_of [lindex $transmit_padding_pairs $pick] $pin]
+    if {$worst eq "" || $slack < $worst} { set worst $slack }
+    dict incr chosen $pick
+  }
+  foreach pick [lsort -integer [dict keys $chosen]] {
+    puts [format "TRANSMIT PADDING pair %2d %-42s %3d ports" $pick [join [lindex $transmit_padding_pairs $pick] " "] \
+      [dict get $chosen $pick]]
+  }
+  puts [format "TRANSMIT PADDING %d ports fitted to %.1f ps of setup, worst %.1f ps, %d below it with the fastest pair" \
+    [dict size $paths] $target $worst $short]
+}
+
+# Sets (1) or clears (0) dont_touch on each transmit port's padding pair and driver, so that repair keeps
+# the fitted delay.
+proc keep_transmit_paths {keep} {
+  dict for {port cells} [transmit_port_paths] {
+    foreach inst $cells {
+      $inst setDoNotTouch $keep
+    }
   }
 }

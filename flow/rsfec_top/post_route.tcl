@@ -267,6 +267,9 @@ if {![llength [info commands repair_design_margins_common]]} {
 # of the trial on run r027's first lane views, hold repair at FF put a third HB4xp67 (120 ps at SS) on
 # h2c_in[11], and after the re-route its stage register missed setup by 40.0 ps at SS. A buffer's step
 # costs about 2.2 times its FF delay at SS, a delay cell's about 2.7 times, and the steps are finer.
+# The transmit ports' padding pairs and drivers keep the delay fitted at the global route (eco.tcl).
 proc repair_timing {args} {
+  keep_transmit_paths 1
   repair_timing_kit -max_buffer_percent $::max_buffer_percent -skip_buffer_removal {*}$args
+  keep_transmit_paths 0
 }
