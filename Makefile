@@ -19,10 +19,9 @@ TRIM_rsfec_top ?= 1
 VT_rsfec_lane ?= 1
 VT_rsfec_top ?= 1
 # The lane's routed test_mode net into its core clock multiplexer read 332.3 ps of slew at SS in run r038,
-# against 320 (flow/common/eco_slew.tcl). The top's run r044 left one repeater net of 194 um at 346.8 ps after
-# its flavour stage's slew pass (wire21671/A, sign-off at SS), so the top takes the stage too.
+# against 320 (flow/common/eco_slew.tcl).
 SLEW_rsfec_lane ?= 1
-SLEW_rsfec_top ?= 1
+SLEW_rsfec_top ?= 0
 
 # Results repeat exactly only at a fixed thread count, so each block has its own.
 THREADS_rsfec_lane ?= 4
