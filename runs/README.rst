@@ -456,3 +456,13 @@ Each row is a run that decided something. Slack is setup at SS with ideal clocks
      - 0
      - 0 (router, after the route and both re-routes)
      - top 145,477 die, 0 slew pins (304.2 worst)
+   * - r044
+     - dc9154e (RTL), f28f1ac (flow)
+     - top
+     - trial, not signed off: each transmit port's padding fitted to its func setup; sign-off's slack, electrical and clocks run fails one slew pin (wire21671/A 346.8); flat shift hold +15.6 (SS) and -11.7 (FF, lane 0's ev_ outputs), core spread at FF 89.9
+     - +29.1 (SS, slack run)
+     - 0.0
+     - flat shift -11.7 (FF)
+     - 0
+     - 0 (router, after the route and both re-routes)
+     - 1 slew pin (346.8)
